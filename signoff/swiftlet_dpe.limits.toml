@@ -1,0 +1,79 @@
+# ============================================================
+# swiftlet_dpe.limits.toml    Swiftlet-DPE specification limits
+# ============================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                     # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2.5                  # per rail
+
+[routing]
+top_layer        = "M7"            # signals on M1 to M7
+top_supply_layer = "M9"            # M8 and M9 carry power
+
+[power]
+macro_mw = { fakeram_256x64 = 2.0 }
+
+# ------------------------------------------------------------
+# Clocks: setup uncertainty 3% of each period, hold 8 ps
+# ------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["func"]
+period_ns      = 0.88889           # 1.125 GHz
+uncertainty_ns = [0.008, 0.02667]
+
+[[timing.clock]]
+name           = ["clk_cfg"]
+modes          = ["func"]
+period_ns      = 1.77778           # 562.5 MHz, synchronous 1:2 with clk_core
+uncertainty_ns = [0.008, 0.05333]
+
+[[timing.clock]]
+name           = ["clk_pix"]
+modes          = ["func"]
+period_ns      = 2.0               # 500 MHz, asynchronous
+uncertainty_ns = [0.008, 0.06]
+
+[[timing.clock]]
+name           = ["clk_scan"]
+modes          = ["shift"]
+period_ns      = 5.0               # one 200 MHz test clock on all clock ports
+uncertainty_ns = [0.008, 0.15]
+
+# ------------------------------------------------------------
+# Port budgets, functional mode
+# ------------------------------------------------------------
+
+[[timing.port]]
+name     = ["pix_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.80]
+
+[[timing.port]]
+name      = ["zs_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.31]
+
+[[timing.port]]
+name      = ["m_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name      = ["s_axil_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.95]
+output_ns = [0.0, 0.95]
+
+# ------------------------------------------------------------
+# Throughput: sustained pixel rate over a sensor burst
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "bench_burst_msps"
+min    = 2000
