@@ -1,0 +1,19 @@
+// ============================================================
+// dpe_clock_gate.sv    Integrated clock gate with test enable
+// ============================================================
+
+module dpe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
