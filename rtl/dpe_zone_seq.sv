@@ -120,12 +120,23 @@ module dpe_zone_seq (
 
   logic       start_frame;
   logic       take_commit;
+  logic       copy_all;
   logic [6:0] zones_last;
   logic [6:0] cfg_zones_last;
   logic [3:0] cfg_reads_last;
 
   assign start_frame = (state == STATE_IDLE) && cfg_enable && out_empty && fifo_srst_n;
-  assign take_commit = start_frame && cfg_commit_pending;
+  assign take_commit = start_frame && (cfg_commit_pending || copy_all);
+
+  // The first frame after a core reset copies every register, pending or
+  // not, because the register file keeps the settings through a core reset.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      copy_all <= 1'b1;
+    end else if (start_frame) begin
+      copy_all <= 1'b0;
+    end
+  end
 
   always_comb begin
     if (cfg_zones == 7'd0) begin
@@ -215,10 +226,13 @@ module dpe_zone_seq (
   // ------------------------------------------------------------
 
   logic timed_out;
+  logic quiet_done;
   logic pix_reset;
   logic abort;
 
-  assign timed_out = (state == STATE_ZONE) && !beat_valid && (cycle_count >= cfg_timeout);
+  // TIMEOUT = 0 turns the timeout and the quiet period off.
+  assign timed_out  = (state == STATE_ZONE) && !beat_valid && (cfg_timeout != 16'd0) && (cycle_count >= cfg_timeout);
+  assign quiet_done = (cfg_timeout == 16'd0) || (!pix_active && (cycle_count >= cfg_timeout));
   assign pix_reset = (state == STATE_ZONE) && !fifo_srst_n;
   assign abort     = row_fault || tag_fault || timed_out || pix_reset;
 
@@ -251,10 +265,10 @@ module dpe_zone_seq (
         end
 
         STATE_QUIET: begin
-          if (pix_active) begin
-            cycle_count <= '0;
-          end else if (cycle_count >= cfg_timeout) begin
+          if (quiet_done) begin
             state       <= STATE_IDLE;
+            cycle_count <= '0;
+          end else if (pix_active) begin
             cycle_count <= '0;
           end else begin
             cycle_count <= cycle_count + 16'd1;
