@@ -232,7 +232,9 @@ module dpe_zone_seq (
 
   // TIMEOUT = 0 turns the timeout and the quiet period off.
   assign timed_out  = (state == STATE_ZONE) && !beat_valid && (cfg_timeout != 16'd0) && (cycle_count >= cfg_timeout);
-  assign quiet_done = (cfg_timeout == 16'd0) || (!pix_active && (cycle_count >= cfg_timeout));
+  // A receiver held in reset reads as silent, so the quiet count waits for
+  // the pixel side to leave reset.
+  assign quiet_done = fifo_srst_n && ((cfg_timeout == 16'd0) || (!pix_active && (cycle_count >= cfg_timeout)));
   assign pix_reset = (state == STATE_ZONE) && !fifo_srst_n;
   assign abort     = row_fault || tag_fault || timed_out || pix_reset;
 
@@ -268,7 +270,7 @@ module dpe_zone_seq (
           if (quiet_done) begin
             state       <= STATE_IDLE;
             cycle_count <= '0;
-          end else if (pix_active) begin
+          end else if (pix_active || !fifo_srst_n) begin
             cycle_count <= '0;
           end else begin
             cycle_count <= cycle_count + 16'd1;
