@@ -1,0 +1,220 @@
+==========================
+Swiftlet-DPE design review
+==========================
+
+The plan of Swiftlet-DPE was reviewed against its requirements before design
+work began. Each fault was shown with a concrete failing case, and the plan was
+then changed. A second set of cases was later worked through the same plan.
+Table 1 keeps every fault with its severity, the fix or the reason for none,
+and the test or run that covers it. Rows R, O and B come from the first
+review, and rows S from the second.
+
+A high fault gives wrong output or a hang in normal use, or misses a target. A
+medium fault gives wrong output in a corner case, or leaves a target without
+margin. Bench runs are named by their plusarg (test=NAME). The clock-tree
+checks are in scripts/check_clock_tree.tcl, which reports insertion delay,
+skew and the skew schedule, and the floorplan check in CI is
+scripts/check_floorplan.tcl.
+
+.. list-table:: Table 1. Faults found in review
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A pixel reset alone in mid-zone sets the FIFO write pointer to 0 while
+       the read pointer is at 11. The core sees five entries, uses five old
+       beats again and then waits for a last read that never comes. A core
+       reset alone leaves the writer 11 ahead, and stale beats leak into the
+       next frame.
+     - high
+     - Both FIFO sides take the AND of the core and pixel resets. The
+       receiver writes only while a synchronized accept flag is set and counts
+       what it drops. A pixel reset alone while the frame receives beats, or a
+       zone without beats for TIMEOUT cycles, aborts the frame.
+       TIMEOUT = 0 turns the timeout off.
+     - test=resets (each reset alone in mid-zone, in every cycle of one
+       crossing transfer, all together from a random state), test=axil
+   * - R2
+     - A row of 161 beats writes pair 160, index 480, which is row 3 pair 0.
+       In row 7, index 1280 addresses a sixth SRAM that does not exist. A short
+       row in the last read leaves 40 pixels neither finalized nor cleared, and
+       the next zone adds to them.
+     - high
+     - The unpacker counts pairs from each start of row and drops beats past
+       159. A wrong start of row is a row-length fault, which aborts the frame,
+       cuts the output, sweeps the accumulators and restarts at zone 0.
+     - test=rowlen (long row, short row in a middle read, short row in the
+       last read, and the next frame against the model)
+   * - R3
+     - At READS = 16 an amplitude of 2000 counts at 20 degrees clamps I1 in
+       read 9. CORDIC gives 33.7 degrees, unwrapping can pick the wrong
+       interval, and the pixel leaves with high confidence. Any amplitude above
+       about 1448 counts saturates at READS = 16.
+     - high
+     - Sums clamp at plus and minus 32767. Finalize gives confidence 0 to a
+       pixel with any field at plus or minus 32767 or at -32768, and counts it
+       in SAT_COUNT.
+     - test=saturation
+   * - R4
+     - Guard rows at 3000 per tap and a lit tap clipped at 4095 give a
+       subtracted tap sum of 1295, which passes any threshold that also passes
+       a dark pixel. A sample that adds nothing biases the phase by up to 18
+       degrees, and nothing marks the pixel.
+     - high
+     - Each raw tap, lit or guard, is compared with SAT_LEVEL before the
+       subtraction. A clipped lit sample, or one on a column with a clipped
+       guard tap, writes the invalid code -32768, which stays, and finalize
+       gives the pixel confidence 0. Clipped samples are counted.
+     - test=clip (bright and dark scenes with clipped lit and guard taps)
+   * - R5
+     - tready low for 40 cycles in a last read drops about 18 beats. If the
+       tlast or tuser beat is among them, every later row of the frame lands in
+       the wrong place.
+     - medium
+     - After the first dropped beat every beat up to the next frame start is
+       dropped, OUTPUT_LOST is set and LOST_FRAMES counts the frame. The
+       interface states how long tready may stay low.
+     - test=outstall (tready low past the rule in mid-row and across a tuser
+       beat, then a whole frame)
+   * - O1
+     - The shadows are copied at a frame start, which was raised as soon as
+       the last beat was popped. About the last 40 pixels of a frame were then
+       unwrapped with the next frame's ratio and scale.
+     - medium
+     - A frame starts, and the copy is taken, only after the previous frame's
+       last pixel has left the output.
+     - test=settings (back-to-back frames with new ratio, scale and blend
+       window)
+   * - O2
+     - A held range of 59,980 and a new range of 10 at equal confidence blend
+       to 29,995, a distance that neither zone measured. Two zero confidences
+       divide 0 by 0.
+     - medium
+     - Ranges are blended only when they differ by less than BLEND_WINDOW.
+       Otherwise, and when both confidences are 0, the pixel of higher
+       confidence passes, the held one on a tie.
+     - test=fusion (wrapped range and zero confidences on the shared row)
+   * - O3
+     - Sixteen iterations without a quadrant stage rotate at most 99.9
+       degrees. I = -1000, Q = 100 (174.3 degrees) comes out at 99.9 degrees
+       with the amplitude scaled by 0.27, and 45% of the circle fails.
+     - medium
+     - A quadrant stage negates I and Q and adds 180 degrees when I is
+       negative, so the pipeline has CORDIC_ITERATIONS + 1 stages. The phase
+       error bound comes from an exhaustive sweep and is stated in the
+       specification.
+     - test=frame (phases in all four quadrants, on both axes and at the
+       extreme codes), test=saturation
+   * - B1
+     - The route from the southwest clock pin to the farthest SRAM clock pin
+       is about 434 um. That is about 265 ps with LVT clock cells at double
+       width, 320 ps behind a clock gate and 395 ps with RVT behind a gate,
+       against a plan of 280 ps and a limit of 350 ps.
+     - high
+     - Insertion delay is planned at 300 ps with LVT clock cells and double
+       width and spacing. SRAM clock pins are never gated, the north row
+       stands in MX and R180 so that its clock pins face the spine, and the
+       chip balances neighbours at 350 ps.
+     - scripts/check_clock_tree.tcl, every clock with SRAM pins, SS and FF,
+       after the tree and after routing
+   * - B2
+     - A late offset of up to 150 ps on a read register gives 280 + 150 =
+       430 ps of insertion delay, over the 350 ps limit, while the read cycle
+       has about 470 ps of slack and needs none.
+     - high
+     - No late offsets. A read path that is measured to need help gets an
+       earlier tap for its bank's SRAM clock pins, which eases SRAM input hold
+       and costs write setup.
+     - scripts/check_clock_tree.tcl, skew schedule with each offset's path,
+       reason and measured slack gain
+   * - B3
+     - A tree fed from the corner pads the western flops by about 170 ps.
+       Padding buffers speed up by 0.52 at FF and repeated wire by 0.77, so a
+       tree balanced at SS spreads by about 43 ps at FF, and the 30 ps match of
+       clk_cfg to clk_core grows by about 40 ps.
+     - medium
+     - One trunk runs from the pin to the centre of the core, with balanced
+       branches from there, so that padding is small. Skew and the clk_cfg
+       match are held at SS and at FF.
+     - scripts/check_clock_tree.tcl, skew per domain and clk_cfg against
+       clk_core at SS and FF
+   * - B4
+     - Eleven macros per row take 183.9 um of the 202.7 um in the eastern two
+       thirds. That leaves 3.1 um channels for 278 pins each, or needs 226 um
+       once 2 um halos are added.
+     - medium
+     - Rows start near x = 74 um, with 6 um pin channels, 2 um back-to-back
+       joints and 2 um halos. The macros obstruct M1 to M4 only, so M5 to M7
+       route over them.
+     - scripts/check_floorplan.tcl in CI, congestion and overflow at the first
+       global route
+   * - S1
+     - At READS = 16 a moving edge gives D = +2000 at phase 0 and -2000 at
+       phase 2 in reads 0 to 11, so I clips at 32767 in read 8. Reads 12 to 15
+       give -500 and +500, and I ends at 28767 against a true 44000. The final
+       field is off the limit, so the pixel is neither counted nor given
+       confidence 0, and its wrong phase can win in fusion.
+     - high
+     - Fixed. Saturation is sticky: once a field reaches plus or minus 32767,
+       later adds keep it until the clear, as they keep the invalid code. The
+       reference model has the same rule.
+     - test=saturation, with this moving-edge case
+   * - S2
+     - A pixel reset falls just before a clk_core edge. Its clk_core reset
+       synchronizer clears asynchronously, so its output falls anywhere in the
+       cycle and reaches the reset logic of the FIFO read pointer and its
+       synchronizers while the unpacker and sequencer run on. Bits can capture
+       0, their next value or a metastable level. The core and configuration
+       resets do the same to each other's synchronous paths. Neither RTL
+       simulation nor timing analysis sees it.
+     - high
+     - Fixed. Two plain flops follow the three asynchronously cleared stages
+       of every reset synchronizer, and every synchronous reset comes from the
+       second, so assertion is clocked as well as release. The minimum reset
+       lengths include the two stages.
+     - test=resets at the minimum length in each phase against every clock,
+       the four-state reset simulation, the clock-domain crossing sign-off
+   * - S3
+     - Zone 16 is open when the core is reset alone. After the 256-cycle
+       sweep the block requests zone 0, and the sensor finishes zone 16, whose
+       beats carry zone bits 0000, read 0, step 0, exactly as zone 0 expects.
+       Sensor rows 113 onward leave as the top of the image, and zones 32, 48
+       and 64 alias the same way. Leftovers from a reset in mid-read abort
+       every new frame instead.
+     - high
+     - Fixed. After the sweep that follows a core reset or an abort, the
+       block holds zone sync until the receiver has seen no beat for TIMEOUT
+       consecutive cycles. TIMEOUT must exceed the sensor's longest gap within
+       a zone.
+     - test=resets (core reset with zone 16 open and the sensor finishing it),
+       test=rowlen (abort followed by leftover beats)
+   * - S4
+     - Frames run continuously at a ratio of 4:5 when software changes to
+       3:4, with a matching scale, in separate writes. A frame start between
+       the M1 and M2 writes runs a whole frame at 3:5 with the old scale. Every
+       range can be wrong with normal confidence and no error.
+     - medium
+     - Fixed. A COMMIT register requests the copy. A frame start copies the
+       whole set only while COMMIT is pending and otherwise keeps its shadows.
+       The first frame start after a core reset copies the whole set always,
+       because the registers keep their values through that reset.
+     - test=settings (a frame start between two writes keeps the old set, and
+       COMMIT brings in the whole new set)
+   * - S5
+     - In test one clock drives all three clock ports, and in capture
+       (scan_en low) FIFO data flops on clk_pix feed clk_core flops through the
+       read multiplexer. clk_core arrives at about 300 ps and clk_pix at about
+       120 ps, so a flop and multiplexer under 180 ps let new data in before
+       the capture edge. Functional mode declares this hold false and shift
+       does not exercise it.
+     - medium
+     - No change to the design. Capture pulses clk_pix apart from clk_core and
+       clk_cfg, stated as a rule for pattern generation in the integration
+       notes. Shift keeps the one test clock.
+     - Swiftlet-DPE integration notes, Section 4. The scan shift simulation
+       through every chain and the shift-mode sign-off cover shift.

@@ -1,0 +1,898 @@
+==========================
+Swiftlet-DPE specification
+==========================
+
+1 Design overview
+=================
+
+Swiftlet-DPE turns the two-tap samples of a 640 by 480 iToF sensor into depth
+pixels. A line illuminator lights one stripe of eight rows (a zone) at a time,
+and the sensor reads each zone as eight phase steps, two modulation frequencies
+at four phases each, up to 16 times. Every read starts with the two unlit guard
+rows that border the stripe. The block subtracts the guard-row background from
+every lit sample, accumulates I and Q per pixel and frequency in SRAM, and on
+the zone's last read converts the sums into range, amplitude and confidence.
+Adjacent zones share one sensor row, which is blended by confidence, and the
+depth image leaves in raster order on AXI4-Stream.
+
+The block is one flat level, swiftlet_dpe, built in ASAP7 for 1.125 GHz at the
+SS corner (0.63 V, 100 C). It holds about 50,000 standard cells and 24
+fakeram_256x64 macros. It is not partitioned, because the accumulate loop joins
+the lane logic and 20 macros in one three-cycle read-modify-write that a
+partition boundary would cut.
+
+The data path runs from west to east through the units of Table 1. Each module
+is one file, and the instance names are those of the top level.
+
+.. table:: Table 1. Units
+
+   ==================  =================================  ==========  ===============================================
+   Unit                Module and instances               Clock       Function
+   ==================  =================================  ==========  ===============================================
+   Pixel receiver      dpe_pix_rx (u_pix_rx)              clk_pix     registers the pixel bus, writes the FIFO
+   Crossing FIFO       dpe_cdc_fifo (u_cdc_fifo)          both        112 bits, 8 entries, Gray pointers
+   Unpacker            dpe_unpack (u_unpack)              clk_core    pops one beat per even cycle, splits the lanes
+   Background          dpe_background (u_background0/1)   clk_core    guard-row sums, subtraction, tap difference
+   Accumulate lane     dpe_accum_lane (u_accum_lane0/1)   clk_core    even and odd banks, read-add-write, clear
+   CORDIC              dpe_cordic (u_cordic0_f1 ...)      clk_core    phase and magnitude, four pipelines
+   Unwrap              dpe_unwrap (u_unwrap0/1)           clk_core    two-frequency unwrapping to range
+   Confidence          dpe_confidence (u_confidence0/1)   clk_core    amplitude against background
+   Fusion              dpe_fusion (u_fusion0/1)           clk_core    shared-row SRAM, blending by confidence
+   Output              dpe_out (u_out)                    clk_core    raster merge, 16-entry FIFO, register slice
+   Zone sequencer      dpe_zone_seq (u_zone_seq)          clk_core    zone sync, tag checks, sweep, shadows, status
+   Control registers   dpe_csr (u_csr)                    clk_cfg     AXI4-Lite slave and register file
+   ==================  =================================  ==========  ===============================================
+
+Four wrappers hold the cells that synthesis must keep as they are:
+dpe_sram_256x64 (one fakeram_256x64), dpe_clock_gate (one
+ICGx2_ASAP7_75t_L), dpe_sync (two-stage synchronizer) and dpe_reset_sync.
+The ports and registers are specified in the Swiftlet-DPE interface, and the
+chip's obligations in the Swiftlet-DPE integration notes.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Three clocks enter the block, as Table 2 lists. Setup uncertainty is 3% of each
+period and hold uncertainty is 8 ps.
+
+.. table:: Table 2. Clocks
+
+   =========  =================================  =========  ===========  ======================================
+   Clock      Source and pin                     Frequency  Period       Relation
+   =========  =================================  =========  ===========  ======================================
+   clk_core   chip PLL, south edge, west end     1.125 GHz  888.889 ps   reference
+   clk_cfg    same PLL, pin beside clk_core      562.5 MHz  1777.778 ps  synchronous 1:2, phase-aligned at pins
+   clk_pix    sensor receiver, west edge         500 MHz    2000 ps      asynchronous to both
+   =========  =================================  =========  ===========  ======================================
+
+Paths between clk_core and clk_cfg are timed in both directions as synchronous
+paths of one clk_core period, so no synchronizer stands between them. Crossings
+to and from clk_pix use the Gray-pointer FIFO and dpe_sync instances
+(u_sync_accept, u_sync_active, u_sync_drop). Their paths are bounded by a
+maximum delay of one clk_core period, with the hold side false.
+
+A free-running phase bit in the sequencer splits clk_core cycles into even
+(phase 0) and odd ones. It is cleared by the core reset and toggles every
+cycle. Lanes issue pairs only in even cycles.
+
+2.2 Reset synchronizer and domains
+----------------------------------
+
+Each reset input is active low and asynchronous. It enters its domain through a
+dpe_reset_sync, which holds three flops with asynchronous clear followed by two
+plain flops. The plain stages make both the assertion and the release of the
+synchronized reset (srst_n) synchronous to the clock, so that no logic sees an
+edge that starts at an asynchronous port. The three cleared stages are the only
+asynchronous flops in the design, and every other flop resets synchronously
+from srst_n. After an assertion srst_n is low within two clock edges. After a
+release it rises on the fifth edge, or on the sixth when the release falls
+inside the first stage's recovery window. In test_mode the synchronizer is
+bypassed and srst_n follows the reset port.
+
+Four synchronizers make the reset domains of Table 3.
+
+.. table:: Table 3. Reset domains
+
+   ==============  ========  =========================  ===================================================
+   Reset           Clock     Source                     Logic it clears
+   ==============  ========  =========================  ===================================================
+   core_srst_n     clk_core  rst_core_n                 all clk_core logic apart from the FIFO read side
+   fifo_rd_srst_n  clk_core  rst_core_n AND rst_pix_n   FIFO read pointer and its pointer synchronizers
+   pix_srst_n      clk_pix   rst_core_n AND rst_pix_n   receiver, DROP_COUNT, FIFO write side
+   cfg_srst_n      clk_cfg   rst_cfg_n                  dpe_csr: AXI4-Lite slave, registers, COMMIT pending
+   ==============  ========  =========================  ===================================================
+
+The core domain holds the shadow registers, the error bits and every status
+counter apart from DROP_COUNT. Because both sides of the crossing FIFO take the
+AND of the core and pixel resets, either reset clears the whole FIFO, and both
+pointers stay cleared until both resets have been released.
+
+2.3 Each reset alone and together
+---------------------------------
+
+Table 4 gives what each reset clears and what keeps running.
+
+.. table:: Table 4. Effect of each reset
+
+   ================  ======================================  =========================  ==============================================
+   Reset             Cleared                                 Keeps running              Outcome
+   ================  ======================================  =========================  ==============================================
+   rst_core_n alone  core, FIFO, receiver, DROP_COUNT        registers and AXI4-Lite    frame lost, outputs idle, then sweep and quiet
+   rst_pix_n alone   receiver, FIFO, DROP_COUNT              core, registers            PIX_RESET abort in the zone state, else none
+   rst_cfg_n alone   registers, COMMIT pending, AXI4-Lite    core, receiver, frame      frame completes, no next frame (ENABLE is 0)
+   all together      everything                              nothing                    as at power-up
+   ================  ======================================  =========================  ==============================================
+
+A core reset clears the receiver and its drop counter as well, because the
+receiver's reset is the AND of both resets. A core reset leaves COMMIT pending
+as it was. After a core reset the outputs stay idle until the sweep
+(Section 7.1) and the quiet period (Section 7.6) are over, and the first frame
+start copies every shadowed register whether or not COMMIT is pending, so that
+the shadows again match the registers. That copy clears a pending COMMIT. A
+core reset does not count as an abort.
+
+The core sees a pixel reset alone as fifo_rd_srst_n falling while core_srst_n
+is high. In the sequencer's zone state, which lasts from the zone sync of a
+frame's zone 0 until the last beat of its last zone or an abort, this raises
+the PIX_RESET error and runs the abort of Section 7.5. In every other state
+(drain, abort wait, sweep, quiet period and idle) a pixel reset clears the
+receiver and the FIFO and nothing else. When the two resets are asserted
+together, fifo_rd_srst_n may fall one cycle before core_srst_n, and a PIX_RESET
+error that this raises is cleared by the core reset in the next cycle. When
+they are released at different times, the core may leave reset while the FIFO
+read side is still held. This raises no error, and the sequencer starts no
+frame until the FIFO read side is out of reset.
+
+A configuration reset alone sets every register to its reset value and clears
+COMMIT pending. The frame in progress keeps its shadows and completes, and the
+shadows keep their values until a frame start finds COMMIT pending. TIMEOUT is
+live, so the core uses its reset value (0x1000) at once. CTRL.ENABLE is 0 after
+the reset, so no new frame starts until software sets it again. The core's
+status and counters are not disturbed, and DROP_COUNT reads the receiver's
+count again after the synchronizer has refilled.
+
+No port accepts a transfer while the logic behind it is in reset. The
+Swiftlet-DPE interface, Section 8, gives the port behaviour in and after each
+reset.
+
+2.4 Minimum reset length
+------------------------
+
+A reset must stay low until every domain that it clears has taken its
+synchronous reset. Table 5 derives this in cycles of the clock of each domain.
+The assertion clears the three asynchronous stages at once, the two plain
+stages take two edges to pass it to srst_n, and the logic clears on the next
+edge. One cycle is added for the unknown phase of the assertion against the
+clock.
+
+.. table:: Table 5. Minimum reset length
+
+   ==============================================  =========  =========  =========
+   Step                                            clk_core   clk_cfg    clk_pix
+   ==============================================  =========  =========  =========
+   edges until srst_n is low (plain stages)        2          2          2
+   edge at which the logic clears                  1          1          1
+   margin for the phase of the assertion           1          1          1
+   cycles per cleared clock                        4          4          4
+   time                                            3.56 ns    7.11 ns    8.00 ns
+   rst_core_n (clears clk_core and clk_pix)        9 cycles   none       4 cycles
+   rst_pix_n (clears clk_core and clk_pix)         9 cycles   none       4 cycles
+   rst_cfg_n (clears clk_cfg)                      none       4 cycles   none
+   ==============================================  =========  =========  =========
+
+rst_core_n and rst_pix_n must therefore stay low for at least 8.0 ns, which is
+4 clk_pix cycles and 9 clk_core cycles. rst_cfg_n must stay low for at least
+7.11 ns, which is 4 clk_cfg cycles. Both FIFO sides are then in reset together
+for at least one edge of each clock. A shorter pulse is outside this
+specification.
+
+2.5 Modes
+---------
+
+Two modes are signed off, as Table 6 lists.
+
+.. table:: Table 6. Modes
+
+   =====  =====================================================================  =======  =========
+   Mode   Clocks                                                                 scan_en  test_mode
+   =====  =====================================================================  =======  =========
+   func   clk_core, clk_cfg and clk_pix as in Table 2                            0        0
+   shift  one 200 MHz test clock, clk_scan (5.0 ns), on all three clock ports    1        1
+   =====  =====================================================================  =======  =========
+
+The corners are the kit's SS, TT and FF, with 5% OCV on cells and nets. The
+SRAMs have a typical view only and carry 10%. Scan capture is not a timed mode.
+It pulses clk_pix apart from clk_core and clk_cfg, because paths between
+clk_pix and the other clocks have no hold check (Swiftlet-DPE integration
+notes, Section 4).
+
+3 Pixel word and tag
+====================
+
+A beat on pix_data[95:0] holds four pixels of the same row. Pixel i (0 to 3) of
+beat k is column 4k+i. Its tap A is pix_data[24i+11:24i] and its tap B is
+pix_data[24i+23:24i+12], both 12-bit unsigned. A row is 160 beats.
+
+The tag pix_tag[15:0] gives the position of the beat, as Table 7 lists.
+
+.. table:: Table 7. Pixel tag
+
+   =======  ==============  ================================================
+   Bits     Field           Value
+   =======  ==============  ================================================
+   15       start of row    1 on the first beat of a row, else 0
+   14       guard row       1 on guard rows, 0 on lit rows
+   13:11    row index       guard row 0 or 1, lit row 0 to 7
+   10:8     phase step      0 to 7
+   7:4      read index      0 to READS-1
+   3:0      zone            zone[3:0]
+   =======  ==============  ================================================
+
+Within a zone, each read r from 0 to READS-1 holds the steps s from 0 to 7 in
+turn, and each step sends guard row 0, guard row 1 and then lit rows 0 to 7.
+Guard row 0 of zone z is sensor row 7z, guard row 1 is sensor row 7z+9, and
+lit row j is sensor row 7z+1+j.
+
+The sequencer knows the expected position of every beat, and the unpacker
+counts the pairs of each row from its start of row. A start of row before the
+row's 160 beats are complete is a row-length fault (short row), and so is a
+beat after the 160th without a new start of row (long row). Any other field
+that differs from the expected position is a tag fault. The pair count runs on
+from the previous zone, so a zone whose first beat lacks its start of row gives
+a row-length fault after a complete row and a tag fault otherwise, as after a
+core reset. The unpacker drops every beat past pair 159, so no address beyond
+the bank is formed.
+
+4 Data path numerics
+====================
+
+The reference model and the RTL agree bit for bit on everything in this
+section.
+
+4.1 Lanes
+---------
+
+Lane L (0 or 1) takes pixels 2L (the even column, or even pixel) and 2L+1 (the
+odd column) of each beat. Its pair index k is the beat's index in its row,
+0 to 159. The unpacker passes the four taps of each lane as
+{odd B, odd A, even B, even A}.
+
+4.2 Background
+--------------
+
+Each lane keeps one background word per pair k at SRAM address k. The word
+holds four fields of 14 bits, each a clip flag (bit 13) above a 13-bit sum.
+
+.. table:: Table 8. Background word
+
+   ======  =====================
+   Bits    Field
+   ======  =====================
+   13:0    even column, tap A
+   27:14   even column, tap B
+   41:28   odd column, tap A
+   55:42   odd column, tap B
+   63:56   zero
+   ======  =====================
+
+Guard row 0 writes each field as {raw >= SAT_LEVEL, raw} and reads nothing.
+Guard row 1 reads the word and writes {flag OR (raw >= SAT_LEVEL), sum + raw}.
+
+A lit sample of a column uses the word read for it. With sum_A and sum_B the
+column's two sums and A and B its raw taps::
+
+   half_A = sum_A >> 1                 half_B = sum_B >> 1
+   a = A - half_A                      b = B - half_B           (14-bit signed)
+   D = a - b                           S = a + b                (D in -8190..8190)
+   BG = sum_A + sum_B                  (14-bit unsigned, 0..16380)
+
+The sample is invalid when A >= SAT_LEVEL, B >= SAT_LEVEL, or either clip flag
+of its column is set. Each invalid lit sample adds 1 to CLIP_COUNT (16 bits,
+saturating), counted over both pixels of both lanes.
+
+The lane adds max(S, 0) of every valid lit sample into a 32-bit saturating
+intensity total for the zone. A zone completes with the last lit sample of its
+final step, and INTENSITY then takes the sum of both lanes' totals, saturating
+at 2^32-1. A zone aborted before its last beat has been accepted never
+completes and leaves INTENSITY as it was.
+
+4.3 Accumulation
+----------------
+
+Pixel (lit row r, pair k) has index 160r+k. Its word lies in SRAM index/256 (0
+to 4) at address index mod 256, in the bank of its parity (even or odd pixel)
+of its lane. The word holds I1 in bits 15:0, Q1 in 31:16, I2 in 47:32 and Q2 in
+63:48, each 16-bit two's complement.
+
+Step s selects the frequency by s[2] (0 for I1 and Q1, 1 for I2 and Q2) and the
+field and sign by the phase p = s[1:0]. Phase 0 adds D to I, phase 1 adds D to
+Q, phase 2 subtracts D from I and phase 3 subtracts D from Q. Only that field
+changes. The touched field F with contribution c (+D or -D) is updated as
+follows::
+
+   if F == -32768                 keep -32768         (invalid code)
+   else if the sample is invalid  -32768
+   else if F == +32767 or -32767  keep F              (saturated, sticky)
+   else                           clamp(F + c, -32767, +32767)
+
+Both the invalid code and saturation are sticky until the field is cleared, so
+a sum that has reached a limit never moves off it. The rule depends on arrival
+order, and the model follows arrival order.
+
+On the final read (read index READS-1, step 7, lit rows) the updated word goes
+to finalize and the lane writes 0 instead of it, so the same write clears the
+accumulator. After a core reset and after an abort, the sequencer writes 0 to
+all 256 addresses of all 20 accumulator SRAMs in parallel (the sweep, 256
+cycles).
+
+A pixel is saturated for finalize when any of its four fields is 32767, -32767
+or -32768. Frequency 1 reports I1 or Q1 (fin_sat1), frequency 2 reports I2 or
+Q2 (fin_sat2), and the pixel's flag is their OR.
+
+4.4 CORDIC
+----------
+
+Four vectoring CORDIC pipelines (two lanes by two frequencies) turn (I, Q) into
+phase and magnitude. The number of iterations N is the parameter
+CORDIC_ITERATIONS (Section 12). The inputs are 16-bit signed. x and y are
+19-bit two's complement and z is a 16-bit binary angle (65536 per turn) that
+wraps. The quadrant stage and each iteration i from 0 to N-1 are::
+
+   quadrant:   if I < 0:  x = -I, y = -Q, z = 0x8000
+               else:      x =  I, y =  Q, z = 0
+   iteration:  if y >= 0: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]
+               else:      x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]
+
+ATAN[i] = round(65536 atan(2^-i) / 2 pi), rounded half up, as 16-bit
+constants. For i = 0 to 14 they are 8192, 4836, 2555, 1297, 651, 326, 163, 81,
+41, 20, 10, 5, 3, 1, 1, and from i = 15 on they round to 0. The outputs are the
+phase z (16-bit unsigned) and the magnitude x (19-bit, never negative, scaled
+by the CORDIC gain of 1.64676 at N = 16). Each pipeline has N+1 stages and a
+latency of exactly N+1 cycles.
+
+The phase error bound comes from an exhaustive sweep of a bit-exact emulation
+of these formulas over every input pair except (0, 0), which covers all four
+quadrants, both axes and the extreme codes. The error is the wrapped
+difference between z and atan2(Q, I), in LSB of the 16-bit angle. Table 9 gives
+the worst error overall and above three input magnitudes, sqrt(I^2 + Q^2), in
+LSB with degrees in parentheses.
+
+.. table:: Table 9. CORDIC phase error, worst case
+
+   =================  ===============  ===============  ===============  ===============
+   CORDIC_ITERATIONS  All inputs       magnitude >= 64  >= 1024          >= 16384
+   =================  ===============  ===============  ===============  ===============
+   12                 6629 (36.41)     509.8 (2.800)    43.1 (0.237)     8.09 (0.0444)
+   16                 6634 (36.44)     514.8 (2.828)    48.1 (0.264)     4.80 (0.0264)
+   18                 6634 (36.44)     514.8 (2.828)    48.1 (0.264)     4.80 (0.0264)
+   =================  ===============  ===============  ===============  ===============
+
+The worst case overall is I = -2, Q = 1. The error is largest for vectors of a
+few LSB, where the shifts truncate to nothing, and such pixels have an
+amplitude near zero. Up to a magnitude of about 4096 the truncating shifts
+dominate, which is why 16 iterations do slightly worse there than 12. Above it
+the table's rounding and the last angle dominate. Iterations from i = 15 on add
+no angle, so the phase is the same for every value from 15 to 18. The largest
+magnitude of x or y reached in the sweep is 76,315, well inside the 19-bit
+range. For input magnitudes of 1024 or more the output x lies within 1.2% of
+the gain times the input magnitude at N = 16.
+
+4.5 Unwrap
+----------
+
+Each lane's unwrap unit takes the phases p1 and p2 (16-bit) of the two
+frequencies and the ratio M1:M2 from FREQ_RATIO (4 bits each, used as
+written)::
+
+   e     = M2 * p1 - M1 * p2                  (signed)
+   k     = (e + 32768) >>> 16                 (arithmetic shift)
+   n1    = UNWRAP_TABLE[k & 31]               (4 bits, written by software)
+   U     = n1 * 65536 + p1                    (20 bits)
+   range = (U * RANGE_SCALE) >> 20            (16 bits)
+
+For a distance at which frequency 1 has made n1 whole turns and frequency 2 has
+made n2, k equals M1 n2 - M2 n1 apart from noise. Software fills the entry at
+(M1 n2 - M2 n1) & 31 with n1 for every pair (n1, n2) that the distance range
+allows. At 4:5 the unambiguous range holds eight pairs, which give entries 0,
+4, 31, 3, 30, 2, 29 and 1 the values 0, 0, 1, 1, 2, 2, 3 and 3.
+
+4.6 Confidence
+--------------
+
+Each lane's confidence unit takes the two magnitudes, the pixel's background BG
+and its saturation flag::
+
+   A    = (mag1 + mag2) >> 1
+   amp  = min(255, A >> AMP_SHIFT)
+   c    = (A >> CONF_SHIFT) - ((BG * BG_WEIGHT) >> 6)      (signed)
+   conf = clamp(c, 0, 255)
+
+A saturated pixel gets conf = 0 and adds 1 to SAT_COUNT (16 bits, saturating).
+Its range and amplitude are computed as usual. The pixel word is range in bits
+15:0, amp in 23:16 and conf in 31:24.
+
+4.7 Fusion
+----------
+
+Zone z gives image rows 7z+j for its local rows j = 0 to 6. Local row 7 is the
+next zone's local row 0. It is written to the lane's shared-row SRAM (pair k at
+address k, even pixel in bits 31:0, odd pixel in 63:32) and held. In zone z > 0,
+local row 0 is blended with the held row. In the frame's last zone, local row 7
+passes out directly as image row 7 ZONES, so a frame has 7 ZONES + 1 rows of
+640 pixels. Zone 0's local row 0 passes unchanged.
+
+A held pixel h and a new pixel n (range r, amplitude a, confidence c) give::
+
+   if c_h == 0 and c_n == 0:           h
+   else if |r_n - r_h| < BLEND_WINDOW: q = floor(c_n * 256 / (c_h + c_n))        (0..256)
+                                       r = r_h + (((r_n - r_h) * q) >>> 8)
+                                       a = a_h + (((a_n - a_h) * q) >>> 8)
+                                       c = max(c_h, c_n)
+   else:                               the pixel of higher confidence, h on a tie
+
+Fusion has the same latency for every row, blended or not, so both lanes stay
+in step. It reads the shared-row SRAM in even cycles and writes it in odd ones.
+
+4.8 Output and raster order
+---------------------------
+
+An output beat carries two pixels of one lane pair, the even column in bits
+31:0 and the odd column in 63:32. For each image row, for k from 0 to 159, lane
+0 pair k leaves before lane 1 pair k, which is raster order (columns 4k to
+4k+3). m_axis_tlast marks lane 1 pair 159 of every row, and m_axis_tuser marks
+lane 0 pair 0 of image row 0. Beats pass a 16-entry FIFO of {tuser, tlast,
+data} and then an AXI4-Stream register slice. The output never stalls the
+lanes. A beat that finds the FIFO full is dropped, and so is every later beat
+up to the next frame start (Section 7.5).
+
+A pair of the final read reaches dpe_out CORDIC_ITERATIONS + 24 clk_core
+cycles after it enters its lane (lane_valid), which is 40 cycles at 16
+iterations and at most 42. The latency is the same for every row. With the
+output empty and m_axis_tready high, a final-read beat popped from the crossing
+FIFO in cycle t gives its lane 0 output beat (m_axis_tvalid high) in cycle
+t + CORDIC_ITERATIONS + 28 and its lane 1 beat one cycle later, unless fusion
+holds its row.
+
+5 Memories
+==========
+
+All 24 macros are fakeram_256x64. Each is single-port, 16.72 um wide and
+42.0 um tall, with every signal pin on the west edge on M4 in orientation R0.
+Its clock-to-output time is 218 ps, and its setup and hold times are 50 ps.
+Read data appears in the cycle after the read. Table 10 gives their use.
+
+.. table:: Table 10. Memories
+
+   ====================  ======================================  =====  ==========  =====================
+   Use                   Instances                               Count  Words used  Word
+   ====================  ======================================  =====  ==========  =====================
+   Accumulators, lane 0  u_accum_lane0 u_even0..4, u_odd0..4     10     1280 each   I1, Q1, I2, Q2
+   Accumulators, lane 1  u_accum_lane1 u_even0..4, u_odd0..4     10     1280 each   I1, Q1, I2, Q2
+   Background            u_background0/1 u_sram                  2      160         two columns, two taps
+   Shared row            u_fusion0/1 u_sram                      2      160         two pixels
+   ====================  ======================================  =====  ==========  =====================
+
+The 1280 words of a bank are eight rows of 160 pixels, which fill four SRAMs
+and a quarter of the fifth. The SRAM clock pins are never gated, and ce_in
+gates each access.
+
+Each lane issues a pair only in an even cycle t. The even pixel's accumulator
+read issues at t and the odd pixel's at t+1, and each write-back issues three
+cycles after its read, as Table 11 shows.
+
+.. table:: Table 11. Bank schedule of one pair
+
+   =====  ===========================  ===========================
+   Cycle  Even pixel (even bank)       Odd pixel (odd bank)
+   =====  ===========================  ===========================
+   t      SRAM read
+   t+1    read register                SRAM read
+   t+2    saturating add, write reg.   read register
+   t+3    SRAM write                   saturating add, write reg.
+   t+4                                 SRAM write
+   =====  ===========================  ===========================
+
+The even bank is therefore read only in even cycles and written only in odd
+ones, and the odd bank the other way round. A single-port bank never meets a
+read and a write in one cycle, whatever the gaps between pairs. The write must
+issue an odd number of cycles after its read so that it lands in a cycle that
+the next read leaves free. One cycle is not possible, because the read data
+appears only in the cycle after the read. Three cycles give the macro's output
+and input each a cycle of their own (read register, then add into the write
+register), and the requirements allow no more, so the loop cannot be cut
+deeper. The same pixel is next read nine rows (1440 beats) later, so the loop
+needs no bypass.
+
+The background and shared-row SRAMs follow the same rule, with reads in even
+cycles and writes in odd ones. The background read of a pair issues an even
+number of cycles before its accumulator read.
+
+6 Throughput
+============
+
+The sensor delivers one beat of four samples per clk_pix cycle, 2.0 Gsample/s
+in a burst. The unpacker pops one beat in every even clk_core cycle, 562.5
+Mbeat/s, and the two lanes together take 2.25 Gsample/s. The margin is 12.5%,
+so the crossing FIFO holds only the beats in flight through its pointer
+synchronizers, and the block never back-pressures the sensor. There is no
+pixel ready. While the core does not accept beats, or when the FIFO is full,
+the receiver drops each beat and counts it in DROP_COUNT.
+
+During the final read's lit rows the output receives 8/9 of a beat per
+clk_core cycle and can send one, so it keeps up while m_axis_tready is high.
+The Swiftlet-DPE interface, Section 4, states how long tready may stay low.
+
+The testbench's workload run measures the sustained rate over a sensor burst
+and prints the figure burst_msps, which must be at least 2000.
+
+7 Control
+=========
+
+7.1 Start-up
+------------
+
+When the core leaves reset, the sequencer runs the sweep (Section 4.3) with
+STATUS.SWEEPING set and then the quiet period (Section 7.6). It then waits
+for a frame start.
+
+7.2 Frame start and commit
+--------------------------
+
+A frame starts when all of these hold:
+
+* after a core reset or an abort, the sweep and the quiet period are over,
+* CTRL.ENABLE is 1,
+* the FIFO read side is out of reset,
+* the output is empty and idle, which means that the previous frame's last
+  pixel has left m_axis and its drain (Section 7.4) is over.
+
+At the frame start the sequencer copies every shadowed register (ZONES, READS,
+SAT_LEVEL, FREQ_RATIO, RANGE_SCALE, UNWRAP0 to UNWRAP3, BLEND_WINDOW, CONF)
+into its shadows if COMMIT is pending, and the copy clears the pending flag.
+Without a copy the shadows keep their values. The first frame start after a
+core reset copies them whether or not COMMIT is pending, and this copy also
+clears the flag. A COMMIT written while the core is in reset sets the flag at
+once, and only a clk_cfg reset clears it otherwise. The frame then runs on its
+shadows alone, so a register write during a frame takes effect at the next
+frame start that follows a COMMIT, and several writes take effect together.
+ZONES is used as 1 for a value of 0 and as 68 for values above 68, and READS
+as 1 for 0 and as 16 for values above 16.
+
+At every frame start the sequencer raises zone sync for zone 0 with
+zs_frame_start, adds 1 to FRAME_COUNT and ends any output cut. Because the
+frame start waits for the previous frame's last pixel, finalize, fusion and
+output never see the next frame's settings.
+
+CTRL.ENABLE is read only at a frame start. Clearing it lets the frame in
+progress complete.
+
+7.3 Zone sequencing
+-------------------
+
+zs_valid is a one-cycle pulse that asks the sensor for zone zs_zone[6:0]. The
+zone is open, and the core accepts its beats, from zs_valid until its last beat
+(read READS-1, step 7, lit row 7, pair 159) has been popped and checked, or
+until an abort. The last beat is checked in the cycle after it is popped, and
+the next zone's zs_valid is high in the cycle after that check, so the zones
+of a frame run back to back. The sensor's first beat of a zone must come no
+earlier than 8 clk_pix cycles after zs_valid (Swiftlet-DPE interface,
+Section 2).
+
+The accept flag (core_accepts) is set while a zone is open. It stays set from
+one zone of a frame to the next, because the next zone opens in the cycle in
+which the current one closes, and it falls after the frame's last zone or at
+an abort. It reaches the receiver through u_sync_accept. The receiver writes
+the FIFO only while the flag is set and the FIFO is not full, and otherwise
+drops the beat and adds 1 to DROP_COUNT.
+
+Outside an open zone the unpacker pops beats during the drain (Section 7.4),
+the abort wait and the sweep, and the sequencer discards them. This removes
+the beats written in the few clk_pix cycles before a falling flag reaches the
+receiver. In the quiet period and while idle the unpacker does not pop. The
+FIFO is empty then, because the receiver stops writing a few clk_pix cycles
+after the flag falls, well before the drain or the sweep ends.
+
+7.4 Drain
+---------
+
+After the last zone's last beat has been checked, the sequencer stays in the
+drain for DRAIN = 64 clk_core cycles. The frame then ends and
+STATUS.FRAME_ACTIVE falls. The next frame starts once the output is also empty
+and the other conditions of Section 7.2 hold. The last pair enters dpe_out
+CORDIC_ITERATIONS + 25 cycles after the check (Section 4.8), at most 43, so it
+is inside dpe_out when the drain ends and the empty test sees it.
+
+7.5 Errors and abort
+--------------------
+
+The conditions of Table 12 abort the frame. Only the first faulty cycle of a
+zone is recorded, because the zone closes at once.
+
+.. table:: Table 12. Abort causes
+
+   ============  =====  ==============================================================
+   ERROR bit     Bit    Condition
+   ============  =====  ==============================================================
+   TAG           0      a popped beat differs from its expected position
+   ROW_LENGTH    1      a popped beat makes a row short or long (Section 3)
+   PIX_RESET     2      fifo_rd_srst_n falls while the sequencer is in its zone state
+   TIMEOUT       3      no beat popped for TIMEOUT cycles while a zone is open
+   ============  =====  ==============================================================
+
+The timeout counter starts at zone sync and restarts at every popped beat, so
+TIMEOUT must also cover the time from zone sync to the zone's first popped
+beat. TIMEOUT = 0 turns both the timeout and the quiet period off.
+
+An abort closes the zone, cuts the output, sets the ERROR bit and adds 1 to
+ABORT_COUNT. The sequencer then waits 16 cycles, so that the closed flag
+reaches the receiver, runs the sweep and the quiet period, and starts a new
+frame at zone 0 when the conditions of Section 7.2 hold. A pixel reset during
+this sequence clears the receiver and the FIFO, raises no error and leaves the
+sequence running. The cut lets beats already in the output FIFO and register
+slice leave, and drops every later beat up to the next frame start, so the
+consumer sees a frame that stops short and then a beat with m_axis_tuser.
+Beats dropped by a cut are not counted.
+
+A beat that finds the output FIFO full sets OUTPUT_LOST (bit 4) and starts the
+same output drop, and LOST_FRAMES adds 1 once for the frame. This does not
+abort the frame. Input and finalize go on, and the next frame is whole if
+tready allows.
+
+7.6 Quiet period
+----------------
+
+After a core reset or an abort, the sensor may still finish the zone it was
+sending, and its beats would carry the tag of zone 0 of a new frame when their
+zone number is 16, 32, 48 or 64. The sequencer therefore holds zone sync until
+the receiver has seen no pix_valid beat for TIMEOUT consecutive clk_core
+cycles. The receiver drives an active level, which stays high for 8 clk_pix
+cycles after each pix_valid beat, and u_sync_active brings it into clk_core.
+The quiet count starts when the sweep ends, clears on every cycle in which the
+level is high or the FIFO read side is in reset, and must reach TIMEOUT before
+zone sync for zone 0. A receiver held in reset drives the level low, so
+without the second condition a long pixel reset would pass for silence. TIMEOUT must
+therefore be longer than the sensor's longest gap between beats within a zone.
+The quiet period does not apply between the frames of normal operation.
+
+8 Register map summary
+======================
+
+The registers lie in clk_cfg behind a 32-bit AXI4-Lite slave with a 12-bit
+byte address. Table 13 lists them, and the Swiftlet-DPE interface, Section 6,
+gives every field, reset value and access rule.
+
+.. table:: Table 13. Registers
+
+   ==============  ============  =========  ====================================
+   Address         Name          Access     Content
+   ==============  ============  =========  ====================================
+   0x000           ID            RO         0x44504531
+   0x004           CTRL          RW         ENABLE
+   0x008           COMMIT        W1S, RO    copy request, pending
+   0x00C           ZONES         RW, S      zones per frame
+   0x010           READS         RW, S      reads per zone
+   0x014           SAT_LEVEL     RW, S      raw clip level
+   0x018           FREQ_RATIO    RW, S      M1, M2
+   0x01C           RANGE_SCALE   RW, S      range scale
+   0x020 to 0x02C  UNWRAP0..3    RW, S      unwrap table
+   0x030           BLEND_WINDOW  RW, S      blend window
+   0x034           CONF          RW, S      AMP_SHIFT, CONF_SHIFT, BG_WEIGHT
+   0x038           TIMEOUT       RW         timeout and quiet length
+   0x040           STATUS        RO         frame, zone, sweep state
+   0x044           ERROR         W1C        sticky error bits
+   0x048 to 0x060  counters      RO         drops, clips, saturation, frames
+   ==============  ============  =========  ====================================
+
+S marks a shadowed register, which the core copies at a frame start with
+COMMIT pending and at the first frame start after a core reset. The error
+clear and the COMMIT pending clear cross between clk_cfg and clk_core by toggle
+flags on timed synchronous paths. A reset of either domain, or of both, raises
+no false clear. The core's COMMIT toggle returns to 0 in a core reset, and the
+register side ignores it while the core is in reset. The clear mask returns to
+0 in a clk_cfg reset. Any other toggle difference that a reset leaves behind
+meets a PENDING flag or ERROR bits that the same reset has cleared.
+
+9 Timing budget
+===============
+
+Table 14 estimates the main single-cycle paths at SS with 5% OCV on cells and
+wires, against the clk_core period less its setup uncertainty (888.9 - 26.7 =
+862.2 ps). SRAM timing carries 10%.
+
+.. table:: Table 14. Timing budget of internal paths at SS
+
+   ================================  ======================================================  ========  ======
+   Path                              Parts (ps)                                              Estimate  Slack
+   ================================  ======================================================  ========  ======
+   SRAM read to read register        240 clock to output, 63 bank mux, 63 wire, 25 setup     391 ps    471 ps
+   Read register to write register   320 select, saturating add and clear, 5% OCV            336 ps    526 ps
+   Write register to SRAM            125 clock to output and buffer tree, 5% OCV, 55 setup   186 ps    676 ps
+   One CORDIC stage                  270 for a 19-bit add with sign select, 5% OCV           284 ps    578 ps
+   ================================  ======================================================  ========  ======
+
+Table 15 gives the time left for the block's own logic on paths that meet a
+port or another clock. The external delays count from the mean clock arrival
+at the registers.
+
+.. table:: Table 15. Budgets at the ports and between clocks
+
+   ======================================  ==================================================  =========
+   Path                                    Derivation (ps)                                     Available
+   ======================================  ==================================================  =========
+   clk_cfg to clk_core, either way         888.9 less 26.7 uncertainty                         862 ps
+   m_axis_tready port to register          862 less 440 input delay                            422 ps
+   register to m_axis_* ports              862 less 440 output delay                           422 ps
+   register to zs_* ports                  862 less 310 output delay                           552 ps
+   pix_* ports to register                 2000 less 60 uncertainty and 800 input delay        1140 ps
+   s_axil_* ports to register and back     1777.8 less 53.3 uncertainty and 950 delay          774 ps
+   crossings to and from clk_pix           maximum delay of one clk_core period                889 ps
+   ======================================  ==================================================  =========
+
+The AXI4-Lite input and output delays together exceed the clk_cfg period, so no
+path may run from an AXI4-Lite input straight to an output, and every AXI4-Lite
+output comes from a flop or is constant.
+
+The read cycle keeps about 470 ps only if the macros and the read registers
+are clocked together. The SRAM clock pins therefore hang on the register tree
+near each bank. No late offset is planned, because one on a read register would
+add to an insertion delay already near 350 ps. A read path that is measured to
+need help gets an earlier tap for its bank's SRAM clock pins instead. This
+eases hold at the SRAM inputs and costs write setup, which has about 676 ps to
+spare. Each offset stays within 150 ps of nominal and is listed with its path,
+reason and measured slack gain in the skew schedule. Hold at the SRAM inputs
+(55 ps plus skew at FF) is fixed on each bank's address and write-data trunk,
+before its five-way fanout, not at each pin.
+
+10 Floorplan
+============
+
+The core is a rectangle of aspect 2:1, east to west. Its area is the standard
+cell area plus the macro area, divided by the starting utilization::
+
+   core area = (cell area + 16,854 um2) / 0.54
+
+The macro area is 24 x 16.72 x 42.0 um. The cell area is set from the first
+synthesis. At the planning estimate of 8,000 um2 the core is 46,026 um2, about
+303.4 by 151.7 um.
+
+The 20 accumulator macros fill the eastern three quarters in two rows, lane 0
+along the north edge and lane 1 along the south edge, flush with the core
+edge. Each row holds five even and odd pairs and the lane's shared-row macro,
+with the widths of Table 16.
+
+.. table:: Table 16. Length of a macro row
+
+   ===============================  =====  ==========  ==========
+   Item                             Count  Width (um)  Total (um)
+   ===============================  =====  ==========  ==========
+   fakeram_256x64                   11     16.72       183.92
+   pin channel                      6      6.0         36.0
+   back-to-back joint               4      2.0         8.0
+   halo at the row's west end       1      2.0         2.0
+   row                                                 229.92
+   ===============================  =====  ==========  ==========
+
+A row therefore starts about 230 um west of the east core edge, near
+x = 74 um at the planning size. In each pair the even macro faces the odd one
+across a pin channel, with the even macro mirrored so that its pins face east.
+The shared-row macro ends the row at the east with its pins facing west
+toward fusion, across the sixth channel. The south row stands in R0 and MY and
+the north row in MX and R180, so that every clock pin, which sits at the top
+corner of the west edge in R0, faces the central spine. The macros obstruct M1
+to M4 only, so M5 to M7 route over them and relieve the channels. Every macro
+has a 2 um halo.
+
+::
+
+                          north: AXI4-Lite
+      x=0          x=74                                              x=304
+     +------------+--------------------------------------------------+
+     | BG0  csr   | E|O  E|O  E|O  E|O  E|O  |S0   lane 0 (MX, R180)  |
+     |            |  lane 0 read-modify-write logic            fus0  |
+   W | rx  fifo   |  finalize: CORDIC, unwrap, confidence  ->  out   | E  AXI4-Stream
+     | unpack bg  |  lane 1 read-modify-write logic            fus1  |
+     | BG1  seq   | E|O  E|O  E|O  E|O  E|O  |S1   lane 1 (R0, MY)    |
+     +------------+--------------------------------------------------+
+      south: clk_core and clk_cfg at the west end, scan ports
+
+Each lane's read-modify-write logic sits in the spine beside its row, and
+finalize runs east along the middle of the spine to fusion and the output
+pins. The background macros (BG0, BG1) stand at the north and south edges of
+the western part with their pins facing east. The pixel bus, clk_pix and the
+zone sync leave on the west edge, AXI4-Stream on the east edge, AXI4-Lite on
+the north edge, and clk_core, clk_cfg, their resets and the scan ports on the
+south edge at its west end. Pin positions along each edge are set from the
+first placement.
+
+11 Clock, scan and power
+========================
+
+11.1 Clock trees
+----------------
+
+clk_core's tree runs one trunk from its pin to the centre of the core and
+balanced branches from there, so that little padding is needed and the spread
+between SS and FF stays small. Its buffers are LVT, and trunk and branches
+route at double width and double spacing. Leaves sit at the flop clusters and
+at each bank's SRAM clock pins. The route from the pin to the farthest SRAM is
+about 434 um, so insertion delay is planned at 300 ps. It must stay within
+350 ps for every clock, macros included. Skew stays within 80 ps in each
+domain at SS and at FF, apart from the scheduled offsets of Section 9.
+clk_cfg is built to clk_core's insertion delay, within 30 ps at both corners,
+because paths between them are timed both ways. clk_pix is a short tree in the
+western part.
+
+The lane pipelines and all finalize units (CORDIC, unwrap, confidence, fusion)
+are clock-gated by their stage valid bits through dpe_clock_gate, whose test
+enable is scan_en.
+
+11.2 Scan
+---------
+
+Every flop is a scan flop apart from the three asynchronous stages of each of
+the four reset synchronizers. Chains stay within one clock domain and hold at
+most 800 flops each, as Table 17 lists. They are stitched by location after
+the first global placement, and their lengths are set from the flop count of
+the first synthesis.
+
+.. table:: Table 17. Scan chains
+
+   ========  ======  ===============  ==================
+   Domain    Chains  Scan ports       Capacity (flops)
+   ========  ======  ===============  ==================
+   clk_core  13      scan_in[12:0]    10,400
+   clk_pix   2       scan_in[14:13]   1,600
+   clk_cfg   1       scan_in[15]      800
+   ========  ======  ===============  ==================
+
+scan_out has the same indices as scan_in. It is tied low in the RTL and driven
+by the stitched chains.
+
+11.3 Power grid
+---------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has followpin
+rails on M1 and M2, straps on M5 and M6, and a mesh of 2.0 um straps on M8 and
+M9 at a pitch of 10 um per rail. The mesh is fed at points on M9, 2 um square,
+on a lattice of 50 um per rail. Static IR drop must stay within 2.5% per rail
+with 2.0 mW for each SRAM. Table 18 derives the feed pitch at the SS supply.
+
+.. table:: Table 18. IR drop per rail at a 50 um feed pitch
+
+   ====================================================================  ==========
+   Quantity                                                              Value
+   ====================================================================  ==========
+   budget, 2.5% of 0.63 V                                                15.75 mV
+   SRAM power, 24 x 2.0 mW                                               48 mW
+   standard-cell power (estimate, replaced by the workload figure)       30 mW
+   current density in the eastern macro region (66 mW over 34,900 um2)   3.0 uA/um2
+   mesh sheet resistance per direction (0.40 ohm/sq x 10 um / 2.0 um)    2.0 ohm/sq
+   drop in the mesh, 0.52 x J x R x P^2 at P = 50 um                     7.8 mV
+   allowance for M5 and M6 straps, followpins and vias                   3.0 mV
+   total                                                                 10.8 mV (1.7%)
+   ====================================================================  ==========
+
+The sheet resistance of M8 and M9 is taken equal to M7's in the kit's RC
+settings, which is pessimistic for the wider layers. The factor 0.52 is the
+worst drop of a uniformly loaded sheet fed at 2 um points on a square lattice,
+solved on a 1 um grid. At a 60 um pitch the mesh alone would reach 11.9 mV and
+the total 14.9 mV, which leaves almost no margin for the estimate of cell
+power, so the pitch is 50 um.
+
+12 Sizing parameter CORDIC_ITERATIONS
+=====================================
+
+CORDIC_ITERATIONS sets the number of iterations of the four CORDIC pipelines.
+It is planned at 16, and values from 12 to 18 are accepted. Its final value is
+set after the first synthesis, within that range, to bring the cell count
+nearest 50,000, and is recorded here with the synthesis run that set it.
+
+Each iteration adds one stage to each of the four pipelines, about 700 cells
+in all by estimate. Table 9 shows that the phase does not change for values
+above 15, because ATAN rounds to 0 from iteration 15 on, and that 12
+iterations give a lower error than 16 below a magnitude of about 4096. The
+workload's amplitudes and the phase table together decide whether a value
+above 15 serves the function.
