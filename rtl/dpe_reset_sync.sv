@@ -39,6 +39,17 @@ module dpe_reset_sync (
   // Test bypass
   // ------------------------------------------------------------
 
-  assign srst_n = test_mode ? rst_n : plain_stage[1];
+  // The port's path passes a kit cell that synthesis keeps. A plain mux
+  // would gain a consensus term, and through it the raw reset would reach
+  // the logic while test_mode is low.
+  logic port_reset;
+
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (test_mode),
+    .B (rst_n),
+    .Y (port_reset)
+  );
+
+  assign srst_n = port_reset | (!test_mode & plain_stage[1]);
 
 endmodule
