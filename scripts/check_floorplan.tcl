@@ -1,0 +1,512 @@
+# ============================================================
+# check_floorplan.tcl    Floorplan and scan targets of the layout
+# ============================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(PLACED_DEF)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+# Items named in CHECK_SKIP are printed but not judged.
+set skipped [expr {[info exists ::env(CHECK_SKIP)] ? $::env(CHECK_SKIP) : {}}]
+
+# A miss listed in signoff/pending under floorplan_ITEM is printed as OPEN
+# and does not fail the check, as the sign-off command treats its own rows.
+set pending_items {}
+if {[file exists signoff/pending]} {
+    set pending_file [open signoff/pending]
+    foreach line [split [read $pending_file] "\n"] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> pending_item]} {
+            lappend pending_items $pending_item
+        }
+    }
+    close $pending_file
+}
+set open_items 0
+
+proc report_item {passed item detail} {
+    global failures skipped pending_items open_items
+    if {$item in $skipped} {
+        puts [format "SKIP  %-22s %s" $item $detail]
+    } elseif {$passed} {
+        puts [format "PASS  %-22s %s" $item $detail]
+    } elseif {$item in $pending_items} {
+        puts [format "OPEN  %-22s %s" $item $detail]
+        incr open_items
+    } else {
+        puts [format "FAIL  %-22s %s" $item $detail]
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+proc near {a b {tolerance 0.01}} {
+    expr {abs($a - $b) <= $tolerance}
+}
+
+# ------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------
+
+set utilization_target 54.0
+set utilization_band    1.0
+set aspect_target       2.0
+set channel_width       6.0
+set joint_width         2.0
+set macro_halo          2.0
+set max_chain_length    800
+set chains_per_domain   {clk_core 13 clk_pix 2 clk_cfg 1}
+
+# Planned orientation of each SRAM: pins face across the channels and
+# every clock pin faces the spine.
+set planned {}
+foreach lane {0 1} edge {north south} even {R180 MY} odd {MX R0} fusion {MX R0} background {R180 MY} {
+    for {set pair 0} {$pair < 5} {incr pair} {
+        dict set planned "u_accum_lane$lane\\W+u_even$pair\\W+u_macro" [list $edge $even  [expr {2 * $pair}]]
+        dict set planned "u_accum_lane$lane\\W+u_odd$pair\\W+u_macro"  [list $edge $odd   [expr {2 * $pair + 1}]]
+    }
+    dict set planned "u_fusion$lane\\W+u_sram\\W+u_macro"     [list $edge $fusion     10]
+    dict set planned "u_background$lane\\W+u_sram\\W+u_macro" [list $edge $background west]
+}
+
+# ------------------------------------------------------------
+# Outline and starting utilization
+# ------------------------------------------------------------
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+
+set ratio [expr {$die_width / $die_height}]
+report_item [near $ratio $aspect_target 0.004] outline_die \
+    [format "%.3f x %.3f um, %.4f:1" $die_width $die_height $ratio]
+set ratio [expr {$core_width / $core_height}]
+report_item [near $ratio $aspect_target 0.004] outline_core \
+    [format "%.3f x %.3f um, %.4f:1" $core_width $core_height $ratio]
+
+# Cells of the synthesized netlist, as the floorplan stage saved them
+# before the scan swap, with the macros, over the core
+set start_area 0.0
+set start_def [open $::env(START_DEF)]
+set in_components 0
+while {[gets $start_def line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+        set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [$db findMaster $master_name]
+        if {$master ne "NULL"} {
+            set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+}
+close $start_def
+set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
+report_item [expr {abs($utilization - $utilization_target) <= $utilization_band}] start_utilization \
+    [format "%.2f%% (target %.0f%% +- %.0f)" $utilization $utilization_target $utilization_band]
+
+# ------------------------------------------------------------
+# Macro positions, orientations and channels
+# ------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+report_item [expr {[llength $macros] == 24}] macro_count "[llength $macros] SRAMs"
+
+set rows {north {} south {}}
+set background {}
+dict for {pattern plan} $planned {
+    lassign $plan edge orientation slot
+    set found {}
+    foreach inst $macros {
+        if {[regexp "^$pattern\$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        report_item 0 macro_found "[llength $found] instances match $pattern"
+        continue
+    }
+    set inst [lindex $found 0]
+    set name [$inst getName]
+    set box  [$inst getBBox]
+
+    report_item [expr {[$inst getOrient] eq $orientation}] orientation \
+        "$name [$inst getOrient] (planned $orientation)"
+
+    if {$edge eq "north"} {
+        set flush [near [um [$box yMax]] [um [$core yMax]]]
+    } else {
+        set flush [near [um [$box yMin]] [um [$core yMin]]]
+    }
+    report_item $flush edge "$name flush with the $edge core edge"
+
+    if {$slot ne "west"} {
+        dict lappend rows $edge [list $slot $inst]
+    } else {
+        dict set background $edge $inst
+    }
+}
+
+# Each row from the west: even, odd, even, ... odd, fusion. Channels of
+# 6 um between facing pins, 2 um joints between backs, the fusion SRAM
+# against the east core edge.
+set channels {}
+foreach edge {north south} {
+    set by_x [lsort -integer -index 2 [lmap unit [dict get $rows $edge] {
+        linsert $unit end [[[lindex $unit 1] getBBox] xMin]
+    }]]
+    set slots [lmap unit $by_x {lindex $unit 0}]
+    report_item [expr {$slots eq {0 1 2 3 4 5 6 7 8 9 10}}] row_order \
+        "$edge row west to east: even and odd of pairs 0 to 4, then the fusion SRAM"
+
+    set spacing_ok 1
+    set detail {}
+    for {set index 0} {$index < [llength $by_x] - 1} {incr index} {
+        set left  [[lindex $by_x $index 1] getBBox]
+        set right [[lindex $by_x [expr {$index + 1}] 1] getBBox]
+        set gap [expr {[um [$right xMin]] - [um [$left xMax]]}]
+        set wanted [expr {$index % 2 == 0 || $index == 9 ? $channel_width : $joint_width}]
+        if {![near $gap $wanted]} {
+            set spacing_ok 0
+            lappend detail [format "gap %d is %.3f um, planned %.1f" $index $gap $wanted]
+        }
+        if {$wanted == $channel_width} {
+            lappend channels [list [$left xMax] [$right xMin] [$left yMin] [$left yMax]]
+        }
+    }
+    report_item $spacing_ok channels "$edge row [expr {$spacing_ok ? {6 um channels, 2 um joints} : [join $detail {, }]}]"
+
+    set east [[lindex $by_x end 1] getBBox]
+    report_item [near [um [$east xMax]] [um [$core xMax]]] east_end "$edge row ends at the east core edge"
+
+    if {[dict exists $background $edge]} {
+        set box [[dict get $background $edge] getBBox]
+        set first [[lindex $by_x 0 1] getBBox]
+        report_item [expr {[um [$box xMax]] + $macro_halo < [um [$first xMin]] - $macro_halo}] background \
+            "$edge background SRAM stands in the west part, west of the lane row"
+    }
+}
+
+# ------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------
+
+set cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+    }
+}
+
+set halo [expr {round(($macro_halo - 0.001) * $dbu)}]
+set in_halo 0
+foreach cell $cells {
+    set box [$cell getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo
+            && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
+            incr in_halo
+            break
+        }
+    }
+}
+report_item [expr {$in_halo == 0}] halo "$in_halo cells within $macro_halo um of an SRAM"
+
+set blocked 0
+set in_channel 0
+foreach channel $channels {
+    lassign $channel left right bottom top
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= $left && [$box xMax] >= $right
+            && [$box yMin] <= $bottom && [$box yMax] >= $top} {
+            incr blocked
+            break
+        }
+    }
+    foreach cell $cells {
+        set box [$cell getBBox]
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+            incr in_channel
+        }
+    }
+}
+report_item [expr {$blocked == [llength $channels] && $blocked == 12}] channel_blockages \
+    "$blocked of [llength $channels] pin channels under a placement blockage"
+report_item [expr {$in_channel == 0}] channel_cells "$in_channel cells in pin channels"
+
+# ------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------
+
+set sides {
+    pix_*        west   zs_*        west   clk_pix   west   rst_pix_n  west
+    m_axis_*     east   s_axil_*    north
+    clk_core     south  clk_cfg     south  rst_core_n south rst_cfg_n  south
+    scan_*       south  test_mode   south
+}
+set corner_ports {clk_core clk_cfg rst_core_n rst_cfg_n}
+set misplaced {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach {pattern planned_side} $sides {
+        if {[string match $pattern $name]} {
+            set side $planned_side
+            break
+        }
+    }
+    if {$side eq ""} {
+        lappend unplanned $name
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set actual [expr {$x <= 0.5 ? "west" : $x >= $die_width - 0.5 ? "east"
+        : $y <= 0.5 ? "south" : $y >= $die_height - 0.5 ? "north" : "inside"}]
+    if {$actual ne $side} {
+        lappend misplaced "$name ($actual)"
+    } elseif {$name in $corner_ports && $x > 0.25 * $die_width} {
+        lappend misplaced "$name (not at the west end)"
+    }
+}
+report_item [expr {[llength $misplaced] == 0}] pin_sides \
+    "[llength [$block getBTerms]] ports and supplies, [llength $misplaced] off their side [lrange $misplaced 0 4]"
+report_item [expr {[llength $unplanned] == 0}] pin_plan "[llength $unplanned] ports outside the plan $unplanned"
+
+# ------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------
+
+set tech [$db getTech]
+proc layer_number {name} {
+    regexp {^M([0-9]+)$} $name -> number
+    return $number
+}
+
+set place_script [open [file dirname [info script]]/../flow/place.tcl]
+set settings [read $place_script]
+close $place_script
+set layers_ok [regexp {set_routing_layers\s+-signal\s+(M[0-9])-(M[0-9])\s+-clock\s+(M[0-9])-(M[0-9])} \
+    $settings -> signal_low signal_high clock_low clock_high]
+if {$layers_ok} {
+    set layers_ok [expr {[layer_number $signal_high] <= 7 && [layer_number $clock_high] <= 7
+        && [layer_number $signal_low] >= 1 && [layer_number $clock_low] >= 1}]
+    report_item $layers_ok routing_layers "signals $signal_low-$signal_high, clocks $clock_low-$clock_high"
+} else {
+    report_item 0 routing_layers "no set_routing_layers in flow/place.tcl"
+}
+
+set signal_on_mesh 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [odb::getWireShapes $wire] {
+            if {[[$shape getTechLayer] getName] in {M8 M9}} {
+                incr signal_on_mesh
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] in {M8 M9} && [$bterm getSigType] ni {POWER GROUND}} {
+                incr signal_on_mesh
+            }
+        }
+    }
+}
+report_item [expr {$signal_on_mesh == 0}] mesh_layers_signals "$signal_on_mesh signal shapes on M8 or M9"
+
+set mesh_layers {}
+foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} continue
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict set mesh_layers $net [[$box getTechLayer] getName] 1
+        }
+    }
+}
+set mesh_ok 1
+foreach net {VDD VSS} {
+    foreach layer {M8 M9} {
+        if {![dict exists $mesh_layers $net $layer]} {
+            set mesh_ok 0
+        }
+    }
+}
+report_item $mesh_ok mesh_layers_power "VDD and VSS meshes on M8 and M9"
+
+# ------------------------------------------------------------
+# Scan flops and chains
+# ------------------------------------------------------------
+
+set plain_flops 0
+set scan_flops {}
+set other_flops {}
+foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    if {[string match SDFH* $master]} {
+        lappend scan_flops $cell
+    } elseif {[string match DFFASRHQN* $master]} {
+        lappend other_flops $cell
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+        incr plain_flops
+    }
+}
+report_item [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] scan_swap \
+    "[llength $scan_flops] scan flops, $plain_flops flops without scan, [llength $other_flops] asynchronous reset stages"
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+                break
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Scan inputs and scan_out ports that a net reaches, through the buffers
+# and inverters that repair and port buffering put in
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Port k serves the domain that the planned order gives it.
+set port_domains {}
+dict for {domain count} $chains_per_domain {
+    lappend port_domains {*}[lrepeat $count $domain]
+}
+
+set visited {}
+set chain_counts {}
+for {set chain 0} {$chain < [llength $port_domains]} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+        report_item 0 chain "$chain has no scan_in port"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set end ""
+    while {$net ne "NULL" && $length <= 2 * $max_chain_length} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            set end "[llength $loads] scan loads after $length flops"
+            break
+        }
+        lassign [lindex $loads 0] kind load
+        if {$kind eq "port"} {
+            set end $load
+            break
+        }
+        set flop $load
+        incr length
+        dict set visited [$flop getName] 1
+        dict set domains [clock_port [$flop findITerm CLK]] 1
+        set last [$flop getName]
+        set net [[$flop findITerm QN] getNet]
+    }
+    set domain [lindex [dict keys $domains] 0]
+    set problems {}
+    if {$end ne "scan_out\[$chain\]"} { lappend problems "ends at '$end'" }
+    if {$length > $max_chain_length} { lappend problems "over $max_chain_length" }
+    if {[dict size $domains] != 1} { lappend problems "clocks [dict keys $domains]" }
+    if {$domain ne [lindex $port_domains $chain]} { lappend problems "port planned for [lindex $port_domains $chain]" }
+    if {[regexp {u_sync\w*\W+stage1\M} $last]} { lappend problems "ends on a synchronizer's first stage" }
+    report_item [expr {[llength $problems] == 0}] chain \
+        [format "%2d %-8s %4d flops %s" $chain $domain $length [join $problems {, }]]
+    dict incr chain_counts $domain
+}
+
+set counts_ok 1
+dict for {domain wanted} $chains_per_domain {
+    if {![dict exists $chain_counts $domain] || [dict get $chain_counts $domain] != $wanted} {
+        set counts_ok 0
+    }
+}
+report_item $counts_ok chains_per_domain "$chain_counts (planned $chains_per_domain)"
+
+set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
+report_item [expr {$unchained == 0}] chain_coverage "$unchained scan flops outside the chains"
+
+# ------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures items failed, $open_items open in signoff/pending"
+    exit 1
+}
+puts "check_floorplan: all items passed but $open_items open in signoff/pending"
+exit 0
