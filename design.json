@@ -21,29 +21,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "clk_cfg", "period_ns": 1.777778, "target_ns": 1.777778},
-    {"port": "clk_pix", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_pix_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "swiftlet_dpe_tb",
-    "files": ["model/fakeram_256x64.sv", "model/dpe_model_pkg.sv", "tb/swiftlet_dpe_tb.sv"],
+    "files": [
+      "model/fakeram_256x64.sv",
+      "model/dpe_model_pkg.sv",
+      "tb/dpe_scene_pkg.sv",
+      "tb/dpe_scoreboard_pkg.sv",
+      "tb/swiftlet_dpe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=frame"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frame",
+      "+test=reads",
+      "+test=saturation",
+      "+test=clip",
+      "+test=rowlen",
+      "+test=outstall",
+      "+test=settings",
+      "+test=fusion",
+      "+test=resets",
+      "+test=axil"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpe_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/swiftlet_dpe.func.sdc"]},
-  "goal": {"figure": "bench_burst_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/swiftlet_dpe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
