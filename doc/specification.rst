@@ -338,20 +338,25 @@ Q2 (fin_sat2), and the pixel's flag is their OR.
 Four vectoring CORDIC pipelines (two lanes by two frequencies) turn (I, Q) into
 phase and magnitude. The number of iterations N is the parameter
 CORDIC_ITERATIONS (Section 12). The inputs are 16-bit signed. x and y are
-19-bit two's complement and z is a 16-bit binary angle (65536 per turn) that
-wraps. The quadrant stage and each iteration i from 0 to N-1 are::
+23-bit two's complement with four fraction bits, and z is a 20-bit binary
+angle (1,048,576 per turn) that wraps. The quadrant stage and each iteration i
+from 0 to N-1 are::
 
-   quadrant:   if I < 0:  x = -I, y = -Q, z = 0x8000
-               else:      x =  I, y =  Q, z = 0
+   quadrant:   if I < 0:  x = -16 I, y = -16 Q, z = 0x80008
+               else:      x =  16 I, y =  16 Q, z = 0x00008
    iteration:  if y >= 0: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + ATAN[i]
                else:      x' = x - (y >>> i), y' = y + (x >>> i), z' = z - ATAN[i]
 
-ATAN[i] = round(65536 atan(2^-i) / 2 pi), rounded half up, as 16-bit
-constants. For i = 0 to 14 they are 8192, 4836, 2555, 1297, 651, 326, 163, 81,
-41, 20, 10, 5, 3, 1, 1, and from i = 15 on they round to 0. The outputs are the
-phase z (16-bit unsigned) and the magnitude x (19-bit, never negative, scaled
-by the CORDIC gain of 1.64676 at N = 16). Each pipeline has N+1 stages and a
-latency of exactly N+1 cycles.
+ATAN[i] = round(1048576 atan(2^-i) / 2 pi), rounded half up, as 20-bit
+constants: 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326,
+163, 81, 41, 20, 10, 5, 3 and 1 for i = 0 to 17. The outputs are the phase,
+z bits 19 to 4 (16-bit unsigned), and the magnitude, x bits 22 to 4 (19-bit,
+never negative, scaled by the CORDIC gain of 1.64676 at N = 14). The start
+value 8 in z rounds the phase to the nearest 1/65536 turn without an adder.
+The fraction bits of x and y and the guard bits of z keep the shifted terms
+and the small angles of the later iterations, which a 16-bit angle and
+integer x and y would lose from iteration 15 on. Each pipeline has N+1 stages
+and a latency of exactly N+1 cycles.
 
 The phase error bound comes from an exhaustive sweep of a bit-exact emulation
 of these formulas over every input pair except (0, 0), which covers all four
@@ -362,23 +367,23 @@ LSB with degrees in parentheses.
 
 .. table:: Table 9. CORDIC phase error, worst case
 
-   =================  ===============  ===============  ===============  ===============
-   CORDIC_ITERATIONS  All inputs       magnitude >= 64  >= 1024          >= 16384
-   =================  ===============  ===============  ===============  ===============
-   12                 6629 (36.41)     509.8 (2.800)    43.1 (0.237)     8.09 (0.0444)
-   16                 6634 (36.44)     514.8 (2.828)    48.1 (0.264)     4.80 (0.0264)
-   18                 6634 (36.44)     514.8 (2.828)    48.1 (0.264)     4.80 (0.0264)
-   =================  ===============  ===============  ===============  ===============
+   =================  ============  ===============  ==============  ==============  ==============
+   CORDIC_ITERATIONS  All inputs    magnitude >= 64  >= 1024         >= 4096         >= 16384
+   =================  ============  ===============  ==============  ==============  ==============
+   12                 801 (4.40)    32.7 (0.179)     7.43 (0.0408)   6.08 (0.0334)   5.79 (0.0318)
+   13                 804 (4.42)    34.7 (0.190)     5.08 (0.0279)   3.54 (0.0194)   3.21 (0.0176)
+   14                 805 (4.42)    36.7 (0.201)     3.80 (0.0209)   2.29 (0.0126)   1.99 (0.0109)
+   16                 806 (4.43)    37.7 (0.207)     3.44 (0.0189)   1.53 (0.0084)   1.09 (0.0060)
+   18                 806 (4.43)    37.7 (0.207)     3.61 (0.0198)   1.38 (0.0076)   0.91 (0.0050)
+   =================  ============  ===============  ==============  ==============  ==============
 
-The worst case overall is I = -2, Q = 1. The error is largest for vectors of a
-few LSB, where the shifts truncate to nothing, and such pixels have an
-amplitude near zero. Up to a magnitude of about 4096 the truncating shifts
-dominate, which is why 16 iterations do slightly worse there than 12. Above it
-the table's rounding and the last angle dominate. Iterations from i = 15 on add
-no angle, so the phase is the same for every value from 15 to 18. The largest
-magnitude of x or y reached in the sweep is 76,315, well inside the 19-bit
-range. For input magnitudes of 1024 or more the output x lies within 1.2% of
-the gain times the input magnitude at N = 16.
+The error is largest for vectors of a few LSB, where even the fraction bits
+cannot hold the shifted terms, and such pixels have an amplitude near zero.
+Above a magnitude of about 1024 the last iteration's angle dominates, so each
+further iteration roughly halves the bound there until the rounding of the
+table and of the output limits it near 1 LSB. The largest magnitude of x or y
+reached in the sweep is 76,315 in integer units, well inside the range of the
+23-bit words.
 
 4.5 Unwrap
 ----------
@@ -449,7 +454,7 @@ lanes. A beat that finds the FIFO full is dropped, and so is every later beat
 up to the next frame start (Section 7.5).
 
 A pair of the final read reaches dpe_out CORDIC_ITERATIONS + 24 clk_core
-cycles after it enters its lane (lane_valid), which is 40 cycles at 16
+cycles after it enters its lane (lane_valid), which is 38 cycles at 14
 iterations and at most 42. The latency is the same for every row. With the
 output empty and m_axis_tready high, a final-read beat popped from the crossing
 FIFO in cycle t gives its lane 0 output beat (m_axis_tvalid high) in cycle
@@ -710,7 +715,7 @@ wires, against the clk_core period less its setup uncertainty (888.9 - 26.7 =
    SRAM read to read register        240 clock to output, 63 bank mux, 63 wire, 25 setup     391 ps    471 ps
    Read register to write register   320 select, saturating add and clear, 5% OCV            336 ps    526 ps
    Write register to SRAM            125 clock to output and buffer tree, 5% OCV, 55 setup   186 ps    676 ps
-   One CORDIC stage                  270 for a 19-bit add with sign select, 5% OCV           284 ps    578 ps
+   One CORDIC stage                  280 for a 23-bit add with sign select, 5% OCV           294 ps    568 ps
    ================================  ======================================================  ========  ======
 
 Table 15 gives the time left for the block's own logic on paths that meet a
@@ -890,9 +895,23 @@ It is planned at 16, and values from 12 to 18 are accepted. Its final value is
 set after the first synthesis, within that range, to bring the cell count
 nearest 50,000, and is recorded here with the synthesis run that set it.
 
-Each iteration adds one stage to each of the four pipelines, about 700 cells
-in all by estimate. Table 9 shows that the phase does not change for values
-above 15, because ATAN rounds to 0 from iteration 15 on, and that 12
-iterations give a lower error than 16 below a magnitude of about 4096. The
-workload's amplitudes and the phase table together decide whether a value
-above 15 serves the function.
+The final value is 14, set by the synthesis runs of Table 19 (run R05 of the
+run records), which were made after the fraction and guard bits of
+Section 4.4 were added. At 14 the block has 50,356 cells, 356 over the
+target, and at 13 it has 49,067. Builds vary by about 500 cells with small
+changes. At 14 the phase error above a magnitude of 4096 is 2.3 LSB
+(Table 9).
+
+.. table:: Table 19. Cells against CORDIC_ITERATIONS
+
+   ==========  ======  ======  ======  ======  ======  ======
+   Iterations  13      14      15      16      17      18
+   ==========  ======  ======  ======  ======  ======  ======
+   Cells       49,067  50,356  51,465  52,438  53,786  54,731
+   ==========  ======  ======  ======  ======  ======  ======
+
+The first synthesis, with a 16-bit angle and integer x and y, gave 48,837
+cells at 16 iterations and 50,222 at 18, but its angle table rounded to zero
+from iteration 15 on, so iterations past 14 changed no phase. The fraction and
+guard bits were added to make every iteration count before the value was
+chosen.

@@ -20,13 +20,15 @@ module dpe_cordic #(
 );
 
   // ------------------------------------------------------------
-  // atan(2^-i) in 1/65536 turn, rounded half up
+  // atan(2^-i) in 1/1048576 turn, rounded half up
   // ------------------------------------------------------------
 
-  localparam logic [15:0] ATAN [0:17] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
-    16'd163,  16'd81,   16'd41,   16'd20,   16'd10,  16'd5,
-    16'd3,    16'd1,    16'd1,    16'd0,    16'd0,   16'd0
+  // The angle carries four bits below the 16-bit output, so that the
+  // small entries of the later iterations still turn the angle.
+  localparam logic [19:0] ATAN [0:17] = '{
+    20'd131072, 20'd77376, 20'd40884, 20'd20753, 20'd10417, 20'd5213,
+    20'd2607, 20'd1304, 20'd652, 20'd326, 20'd163, 20'd81,
+    20'd41, 20'd20, 20'd10, 20'd5, 20'd3, 20'd1
   };
 
   // ------------------------------------------------------------
@@ -47,9 +49,9 @@ module dpe_cordic #(
   // Quadrant stage
   // ------------------------------------------------------------
 
-  logic signed [18:0]    x_chain    [0:ITERATIONS];
-  logic signed [18:0]    y_chain    [0:ITERATIONS-1];
-  logic        [15:0]    z_chain    [0:ITERATIONS];
+  logic signed [22:0]    x_chain    [0:ITERATIONS];
+  logic signed [22:0]    y_chain    [0:ITERATIONS-1];
+  logic        [19:0]    z_chain    [0:ITERATIONS];
   logic [META_WIDTH-1:0] meta_chain [0:ITERATIONS];
 
   logic                  quadrant_clk;
@@ -82,9 +84,15 @@ module dpe_cordic #(
     quadrant_meta <= in_meta;
   end
 
-  assign x_chain[0]    = 19'(quadrant_x);
-  assign y_chain[0]    = 19'(quadrant_y);
-  assign z_chain[0]    = {half_turn, 15'd0};
+  // x and y carry four fraction bits, so that the shifted terms of the
+  // later iterations are not lost to truncation.
+  assign x_chain[0]    = {19'(quadrant_x), 4'd0};
+  assign y_chain[0]    = {19'(quadrant_y), 4'd0};
+
+  // The angle starts half an output step up, so that its top 16 bits at
+  // the end are rounded to the nearest 1/65536 turn without an adder.
+  assign z_chain[0]    = {half_turn, 19'd8};
+
   assign meta_chain[0] = quadrant_meta;
 
   // ------------------------------------------------------------
@@ -94,12 +102,12 @@ module dpe_cordic #(
   for (genvar stage = 0; stage < ITERATIONS; stage++) begin : iteration
     logic                  stage_clk;
     logic                  rotate_down;
-    logic signed [18:0]    y_shifted;
-    logic signed [18:0]    x_q;
-    logic        [15:0]    z_q;
+    logic signed [22:0]    y_shifted;
+    logic signed [22:0]    x_q;
+    logic        [19:0]    z_q;
     logic [META_WIDTH-1:0] meta_q;
 
-    assign rotate_down = !y_chain[stage][18];
+    assign rotate_down = !y_chain[stage][22];
     assign y_shifted   = y_chain[stage] >>> stage;
 
     dpe_clock_gate u_clock_gate (
@@ -126,8 +134,8 @@ module dpe_cordic #(
 
     // The last stage keeps no y because nothing reads it.
     if (stage < ITERATIONS - 1) begin : residual
-      logic signed [18:0] x_shifted;
-      logic signed [18:0] y_q;
+      logic signed [22:0] x_shifted;
+      logic signed [22:0] y_q;
 
       assign x_shifted = x_chain[stage] >>> stage;
 
@@ -148,8 +156,8 @@ module dpe_cordic #(
   // ------------------------------------------------------------
 
   assign out_valid     = valid[ITERATIONS];
-  assign out_phase     = z_chain[ITERATIONS];
-  assign out_magnitude = x_chain[ITERATIONS];
+  assign out_phase     = z_chain[ITERATIONS][19:4];
+  assign out_magnitude = x_chain[ITERATIONS][22:4];
   assign out_meta      = meta_chain[ITERATIONS];
 
 endmodule

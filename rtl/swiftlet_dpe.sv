@@ -3,7 +3,7 @@
 // ============================================================
 
 module swiftlet_dpe #(
-  parameter int CORDIC_ITERATIONS = 16
+  parameter int CORDIC_ITERATIONS = 14
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,
