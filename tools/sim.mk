@@ -1,0 +1,137 @@
+# ============================================================
+# sim.mk    Simulator rules for the scan and reset checks
+# ============================================================
+
+# ------------------------------------------------------------
+# Simulator
+# ------------------------------------------------------------
+
+# Four states, every register and memory starting unknown, no delays
+SIM_THREADS ?= $(or $(THREADS),4)
+SIM_FLAGS    = --timescale 1ns/1ps --threads $(SIM_THREADS)
+
+# $(call simulate,TOP,FILE LIST,LOG)
+simulate = $(SIM_TOOL) sim --top $(1) $(SIM_FLAGS) -f $(2) > $(3) 2>&1
+
+# ------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------
+
+# Behavioural models of the kit's cells are made from the Liberty files
+# that synthesis reads. The clock gate has no function there and the
+# SRAM view none at all, so both take the project's own models.
+SIM_DIR     := $(BUILD_DIR)/sim
+CELL_MODELS := $(SIM_DIR)/cells.v
+OWN_MODELS  := model/ICGx2_ASAP7_75t_L.sv model/fakeram_256x64.sv
+MODEL_LIBS  := $(filter-out %/fakeram_256x64.lib,$(CELL_LIBS))
+
+$(CELL_MODELS): $(MODEL_LIBS)
+	@mkdir -p $(@D)
+	@echo "cell models: $@"
+	@yosys -q -l $(SIM_DIR)/cells.log \
+	    -p '$(foreach lib,$(MODEL_LIBS),read_liberty -ignore_miss_func $(lib); )write_verilog -noattr $@'
+
+# ------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------
+
+SCAN_NETLIST ?= $(BUILD_DIR)/place/$(DESIGN).v
+SCAN_DIR     ?= $(BUILD_DIR)/check_scan
+
+# The trace and the flush both run, and either one fails the check.
+.PHONY: check-scan
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@start=$$(date +%s); \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(CELL_MODELS) $(OWN_MODELS) \
+	    --package $(SCAN_DIR)/scan_chains_pkg.sv --stubs $(SCAN_DIR)/stubs.v > $(SCAN_DIR)/chains.txt; \
+	trace=$$?; \
+	grep -E 'FAIL|scan flops' $(SCAN_DIR)/chains.txt; \
+	printf '%s\n' $(CELL_MODELS) $(SCAN_DIR)/stubs.v $(OWN_MODELS) $(SCAN_DIR)/scan_chains_pkg.sv \
+	    $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f; \
+	$(call simulate,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/scan.log); \
+	flush=$$?; \
+	grep -v '^ *Time:' $(SCAN_DIR)/scan.log; \
+	echo "check-scan: $(SCAN_NETLIST), trace exit $$trace, flush exit $$flush, $$(( $$(date +%s) - start )) s"; \
+	[ $$trace -eq 0 ] && [ $$flush -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
+
+# Bad netlists are made from the good one: chain 5 cut in its middle, and
+# the middle flops of chains 3 and 4 trading scan inputs. The flush must
+# fail on exactly those chains.
+SCAN_TEST_DIR := $(BUILD_DIR)/tests/check_scan
+
+.PHONY: test-check-scan
+test-check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_TEST_DIR)
+	@status=0; \
+	for case in cut:5 swap:3,4; do \
+	    fault=$${case%%:*}; \
+	    chains=$${case#*:}; \
+	    python3 scripts/scan_fault.py $(SCAN_NETLIST) $(CELL_MODELS) $(OWN_MODELS) \
+	        --$$fault $${chains/,/ } --output $(SCAN_TEST_DIR)/$$fault.v || exit 1; \
+	    if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_TEST_DIR)/$$fault.v \
+	        SCAN_DIR=$(SCAN_TEST_DIR)/$$fault > $(SCAN_TEST_DIR)/$$fault.log 2>&1; then \
+	        echo "check-scan passed the $$fault netlist"; \
+	        status=1; \
+	        continue; \
+	    fi; \
+	    failed=$$(awk '$$NF == "FAIL" { printf "%s%s", separator, $$1; separator = "," }' \
+	        $(SCAN_TEST_DIR)/$$fault/scan.log); \
+	    echo "$$fault: the flush failed on chains $${failed:-none}, expected $$chains"; \
+	    [ "$$failed" = "$$chains" ] || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------
+# Control outputs after reset, in four states
+# ------------------------------------------------------------
+
+# The RTL always runs, then each netlist of RESET_NETLISTS (may be empty).
+RESET_RTL      ?= $(RTL_FILES)
+RESET_NETLISTS ?= $(SYNTH_NETLIST)
+RESET_DIR      ?= $(BUILD_DIR)/check_reset
+
+.PHONY: check-reset
+check-reset: $(if $(RESET_NETLISTS),$(CELL_MODELS) $(RESET_NETLISTS))
+	@rm -rf $(RESET_DIR)
+	@mkdir -p $(RESET_DIR)
+	@start=$$(date +%s); \
+	status=0; \
+	printf '%s\n' model/AND2x2_ASAP7_75t_L.sv $(OWN_MODELS) $(RESET_RTL) \
+	    tests/reset/reset_check_tb.sv > $(RESET_DIR)/rtl.f; \
+	$(call simulate,reset_check_tb,$(RESET_DIR)/rtl.f,$(RESET_DIR)/rtl.log) || status=1; \
+	grep -q '^RESET PASS' $(RESET_DIR)/rtl.log || status=1; \
+	echo "RTL:"; \
+	grep -v '^ *Time:' $(RESET_DIR)/rtl.log; \
+	index=0; \
+	for netlist in $(RESET_NETLISTS); do \
+	    index=$$((index + 1)); \
+	    run=$(RESET_DIR)/netlist$$index; \
+	    python3 scripts/netlist.py stubs $$netlist $(DESIGN) $$run.stubs.v \
+	        $(CELL_MODELS) $(OWN_MODELS) || status=1; \
+	    printf '%s\n' $(CELL_MODELS) $$run.stubs.v $(OWN_MODELS) $$netlist \
+	        tests/reset/reset_check_tb.sv > $$run.f; \
+	    $(call simulate,reset_check_tb,$$run.f,$$run.log) || status=1; \
+	    grep -q '^RESET PASS' $$run.log || status=1; \
+	    echo "$$netlist:"; \
+	    grep -v '^ *Time:' $$run.log; \
+	done; \
+	echo "check-reset: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# The bad input is the RTL with the reset of s_axil_bvalid taken out of a
+# copy of dpe_csr.sv. The check must fail and name that output.
+RESET_TEST_DIR := $(BUILD_DIR)/tests/check_reset
+
+.PHONY: test-check-reset
+test-check-reset:
+	@mkdir -p $(RESET_TEST_DIR)
+	@python3 scripts/drop_reset.py rtl/dpe_csr.sv s_axil_bvalid $(RESET_TEST_DIR)/dpe_csr.sv
+	@$(MAKE) --no-print-directory check-reset RESET_NETLISTS= RESET_DIR=$(RESET_TEST_DIR)/run \
+	    RESET_RTL="$(patsubst rtl/dpe_csr.sv,$(RESET_TEST_DIR)/dpe_csr.sv,$(RTL_FILES))" \
+	    > $(RESET_TEST_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep '^s_axil_bvalid unknown' $(RESET_TEST_DIR)/run/rtl.log; \
+	if [ $$status -eq 0 ]; then echo "check-reset passed an unreset s_axil_bvalid"; exit 1; fi; \
+	grep -q '^s_axil_bvalid unknown' $(RESET_TEST_DIR)/run/rtl.log
