@@ -3,6 +3,7 @@
 # ============================================================
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/config.mk
 
 SHELL := /bin/bash

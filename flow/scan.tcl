@@ -101,6 +101,8 @@ proc scan_centre {inst} {
 proc stitch_scan_chains {} {
     global scan_chains scan_max_chain
     set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 
     # Scan flops by domain, synchronizer pairs as one unit. Names are
     # compared without the register kind that synthesis appends after $.
@@ -176,9 +178,21 @@ proc stitch_scan_chains {} {
             set net [[$flop findITerm QN] getNet]
         }
 
+        # scan_out is gated by scan_en, so that in functional mode it reads
+        # 0 after reset instead of the last flop's unreset data.
+        set last [lindex $order end]
+        set gate [odb::dbInst_create $block $scan_gate_master "scan_out_gate_$port"]
+        set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+        [$gate findITerm A] connect $scan_enable
+        [$gate findITerm B] connect $net
+        [$gate findITerm Y] connect $gated
+        lassign [$last getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+
         set old [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $net
+        $scan_out connect $gated
         if {$old ne "NULL"} {
             lappend spare_nets $old
         }

@@ -40,6 +40,12 @@ step early     make early
 step floorplan make check-floorplan
 step floorplan_bad_input make test-check-floorplan
 
+# Scan shift through every chain, and the four-state reset check
+step scan make check-scan SCAN_NETLIST=$build/global/swiftlet_dpe.v
+step scan_bad_input make test-check-scan SCAN_NETLIST=$build/global/swiftlet_dpe.v
+step reset make check-reset RESET_NETLISTS="$build/synth/swiftlet_dpe.synth.v $build/global/swiftlet_dpe.v"
+step reset_bad_input make test-check-reset
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
