@@ -293,16 +293,29 @@ module dpe_accum_lane (
   logic               read_zone_first;
   logic               read_zone_last;
 
-  // Only the SRAM read in the previous cycle is selected, so an output
-  // left undefined by an idle cycle never reaches the register.
+  // The SRAM that returns data in this cycle, one-hot over both banks and
+  // registered at the read, so that the read register sees a flat AND-OR
+  // with no decode. Only the SRAM read in the previous cycle is selected,
+  // so an output left undefined by an idle cycle never reaches the register.
+  logic [9:0] return_select;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      return_select <= '0;
+    end else begin
+      for (int sram = 0; sram < 5; sram++) begin
+        return_select[sram]     <= in_valid && (in_sram == 3'(sram));
+        return_select[5 + sram] <= even_return && (held_sram == 3'(sram));
+      end
+    end
+  end
+
   always_comb begin
-    case (held_sram)
-      3'd0:    bank_word = odd_return ? odd_rdata[0] : even_rdata[0];
-      3'd1:    bank_word = odd_return ? odd_rdata[1] : even_rdata[1];
-      3'd2:    bank_word = odd_return ? odd_rdata[2] : even_rdata[2];
-      3'd3:    bank_word = odd_return ? odd_rdata[3] : even_rdata[3];
-      default: bank_word = odd_return ? odd_rdata[4] : even_rdata[4];
-    endcase
+    bank_word = '0;
+    for (int sram = 0; sram < 5; sram++) begin
+      bank_word = bank_word | ({64{return_select[sram]}} & even_rdata[sram]);
+      bank_word = bank_word | ({64{return_select[5 + sram]}} & odd_rdata[sram]);
+    end
   end
 
   assign difference = odd_return ? 16'(signed'(held_diff_odd)) : 16'(signed'(held_diff_even));
