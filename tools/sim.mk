@@ -135,3 +135,51 @@ test-check-reset:
 	grep '^s_axil_bvalid unknown' $(RESET_TEST_DIR)/run/rtl.log; \
 	if [ $$status -eq 0 ]; then echo "check-reset passed an unreset s_axil_bvalid"; exit 1; fi; \
 	grep -q '^s_axil_bvalid unknown' $(RESET_TEST_DIR)/run/rtl.log
+
+# ------------------------------------------------------------
+# Top testbench
+# ------------------------------------------------------------
+
+# make sim TEST=frame runs one run of the self-checking testbench, and
+# make sim-all every run that design.json lists (in parallel under -j).
+# The kit's cells in the RTL take the project's own models.
+design_value = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+BENCH_TOP    := $(call design_value,d["bench"]["top"])
+BENCH_FILES  := $(call design_value," ".join(d["bench"]["files"]))
+BENCH_RUNS   := $(call design_value," ".join(p.split("=", 1)[1] for p in d["bench"]["plusargs"]))
+BENCH_PERIOD := $(call design_value,d["clocks"][0]["period_ns"])
+BENCH_DIR    := $(BUILD_DIR)/bench
+BENCH_LIST   := $(BENCH_DIR)/files.f
+TEST         ?= frame
+
+$(BENCH_LIST): design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' model/AND2x2_ASAP7_75t_L.sv model/ICGx2_ASAP7_75t_L.sv $(RTL_FILES) $(BENCH_FILES) > $@
+
+# $(call bench_run,NAME) leaves the log and the wall time in BENCH_DIR
+bench_run = start=$$(date +%s.%N); \
+	$(SIM_TOOL) sim --top $(BENCH_TOP) $(SIM_FLAGS) -f $(BENCH_LIST) +test=$(1) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/$(1).log 2>&1; \
+	echo "$$(date +%s.%N) - $$start" | bc > $(BENCH_DIR)/$(1).seconds
+
+.PHONY: sim
+sim: $(BENCH_LIST)
+	@$(call bench_run,$(TEST))
+	@grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$(TEST).log || tail -n 5 $(BENCH_DIR)/$(TEST).log
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/$(TEST).log
+
+BENCH_TARGETS := $(addprefix sim-run-,$(BENCH_RUNS))
+
+.PHONY: sim-all $(BENCH_TARGETS)
+sim-all: $(BENCH_TARGETS)
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log || echo 'no verdict'); \
+	    printf '%-12s %-12s %6.1f s\n' $$run "$$verdict" $$(cat $(BENCH_DIR)/$$run.seconds); \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+$(BENCH_TARGETS): sim-run-%: $(BENCH_LIST)
+	@$(call bench_run,$*)
