@@ -108,7 +108,7 @@ scripts/check_floorplan.tcl.
        negative, so the pipeline has CORDIC_ITERATIONS + 1 stages. The phase
        error bound comes from an exhaustive sweep and is stated in the
        specification.
-     - test=frame (phases in all four quadrants, on both axes and at the
+     - test=fusion (phases in all four quadrants, on both axes and at the
        extreme codes), test=saturation
    * - B1
      - The route from the southwest clock pin to the farthest SRAM clock pin
@@ -191,8 +191,9 @@ scripts/check_floorplan.tcl.
        block holds zone sync until the receiver has seen no beat for TIMEOUT
        consecutive cycles. TIMEOUT must exceed the sensor's longest gap within
        a zone.
-     - test=resets (core reset with zone 16 open and the sensor finishing it),
-       test=rowlen (abort followed by leftover beats)
+     - test=resets (a core reset, and a pixel reset held past the sweep,
+       with zone 0 open and the sensor finishing it), test=rowlen (abort
+       followed by leftover beats); no run opens zone 16 itself
    * - S4
      - Frames run continuously at a ratio of 4:5 when software changes to
        3:4, with a matching scale, in separate writes. A frame start between

@@ -382,7 +382,7 @@ cannot hold the shifted terms, and such pixels have an amplitude near zero.
 Above a magnitude of about 1024 the last iteration's angle dominates, so each
 further iteration roughly halves the bound there until the rounding of the
 table and of the output limits it near 1 LSB. The largest magnitude of x or y
-reached in the sweep is 76,315 in integer units, well inside the range of the
+reached in the sweep is 76,312.5 in integer units, well inside the range of the
 23-bit words.
 
 4.5 Unwrap

@@ -30,9 +30,9 @@ package dpe_model_pkg;
   localparam int BEAT_OK      = 0;
   localparam int BEAT_FAULT   = 1;
 
-  // round(65536 * atan(2^-i) / (2 * pi)), half up
-  localparam int ATAN_TABLE [18] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41,
-                                     20, 10, 5, 3, 1, 1, 0, 0, 0};
+  // round(1048576 * atan(2^-i) / (2 * pi)), half up
+  localparam int ATAN_TABLE [18] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
+                                     326, 163, 81, 41, 20, 10, 5, 3, 1};
 
   // ============================================================
   // Register settings
@@ -168,37 +168,39 @@ package dpe_model_pkg;
   function automatic void cordic(input logic [15:0] i_in, input logic [15:0] q_in,
                                  input int iterations,
                                  output logic [15:0] phase, output logic [18:0] magnitude);
-    logic signed [18:0] x;
-    logic signed [18:0] y;
-    logic signed [18:0] x_shifted;
-    logic signed [18:0] y_shifted;
-    logic [15:0]        z;
+    logic signed [22:0] x;
+    logic signed [22:0] y;
+    logic signed [22:0] x_shifted;
+    logic signed [22:0] y_shifted;
+    logic [19:0]        z;
 
-    x = {{3{i_in[15]}}, i_in};
-    y = {{3{q_in[15]}}, q_in};
-    z = 16'h0000;
+    // Four fraction bits below the input, and a start angle of 8 that
+    // rounds the 16-bit phase taken from z[19:4]
+    x = {{3{i_in[15]}}, i_in, 4'd0};
+    y = {{3{q_in[15]}}, q_in, 4'd0};
+    z = 20'h00008;
     if (i_in[15]) begin
       x = -x;
       y = -y;
-      z = 16'h8000;
+      z = 20'h80008;
     end
 
     for (int n = 0; n < iterations; n++) begin
       x_shifted = x >>> n;
       y_shifted = y >>> n;
-      if (!y[18]) begin
+      if (!y[22]) begin
         x = x + y_shifted;
         y = y - x_shifted;
-        z = z + 16'(ATAN_TABLE[n]);
+        z = z + 20'(ATAN_TABLE[n]);
       end else begin
         x = x - y_shifted;
         y = y + x_shifted;
-        z = z - 16'(ATAN_TABLE[n]);
+        z = z - 20'(ATAN_TABLE[n]);
       end
     end
 
-    phase     = z;
-    magnitude = x;
+    phase     = z[19:4];
+    magnitude = x[22:4];
   endfunction
 
   // ============================================================

@@ -394,7 +394,12 @@ module dpe_accum_lane (
     marked_next = marked;
     marked_next[read_field] = field_next_marked;
     word_next = read_word;
-    word_next[16*read_field +: 16] = field_next;
+    case (read_field)
+      2'd0:    word_next[15:0]  = field_next;
+      2'd1:    word_next[31:16] = field_next;
+      2'd2:    word_next[47:32] = field_next;
+      default: word_next[63:48] = field_next;
+    endcase
   end
 
   // ------------------------------------------------------------

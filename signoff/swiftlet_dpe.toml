@@ -10,7 +10,7 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/swiftlet_dpe/synth/swiftlet_dpe.synth.v"
-def   = "build/swiftlet_dpe/place/swiftlet_dpe.def"
+def   = "build/swiftlet_dpe/final/swiftlet_dpe.def"
 gds   = "build/swiftlet_dpe/final/swiftlet_dpe.gds"
 
 [timing]
@@ -124,3 +124,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dpe_background"
+text   = ["clamped_total = next_total[32]"]
+reason = "a lane's zone total stays below 2^32: at most 163,840 pairs (16 reads, 8 steps, 8 rows, 160 pairs) of at most 16,376 each"
+
+[[coverage.exclude]]
+module = "dpe_zone_seq"
+text   = ["default: begin"]
+reason = "state is reset to STATE_SWEEP and assigned only the six codes of its type, so codes 6 and 7 never occur"

@@ -43,6 +43,9 @@ package dpe_scene_pkg;
     int amplitude_high   = 1500;
     int noise            = 6;
 
+    // Light on the lit rows alone, which the guard rows do not subtract
+    int lit_offset       = 0;
+
     // Column mix in percent of lit pixels
     int bright_percent   = 0;
     int bright_amplitude = 2000;
@@ -81,6 +84,7 @@ package dpe_scene_pkg;
       other.amplitude_low    = amplitude_low;
       other.amplitude_high   = amplitude_high;
       other.noise            = noise;
+      other.lit_offset       = lit_offset;
       other.bright_percent   = bright_percent;
       other.bright_amplitude = bright_amplitude;
       other.dark_percent     = dark_percent;
@@ -264,6 +268,7 @@ package dpe_scene_pkg;
       if (kind == COLUMN_DARK)
         ambient = dark_ambient;
       key   = mix(seed ^ 32'h00F0_0D00, (zone << 20) | (read_index << 16) | (step << 12) | (row << 8));
+      ambient = ambient + lit_offset;
       tap_a = ambient + $rtoi(amplitude * (1.0 + wave) / 2.0 + 0.5) + sample_noise(key, column, 0);
       tap_b = ambient + $rtoi(amplitude * (1.0 - wave) / 2.0 + 0.5) + sample_noise(key, column, 1);
       tap_a = clamp_tap(forced(key, column, 0, clip_lit, tap_a));

@@ -39,6 +39,9 @@ module swiftlet_dpe_tb;
   localparam logic [31:0] ID_VALUE     = 32'h4450_4531;
   localparam logic [31:0] TIMEOUT_RESET = 32'h0000_1000;
 
+  // CORDIC depth of the top's default build
+  localparam int CORDIC_ITERATIONS = 14;
+
   // Shortest allowed resets: 4 clk_pix cycles for the core and
   // pixel resets, 4 clk_cfg cycles for the configuration reset
   localparam realtime RESET_LENGTH     = 8.0;
@@ -154,6 +157,13 @@ module swiftlet_dpe_tb;
   function automatic void fail(string text);
     bench_errors++;
     $error("%s", text);
+  endfunction
+
+  // Ends the run at once where waiting on would only reach the watchdog
+  function automatic void fatal(string text);
+    fail(text);
+    $display("BENCH FAIL");
+    $finish;
   endfunction
 
   // Bench random numbers, independent of the simulator's generator
@@ -337,6 +347,19 @@ module swiftlet_dpe_tb;
 
   int unsigned   random_tready = 32'h0BAD_5EED;
 
+  // Quiet period after a core reset or an abort
+  int            timeout_value         = int'(TIMEOUT_RESET);
+  int            quiet_timeout         = 0;
+  bit            quiet_due             = 0;
+  longint        last_pixel_beat_cycle = 0;
+  longint        pixel_reset_end_cycle = 0;
+  longint        quiet_silence         = 0;
+
+  // Sensor beats of an abandoned zone
+  bit            old_zone_released     = 0;
+  bit            old_zone_stop         = 0;
+  int            old_zone_beats        = 0;
+
   // ============================================================
   // Checks on the ports
   // ============================================================
@@ -361,6 +384,35 @@ module swiftlet_dpe_tb;
         $isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
       fail("unknown level on an AXI4-Lite handshake signal after reset");
   end
+
+  // ============================================================
+  // Quiet period monitor
+  // ============================================================
+
+  always @(posedge clk_pix)
+    if (pix_valid === 1'b1)
+      last_pixel_beat_cycle = core_cycle;
+
+  always @(posedge rst_pix_n or posedge rst_core_n)
+    pixel_reset_end_cycle = core_cycle;
+
+  function automatic void start_quiet();
+    quiet_due     = 1;
+    quiet_timeout = timeout_value;
+  endfunction
+
+  // The zone sync of the first frame after a core reset or an abort needs
+  // TIMEOUT silent cycles with the pixel side out of reset.
+  function automatic void check_quiet();
+    longint quiet_start;
+    quiet_start   = (last_pixel_beat_cycle > pixel_reset_end_cycle) ? last_pixel_beat_cycle
+                                                                    : pixel_reset_end_cycle;
+    quiet_silence = core_cycle - quiet_start;
+    if (quiet_due && quiet_silence < quiet_timeout)
+      fail($sformatf("zone sync %0d cycles after the last pixel beat or pixel reset, TIMEOUT is %0d",
+                     quiet_silence, quiet_timeout));
+    quiet_due = 0;
+  endfunction
 
   // ============================================================
   // Zone sync monitor
@@ -429,6 +481,7 @@ module swiftlet_dpe_tb;
     if (frame_start) begin
       if (zone != 0)
         fail($sformatf("frame start with zone %0d", zone));
+      check_quiet();
       open_frame();
     end else if (zone != next_zone || zone >= frame_zones) begin
       fail($sformatf("zone sync for zone %0d where zone %0d of %0d was due", zone, next_zone, frame_zones));
@@ -460,6 +513,7 @@ module swiftlet_dpe_tb;
       alternate.abort();
     scoreboard.allow_cut(reason);
     frame_ended = 1;
+    start_quiet();
     expect_aborts++;
     error_required[error_bit] = 1'b1;
     error_allowed[error_bit]  = 1'b1;
@@ -642,15 +696,21 @@ module swiftlet_dpe_tb;
   // AXI4-Lite master
   // ============================================================
 
+  // The slave answers within a few cycles
+  localparam int AXIL_PATIENCE = 1000;
+
   longint write_handshake_cycle = 0;
   int     writes_taken          = 0;
+  int     timeout_event_offset  = 0;
 
   task automatic axil_write(input logic [11:0] address, input logic [31:0] value,
                             input logic [3:0] strobe = 4'hF);
     bit address_done;
     bit data_done;
     int resets_before;
+    int waited;
     resets_before = cfg_resets;
+    waited        = 0;
     @(posedge clk_cfg);
     s_axil_awaddr  <= address;
     s_axil_awvalid <= 1'b1;
@@ -671,6 +731,8 @@ module swiftlet_dpe_tb;
       end
       if (cfg_resets != resets_before)
         return;
+      if (++waited > AXIL_PATIENCE)
+        fatal($sformatf("AXI4-Lite write to %h not taken", address));
     end
     write_handshake_cycle = core_cycle;
     writes_taken++;
@@ -678,6 +740,8 @@ module swiftlet_dpe_tb;
       @(posedge clk_cfg);
       if (cfg_resets != resets_before)
         return;
+      if (++waited > AXIL_PATIENCE)
+        fatal($sformatf("AXI4-Lite write to %h not answered", address));
     end while (s_axil_bvalid !== 1'b1);
     if (s_axil_bresp !== 2'b00)
       fail($sformatf("AXI4-Lite write to %h: response %b", address, s_axil_bresp));
@@ -685,7 +749,9 @@ module swiftlet_dpe_tb;
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] value);
     int resets_before;
+    int waited;
     resets_before = cfg_resets;
+    waited        = 0;
     value = 'x;
     @(posedge clk_cfg);
     s_axil_araddr  <= address;
@@ -694,12 +760,16 @@ module swiftlet_dpe_tb;
       @(posedge clk_cfg);
       if (cfg_resets != resets_before)
         return;
+      if (++waited > AXIL_PATIENCE)
+        fatal($sformatf("AXI4-Lite read of %h not taken", address));
     end while (s_axil_arready !== 1'b1);
     s_axil_arvalid <= 1'b0;
     do begin
       @(posedge clk_cfg);
       if (cfg_resets != resets_before)
         return;
+      if (++waited > AXIL_PATIENCE)
+        fatal($sformatf("AXI4-Lite read of %h not answered", address));
     end while (s_axil_rvalid !== 1'b1);
     value = s_axil_rdata;
     if (s_axil_rresp !== 2'b00)
@@ -753,6 +823,9 @@ module swiftlet_dpe_tb;
 
   task automatic set_timeout(int cycles);
     axil_write(REG_TIMEOUT, 32'(cycles));
+    timeout_value = cycles;
+    if (cycles < quiet_timeout)
+      quiet_timeout = cycles;
   endtask
 
   function automatic logic [127:0] unwrap_table_for(int m1, int m2, int step);
@@ -796,8 +869,8 @@ module swiftlet_dpe_tb;
     alternate = null;
     scoreboard.allow_cut("core reset");
     frame_ended = 1;
+    start_quiet();
     shadow          = settings_at_reset();
-    commit_pending  = 0;
     copy_due        = 1;
     expect_frames   = 0;
     expect_aborts   = 0;
@@ -822,6 +895,7 @@ module swiftlet_dpe_tb;
     written        = settings_at_reset();
     commit_pending = 0;
     enable_written = 0;
+    timeout_value  = int'(TIMEOUT_RESET);
     cfg_resets++;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
@@ -870,12 +944,15 @@ module swiftlet_dpe_tb;
       @(posedge clk_cfg);
   endtask
 
-  // Asserts the chosen resets together, holds them for the shortest length,
-  // releases them and makes an access on each port in the first cycle after.
-  task automatic pulse_resets(bit core, bit cfg, bit pixel);
+  // Asserts the chosen resets together, holds them for the shortest length
+  // or longer, releases them and makes an access on each port in the first
+  // cycle after.
+  task automatic pulse_resets(bit core, bit cfg, bit pixel, realtime hold = 0.0);
     logic [31:0] value;
     realtime     length;
     length = (core || pixel) ? RESET_LENGTH : CFG_RESET_LENGTH;
+    if (hold > length)
+      length = hold;
     if (core) begin
       rst_core_n = 1'b0;
       core_reset_effects();
@@ -920,6 +997,7 @@ module swiftlet_dpe_tb;
     // Register accesses in the first clk_cfg cycle
     if (cfg) begin
       probe_registers(1, REG_TIMEOUT, 32'h0000_0345, REG_ID, value);
+      timeout_value = 32'h0000_0345;
       if (value !== ID_VALUE)
         fail($sformatf("ID read in the first cycle after a clk_cfg reset gave %h", value));
       expect_register(REG_TIMEOUT, 32'h0000_0345, 32'hFFFF_FFFF, "TIMEOUT written after reset");
@@ -945,6 +1023,7 @@ module swiftlet_dpe_tb;
     rst_core_n = 1'b1;
     #(0.3 * random_below(10));
     rst_cfg_n  = 1'b1;
+    start_quiet();
     repeat (10)
       @(posedge clk_cfg);
     checks_armed = 1;
@@ -1090,16 +1169,18 @@ module swiftlet_dpe_tb;
     finish_run();
   endtask
 
-  // One read, then sixteen reads with bright pixels that saturate
+  // One read, then sixteen reads (READS = 31) of a scene so bright that
+  // sums saturate and the zone's intensity total exceeds 32 bits
   task automatic run_reads();
     dpe_settings_t settings;
     dpe_scene      bright;
     settings = base_settings(1, 1);
     bright   = new_scene();
-    bright.bright_percent = 25;
-    bright.bright_amplitude = 2000;
-    bright.sticky_percent = 10;
-    bright.flip_read      = 9;
+    bright.ambient_low    = 0;
+    bright.ambient_high   = 20;
+    bright.lit_offset     = 2950;
+    bright.amplitude_low  = 900;
+    bright.amplitude_high = 1100;
     scene_queue.push_back(new_scene());
     scene_queue.push_back(bright);
     set_timeout(600);
@@ -1107,7 +1188,7 @@ module swiftlet_dpe_tb;
     commit();
     enable(1);
     wait_frame_start(0);
-    settings.reads = 5'd16;
+    settings.reads = 5'd31;
     write_settings(settings);
     commit();
     wait_frame_start(1);
@@ -1115,6 +1196,8 @@ module swiftlet_dpe_tb;
     finish_run();
     require_cover(COVER_SAT_PIXEL);
     require_cover(COVER_FIELD_SATURATED);
+    if (model.intensity != 32'hFFFF_FFFF)
+      fail($sformatf("INTENSITY did not saturate in the model (%h)", model.intensity));
   endtask
 
   // Sums that clip and move back, sums at the invalid code
@@ -1144,7 +1227,8 @@ module swiftlet_dpe_tb;
   endtask
 
   // Clipped lit and guard taps in a bright and a dark scene, at the threshold,
-  // and with every tap clipped, which saturates CLIP_COUNT
+  // and with every tap clipped over 13 zones, which saturates CLIP_COUNT and
+  // SAT_COUNT
   task automatic run_clip();
     dpe_settings_t settings;
     dpe_scene      bright;
@@ -1183,7 +1267,7 @@ module swiftlet_dpe_tb;
     commit();
     wait_frame_start(2);
     settings.sat_level = 12'd0;
-    settings.zones     = 7'd2;
+    settings.zones     = 7'd13;
     write_settings(settings);
     commit();
     wait_frame_start(3);
@@ -1191,6 +1275,8 @@ module swiftlet_dpe_tb;
     finish_run();
     if (model.clip_count != 16'hFFFF)
       fail($sformatf("CLIP_COUNT did not reach saturation in the model (%0d)", model.clip_count));
+    if (model.sat_count != 16'hFFFF)
+      fail($sformatf("SAT_COUNT did not reach saturation in the model (%0d)", model.sat_count));
     require_cover(COVER_CLIP_LIT);
     require_cover(COVER_CLIP_GUARD);
   endtask
@@ -1240,9 +1326,12 @@ module swiftlet_dpe_tb;
     finish_run();
   endtask
 
-  // Output stalls within the FIFO depth, beyond it in mid-row and across tuser
+  // Output stalls within the FIFO depth, beyond it in mid-row and across
+  // tuser, and together with an abort in one frame
   task automatic run_outstall();
     dpe_settings_t settings;
+    fault_plan_t   plan;
+    int            aborts;
     settings = base_settings(1, 1);
     set_timeout(600);
     write_settings(settings);
@@ -1288,7 +1377,51 @@ module swiftlet_dpe_tb;
       @(posedge clk_core);
     tready_hold_low = 0;
 
+    // Frame 4: an output loss in zone 0, then a tag fault in zone 1
     wait_frame_start(3);
+    axil_write(REG_ERROR, 32'h0000_001F);
+    error_required = '0;
+    error_allowed  = '0;
+    write_settings(base_settings(2, 1));
+    commit();
+    plan = '{kind: FAULT_TAG, frame: 4, zone: 1, read_index: 0, step: 1, slot: 4, pair: 9, count: 0};
+    fault_plans.push_back(plan);
+    plan = '{kind: FAULT_TAG, frame: 5, zone: 0, read_index: 0, step: 7, slot: 5, pair: 30, count: 0};
+    fault_plans.push_back(plan);
+    wait_frame_start(4);
+    write_settings(base_settings(1, 1));
+    commit();
+    frame_beats_seen = 0;
+    stall_length  = 200;
+    stall_at_beat = 2 * BEATS_PER_IMAGE_ROW + 37;
+    scoreboard.allow_cut("tready low in zone 0 of two");
+    expect_lost++;
+
+    // Both are recorded, and LOST_FRAMES counts the loss
+    aborts = expect_aborts;
+    wait_frame_start(5);
+    if (expect_aborts != aborts + 1)
+      fail("frame 4 did not abort");
+    expect_register(REG_ERROR, 32'h0000_0011, 32'h0000_001F, "ERROR after a loss and a tag fault");
+    expect_register(REG_LOST_FRAMES, 32'(expect_lost), 32'h0000_FFFF, "LOST_FRAMES after a loss and a tag fault");
+    expect_register(REG_ABORT_COUNT, 32'(expect_aborts), 32'h0000_FFFF, "ABORT_COUNT after a loss and a tag fault");
+    axil_write(REG_ERROR, 32'h0000_001F);
+    error_required = '0;
+    error_allowed  = '0;
+
+    // Frame 5: a tag fault in the final read, then tready low long after the
+    // cut. Beats that meet the cut are not a loss.
+    aborts = expect_aborts;
+    while (expect_aborts == aborts)
+      @(posedge clk_core);
+    repeat (20)
+      @(posedge clk_core);
+    tready_hold_low = 1;
+    repeat (300)
+      @(posedge clk_core);
+    tready_hold_low = 0;
+
+    wait_frame_start(6);
     enable(0);
     finish_run();
   endtask
@@ -1392,7 +1525,7 @@ module swiftlet_dpe_tb;
   // Shared-row cases, CORDIC quadrants, axes and extreme codes
   task automatic run_fusion();
     dpe_settings_t settings;
-    logic [15:0]   windows [3] = '{16'h0400, 16'h0000, 16'hFFFF};
+    logic [15:0]   windows [3] = '{16'h0400, 16'h000B, 16'hFFFF};
 
     check_model_values();
 
@@ -1435,14 +1568,26 @@ module swiftlet_dpe_tb;
     logic [7:0]    conf;
 
     cordic(16'd1000, 16'd0, 16, phase, magnitude);
-    if (phase != 16'd12 || magnitude != 19'd1649)
+    if (phase != 16'd0 || magnitude != 19'd1647)
       fail($sformatf("model: CORDIC(1000, 0) gives %0d, %0d", phase, magnitude));
     cordic(-16'sd1000, 16'd100, 16, phase, magnitude);
-    if (phase != 16'd31730 || magnitude != 19'd1662)
+    if (phase != 16'd31729 || magnitude != 19'd1655)
       fail($sformatf("model: CORDIC(-1000, 100) gives %0d, %0d", phase, magnitude));
     cordic(16'h8000, 16'h8000, 16, phase, magnitude);
-    if (phase != 16'd40958 || magnitude != 19'd76313)
+    if (phase != 16'd40960 || magnitude != 19'd76312)
       fail($sformatf("model: CORDIC(-32768, -32768) gives %0d, %0d", phase, magnitude));
+    cordic(16'h7FFF, 16'h8000, 16, phase, magnitude);
+    if (phase != 16'd57344 || magnitude != 19'd76311)
+      fail($sformatf("model: CORDIC(32767, -32768) gives %0d, %0d", phase, magnitude));
+    cordic(-16'sd2, 16'd1, 16, phase, magnitude);
+    if (phase != 16'd28154 || magnitude != 19'd3)
+      fail($sformatf("model: CORDIC(-2, 1) gives %0d, %0d", phase, magnitude));
+    cordic(16'd1000, 16'd0, 14, phase, magnitude);
+    if (phase != 16'd1 || magnitude != 19'd1646)
+      fail($sformatf("model: CORDIC(1000, 0) at 14 iterations gives %0d, %0d", phase, magnitude));
+    cordic(-16'sd1000, 16'd100, 14, phase, magnitude);
+    if (phase != 16'd31730 || magnitude != 19'd1655)
+      fail($sformatf("model: CORDIC(-1000, 100) at 14 iterations gives %0d, %0d", phase, magnitude));
 
     if (accumulate(16'd32000, 1000, 0) != 16'd32767 || accumulate(16'd32767, -5000, 0) != 16'd32767 ||
         accumulate(16'h8000, 10, 0) != 16'h8000 || accumulate(16'd5, 10, 1) != 16'h8000 ||
@@ -1514,9 +1659,120 @@ module swiftlet_dpe_tb;
 
     if (core) begin
       expect_register(REG_STATUS, 32'h0000_0004, 32'h0000_0007, "STATUS in the sweep after a core reset");
-      expect_register(REG_COMMIT, 32'd0, 32'h0000_0001, "COMMIT after core reset");
+      expect_register(REG_COMMIT, {31'd0, commit_pending}, 32'h0000_0001, "COMMIT after core reset");
       enable(1);
     end
+  endtask
+
+  // A reset while the sensor goes on with its zone: a pixel reset held past
+  // the abort wait, the sweep and TIMEOUT, with the sensor sending for a
+  // while after the release, or a short core reset with the sensor sending
+  // past the sweep and TIMEOUT. Zone sync must wait until the receiver is
+  // out of reset and the stream has been silent for TIMEOUT cycles.
+  task automatic reset_under_old_zone(bit core);
+    fault_plan_t plan;
+    int          frame;
+    int          hold_cycles;
+    int          tail_cycles;
+    longint      release_cycle;
+    logic [31:0] value;
+
+    frame           = next_mark_frame;
+    next_mark_frame = frame + 2;
+    plan = '{kind: FAULT_MARK, frame: frame, zone: 0, read_index: 0, step: 1, slot: 3, pair: 40, count: 0};
+    fault_plans.push_back(plan);
+    mark_sent = 0;
+    wait_frame_start(frame);
+    while (!mark_sent)
+      @(posedge clk_pix);
+    @(posedge clk_pix);
+    #0.05;
+    hold_cycles = core ? 20 : 16 + 256 + timeout_value + 200;
+    tail_cycles = core ? 2 * (256 + timeout_value) : 300;
+    if (core) begin
+      $display("[%0t] core reset with the sensor still sending", $realtime);
+      rst_core_n = 1'b0;
+      core_reset_effects();
+    end else begin
+      $display("[%0t] pixel reset for %0d clk_core cycles with the sensor still sending", $realtime,
+               hold_cycles);
+      rst_pix_n = 1'b0;
+      pixel_reset_effects();
+    end
+    while (sensor_busy)
+      @(posedge clk_pix);
+
+    // The rest of the zone's second step, then its third
+    old_zone_released = 0;
+    old_zone_stop     = 0;
+    old_zone_beats    = 0;
+    fork
+      begin
+        int step;
+        int slot;
+        int pair;
+        step = 1;
+        slot = 3;
+        pair = 41;
+        while (!old_zone_stop) begin
+          pix_valid <= 1'b1;
+          pix_tag   <= make_tag(pair == 0, slot < 2, (slot < 2) ? slot : slot - 2, step, 0, 0);
+          pix_data  <= scene.beat(0, 0, step, slot, pair);
+          if (old_zone_released)
+            old_zone_beats++;
+          @(posedge clk_pix);
+          pair++;
+          if (pair == PAIRS) begin
+            pair = 0;
+            slot++;
+          end
+          if (slot == ROW_SLOTS) begin
+            slot = 0;
+            step++;
+          end
+        end
+        pix_valid <= 1'b0;
+      end
+    join_none
+
+    repeat (hold_cycles)
+      @(posedge clk_core);
+    if (!core) begin
+      if (zone_syncs != 0 && zone_sync_cycle > core_cycle - hold_cycles)
+        fail("zone sync while the pixel side was in reset");
+      expect_register(REG_STATUS, 32'h0000_0000, 32'h0000_0007, "STATUS in a long pixel reset");
+    end
+    #0.05;
+    if (core)
+      rst_core_n = 1'b1;
+    else
+      rst_pix_n = 1'b1;
+    release_cycle     = core_cycle;
+    old_zone_released = 1;
+    repeat (tail_cycles)
+      @(posedge clk_pix);
+    old_zone_stop = 1;
+    @(posedge clk_pix);
+    @(posedge clk_pix);
+    sensor_halt = 0;
+
+    // Beats after the release are dropped and counted, apart from those
+    // that meet the receiver still in reset
+    repeat (20)
+      @(posedge clk_cfg);
+    axil_read(REG_DROP_COUNT, value);
+    if (int'(value[15:0]) > old_zone_beats || int'(value[15:0]) < old_zone_beats - 8)
+      fail($sformatf("DROP_COUNT reads %0d after %0d beats that followed a reset", value[15:0],
+                     old_zone_beats));
+    drop_low  = int'(value[15:0]);
+    drop_high = int'(value[15:0]);
+
+    wait_frame_start(frame + 1);
+    $display("[%0t] zone sync %0d cycles after the release, %0d after the last beat", $realtime,
+             zone_sync_cycle - release_cycle, quiet_silence);
+    if (quiet_silence > timeout_value + 40)
+      fail($sformatf("zone sync %0d cycles after the last beat, TIMEOUT is %0d", quiet_silence,
+                     timeout_value));
   endtask
 
   // A clk_cfg reset in each cycle after the W1C of ERROR, whose clear crosses
@@ -1569,21 +1825,44 @@ module swiftlet_dpe_tb;
         expect_register(REG_ERROR, 32'h0000_0004, 32'h0000_001F, "ERROR after a pixel reset");
     end
 
+    reset_under_old_zone(0);
+
     // Core reset alone, in each clk_core cycle of one crossing
     for (int offset = 0; offset < 7; offset++)
       reset_iteration(1, 0, offset, 1);
+    reset_under_old_zone(1);
 
-    // A core reset clears COMMIT pending, and the next frame copies every register
+    // A core reset leaves COMMIT pending, and the first frame start after it
+    // copies every register and clears the flag
     wait_frame_start(next_mark_frame - 1);
     enable(0);
     wait_drained();
-    settings.blend_window = 16'h0321;
+    settings.range_scale = 16'h2345;
     write_settings(settings);
     commit();
     pulse_resets(1, 0, 0);
-    expect_register(REG_COMMIT, 32'd0, 32'h0000_0001, "COMMIT pending after a core reset");
+    expect_register(REG_COMMIT, 32'd1, 32'h0000_0001, "COMMIT pending after a core reset");
     enable(1);
     wait_frame_start(frames_started);
+    expect_register(REG_COMMIT, 32'd0, 32'h0000_0001, "COMMIT after the first frame start");
+
+    // Registers written without COMMIT are copied all the same, and a COMMIT
+    // written while the core is in reset reads pending until that copy
+    enable(0);
+    wait_drained();
+    settings.range_scale = 16'h4321;
+    write_settings(settings);
+    fork
+      pulse_resets(1, 0, 0, 60.0);
+      begin
+        #(8.0);
+        commit();
+        expect_register(REG_COMMIT, 32'd1, 32'h0000_0001, "COMMIT written during a core reset");
+      end
+    join
+    enable(1);
+    wait_frame_start(frames_started);
+    expect_register(REG_COMMIT, 32'd0, 32'h0000_0001, "COMMIT after the copy of a core reset");
 
     // All three together from a random point
     wait_frame_start(frames_started);
@@ -1799,6 +2078,7 @@ module swiftlet_dpe_tb;
              event_low, event_high, clear_low, clear_high);
     if (event_low != event_high)
       fail("cycle of the error event was not found");
+    timeout_event_offset = event_low;
     if (clear_low > 1 || clear_high < 1)
       fail("W1C does not act at the first clk_core edge after the write");
 
@@ -1834,6 +2114,225 @@ module swiftlet_dpe_tb;
       @(posedge clk_core);
     wait_drained();
     fault_plans.delete();
+  endtask
+
+  // Responses that the master holds off: the slave keeps them and takes no
+  // new access on that channel until they are accepted
+  task automatic check_response_hold();
+    // No response without a request
+    @(posedge clk_cfg);
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+    repeat (4) begin
+      @(posedge clk_cfg);
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail("AXI4-Lite response with no request while the master held READY low");
+    end
+
+    // Write response
+    s_axil_rready  <= 1'b1;
+    s_axil_awaddr  <= REG_UNWRAP0 + 12'hC;
+    s_axil_wdata   <= 32'h0000_0456;
+    s_axil_wstrb   <= 4'hF;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wvalid  <= 1'b1;
+    do
+      @(posedge clk_cfg);
+    while (!(s_axil_awready && s_axil_wready));
+    s_axil_wdata <= 32'h0000_0789;
+    repeat (8) begin
+      @(posedge clk_cfg);
+      if (s_axil_bvalid !== 1'b1)
+        fail("write response withdrawn while bready was low");
+      if (s_axil_awready || s_axil_wready)
+        fail("write taken while a write response was pending");
+    end
+    s_axil_bready <= 1'b1;
+    do
+      @(posedge clk_cfg);
+    while (!(s_axil_awready && s_axil_wready));
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid  <= 1'b0;
+    do
+      @(posedge clk_cfg);
+    while (s_axil_bvalid !== 1'b1);
+    written.unwrap_table[96 +: 32] = 32'h0000_0789;
+
+    // Read response
+    @(posedge clk_cfg);
+    s_axil_rready  <= 1'b0;
+    s_axil_araddr  <= REG_ID;
+    s_axil_arvalid <= 1'b1;
+    do
+      @(posedge clk_cfg);
+    while (!s_axil_arready);
+    s_axil_araddr <= REG_UNWRAP0 + 12'hC;
+    repeat (8) begin
+      @(posedge clk_cfg);
+      if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== ID_VALUE)
+        fail("read response withdrawn or changed while rready was low");
+      if (s_axil_arready)
+        fail("read taken while a read response was pending");
+    end
+    s_axil_rready <= 1'b1;
+    do
+      @(posedge clk_cfg);
+    while (!s_axil_arready);
+    s_axil_arvalid <= 1'b0;
+    do
+      @(posedge clk_cfg);
+    while (!(s_axil_rvalid === 1'b1 && s_axil_rready));
+    if (s_axil_rdata !== 32'h0000_0789)
+      fail($sformatf("read after a held response gave %h", s_axil_rdata));
+  endtask
+
+  // Unanswered zones, each with a pixel reset placed against its timeout:
+  // before it, in its cycle, in the abort wait, the sweep and the quiet
+  // period. Offsets count clk_core cycles from the timeout event to the
+  // reset's assertion.
+  task automatic check_pixel_reset_against_timeout();
+    int          offsets [12] = '{-5, -4, -3, -2, -1, 0, 1, 2, 3, 10, 120, 300};
+    int          timeout_cycles;
+    int          both;
+    int          pattern;
+    int          aborts;
+    longint      event_cycle;
+    logic [31:0] value;
+    fault_plan_t plan;
+
+    for (int frame = frames_started; frame < frames_started + 12; frame++) begin
+      plan = '{kind: FAULT_SILENT, frame: frame, zone: 0, read_index: 0, step: 0, slot: 0, pair: 0, count: 0};
+      fault_plans.push_back(plan);
+    end
+    timeout_cycles = 80;
+    set_timeout(timeout_cycles);
+    axil_read(REG_ABORT_COUNT, value);
+    aborts = int'(value[15:0]);
+    enable(1);
+
+    both    = 0;
+    pattern = 0;
+    foreach (offsets[index]) begin
+      wait_zone_sync(zone_syncs + 1);
+      event_cycle = zone_sync_cycle + timeout_cycles + timeout_event_offset;
+      while (core_cycle < event_cycle + offsets[index])
+        @(posedge clk_core);
+      #0.05;
+      pulse_resets(0, 0, 1);
+      while (core_cycle < event_cycle + 10 && core_cycle < event_cycle + offsets[index] + 10)
+        @(posedge clk_core);
+
+      // One abort, and the bits of the causes that met in its cycle
+      axil_read(REG_ERROR, value);
+      axil_write(REG_ERROR, 32'h0000_001F);
+      aborts++;
+      expect_register(REG_ABORT_COUNT, 32'(aborts), 32'h0000_FFFF, "ABORT_COUNT after a pixel reset near a timeout");
+      $display("[%0t] pixel reset %0d cycles from the timeout: ERROR %b", $realtime, offsets[index],
+               value[4:0]);
+      case (value[4:0])
+        5'b00100: begin
+          if (pattern > 0)
+            fail($sformatf("PIX_RESET alone with the reset %0d cycles after the timeout", offsets[index]));
+        end
+        5'b01100: begin
+          both++;
+          pattern = 1;
+        end
+        5'b01000:
+          pattern = 2;
+        default:
+          fail($sformatf("ERROR reads %b after a pixel reset %0d cycles from the timeout", value[4:0],
+                         offsets[index]));
+      endcase
+    end
+    if (both != 1)
+      fail($sformatf("PIX_RESET and TIMEOUT met in one cycle %0d times, expected once", both));
+
+    enable(0);
+    wait_drained();
+    fault_plans.delete();
+    error_required = '0;
+    error_allowed  = '0;
+  endtask
+
+  // In test mode each synchronized reset follows its port, so every domain
+  // leaves reset with it. The port checks follow the synchronizers and are
+  // off meanwhile.
+  task automatic check_test_mode();
+    fault_plan_t plan;
+
+    checks_armed = 0;
+    rst_core_n   = 1'b0;
+    rst_cfg_n    = 1'b0;
+    rst_pix_n    = 1'b0;
+    core_reset_effects();
+    cfg_reset_effects();
+    #(RESET_LENGTH);
+    test_mode = 1'b1;
+    #(RESET_LENGTH);
+    rst_pix_n   = 1'b1;
+    rst_core_n  = 1'b1;
+    rst_cfg_n   = 1'b1;
+    sensor_halt = 0;
+    $display("[%0t] test mode", $realtime);
+
+    // Registers, receiver and sequencer each out of reset
+    expect_register(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT in test mode");
+    drop_flood(5);
+    expect_register(REG_DROP_COUNT, 32'd5, 32'h0000_FFFF, "DROP_COUNT in test mode");
+    drop_low  = 5;
+    drop_high = 5;
+    plan = '{kind: FAULT_SILENT, frame: frames_started, zone: 0, read_index: 0, step: 0, slot: 0, pair: 0, count: 0};
+    fault_plans.push_back(plan);
+    set_timeout(80);
+    write_settings(base_settings(1, 1));
+    commit();
+    enable(1);
+    wait_frame_start(frames_started);
+    enable(0);
+    repeat (200)
+      @(posedge clk_core);
+    expect_register(REG_FRAME_COUNT, 32'd1, 32'h0000_FFFF, "FRAME_COUNT in test mode");
+    expect_register(REG_ABORT_COUNT, 32'd1, 32'h0000_FFFF, "ABORT_COUNT in test mode");
+    expect_register(REG_ERROR, 32'h0000_0008, 32'h0000_001F, "ERROR in test mode");
+
+    // A clk_cfg reset alone
+    rst_cfg_n = 1'b0;
+    cfg_reset_effects();
+    #(CFG_RESET_LENGTH);
+    rst_cfg_n = 1'b1;
+    expect_register(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a clk_cfg reset in test mode");
+
+    // Back to the synchronizers, with every reset asserted
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    rst_pix_n  = 1'b0;
+    core_reset_effects();
+    cfg_reset_effects();
+    #(RESET_LENGTH);
+    test_mode = 1'b0;
+    #(RESET_LENGTH);
+    rst_pix_n   = 1'b1;
+    rst_core_n  = 1'b1;
+    rst_cfg_n   = 1'b1;
+    sensor_halt = 0;
+    repeat (10)
+      @(posedge clk_cfg);
+    checks_armed = 1;
+  endtask
+
+  // Beats sent back to back with no zone open
+  task automatic drop_flood(int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      @(posedge clk_pix);
+      pix_valid <= 1'b1;
+      pix_tag   <= 16'(beat);
+      pix_data  <= {3{32'(beat) ^ 32'hA5C3_0F96}};
+    end
+    @(posedge clk_pix);
+    pix_valid <= 1'b0;
+    repeat (20)
+      @(posedge clk_cfg);
   endtask
 
   task automatic run_axil();
@@ -1918,8 +2417,14 @@ module swiftlet_dpe_tb;
     repeat (20)
       @(posedge clk_cfg);
     expect_register(REG_DROP_COUNT, 32'd37, 32'h0000_FFFF, "DROP_COUNT after 37 beats with no zone open");
-    drop_low  = 37;
-    drop_high = 37;
+
+    // Enough more to reach the top of the count, then past it
+    drop_flood(65_535 - 37);
+    expect_register(REG_DROP_COUNT, 32'd65_535, 32'h0000_FFFF, "DROP_COUNT after 65,535 dropped beats");
+    drop_flood(3);
+    expect_register(REG_DROP_COUNT, 32'd65_535, 32'h0000_FFFF, "DROP_COUNT past 65,535 dropped beats");
+    drop_low  = 65_535;
+    drop_high = 65_535;
 
     // W1C against a new event in the same cycle
     check_clear_against_event();
@@ -1936,6 +2441,10 @@ module swiftlet_dpe_tb;
     error_required = '0;
     error_allowed  = '0;
 
+    check_response_hold();
+    check_pixel_reset_against_timeout();
+    check_test_mode();
+
     // A configuration reset with accesses in its first cycle
     pulse_resets(0, 1, 0);
     finish_run();
@@ -1946,7 +2455,7 @@ module swiftlet_dpe_tb;
   // ============================================================
 
   initial begin : watchdog
-    #4ms;
+    #1ms;
     fail($sformatf("watchdog: run %s did not finish", test_name));
     $display("BENCH FAIL");
     $finish;
@@ -1956,7 +2465,7 @@ module swiftlet_dpe_tb;
     #0;
     random_state = mix(seed, 32'h7E57_0000);
     random_tready = mix(seed, 32'h0000_7EAD);
-    model      = new();
+    model      = new(CORDIC_ITERATIONS);
     scoreboard = new();
     scene      = new(mix(seed, 32'h5CE7_E000));
     power_on();
