@@ -10,7 +10,8 @@ SHELL := /bin/bash
 
 export BUILD_DIR FLOW_HOME
 
-FLOW_SDC := constraints/$(DESIGN).func.sdc
+FLOW_SDC  := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 SIGNOFF  := signoff/$(DESIGN).toml
 
 # ------------------------------------------------------------
@@ -80,6 +81,119 @@ $(PLACED_DB) $(PLACED_DEF) $(GLOBAL_DB) &: $(BUILD_DIR)/stamps/place.sha256
 place: $(PLACED_DB)
 
 # ------------------------------------------------------------
+# Clock trees and timing repair
+# ------------------------------------------------------------
+
+CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
+
+# The tool include and its hook file hold options and steps of the stages
+# below, so both count among their inputs.
+STAGE_TOOLS := tools/tools.mk flow/hooks.tcl $(PNR_HOOKS)
+
+$(BUILD_DIR)/stamps/cts.sha256: $(PLACED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/cts.tcl \
+        $(STAGE_TOOLS) FORCE
+	$(content_stamp)
+
+$(CTS_DB): $(BUILD_DIR)/stamps/cts.sha256
+	$(call run_stage,cts,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/cts.tcl)
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+ROUTED_DB := $(BUILD_DIR)/route/$(DESIGN).odb
+
+$(BUILD_DIR)/stamps/route.sha256: $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/route.tcl \
+        $(STAGE_TOOLS) FORCE
+	$(content_stamp)
+
+$(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
+	$(call run_stage,route,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/route.tcl)
+
+.PHONY: route
+route: $(ROUTED_DB)
+
+# ------------------------------------------------------------
+# Fill, final views and GDS
+# ------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+
+FINAL_DB   := $(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_DEF  := $(BUILD_DIR)/final/$(DESIGN).def
+FINAL_SPEF := $(BUILD_DIR)/final/$(DESIGN).spef
+FINAL_GDS  := $(BUILD_DIR)/final/$(DESIGN).gds
+
+GDS_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+               asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD_DIR)/stamps/final.sha256: $(ROUTED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/final.tcl \
+        flow/merge_gds.py $(STAGE_TOOLS) FORCE
+	$(content_stamp)
+
+# The kit has no layout of fakeram_256x64, so its cell holds the outline alone.
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS) &: $(BUILD_DIR)/stamps/final.sha256
+	$(call run_stage,final,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/final.tcl)
+	$(call run_stage,gds,$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DEF) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fakeram.*' --out $(FINAL_GDS))
+
+.PHONY: final
+final: $(FINAL_GDS)
+
+# ------------------------------------------------------------
+# Clock tree and hold-buffer targets
+# ------------------------------------------------------------
+
+# Each corner is timed in a session of its own, with the extracted
+# parasitics of the final stage. Shift mode is read only for a clock-path
+# slew limit, which its constraints do not set so far.
+CLOCK_REPORT := $(BUILD_DIR)/final/clock_tree.rpt
+CLOCK_MODES  := func $(if $(shell grep -l -- '-clock_path' $(SHIFT_SDC)),shift)
+
+.PHONY: check-clock-tree
+check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
+	@status=0; rm -f $(CLOCK_REPORT); \
+	for mode in $(CLOCK_MODES); do for corner in ss ff; do \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$(DESIGN).$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        REPORT=$(CLOCK_REPORT) openroad -threads $(THREADS) -exit scripts/check_clock_tree.tcl \
+	        > $(BUILD_DIR)/final/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(BUILD_DIR)/final/clock_tree_$${mode}_$$corner.log; \
+	done; done; \
+	echo "report: $(CLOCK_REPORT)"; exit $$status
+
+# An insertion-delay limit of 1 ps must fail the check at ss.
+.PHONY: test-check-clock-tree
+test-check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(BUILD_DIR)/tests
+	@DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) CORNER=ss INSERTION_LIMIT_PS=1 \
+	    REPORT=$(BUILD_DIR)/tests/clock_tree_limit.rpt \
+	    openroad -threads $(THREADS) -exit scripts/check_clock_tree.tcl \
+	    > $(BUILD_DIR)/tests/clock_tree_limit.log 2>&1; status=$$?; \
+	grep '^FAIL' $(BUILD_DIR)/tests/clock_tree_limit.log; \
+	if [ $$status -eq 0 ]; then echo "the check passed a limit of 1 ps"; exit 1; fi; \
+	grep -q '^FAIL  *insertion_clk_core' $(BUILD_DIR)/tests/clock_tree_limit.log
+
+.PHONY: check-hold-buffers
+check-hold-buffers: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) openroad -threads $(THREADS) -exit scripts/check_hold_buffers.tcl
+
+# A share limit of 0.1% must fail the check.
+.PHONY: test-check-hold-buffers
+test-check-hold-buffers: $(FINAL_DEF)
+	@mkdir -p $(BUILD_DIR)/tests
+	@DEF=$(FINAL_DEF) HOLD_LIMIT_PCT=0.1 openroad -threads $(THREADS) -exit scripts/check_hold_buffers.tcl \
+	    > $(BUILD_DIR)/tests/hold_buffers_limit.log 2>&1; status=$$?; \
+	grep '^FAIL' $(BUILD_DIR)/tests/hold_buffers_limit.log; \
+	if [ $$status -eq 0 ]; then echo "the check passed a limit of 0.1%"; exit 1; fi; \
+	grep -q '^FAIL  *hold_buffer_share' $(BUILD_DIR)/tests/hold_buffers_limit.log
+
+# ------------------------------------------------------------
 # Continuous integration: synthesis through global placement
 # ------------------------------------------------------------
 
@@ -133,6 +247,11 @@ picture: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PICTURE=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
 
+.PHONY: picture-final
+picture-final: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
+
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
@@ -140,3 +259,29 @@ picture: $(PLACED_DEF)
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------
+
+SLVT_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: check-slvt
+check-slvt: $(SLVT_NETLIST)
+	tclsh scripts/slvt_share.tcl $(SLVT_NETLIST)
+
+# Two of five cells in the case are SLVT, so the check must fail.
+.PHONY: test-check-slvt
+test-check-slvt:
+	@if tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.v; then \
+	    echo "the check passed a 40% SLVT netlist"; exit 1; fi
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+
+# Builds the layout from the RTL to GDS, runs the sign-off command and then
+# every check of the project's own.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -46,6 +46,10 @@ step scan_bad_input make test-check-scan SCAN_NETLIST=$build/global/swiftlet_dpe
 step reset make check-reset RESET_NETLISTS="$build/synth/swiftlet_dpe.synth.v $build/global/swiftlet_dpe.v"
 step reset_bad_input make test-check-reset
 
+# SLVT share of the synthesized netlist
+step slvt make check-slvt
+step slvt_bad_input make test-check-slvt
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

@@ -11,7 +11,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF)
 
 # The supply straps cover the cells at this scale, so they are left out.
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE)

@@ -22,15 +22,24 @@ class Chain:
         self.fault = None
 
 
-# Walks back through assigns and buffers to the net's source.
+# Walks back through assigns, buffers and inverters to the net's source,
+# with the number of inversions on the way.
 def source(netlist, driven, net):
+    inversions = 0
     while True:
         if net in netlist.assigns:
             net = netlist.assigns[net]
-        elif net in driven and BUFFER.match(driven[net][0].cell) and driven[net][1] == "Y":
-            net = driven[net][0].pins["A"][0]
+            continue
+        if net not in driven or driven[net][1] != "Y":
+            return net, inversions
+        instance = driven[net][0]
+        if BUFFER.match(instance.cell):
+            net = instance.pins["A"][0]
+        elif INVERTER.match(instance.cell):
+            inversions += 1
+            net = instance.pins["A"][0]
         else:
-            return net
+            return net, inversions
 
 
 # Each chain is walked back from its scan_out through buffers, inverters,
@@ -70,7 +79,8 @@ def trace(netlist, driven, index):
             net = instance.pins["A"][0]
         elif AND_GATE.match(instance.cell) and pin == "Y":
             inputs = [instance.pins["A"][0], instance.pins["B"][0]]
-            enables = [source(netlist, driven, bit) == "scan_en" for bit in inputs]
+            sources = [source(netlist, driven, bit) for bit in inputs]
+            enables = [name == "scan_en" and inversions % 2 == 0 for name, inversions in sources]
             if enables.count(True) != 1:
                 chain.fault = f"{instance.cell} {instance.name} is not gated by scan_en alone"
                 break

@@ -1,0 +1,22 @@
+# ============================================================
+# hooks.tcl    Router options and steps from the tool include
+# ============================================================
+
+# The flow keeps to OpenROAD's commands. What the team's router offers
+# beyond them comes from tools/ through the environment: extra options
+# by name, and a file of procedures that the flow calls at set points.
+# A point whose procedure the file lacks is skipped.
+proc tool_args {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+
+proc hook {name args} {
+    if {![llength [info procs ::$name]]} {
+        return ""
+    }
+    uplevel #0 [list $name {*}$args]
+}
+
+if {[tool_args PNR_HOOKS] ne ""} {
+    source $::env(PNR_HOOKS)
+}
