@@ -285,3 +285,48 @@ test-check-slvt:
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef .func.sdc .shift.sdc) $(VIEW_LEF) $(VIEW_LIBS)
+MODEL_SDC    := $(BUILD_DIR)/final/$(DESIGN).model.sdc
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_SESSION  = SDC=$(MODEL_SDC) $(PNR_TOOL) -exit flow/views.tcl
+
+# The timing models are written from the functional constraints without
+# set_driving_cell, which would count the chip's input driver into every
+# arc. The first corner's session also writes the abstract. The flow
+# extracts one SPEF, which serves every corner. Every view must hold data,
+# every Liberty file must read back in the timer and the abstract must
+# read back on the kit's technology LEF.
+.PHONY: views
+views: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_GDS)
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(MODEL_SDC)
+	$(call run_stage,views_ss,CORNER=ss LIBERTY=$(VIEWS_DIR)/$(DESIGN)_ss.lib LEF=$(VIEW_LEF) $(VIEW_SESSION))
+	$(call run_stage,views_tt,CORNER=tt LIBERTY=$(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEW_SESSION))
+	$(call run_stage,views_ff,CORNER=ff LIBERTY=$(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEW_SESSION))
+	cp $(FINAL_GDS) $(FINAL_SPEF) $(BUILD_DIR)/final/$(DESIGN).v $(FLOW_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@for file in $(VIEW_FILES); do \
+	    [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	    sta -no_init -no_splash -exit <(echo "read_liberty $(VIEWS_DIR)/$(DESIGN)_$$corner.lib; \
+	        if {![llength [get_lib_cells -quiet $(DESIGN)_$$corner/$(DESIGN)]]} {exit 1}") \
+	        > $(BUILD_DIR)/views_$$corner/read_back.log 2>&1 \
+	        || { echo "views: $(DESIGN)_$$corner.lib does not read back"; exit 1; }; \
+	done
+	@openroad -no_init -no_splash -exit <(echo "read_lef $(TECH_LEF); read_lef $(VIEW_LEF); \
+	    if {[[ord::get_db] findMaster $(DESIGN)] eq {NULL}} {exit 1}") \
+	    > $(BUILD_DIR)/views_ss/lef_read_back.log 2>&1 && ! grep -qi error $(BUILD_DIR)/views_ss/lef_read_back.log \
+	    || { echo "views: $(DESIGN).lef does not read back"; exit 1; }
+	$(MAKE) --no-print-directory check-clock-tree
+	cp $(CLOCK_REPORT) $(VIEWS_DIR)/$(DESIGN).skew_schedule.rpt
+	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).skew_schedule.rpt

@@ -137,13 +137,15 @@ Table 3 lists the views that the block's Makefile builds for the chip.
    LEF                     abstract with pins, obstructions on M1 to M9 and power on M9
    Liberty, per corner     abstract timing model at SS, TT and FF, with the insertion delay
    Netlist                 scan-inserted Verilog netlist of the routed block
-   SPEF, per corner        extracted parasitics of the routed block
+   SPEF                    extracted parasitics of the routed block, one set for every corner
    SDC, per mode           swiftlet_dpe.func.sdc and swiftlet_dpe.shift.sdc
-   Skew schedule           every scheduled offset with its path, reason and measured slack gain
+   Skew schedule           clock-tree report with every scheduled offset, its path, reason and slack gain
    ======================  ====================================================================
 
-The kit gives fakeram_256x64 as an abstract with no layout, so the GDS holds
-its outline only. The SRAMs also have a typical timing view only, so every
+The timing models carry the block's own 5% derates and clock uncertainties,
+so a chip that derates the block cell again counts them twice. They are
+written for functional mode only. The kit gives fakeram_256x64 as an abstract
+with no layout, so the GDS holds its outline only. The SRAMs also have a typical timing view only, so every
 figure that rests on them carries 10% and is an estimate.
 
 7 What the block expects from the chip
