@@ -915,3 +915,11 @@ cells at 16 iterations and 50,222 at 18, but its angle table rounded to zero
 from iteration 15 on, so iterations past 14 changed no phase. The fraction and
 guard bits were added to make every iteration count before the value was
 chosen.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit c0c534c, after the first full pass through
+routing and sign-off. From then on an RTL change needs a reason from a
+report, a review finding or a failing test, given in its commit message and
+in a run record.

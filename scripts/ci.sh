@@ -27,7 +27,7 @@ step() {
 
 # Specification lock, design description, bench and mutants
 step lock      signoff lock
-step function  signoff run $config --only lock,design,bench,mutants --out $build/ci_function
+step function  signoff run $config --only lock,design,bench,coverage,mutants --out $build/ci_function
 
 # Synthesis through global placement, then the equivalence of its netlist
 step flow      make ci-flow
