@@ -83,3 +83,12 @@ equiv: $(EQUIV_NETLIST)
 	    $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    echo "exit $$status after $$(( $$(date +%s) - start )) s" >> equiv.log; \
 	    tail -n 5 equiv.log; exit $$status
+# ------------------------------------------------------------
+# Router options beyond OpenROAD's, read by the layout flow
+# ------------------------------------------------------------
+
+# The tree's skew is bounded, or the tree builder spends it on timing.
+# Hold repair pads only the ends that miss its margin.
+export CTS_ARGS  ?= -max_skew 40
+export HOLD_ARGS ?= -hold_missed_only
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
