@@ -821,7 +821,9 @@ first placement.
 clk_core's tree runs one trunk from its pin to the centre of the core and
 balanced branches from there, so that little padding is needed and the spread
 between SS and FF stays small. Its buffers are LVT, and trunk and branches
-route at double width and double spacing. Leaves sit at the flop clusters and
+route at minimum width and double spacing. The kit's width table on M4 steps
+from 0.024 to 0.120 um, so no double width exists, and the next legal width
+left routing violations. Leaves sit at the flop clusters and
 at each bank's SRAM clock pins. The route from the pin to the farthest SRAM is
 about 434 um, so insertion delay is planned at 300 ps. It must stay within
 350 ps for every clock, macros included. Skew stays within 80 ps in each
