@@ -1,0 +1,35 @@
+.. ============================================================
+.. README.rst    Runs of the Swiftlet-DPE flow
+.. ============================================================
+
+======================
+Swiftlet-DPE run table
+======================
+
+Every run that decided something is listed below, failed ones too. Slacks
+are in ps at SS for setup and at FF for hold, with ideal clocks before the
+clock tree. Overflow is in global-route tracks, and area is standard-cell
+area in um2. A dash marks a figure that the stage does not give.
+
+.. table:: Table 1. Runs
+
+   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
+   Run   Commit   Stage reached   WNS       TNS      Hold   Overflow  DRC    Area    Record
+   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
+   R01   aad8c3c  synthesis       -29.3     -419     -      -         -      23,937  r01_first_synthesis.rst
+   R02   aad8c3c  synthesis       -32.7     -169     -      -         -      -       r01_first_synthesis.rst
+   R03   (a)      placement       -1904     -20,750  -14.5  0         -      25,534  r02_first_placement.rst
+   R04   25b0fce  placement       +64.2     0        -14.5  0         -      25,637  r02_first_placement.rst
+   R05   865d8c0  synthesis       -         -        -      -         -      -       r03_cordic_precision.rst
+   R06   1bddb1e  placement       +59.6     0        -14.8  0         -      25,807  r03_cordic_precision.rst
+   R07   a983399  final (GDS)     +46.1     0        +3.3   0         0      26,625  r04_first_full_pass.rst
+   S01   a983399  sign-off        +53.2     0        +4.1   0         0      -       r04_first_full_pass.rst
+   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
+
+R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
+are with propagated clocks and extracted parasitics. S runs are whole runs of
+the sign-off command; their DRC column counts markers beyond the stock ones. Synthesis slacks are the
+tool's estimate before buffering, with wires estimated by fanout.
+
+(a) R03 ran on the flow scripts and constraints as they stood before their
+first commit, 25b0fce, which carries the fix that R03 called for.
