@@ -30,7 +30,9 @@ global_connect
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# The stitch adds the scan_out gates, whose supply pins join the grid here
 stitch_scan_chains
+global_connect
 
 # ------------------------------------------------------------
 # Checks after global placement
