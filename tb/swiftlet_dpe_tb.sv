@@ -95,6 +95,84 @@ module swiftlet_dpe_tb;
   logic        scan_en        = 1'b0;
   logic        test_mode      = 1'b0;
 
+  // ============================================================
+  // Port timing
+  // ============================================================
+
+  // The bench writes its inputs at the active edge and reads outputs there.
+  // The netlist reaches its flops through clock buffers and gates, so a
+  // zero-delay simulator can order such a change on either side of the edge.
+  // Inputs therefore reach the block at the falling edge, and outputs are
+  // taken at the falling edge before the next active one. Resets and the
+  // static test pins are connected directly.
+
+  logic [95:0] dut_pix_data       = '0;
+  logic [15:0] dut_pix_tag        = '0;
+  logic        dut_pix_valid      = 1'b0;
+  logic        dut_m_axis_tready  = 1'b0;
+  logic [11:0] dut_s_axil_awaddr  = '0;
+  logic        dut_s_axil_awvalid = 1'b0;
+  logic [31:0] dut_s_axil_wdata   = '0;
+  logic [3:0]  dut_s_axil_wstrb   = '0;
+  logic        dut_s_axil_wvalid  = 1'b0;
+  logic        dut_s_axil_bready  = 1'b1;
+  logic [11:0] dut_s_axil_araddr  = '0;
+  logic        dut_s_axil_arvalid = 1'b0;
+  logic        dut_s_axil_rready  = 1'b1;
+
+  wire         dut_zs_valid;
+  wire         dut_zs_frame_start;
+  wire  [6:0]  dut_zs_zone;
+  wire  [63:0] dut_m_axis_tdata;
+  wire         dut_m_axis_tvalid;
+  wire         dut_m_axis_tlast;
+  wire         dut_m_axis_tuser;
+  wire         dut_s_axil_awready;
+  wire         dut_s_axil_wready;
+  wire  [1:0]  dut_s_axil_bresp;
+  wire         dut_s_axil_bvalid;
+  wire         dut_s_axil_arready;
+  wire  [31:0] dut_s_axil_rdata;
+  wire  [1:0]  dut_s_axil_rresp;
+  wire         dut_s_axil_rvalid;
+
+  // clk_cfg only rises with clk_core, so one falling clk_core edge serves both
+  // domains. Outputs are taken before inputs change, in case a path joins them.
+  always @(negedge clk_core) begin
+    zs_valid       = dut_zs_valid;
+    zs_frame_start = dut_zs_frame_start;
+    zs_zone        = dut_zs_zone;
+    m_axis_tdata   = dut_m_axis_tdata;
+    m_axis_tvalid  = dut_m_axis_tvalid;
+    m_axis_tlast   = dut_m_axis_tlast;
+    m_axis_tuser   = dut_m_axis_tuser;
+    s_axil_awready = dut_s_axil_awready;
+    s_axil_wready  = dut_s_axil_wready;
+    s_axil_bresp   = dut_s_axil_bresp;
+    s_axil_bvalid  = dut_s_axil_bvalid;
+    s_axil_arready = dut_s_axil_arready;
+    s_axil_rdata   = dut_s_axil_rdata;
+    s_axil_rresp   = dut_s_axil_rresp;
+    s_axil_rvalid  = dut_s_axil_rvalid;
+
+    dut_m_axis_tready  = m_axis_tready;
+    dut_s_axil_awaddr  = s_axil_awaddr;
+    dut_s_axil_awvalid = s_axil_awvalid;
+    dut_s_axil_wdata   = s_axil_wdata;
+    dut_s_axil_wstrb   = s_axil_wstrb;
+    dut_s_axil_wvalid  = s_axil_wvalid;
+    dut_s_axil_bready  = s_axil_bready;
+    dut_s_axil_araddr  = s_axil_araddr;
+    dut_s_axil_arvalid = s_axil_arvalid;
+    dut_s_axil_rready  = s_axil_rready;
+  end
+
+  always @(negedge clk_pix) begin
+    dut_pix_data  = pix_data;
+    dut_pix_tag   = pix_tag;
+    dut_pix_valid = pix_valid;
+  end
+
   swiftlet_dpe dut (
     .clk_core       (clk_core),
     .clk_cfg        (clk_cfg),
@@ -102,34 +180,34 @@ module swiftlet_dpe_tb;
     .rst_core_n     (rst_core_n),
     .rst_cfg_n      (rst_cfg_n),
     .rst_pix_n      (rst_pix_n),
-    .pix_data       (pix_data),
-    .pix_tag        (pix_tag),
-    .pix_valid      (pix_valid),
-    .zs_valid       (zs_valid),
-    .zs_frame_start (zs_frame_start),
-    .zs_zone        (zs_zone),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tuser   (m_axis_tuser),
-    .m_axis_tready  (m_axis_tready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
+    .pix_data       (dut_pix_data),
+    .pix_tag        (dut_pix_tag),
+    .pix_valid      (dut_pix_valid),
+    .zs_valid       (dut_zs_valid),
+    .zs_frame_start (dut_zs_frame_start),
+    .zs_zone        (dut_zs_zone),
+    .m_axis_tdata   (dut_m_axis_tdata),
+    .m_axis_tvalid  (dut_m_axis_tvalid),
+    .m_axis_tlast   (dut_m_axis_tlast),
+    .m_axis_tuser   (dut_m_axis_tuser),
+    .m_axis_tready  (dut_m_axis_tready),
+    .s_axil_awaddr  (dut_s_axil_awaddr),
+    .s_axil_awvalid (dut_s_axil_awvalid),
+    .s_axil_awready (dut_s_axil_awready),
+    .s_axil_wdata   (dut_s_axil_wdata),
+    .s_axil_wstrb   (dut_s_axil_wstrb),
+    .s_axil_wvalid  (dut_s_axil_wvalid),
+    .s_axil_wready  (dut_s_axil_wready),
+    .s_axil_bresp   (dut_s_axil_bresp),
+    .s_axil_bvalid  (dut_s_axil_bvalid),
+    .s_axil_bready  (dut_s_axil_bready),
+    .s_axil_araddr  (dut_s_axil_araddr),
+    .s_axil_arvalid (dut_s_axil_arvalid),
+    .s_axil_arready (dut_s_axil_arready),
+    .s_axil_rdata   (dut_s_axil_rdata),
+    .s_axil_rresp   (dut_s_axil_rresp),
+    .s_axil_rvalid  (dut_s_axil_rvalid),
+    .s_axil_rready  (dut_s_axil_rready),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .scan_en        (scan_en),
