@@ -153,6 +153,15 @@ scripts/check_floorplan.tcl.
        route over them.
      - scripts/check_floorplan.tcl in CI, congestion and overflow at the first
        global route
+   * - B5
+     - Found at the first placement. The plan's 16 chains of at most 800 flops
+       hold 12,800, but the synthesized design has 13,388 registers, so the 13
+       clk_core chains hold 921 to 926 flops each.
+     - medium
+     - None yet. Two more clk_core chains need two more scan port pairs than
+       the port list's 16; a longer chain limit lengthens the shift. The choice
+       is open and the miss is listed as pending.
+     - scripts/check_floorplan.tcl (chain lengths) in CI
    * - S1
      - At READS = 16 a moving edge gives D = +2000 at phase 0 and -2000 at
        phase 2 in reads 0 to 11, so I clips at 32767 in read 8. Reads 12 to 15
