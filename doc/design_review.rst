@@ -7,7 +7,8 @@ work began. Each fault was shown with a concrete failing case, and the plan was
 then changed. A second set of cases was later worked through the same plan.
 Table 1 keeps every fault with its severity, the fix or the reason for none,
 and the test or run that covers it. Rows R, O and B come from the first
-review, and rows S from the second.
+review, except B5, which the first placement found, and rows S come from the
+second.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
 medium fault gives wrong output in a corner case, or leaves a target without
