@@ -217,7 +217,7 @@ check-floorplan: $(PLACED_DEF)
 # The case holds the rows, SRAMs, ports and blockages of a floorplan with
 # one SRAM turned. It has no cells, nets or grid, so the items that need
 # them are skipped, and the check must fail on that SRAM alone.
-CASE_SKIP := start_utilization mesh_layers_power scan_swap chain chains_per_domain chain_coverage
+CASE_SKIP := start_utilization mesh_layers_power scan_swap chain chain_length chains_per_domain chain_coverage
 
 .PHONY: test-check-floorplan
 test-check-floorplan:

@@ -413,7 +413,8 @@ proc clock_port {iterm} {
 }
 
 # Scan inputs and scan_out ports that a net reaches, through the buffers
-# and inverters that repair and port buffering put in
+# and inverters that repair and port buffering put in, and the gate that
+# scan_en opens at each chain's end
 proc scan_loads {net} {
     set found {}
     set pending [list $net]
@@ -429,7 +430,8 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+                      || [string match scan_out_gate_* [$inst getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
@@ -480,12 +482,13 @@ for {set chain 0} {$chain < [llength $port_domains]} {incr chain} {
     set domain [lindex [dict keys $domains] 0]
     set problems {}
     if {$end ne "scan_out\[$chain\]"} { lappend problems "ends at '$end'" }
-    if {$length > $max_chain_length} { lappend problems "over $max_chain_length" }
     if {[dict size $domains] != 1} { lappend problems "clocks [dict keys $domains]" }
     if {$domain ne [lindex $port_domains $chain]} { lappend problems "port planned for [lindex $port_domains $chain]" }
     if {[regexp {u_sync\w*\W+stage1\M} $last]} { lappend problems "ends on a synchronizer's first stage" }
     report_item [expr {[llength $problems] == 0}] chain \
         [format "%2d %-8s %4d flops %s" $chain $domain $length [join $problems {, }]]
+    report_item [expr {$length <= $max_chain_length}] chain_length \
+        [format "%2d %-8s %4d flops, limit %d" $chain $domain $length $max_chain_length]
     dict incr chain_counts $domain
 }
 
