@@ -24,6 +24,8 @@ area in um2. A dash marks a figure that the stage does not give.
    R06   1bddb1e  placement       +59.6     0        -14.8  0         -      25,807  r03_cordic_precision.rst
    R07   a983399  final (GDS)     +46.1     0        +3.3   0         0      26,625  r04_first_full_pass.rst
    S01   a983399  sign-off        +53.2     0        +4.1   0         0      -       r04_first_full_pass.rst
+   R08   93da2d4  final (GDS)     +77.7     0        +5.1   0         0      26,429  r05_second_full_pass.rst
+   S02   93da2d4  sign-off        +77.6     0        +3.8   0         0      -       r05_second_full_pass.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
@@ -33,3 +35,6 @@ tool's estimate before buffering, with wires estimated by fanout.
 
 (a) R03 ran on the flow scripts and constraints as they stood before their
 first commit, 25b0fce, which carries the fix that R03 called for.
+
+runs/signoff.csv holds the main figures of run S02, written by the sign-off
+command's --record option; later runs are compared with it.

@@ -12,11 +12,12 @@ clocks (clk_core, clk_cfg, clk_pix) and two modes (func, shift).
 
 ![Layout of swiftlet_dpe](doc/layout.png)
 
-The picture is the routed layout of run R07 (commit a983399), drawn by
+The picture is the routed layout of run R08 (commit 93da2d4), drawn by
 `make picture-final` (`scripts/layout_picture.tcl`) without the supply mesh.
 
-**The block is not signed off.** The sign-off command has not yet given
-SIGNOFF PASS; the open items are listed below and in `signoff/pending`.
+**The block is not signed off.** The sign-off command has not yet printed
+SIGNOFF PASS, and the scan chain length is open; the open items are listed
+below and in `signoff/pending`.
 
 ## Targets
 
@@ -25,39 +26,36 @@ described in `runs/`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +53.2 ps (TT +164.1, FF +220.5) | a983399, S01 | closed |
-| Setup, shift mode (200 MHz) | slack >= 0 | +1909 ps at SS | a983399, S01 | closed |
-| Hold, both modes, SS to FF | slack >= 0 | +4.1 ps at FF | a983399, S01 | closed |
-| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | a983399, S01 | closed |
+| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +77.6 ps (TT +180.7, FF +233.1) | 93da2d4, S02 | closed |
+| Setup, shift mode (200 MHz) | slack >= 0 | +1980 ps at SS | 93da2d4, S02 | closed |
+| Hold, both modes, SS to FF | slack >= 0 | +3.8 ps at FF | 93da2d4, S02 | closed |
+| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 93da2d4, S02 | closed |
 | CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 | 865d8c0, R05 | closed |
-| SLVT share | at most 25% of cells | 6.40% of the routed netlist | a983399, R07 | closed |
-| Outline and starting utilization | 2:1, 54% | 300.24 x 150.12 um core, 54.31% | a983399, R07 | closed |
-| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | a983399, S01 | closed |
-| Insertion delay, every clock | at most 350 ps | 298.6 ps clk_core at SS, SRAMs included | a983399, R07 | closed |
-| Skew per domain | at most 80 ps | 50.4 ps clk_core at SS, 27.1 at FF | a983399, R07 | closed |
-| clk_cfg against clk_core | within 30 ps | +12.2 ps at SS, +5.1 at FF | a983399, R07 | closed |
-| Scheduled offsets | within 150 ps, listed | none scheduled | a983399, R07 | closed |
-| Hold-buffer area | under 10% of cell area | 7.04% | a983399, R07 | closed |
-| Throughput, burst_msps | at least 2000 | 2000 | a983399, S01 | closed |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | a983399, S01 | closed |
-| Equivalence, crossings, DRC, LVS | pass | pass | a983399, S01 | closed |
-| Gate-level simulation | every run on both netlists | 1 of 22 items | a983399, S01 | open |
-| Static IR drop | at most 2.5% per rail | not measured | a983399, S01 | open |
-| Scan chains | 16 chains of at most 800 flops | 13 clk_core chains of 921 to 926 | a983399, R07 | open |
+| SLVT share | at most 25% of cells | 8.82% of the routed netlist | 93da2d4, R08 | closed |
+| Outline and starting utilization | 2:1, 54% | 300.24 x 150.12 um core, 54.31% | 93da2d4, R08 | closed |
+| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | 93da2d4, S02 | closed |
+| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 93da2d4, S02 | closed |
+| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 93da2d4, R08 | closed |
+| Skew per domain | at most 80 ps | 48.1 ps clk_core at SS, 27.0 at FF | 93da2d4, R08 | closed |
+| clk_cfg against clk_core | within 30 ps | +13.7 ps at SS, +6.2 at FF | 93da2d4, R08 | closed |
+| Scheduled offsets | within 150 ps, listed | none scheduled | 93da2d4, R08 | closed |
+| Hold-buffer area | under 10% of cell area | 4.70% | 93da2d4, R08 | closed |
+| Throughput, burst_msps | at least 2000 | 2000 | 93da2d4, S02 | closed |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 93da2d4, S02 | closed |
+| Gate simulation, power | every run on both netlists | all pass, 138.4 mW | 93da2d4, S02 | closed |
+| Equivalence, crossings, DRC, LVS | pass | pass | 93da2d4, S02 | closed |
+| Scan chains | 16 chains of at most 800 flops | 13 clk_core chains of 921 to 926 | 93da2d4, R08 | open |
 
 ## Open items
 
-- Gate-level simulation, power and IR drop (`swiftlet_dpe:gatesim`,
-  `:power`, `:ir`). Every bench run times out on the synthesized and the
-  routed netlist, although both are proved equal to the RTL. The bench drives
-  its inputs at the active clock edge, and a netlist's flops, behind clock
-  buffers and gates, see the new values in that edge. Power and IR drop take
-  their activity from the workload run on the final netlist, so they have no
-  figure yet (run record r04).
-- Scan chain length (`floorplan_chain`). The design has 13,388 registers, and
-  the 13 clk_core chains hold up to 926 flops against the plan's 800. More
-  chains need more scan ports than the 16 of the port list.
-- The sign-off figures are not yet recorded in `runs/signoff.csv`.
+- Scan chain length (`floorplan_chain_length` in `signoff/pending`). The
+  design has 13,388 registers, and the 13 clk_core chains hold up to 926
+  flops against the plan's 800. More chains need more scan ports than the 16
+  of the port list, so the choice is left to a review (design review, B5).
+- Run S02 of the sign-off command passed every item of every check, but its
+  verdict was SIGNOFF FAIL because the pending list still named gate
+  simulation, power and IR drop, which the bench fix had closed. Those rows
+  are removed; no run has yet printed SIGNOFF PASS (run record r05).
 - One control mutant survives (the fusion unit's late-read select); it
   changes only idle re-reads of the shared-row SRAM, which no port shows.
 - Figures that rest on the SRAM views are estimates, because fakeram_256x64
