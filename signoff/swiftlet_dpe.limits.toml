@@ -77,3 +77,11 @@ output_ns = [0.0, 0.95]
 [[goal]]
 figure = "bench_burst_msps"
 min    = 2000
+
+# ------------------------------------------------------------
+# Outline, fixed at RTL freeze: 2:1 at 54% starting utilization
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 47710                     # die 308.88 x 154.44 um around a 300.24 x 150.12 um core
