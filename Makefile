@@ -214,21 +214,39 @@ check-floorplan: $(PLACED_DEF)
 	START_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
-# The case holds the rows, SRAMs, ports and blockages of a floorplan with
-# one SRAM turned. It has no cells, nets or grid, so the items that need
-# them are skipped, and the check must fail on that SRAM alone.
+# The cases hold the rows, SRAMs, ports and blockages of the planned
+# floorplan and no grid, so the items that need cells, nets or the grid
+# are skipped. Each case must fail on its one fault alone: an SRAM turned,
+# a die one row pair larger, and a clk_core chain of 1,001 flops.
+CASE_DEF  := tests/cases/rotated_sram.def
 CASE_SKIP := start_utilization mesh_layers_power scan_swap chain chain_length chains_per_domain chain_coverage
+CASE_DIR   = $(BUILD_DIR)/tests/floorplan
 
 .PHONY: test-check-floorplan
 test-check-floorplan:
-	@mkdir -p $(BUILD_DIR)/tests
-	@START_DEF=tests/cases/rotated_sram.def PLACED_DEF=tests/cases/rotated_sram.def CHECK_SKIP="$(CASE_SKIP)" \
-	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl \
-	    > $(BUILD_DIR)/tests/rotated_sram.log 2>&1; status=$$?; \
-	grep '^FAIL' $(BUILD_DIR)/tests/rotated_sram.log; \
-	if [ $$status -eq 0 ]; then echo "the check passed a turned SRAM"; exit 1; fi; \
-	[ $$(grep -c '^FAIL' $(BUILD_DIR)/tests/rotated_sram.log) -eq 1 ] && \
-	    grep -q '^FAIL  *orientation  *u_accum_lane1.u_odd2.u_macro' $(BUILD_DIR)/tests/rotated_sram.log
+	@mkdir -p $(CASE_DIR)
+	@python3 tests/cases/floorplan_case.py moved_outline $(CASE_DEF) $(CASE_DIR)/moved_outline.def
+	@python3 tests/cases/floorplan_case.py long_chain $(CASE_DEF) $(CASE_DIR)/long_chain.def
+	@status=0; \
+	for case in rotated_sram moved_outline long_chain; do \
+	    case $$case in \
+	        rotated_sram)  def=$(CASE_DEF); skip="$(CASE_SKIP)"; \
+	                       expected='orientation  *u_accum_lane1.u_odd2.u_macro' ;; \
+	        moved_outline) def=$(CASE_DIR)/moved_outline.def; skip="$(CASE_SKIP) orientation pin_sides"; \
+	                       expected='outline_frozen ' ;; \
+	        long_chain)    def=$(CASE_DIR)/long_chain.def; skip="start_utilization mesh_layers_power chain chains_per_domain"; \
+	                       expected='chain_length  *0 clk_core 1001 flops, limit 1000' ;; \
+	    esac; \
+	    START_DEF=$$def PLACED_DEF=$$def CHECK_SKIP="$$skip" \
+	        openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(CASE_DIR)/$$case.log 2>&1; \
+	    exit_code=$$?; \
+	    grep '^FAIL' $(CASE_DIR)/$$case.log | sed "s/^/$$case: /"; \
+	    if [ $$exit_code -eq 0 ]; then echo "$$case: the check passed"; status=1; \
+	    elif [ $$(grep -c '^FAIL' $(CASE_DIR)/$$case.log) -ne 1 ] || \
+	         ! grep -q "^FAIL  *$$expected" $(CASE_DIR)/$$case.log; then \
+	        echo "$$case: not the one expected failure"; status=1; fi; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------
 # Early sign-off on the placed layout

@@ -159,10 +159,13 @@ scripts/check_floorplan.tcl.
        hold 12,800, but the synthesized design has 13,388 registers, so the 13
        clk_core chains hold 921 to 926 flops each.
      - medium
-     - None yet. Two more clk_core chains need two more scan port pairs than
-       the port list's 16; a longer chain limit lengthens the shift. The choice
-       is open and the miss is listed as pending.
-     - scripts/check_floorplan.tcl (chain lengths) in CI
+     - Settled. The port list keeps its 16 chains, 13 clk_core, 2 clk_pix and
+       1 clk_cfg, balanced within each domain, and the limit is raised to
+       1,000 flops a chain. Two more chains would need two more scan port
+       pairs, while the longer chain adds only 0.6 us to a load, which takes
+       about 4.6 us at 200 MHz with 926 flops in the longest chain.
+     - scripts/check_floorplan.tcl (chain lengths, and a chain of 1,001 flops
+       as its bad input) in CI
    * - S1
      - At READS = 16 a moving edge gives D = +2000 at phase 0 and -2000 at
        phase 2 in reads 0 to 11, so I clips at 32767 in read 8. Reads 12 to 15

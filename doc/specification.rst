@@ -754,21 +754,40 @@ before its five-way fanout, not at each pin.
 10 Floorplan
 ============
 
-The core is a rectangle of aspect 2:1, east to west. Its area is the standard
-cell area plus the macro area, divided by the starting utilization::
+The core is a rectangle of aspect 2:1, east to west. Before RTL freeze its
+area followed the netlist: the standard cell area plus the macro area,
+divided by the starting utilization of 0.54. The macro area is 24 x 16.72 x
+42.0 um, or 16,854 um2. At the planning estimate of 8,000 um2 of cells the
+core was 46,026 um2, about 303.4 by 151.7 um.
 
-   core area = (cell area + 16,854 um2) / 0.54
+The outline was fixed at RTL freeze, from the netlist of run R08, so that a
+later netlist change cannot move the die that the chip plans around. That
+netlist holds 7,623 um2 of cells, so the core needs 45,327 um2, or 301.1 by
+150.5 um at 2:1. The core height is a whole number of row pairs of 0.54 um,
+and the count of pairs is kept at 2 modulo 4, so that the pins of the flipped
+north row sit on the M4 tracks. The nearest such count is 278 pairs, so the
+core is 150.12 um high and 300.24 um wide. A margin of eight rows (2.16 um)
+at the north and south and twice that at the east and west keeps the die 2:1.
+Table 16 gives the frozen figures, which the floorplan stage sets and the
+floorplan check holds the layout to.
 
-The macro area is 24 x 16.72 x 42.0 um. The cell area is set from the first
-synthesis. At the planning estimate of 8,000 um2 the core is 46,026 um2, about
-303.4 by 151.7 um.
+.. table:: Table 16. Frozen outline
+
+   ====================  ==================================  ===============
+   Item                  Corners (um)                        Size (um)
+   ====================  ==================================  ===============
+   die                   (0, 0) to (308.88, 154.44)          308.88 x 154.44
+   core                  (4.32, 2.16) to (304.56, 152.28)    300.24 x 150.12
+   die area                                                  47,703 um2
+   starting utilization                                      54.31%
+   ====================  ==================================  ===============
 
 The 20 accumulator macros fill the eastern three quarters in two rows, lane 0
 along the north edge and lane 1 along the south edge, flush with the core
 edge. Each row holds five even and odd pairs and the lane's shared-row macro,
-with the widths of Table 16.
+with the widths of Table 17.
 
-.. table:: Table 16. Length of a macro row
+.. table:: Table 17. Length of a macro row
 
    ===============================  =====  ==========  ==========
    Item                             Count  Width (um)  Total (um)
@@ -840,20 +859,24 @@ enable is scan_en.
 ---------
 
 Every flop is a scan flop apart from the three asynchronous stages of each of
-the four reset synchronizers. Chains stay within one clock domain and hold at
-most 800 flops each, as Table 17 lists. They are stitched by location after
-the first global placement, and their lengths are set from the flop count of
-the first synthesis.
+the four reset synchronizers. The port list's 16 chains are kept, as Table 18
+lists. Chains stay within one clock domain, are balanced within it and hold
+at most 1,000 flops each. They are stitched by location after the first
+global placement. A register estimate had first set 800 flops a chain, but
+the frozen netlist has 13,376 scan flops, so the 13 clk_core chains hold 921
+to 926 flops (run S02). Two more chains would need two more scan port pairs,
+whereas the longer chains add only 0.6 us to a load, which takes about 4.6 us
+at the 200 MHz test clock.
 
-.. table:: Table 17. Scan chains
+.. table:: Table 18. Scan chains
 
-   ========  ======  ===============  ==================
-   Domain    Chains  Scan ports       Capacity (flops)
-   ========  ======  ===============  ==================
-   clk_core  13      scan_in[12:0]    10,400
-   clk_pix   2       scan_in[14:13]   1,600
-   clk_cfg   1       scan_in[15]      800
-   ========  ======  ===============  ==================
+   ========  ======  ===============  ==================  ================
+   Domain    Chains  Scan ports       Capacity (flops)    Flops (run S02)
+   ========  ======  ===============  ==================  ================
+   clk_core  13      scan_in[12:0]    13,000              11,988
+   clk_pix   2       scan_in[14:13]   2,000               1,065
+   clk_cfg   1       scan_in[15]      1,000               323
+   ========  ======  ===============  ==================  ================
 
 scan_out has the same indices as scan_in. It is tied low in the RTL and driven
 by the stitched chains.
@@ -865,9 +888,9 @@ Signals route on M1 to M7, and M8 and M9 carry power. The grid has followpin
 rails on M1 and M2, straps on M5 and M6, and a mesh of 2.0 um straps on M8 and
 M9 at a pitch of 10 um per rail. The mesh is fed at points on M9, 2 um square,
 on a lattice of 50 um per rail. Static IR drop must stay within 2.5% per rail
-with 2.0 mW for each SRAM. Table 18 derives the feed pitch at the SS supply.
+with 2.0 mW for each SRAM. Table 19 derives the feed pitch at the SS supply.
 
-.. table:: Table 18. IR drop per rail at a 50 um feed pitch
+.. table:: Table 19. IR drop per rail at a 50 um feed pitch
 
    ====================================================================  ==========
    Quantity                                                              Value
@@ -897,14 +920,14 @@ It is planned at 16, and values from 12 to 18 are accepted. Its final value is
 set after the first synthesis, within that range, to bring the cell count
 nearest 50,000, and is recorded here with the synthesis run that set it.
 
-The final value is 14, set by the synthesis runs of Table 19 (run R05 of the
+The final value is 14, set by the synthesis runs of Table 20 (run R05 of the
 run records), which were made after the fraction and guard bits of
 Section 4.4 were added. At 14 the block has 50,356 cells, 356 over the
 target, and at 13 it has 49,067. Builds vary by about 500 cells with small
 changes. At 14 the phase error above a magnitude of 4096 is 2.3 LSB
 (Table 9).
 
-.. table:: Table 19. Cells against CORDIC_ITERATIONS
+.. table:: Table 20. Cells against CORDIC_ITERATIONS
 
    ==========  ======  ======  ======  ======  ======  ======
    Iterations  13      14      15      16      17      18

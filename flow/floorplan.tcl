@@ -16,8 +16,22 @@ proc microns {value} {
 }
 
 # ------------------------------------------------------------
-# Core size from the netlist
+# Outline, frozen at RTL freeze
 # ------------------------------------------------------------
+
+# The chip plans around these figures, so they no longer follow the
+# netlist. The specification's floorplan section derives them.
+set core_llx   4.32
+set core_lly   2.16
+set core_urx 304.56
+set core_ury 152.28
+set die_urx  308.88
+set die_ury  154.44
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_urx $die_ury] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform/openRoad/make_tracks.tcl
 
 set cell_area  0.0
 set macro_area 0.0
@@ -30,39 +44,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite asap7sc7p5t]
-    if {$site ne "NULL"} break
-}
-set row_height [microns [$site getHeight]]
-
-# Core 2:1 and an even number of rows high. The side margins are twice
-# the top and bottom ones, so the die is 2:1 as well. A row pair is
-# 0.54 um, a quarter M4 track off, so the pair count is kept at 2 modulo 4:
-# the pins of the flipped north row then sit on the M4 tracks with its
-# top on the core edge, and the start utilization moves by 0.8% at most.
-set row_pairs   [expr {4 * round((sqrt($core_area / 2.0) / (2 * $row_height) - 2) / 4) + 2}]
-set core_height [expr {2 * $row_height * $row_pairs}]
-set core_width  [expr {2 * $core_height}]
-set margin_y    [expr {8 * $row_height}]
-set margin_x    [expr {2 * $margin_y}]
-
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-set die_urx  [expr {$core_urx + $margin_x}]
-set die_ury  [expr {$core_ury + $margin_y}]
-
-initialize_floorplan -site asap7sc7p5t \
-    -die_area  [list 0 0 $die_urx $die_ury] \
-    -core_area [list $core_llx $core_lly $core_urx $core_ury]
-source $platform/openRoad/make_tracks.tcl
-
+set core_width  [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, start utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

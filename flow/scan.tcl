@@ -6,7 +6,7 @@
 # scan_out[12:0] serve clk_core, ports 14 and 13 clk_pix and port 15 clk_cfg.
 # The longest chain the tester takes.
 set scan_chains    {clk_core 13 clk_pix 2 clk_cfg 1}
-set scan_max_chain 800
+set scan_max_chain 1000
 
 # ------------------------------------------------------------
 # Swap

@@ -63,10 +63,12 @@ proc near {a b {tolerance 0.01}} {
 set utilization_target 54.0
 set utilization_band    1.0
 set aspect_target       2.0
+set frozen_die          {0 0 308.88 154.44}
+set frozen_core         {4.32 2.16 304.56 152.28}
 set channel_width       6.0
 set joint_width         2.0
 set macro_halo          2.0
-set max_chain_length    800
+set max_chain_length    1000
 set chains_per_domain   {clk_core 13 clk_pix 2 clk_cfg 1}
 
 # Planned orientation of each SRAM: pins face across the channels and
@@ -91,6 +93,18 @@ set die_width   [um [$die dx]]
 set die_height  [um [$die dy]]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
+
+set die_box  [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set frozen 1
+foreach actual [concat $die_box $core_box] wanted [concat $frozen_die $frozen_core] {
+    if {![near $actual $wanted 0.0005]} {
+        set frozen 0
+    }
+}
+report_item $frozen outline_frozen \
+    [format "die %s, core %s um (frozen die %s, core %s)" [lmap v $die_box {format %.3f $v}] \
+        [lmap v $core_box {format %.3f $v}] $frozen_die $frozen_core]
 
 set ratio [expr {$die_width / $die_height}]
 report_item [near $ratio $aspect_target 0.004] outline_die \

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ============================================================
+# floorplan_case.py    Bad floorplans derived from rotated_sram.def
+# ============================================================
+
+import argparse
+import re
+import sys
+
+CHAIN_LENGTH = 1001
+FLOP = "SDFHx1_ASAP7_75t_L"
+
+
+def long_chain(text):
+    # Turn the SRAM back to its planned orientation
+    text, count = re.subn(r"(u_accum_lane1\.u_odd2\.u_macro fakeram_256x64 \+ FIXED \( \d+ \d+ \)) \S+ ;",
+                          r"\1 N ;", text)
+    if count != 1:
+        sys.exit("floorplan_case: the turned SRAM was not found")
+
+    # Flops in ten rows across the spine, clear of the SRAM rows
+    components = []
+    for index in range(CHAIN_LENGTH):
+        x = 19980 + (index % 100) * 2592
+        y = 70200 + (index // 100) * 540
+        components.append(f"    - chain_flop_{index} {FLOP} + PLACED ( {x} {y} ) N ;")
+
+    nets = ["    - clk_core ( PIN clk_core ) "
+            + " ".join(f"( chain_flop_{index} CLK )" for index in range(CHAIN_LENGTH)) + " ;",
+            "    - scan_in[0] ( PIN scan_in[0] ) ( chain_flop_0 SI ) ;"]
+    for index in range(CHAIN_LENGTH - 1):
+        nets.append(f"    - chain_net_{index} ( chain_flop_{index} QN ) ( chain_flop_{index + 1} SI ) ;")
+    nets.append(f"    - scan_out[0] ( PIN scan_out[0] ) ( chain_flop_{CHAIN_LENGTH - 1} QN ) ;")
+
+    match = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if not match:
+        sys.exit("floorplan_case: no COMPONENTS section")
+    total = int(match.group(1)) + CHAIN_LENGTH
+    text = text.replace(match.group(0), f"COMPONENTS {total} ;\n" + "\n".join(components) + "\n", 1)
+
+    if "\nNETS " in text:
+        sys.exit("floorplan_case: the source already has a NETS section")
+    section = f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\n"
+    return text.replace("END DESIGN", section + "END DESIGN", 1)
+
+
+def moved_outline(text):
+    # A die one row pair larger each way, still 2:1
+    text, count = re.subn(r"^DIEAREA \( 0 0 \) \( 308880 154440 \) ;", "DIEAREA ( 0 0 ) ( 309960 154980 ) ;",
+                          text, flags=re.M)
+    if count != 1:
+        sys.exit("floorplan_case: the frozen DIEAREA was not found")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["long_chain", "moved_outline"])
+    parser.add_argument("source")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    with open(args.source) as source:
+        text = source.read()
+    text = long_chain(text) if args.case == "long_chain" else moved_outline(text)
+    with open(args.output, "w") as output:
+        output.write(text)
+
+
+if __name__ == "__main__":
+    main()
