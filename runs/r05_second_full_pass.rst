@@ -12,8 +12,8 @@ In Verilator a flop can see such a change at that same edge; on the RTL this
 made every input one cycle early but consistently, and in a netlist, where
 the clocks pass buffers and clock gates, some flops saw the change early and
 others did not. Small test designs showed the same in Verilator and standard
-timing in Poppy. The bench now changes its inputs on the falling edge and
-samples the outputs there, and every run passes on the RTL in both
+timing in the simulator. The bench now changes its inputs on the falling
+edge and samples the outputs there, and every run passes on the RTL in both
 simulators and on the synthesized and the routed netlist, from seed 1 and
 from all ones.
 
