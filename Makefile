@@ -270,6 +270,16 @@ picture-final: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
 
+# The floorplan picture carries labels, which only a session with the GUI
+# draws, so the session runs offscreen with -gui.
+FLOORPLAN_PICTURE ?= doc/floorplan.png
+
+.PHONY: picture-floorplan
+picture-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) PICTURE=$(FLOORPLAN_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    timeout 600 openroad -gui -exit -threads $(THREADS) scripts/floorplan_picture.tcl
+	@test -s $(FLOORPLAN_PICTURE) && ls -l $(FLOORPLAN_PICTURE)
+
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
