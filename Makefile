@@ -281,6 +281,72 @@ picture-floorplan: $(PLACED_DEF)
 	@test -s $(FLOORPLAN_PICTURE) && ls -l $(FLOORPLAN_PICTURE)
 
 # ------------------------------------------------------------
+# Pin and scan tables for the integration notes
+# ------------------------------------------------------------
+
+PIN_TABLE_TITLE    ?= Table 4. Signal pins by edge
+SCAN_TABLE_TITLE   ?= Table 5. Scan chains
+SCAN_TABLE_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+
+.PHONY: pin-table
+pin-table: $(FINAL_DEF)
+	@python3 scripts/pin_table.py $(FINAL_DEF) --title "$(PIN_TABLE_TITLE)"
+
+.PHONY: scan-table
+scan-table: $(CELL_MODELS) $(SCAN_TABLE_NETLIST)
+	@python3 scripts/scan_table.py $(SCAN_TABLE_NETLIST) $(CELL_MODELS) $(OWN_MODELS) --title "$(SCAN_TABLE_TITLE)"
+
+# Bad inputs are made from the floorplan case: clk_core unplaced, and
+# clk_core moved inside the die. Each must fail on that pin.
+PIN_TEST_DIR := $(BUILD_DIR)/tests/pin_table
+
+.PHONY: test-pin-table
+test-pin-table:
+	@mkdir -p $(PIN_TEST_DIR)
+	@sed '/^    - clk_core /,/PLACED/{/PLACED/d}' $(CASE_DEF) > $(PIN_TEST_DIR)/unplaced.def
+	@sed '/^    - clk_core /,/PLACED/s/PLACED ( 20172 42 )/PLACED ( 20172 5000 )/' $(CASE_DEF) \
+	    > $(PIN_TEST_DIR)/inside.def
+	@status=0; \
+	python3 scripts/pin_table.py $(CASE_DEF) > /dev/null || { echo "the table failed on the case"; status=1; }; \
+	for case in "unplaced|pin clk_core is not placed" "inside|pin clk_core at (20.160, 4.958) um touches 0"; do \
+	    name=$${case%%|*}; expected=$${case#*|}; \
+	    if python3 scripts/pin_table.py $(PIN_TEST_DIR)/$$name.def > /dev/null 2> $(PIN_TEST_DIR)/$$name.txt; then \
+	        echo "$$name: the table passed"; status=1; \
+	    elif ! grep -qF "$$expected" $(PIN_TEST_DIR)/$$name.txt; then \
+	        echo "$$name: not the expected failure"; cat $(PIN_TEST_DIR)/$$name.txt; status=1; \
+	    else \
+	        echo "$$name: $$(cat $(PIN_TEST_DIR)/$$name.txt)"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Bad netlists are made from the good one: chain 5 cut, and the first
+# clk_cfg register of u_csr clocked from clk_pix, which puts two domains
+# into chain 15. Each must fail on its chain.
+SCAN_TABLE_TEST_DIR := $(BUILD_DIR)/tests/scan_table
+
+.PHONY: test-scan-table
+test-scan-table: $(CELL_MODELS) $(SCAN_TABLE_NETLIST)
+	@mkdir -p $(SCAN_TABLE_TEST_DIR)
+	@python3 scripts/scan_fault.py $(SCAN_TABLE_NETLIST) $(CELL_MODELS) $(OWN_MODELS) --cut 5 \
+	    --output $(SCAN_TABLE_TEST_DIR)/cut.v
+	@sed -E '0,/^( SDFH\S+ \\u_csr\.\S+\s+\(\.CLK\()[^)]*\)/s//\1clk_pix)/' $(SCAN_TABLE_NETLIST) \
+	    > $(SCAN_TABLE_TEST_DIR)/reclocked.v
+	@status=0; \
+	for case in "cut|chain 5: " "reclocked|chain 15 mixes the clocks clk_cfg, clk_pix"; do \
+	    name=$${case%%|*}; expected=$${case#*|}; \
+	    if python3 scripts/scan_table.py $(SCAN_TABLE_TEST_DIR)/$$name.v $(CELL_MODELS) $(OWN_MODELS) \
+	        > /dev/null 2> $(SCAN_TABLE_TEST_DIR)/$$name.txt; then \
+	        echo "$$name: the table passed"; status=1; \
+	    elif ! grep -qF "$$expected" $(SCAN_TABLE_TEST_DIR)/$$name.txt; then \
+	        echo "$$name: not the expected failure"; cat $(SCAN_TABLE_TEST_DIR)/$$name.txt; status=1; \
+	    else \
+	        echo "$$name: $$(cat $(SCAN_TABLE_TEST_DIR)/$$name.txt)"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 
