@@ -194,6 +194,56 @@ test-check-hold-buffers: $(FINAL_DEF)
 	grep -q '^FAIL  *hold_buffer_share' $(BUILD_DIR)/tests/hold_buffers_limit.log
 
 # ------------------------------------------------------------
+# Insertion delay for the integration notes
+# ------------------------------------------------------------
+
+# The clock-tree script runs once for each of SS, TT and FF in functional
+# mode, and its tables are printed as one table for the notes. A failed
+# limit or session, or a corner missing from the report, fails the target.
+INSERTION_REPORT := $(BUILD_DIR)/final/insertion.rpt
+INSERTION_TITLE  ?= Table 2. Clock insertion delay
+
+.PHONY: insertion
+insertion: $(FINAL_DEF) $(FINAL_SPEF)
+	@status=0; rm -f $(INSERTION_REPORT); \
+	for corner in ss tt ff; do \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) MODE=func CORNER=$$corner \
+	        REPORT=$(INSERTION_REPORT) openroad -threads $(THREADS) -exit scripts/check_clock_tree.tcl \
+	        > $(BUILD_DIR)/final/insertion_$$corner.log 2>&1 || status=1; \
+	    grep '^FAIL ' $(BUILD_DIR)/final/insertion_$$corner.log; \
+	done; \
+	python3 scripts/insertion_table.py $(INSERTION_REPORT) --title "$(INSERTION_TITLE)" || status=1; \
+	exit $$status
+
+# The case holds the SS and FF tables of a clock-tree report. The table
+# must fail on its missing TT session, on estimated parasitics and on a
+# row that does not parse, and pass when only SS and FF are asked for.
+INSERTION_CASE := tests/cases/clock_tree_ss_ff.rpt
+
+.PHONY: test-insertion
+test-insertion:
+	@mkdir -p $(BUILD_DIR)/tests/insertion
+	@sed 's/parasitics extracted.*/parasitics estimated from placement/' $(INSERTION_CASE) \
+	    > $(BUILD_DIR)/tests/insertion/estimated.rpt
+	@sed 's/ 296\.6 / n\/a /' $(INSERTION_CASE) > $(BUILD_DIR)/tests/insertion/unparsed.rpt
+	@status=0; \
+	python3 scripts/insertion_table.py $(INSERTION_CASE) --corners ss,ff > /dev/null || \
+	    { echo "the table failed on a good report"; status=1; }; \
+	for case in "$(INSERTION_CASE)|no tt session" \
+	            "$(BUILD_DIR)/tests/insertion/estimated.rpt|did not read extracted parasitics" \
+	            "$(BUILD_DIR)/tests/insertion/unparsed.rpt|unparsed line"; do \
+	    report=$${case%%|*}; expected=$${case#*|}; \
+	    if python3 scripts/insertion_table.py $$report > /dev/null 2> $(BUILD_DIR)/tests/insertion/error.txt; then \
+	        echo "the table passed $$report"; status=1; \
+	    elif ! grep -q "$$expected" $(BUILD_DIR)/tests/insertion/error.txt; then \
+	        echo "$$report: not the expected failure"; cat $(BUILD_DIR)/tests/insertion/error.txt; status=1; \
+	    else \
+	        cat $(BUILD_DIR)/tests/insertion/error.txt; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------
 # Continuous integration: synthesis through global placement
 # ------------------------------------------------------------
 
