@@ -40,6 +40,30 @@ clk_pix is not balanced by the chip. The sensor receiver launches the pixel
 bus on clk_pix, and its budget counts from the mean clk_pix arrival at the
 receiver's registers, which the timing model gives.
 
+Table 2 gives the insertion delay of each clock at SS, TT and FF, from its pin
+to the clock pins of the registers and SRAMs that it reaches, on the layout of
+the last sign-off run, S02 (commit 93da2d4). Each corner was timed in a
+session of its own with the extracted parasitics of that layout. The figures
+are late arrivals of the rising edge and carry the block's late derate of 5%.
+They are printed by ``make insertion``, which runs the project's clock-tree
+script once for each corner.
+
+.. table:: Table 2. Clock insertion delay
+
+   ========  ======  =========  =====  ============  =========  ============
+   Clock     Corner  Registers  SRAMs  Minimum (ps)  Mean (ps)  Maximum (ps)
+   ========  ======  =========  =====  ============  =========  ============
+   clk_core  SS      12,018     24     248.5         280.3      296.6
+   clk_core  TT      12,018     24     189.8         210.7      223.7
+   clk_core  FF      12,018     24     155.6         171.8      182.6
+   clk_cfg   SS      326        0      292.3         293.9      295.4
+   clk_cfg   TT      326        0      219.4         220.6      221.9
+   clk_cfg   FF      326        0      176.9         178.0      179.2
+   clk_pix   SS      1,068      0      106.2         108.0      109.6
+   clk_pix   TT      1,068      0      79.3          80.8       82.3
+   clk_pix   FF      1,068      0      64.4          66.0       67.4
+   ========  ======  =========  =====  ============  =========  ============
+
 2 Resets
 ========
 
@@ -62,10 +86,10 @@ a frame.
 ===================
 
 The chip drives every input with BUFx4_ASAP7_75t_R and loads every output with
-10 fF. The external delays of Table 2 are the budgets that the chip must keep
+10 fF. The external delays of Table 3 are the budgets that the chip must keep
 outside the block. Minimum delays are 0 ns.
 
-.. table:: Table 2. Port budgets
+.. table:: Table 3. Port budgets
 
    ==================================  ========  ==================  =============
    Ports                               Clock     Edge                External delay
@@ -83,13 +107,85 @@ The sensor receiver must keep the rules of the Swiftlet-DPE interface,
 Section 2, and the consumer of the depth stream the m_axis_tready rule of its
 Section 4.
 
+Table 4 lists the signal pins by edge, as they stand in the final DEF of run
+S02 (commit 93da2d4). Each span runs along its edge from the die's
+south-west corner, that is from the south end of the west and east edges and
+from the west end of the north and south edges, and covers the pin shapes.
+The table is printed by ``make pin-table`` (scripts/pin_table.py). VDD and
+VSS are not listed, because they are the M9 straps of Section 5.
+
+.. table:: Table 4. Signal pins by edge
+
+   =====  ===================  ====  =====  =========  =======
+   Edge   Ports                Pins  Layer  From (um)  To (um)
+   =====  ===================  ====  =====  =========  =======
+   west   pix_data[95:0]       96    M4     47.904     108.696
+   west   clk_pix              1     M4     80.352     80.376
+   west   pix_tag[15:0]        16    M4     83.712     92.280
+   west   rst_pix_n            1     M4     86.880     86.904
+   west   zs_valid             1     M4     88.992     89.016
+   west   zs_frame_start       1     M4     90.720     90.744
+   west   zs_zone[6:0]         7     M4     91.872     94.008
+   west   pix_valid            1     M4     94.080     94.104
+   north  s_axil_awaddr[11:0]  12    M5     0.768      64.632
+   north  s_axil_araddr[11:0]  12    M5     0.960      62.136
+   north  s_axil_rdata[31:0]   32    M5     59.136     65.592
+   north  s_axil_bresp[1:0]    2     M5     61.632     62.616
+   north  s_axil_arready       1     M5     61.824     61.848
+   north  s_axil_arvalid       1     M5     61.920     61.944
+   north  s_axil_rready        1     M5     62.208     62.232
+   north  s_axil_rvalid        1     M5     62.304     62.328
+   north  s_axil_wdata[31:0]   32    M5     62.496     69.048
+   north  s_axil_rresp[1:0]    2     M5     62.688     67.416
+   north  s_axil_awready       1     M5     65.376     65.400
+   north  s_axil_awvalid       1     M5     65.472     65.496
+   north  s_axil_wready        1     M5     65.760     65.784
+   north  s_axil_bvalid        1     M5     65.856     65.880
+   north  s_axil_wstrb[3:0]    4     M5     65.952     66.360
+   north  s_axil_bready        1     M5     66.048     66.072
+   north  s_axil_wvalid        1     M5     66.432     66.456
+   east   m_axis_tdata[63:0]   64    M4     67.296     90.360
+   east   m_axis_tlast         1     M4     83.808     83.832
+   east   m_axis_tready        1     M4     88.704     88.728
+   east   m_axis_tvalid        1     M4     88.800     88.824
+   east   m_axis_tuser         1     M4     89.088     89.112
+   south  rst_core_n           1     M5     19.968     19.992
+   south  rst_cfg_n            1     M5     20.064     20.088
+   south  clk_core             1     M5     20.160     20.184
+   south  clk_cfg              1     M5     20.256     20.280
+   south  test_mode            1     M5     30.336     30.360
+   south  scan_in[15:0]        16    M5     38.208     290.904
+   south  scan_out[15:0]       16    M5     38.304     291.000
+   south  scan_en              1     M5     235.008    235.032
+   =====  ===================  ====  =====  =========  =======
+
+s_axil_awaddr[1:0] and s_axil_araddr[1:0] have no load inside the block,
+because the registers are addressed by 32-bit word, so their pins were placed
+at the west end of the north edge, apart from the rest of the AXI4-Lite
+group. The chip may leave them open or tie them.
+
 4 Test
 ======
 
 Every flop is a scan flop apart from the three asynchronous stages of each of
 the four reset synchronizers. Each of the 16 chains stays within one clock
-domain and holds at most 800 flops. scan_in[12:0] and scan_out[12:0] serve
-clk_core, bits 14:13 serve clk_pix and bit 15 serves clk_cfg.
+domain, and scan_in and scan_out have the same index for a chain. Table 5
+gives the chains of the routed netlist of run S02 (commit 93da2d4), as
+``make scan-table`` prints them. It traces every chain from its scan_out pin
+back to its scan_in pin and every flop's clock back to its clock pin. The
+chains pass no lockup latch and are not compressed, so a load takes as many
+shift cycles as the longest chain holds flops, 926, which is 4.6 us at
+200 MHz. scan_en and test_mode are single pins on the south edge (Table 4).
+
+.. table:: Table 5. Scan chains
+
+   ========  ======  ==============  ===============  ===============  ======
+   Domain    Chains  Input           Output           Flops per chain  Flops
+   ========  ======  ==============  ===============  ===============  ======
+   clk_core  13      scan_in[12:0]   scan_out[12:0]   921 to 926       11,988
+   clk_pix   2       scan_in[14:13]  scan_out[14:13]  530 to 535       1,065
+   clk_cfg   1       scan_in[15]     scan_out[15]     323              323
+   ========  ======  ==============  ===============  ===============  ======
 
 The tester must keep these rules:
 
@@ -126,9 +222,9 @@ signals over the block.
 6 Hand-off views
 ================
 
-Table 3 lists the views that the block's Makefile builds for the chip.
+Table 6 lists the views that the block's Makefile builds for the chip.
 
-.. table:: Table 3. Hand-off views
+.. table:: Table 6. Hand-off views
 
    ======================  ====================================================================
    View                    Content
@@ -157,7 +253,29 @@ The block expects:
   the 350 ps balance point,
 * clk_pix from the sensor receiver, with the pixel bus launched on it,
 * a BUFx4_ASAP7_75t_R driving every input and 10 fF on every output,
-* the port budgets of Table 2,
+* the port budgets of Table 3,
 * power fed at every M9 feed point, and no chip signal on M8 or M9 over the
   block,
 * scan patterns that keep the rules of Section 4.
+
+8 Views not delivered
+=====================
+
+Two views that a chip usually takes from a hard block are not delivered.
+
+The layout of the SRAMs is missing. The kit gives fakeram_256x64 as an
+abstract (LEF) and a typical timing view, with no layout. The GDS therefore
+holds the fakeram_256x64 cell, which all 24 SRAM instances place, as an
+empty cell with the macro's outline alone. Before its own DRC and LVS the
+chip must replace that cell with the memory's layout under the same name.
+The memory's own timing views then replace the typical view, on which every
+figure of the block that involves an SRAM rests.
+
+The timing models cover functional mode alone. They are written from the
+functional constraints, with three clocks and scan_en and test_mode at 0.
+Shift mode drives all three clock pins from one 200 MHz clock, holds scan_en
+and test_mode at 1 and gives every port a budget of 2.0 ns against clk_scan,
+so it would need a second set of models, one for each corner. That set is
+not built. The block meets shift timing with 1980 ps of setup slack at SS in
+run S02, and the chip can time its scan paths in shift on the delivered
+netlist and SPEF with swiftlet_dpe.shift.sdc.
