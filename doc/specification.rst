@@ -827,9 +827,10 @@ finalize runs east along the middle of the spine to fusion and the output
 pins. The background macros (BG0, BG1) stand at the north and south edges of
 the western part with their pins facing east. The pixel bus, clk_pix and the
 zone sync leave on the west edge, AXI4-Stream on the east edge, AXI4-Lite on
-the north edge, and clk_core, clk_cfg, their resets and the scan ports on the
-south edge at its west end. Pin positions along each edge are set from the
-first placement.
+the north edge, and clk_core, clk_cfg and their resets at the west end of the
+south edge. Each chain's scan_in and scan_out stand together in a slot of
+their own along the rest of the south edge, west to east in chain order. Pin
+positions along each edge are set from the first placement.
 
 .. figure:: floorplan.png
 
