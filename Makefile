@@ -117,6 +117,69 @@ $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
 route: $(ROUTED_DB)
 
 # ------------------------------------------------------------
+# Layout changes on the routed database
+# ------------------------------------------------------------
+
+# The change files in ECO_DIR apply in the order of their names. With none
+# the routed views pass through unchanged. Each mode is then timed at SS
+# and FF, one corner to a session.
+ECO_DIR     ?= eco
+ECO_CHANGES := $(sort $(wildcard $(ECO_DIR)/*.tcl))
+ECO_DB      := $(BUILD_DIR)/eco/$(DESIGN).odb
+ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
+ECO_SPEF    := $(BUILD_DIR)/eco/$(DESIGN).spef
+ECO_TIMING  := $(BUILD_DIR)/eco/timing.rpt
+
+$(BUILD_DIR)/stamps/eco.sha256: $(ROUTED_DB) $(ECO_CHANGES) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
+        flow/eco.tcl flow/eco_timing.tcl $(STAGE_TOOLS) FORCE
+	$(content_stamp)
+
+$(ECO_DB) $(ECO_NETLIST) $(ECO_SPEF) &: $(BUILD_DIR)/stamps/eco.sha256
+	$(call run_stage,eco,ECO_DIR=$(ECO_DIR) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/eco.tcl)
+	@rm -f $(ECO_TIMING)
+	@start=$$(date +%s); \
+	for mode in func shift; do for corner in ss ff; do \
+	    MODE=$$mode CORNER=$$corner DB=$(ECO_DB) SPEF=$(ECO_SPEF) SDC=constraints/$(DESIGN).$$mode.sdc \
+	        REPORT=$(BUILD_DIR)/eco/timing_$${mode}_$$corner.rpt $(PNR_TOOL) -exit flow/eco_timing.tcl \
+	        > $(BUILD_DIR)/eco/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(BUILD_DIR)/eco/timing_$${mode}_$$corner.log; exit 1; }; \
+	    head -n 1 $(BUILD_DIR)/eco/timing_$${mode}_$$corner.rpt >> $(ECO_TIMING); \
+	done; done; \
+	echo "eco_timing $$(( $$(date +%s) - start )) s exit 0" >> $(BUILD_DIR)/runtimes.txt
+	@cat $(ECO_TIMING)
+
+.PHONY: eco
+eco: $(ECO_DB)
+
+# Each case is a change list that must stop the stage. A buffer fixed on
+# top of a flop must fail the placement check and leave router violations,
+# and a change that names a missing cell must stop the run before anything
+# is placed. Neither may leave a database for the final stage.
+ECO_CASES := eco_overlap eco_missing
+
+.PHONY: test-check-eco
+test-check-eco: $(ROUTED_DB)
+	@status=0; \
+	for case in $(ECO_CASES); do \
+	    dir=$(BUILD_DIR)/tests/$$case; rm -rf $$dir; mkdir -p $$dir; ln -s ../../route $$dir/route; \
+	    ECO_DIR=tests/cases/$$case BUILD_DIR=$$dir SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	        $(PNR_TOOL) -exit flow/eco.tcl > $$dir/eco.log 2>&1 \
+	        && { echo "$$case: the stage passed a bad change"; status=1; }; \
+	    [ ! -e $$dir/eco/$(DESIGN).odb ] || { echo "$$case: a database was left for the final stage"; status=1; }; \
+	    grep -H '^eco: FAIL' $$dir/eco.log; \
+	done; \
+	grep -q '^eco: FAIL placement' $(BUILD_DIR)/tests/eco_overlap/eco.log || status=1; \
+	grep -q '^eco: FAIL router' $(BUILD_DIR)/tests/eco_overlap/eco.log || status=1; \
+	grep -q '^eco: applying 01_missing_cell.tcl' $(BUILD_DIR)/tests/eco_missing/eco.log || status=1; \
+	! grep -q 'cells added or resized' $(BUILD_DIR)/tests/eco_missing/eco.log || status=1; \
+	exit $$status
+
+# Equivalence of the changed netlist against the RTL
+.PHONY: equiv-eco
+equiv-eco: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(BUILD_DIR)/equiv_eco
+
+# ------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------
 
@@ -132,7 +195,7 @@ GDS_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-$(BUILD_DIR)/stamps/final.sha256: $(ROUTED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/final.tcl \
+$(BUILD_DIR)/stamps/final.sha256: $(ECO_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/final.tcl \
         flow/merge_gds.py $(STAGE_TOOLS) FORCE
 	$(content_stamp)
 

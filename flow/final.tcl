@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/hooks.tcl
-load_stage route
+load_stage eco
 
 set report_dir $build_dir/final
 file mkdir $report_dir
