@@ -1,0 +1,127 @@
+.. ============================================================
+.. README.rst    Layout changes after routing
+.. ============================================================
+
+=========================
+Swiftlet-DPE layout ECOs
+=========================
+
+1 Stage
+=======
+
+The ECO stage sits between routing and the final views. It reads the routed
+database, applies the change files of this folder in the order of their
+names, and writes the database from which the final stage adds fill and
+writes the DEF, netlist, parasitics and GDS. With no change file the routed
+database, DEF, netlist and parasitics are copied unchanged. ``make eco``
+runs the stage, and ``make final`` and ``make signoff`` run it on the way.
+
+A change file is a short Tcl script of OpenROAD commands, named
+``NN_subject.tcl`` with a two-digit order. It edits the netlist and nothing
+else. The stage then works out what the edits touched and does the rest:
+
+1. Snapshots of every cell (master, place, orientation) and every signal
+   net (its pins) are taken before the edits and after them.
+2. Every placed cell that the edits did not add or resize is locked, so
+   legalization moves only new and resized cells. Each cell gets its own
+   placement status back afterwards, and the stage fails if any other cell
+   moved.
+3. Each net whose pins changed, or that reaches a new, resized or moved
+   cell, loses its detailed wires and is routed again, first globally and
+   then in detail, inside one incremental global-route session.
+4. The placement check, the router's violation report and the wiring check
+   must all be clean. Otherwise the stage fails and leaves its database as
+   ``swiftlet_dpe.failed.odb``, which the final stage never reads.
+5. The database, DEF and netlist are written, the wires are extracted, and
+   each mode is timed at SS and FF, one corner to a session with only that
+   corner's libraries.
+
+The stage's files go to ``build/swiftlet_dpe/eco``, as the following table
+lists.
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+``swiftlet_dpe.odb``       database for the final stage
+``swiftlet_dpe.def``       the same layout as DEF
+``swiftlet_dpe.v``         netlist, taps included
+``swiftlet_dpe.spef``      extracted parasitics
+``changes.rpt``            change files applied, cells changed and removed,
+                           nets routed again
+``violations.rpt``         the router's violations (empty when clean)
+``timing.rpt``             worst setup and hold slack and TNS per mode and
+                           corner
+``timing_MODE_CORNER.rpt`` the ten worst endpoints of each path group
+=========================  ===================================================
+
+2 Kinds of change
+=================
+
+Each kind of change uses the commands below. Instances are named by their
+full name in the database, which for registers is the RTL name.
+
+=====================  ========================================================
+Kind                   Commands
+=====================  ========================================================
+Cell sizing            ``replace_cell INSTANCE LIB_CELL`` (same pins)
+Buffer insertion       ``insert_buffer -buffer_cell CELL -load_pins PINS
+                       -buffer_name NAME -net_name NAME``
+Buffer removal         ``remove_buffers INSTANCE``
+Connection change      ``make_instance``, ``disconnect_pin``, ``connect_pin``,
+                       ``make_net``, ``delete_instance``
+=====================  ========================================================
+
+``remove_buffers`` with an empty or unmatched argument removes every buffer
+in the design, clock trees included, so a change file checks that the
+instance exists before it calls it. ``insert_buffer`` appends a number to
+the names that it is given. A new cell needs no place of its own: the
+legalization step puts it on the nearest free sites.
+
+3 Equivalence
+=============
+
+After a timing change the new netlist is proved equal to the RTL by
+``make equiv-eco``, which runs the equivalence check of ``make equiv`` on
+``build/swiftlet_dpe/eco/swiftlet_dpe.v`` in ``build/swiftlet_dpe/equiv_eco``.
+Sign-off proves the final netlist again on its own.
+
+A functional change has three parts in this folder: the RTL change as a
+patch (``NN_subject.patch``, for ``patch -p1``), the change file that edits
+the netlist, and any testbench change as a second patch. The RTL in
+``rtl/`` stays as frozen. The patch is applied to a copy of the repository,
+whose synthesis gives the new netlist. The place-and-route tool has a step
+of its own that carries a new netlist onto a routed database and keeps the
+cells that still serve. It would stand as a hook in ``tools/`` that the
+change file calls, and the stage then legalizes and routes what moved.
+Without it, the fan-in cones of the changed registers are rebuilt by hand
+with the connection commands above, since register names match between the
+two netlists and gate and net names do not. Neither way has been tried on
+this design. The equivalence check then runs against the patched copy of
+the RTL, with the stages of that copy's synthesis as hints::
+
+   cp -r rtl design.json COPY/ && patch -d COPY -p1 < eco/NN_subject.patch
+   make equiv-eco RTL_FILES="COPY/rtl/..." EQUIV_STAGES=COPY/build/swiftlet_dpe/synth/stages
+
+The ECO then needs a sign-off configuration of its own with the same limits
+and a ``[frozen]`` table whose exceptions list the changed cells.
+
+4 Changes
+=========
+
+The following table lists the committed changes.
+
+==============================  ===========================  ====================
+File                            Change                       Record
+==============================  ===========================  ====================
+``01_tready_hold_buffer.tcl``   hold buffer hold11355 off    runs/r08_eco_tready
+                                the m_axis_tready trunk      _buffer.rst
+==============================  ===========================  ====================
+
+5 Checks of the stage
+=====================
+
+``make test-check-eco`` runs the stage on two bad change lists in
+``tests/cases``. A buffer fixed on top of a flop must fail the placement
+check and leave router violations, and a change that names a missing cell
+must stop the stage before anything is placed. Neither may leave a database
+for the final stage.
