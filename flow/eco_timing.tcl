@@ -15,8 +15,8 @@ set_thread_count $::env(THREADS)
 # One corner, extracted parasitics
 # ------------------------------------------------------------
 
-# Only this corner's libraries are read, because a second corner in the
-# session moves hold at FF by a few ps against sign-off.
+# Only this corner's libraries are read, as in sign-off, so that no
+# figure mixes two corners.
 foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
