@@ -35,7 +35,11 @@ buffer adds there, so the routed layout no longer needs it.
 Fix
 ===
 
-The change file removes hold11355. The stage locked every other cell, so
+The change file removes hold11355 once it has found the buffer among the
+first four cells from the m_axis_tready port, so that a layout routed again,
+where the name may mean another buffer, stops the stage instead. Given the
+name of an unrelated hold buffer (hold9000) and of a missing one, the stage
+stopped at the change file both times. The stage locked every other cell, so
 legalization moved nothing, and it routed the one net that took the
 buffer's loads again. The router's checker and the wiring check found no
 fault, and the placement check was clean::
