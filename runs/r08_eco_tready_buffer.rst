@@ -49,12 +49,10 @@ fault, and the placement check was clean::
    eco: placement check passed
    eco: router violations 0, wiring faults 0
 
-The stage's own timing, one corner to a session on the extracted ECO
-database, compares with the same sessions on the routed database (the
-stage with an empty change list) as follows.
-
 On the unchanged layout the flow's timer reads setup at SS 1.5 ps below
-sign-off and hold at FF 1.3 ps above it.
+sign-off and hold at FF 1.3 ps above it. The stage's own timing, one corner
+to a session on the extracted ECO database, compares with the same sessions
+on the routed database (the stage with an empty change list) as follows.
 
 .. table:: Table 1. Flow timer before and after ECO 01 (ps)
 
