@@ -108,14 +108,15 @@ and a ``[frozen]`` table whose exceptions list the changed cells.
 4 Changes
 =========
 
-The following table lists the committed changes.
+The following table lists the committed changes, each with the run that
+recorded it.
 
-==============================  ===========================  ====================
-File                            Change                       Record
-==============================  ===========================  ====================
-``01_tready_hold_buffer.tcl``   hold buffer hold11355 off    runs/r08_eco_tready
-                                the m_axis_tready trunk      _buffer.rst
-==============================  ===========================  ====================
+==============================  ====================================  =====
+File                            Change                                Run
+==============================  ====================================  =====
+``01_tready_hold_buffer.tcl``   hold buffer hold11355 removed from    R09
+                                the m_axis_tready trunk
+==============================  ====================================  =====
 
 5 Checks of the stage
 =====================
