@@ -29,8 +29,8 @@ else. The stage then works out what the edits touched and does the rest:
 3. Each net whose pins changed, or that reaches a new, resized or moved
    cell, loses its detailed wires and is routed again, first globally and
    then in detail, inside one incremental global-route session.
-4. The placement check, the router's violation report and the wiring check
-   must all be clean. Otherwise the stage fails and leaves its database as
+4. The placement check, the router's checker on the whole layout and the
+   wiring check must all be clean. Otherwise the stage fails and leaves its database as
    ``swiftlet_dpe.failed.odb``, which the final stage never reads.
 5. The database, DEF and netlist are written, the wires are extracted, and
    each mode is timed at SS and FF, one corner to a session with only that
@@ -39,20 +39,21 @@ else. The stage then works out what the edits touched and does the rest:
 The stage's files go to ``build/swiftlet_dpe/eco``, as the following table
 lists.
 
-=========================  ===================================================
-File                       Contents
-=========================  ===================================================
-``swiftlet_dpe.odb``       database for the final stage
-``swiftlet_dpe.def``       the same layout as DEF
-``swiftlet_dpe.v``         netlist, taps included
-``swiftlet_dpe.spef``      extracted parasitics
-``changes.rpt``            change files applied, cells changed and removed,
-                           nets routed again
-``violations.rpt``         the router's violations (empty when clean)
-``timing.rpt``             worst setup and hold slack and TNS per mode and
-                           corner
-``timing_MODE_CORNER.rpt`` the ten worst endpoints of each path group
-=========================  ===================================================
+============================  ===================================================
+File                          Contents
+============================  ===================================================
+``swiftlet_dpe.odb``          database for the final stage
+``swiftlet_dpe.def``          the same layout as DEF
+``swiftlet_dpe.v``            netlist, taps included
+``swiftlet_dpe.spef``         extracted parasitics
+``changes.rpt``               change files applied, cells changed and removed,
+                              nets routed again
+``drc.rpt``                   markers of the router's checker on the whole
+                              layout (empty when clean)
+``timing.rpt``                worst setup and hold slack and TNS per mode and
+                              corner
+``timing_MODE_CORNER.rpt``    the ten worst endpoints of each path group
+============================  ===================================================
 
 2 Kinds of change
 =================
