@@ -30,8 +30,9 @@ else. The stage then works out what the edits touched and does the rest:
    cell, loses its detailed wires and is routed again, first globally and
    then in detail, inside one incremental global-route session.
 4. The placement check, the router's checker on the whole layout and the
-   wiring check must all be clean. Otherwise the stage fails and leaves its database as
-   ``swiftlet_dpe.failed.odb``, which the final stage never reads.
+   wiring check must all be clean. Otherwise the stage fails and leaves its
+   database as ``swiftlet_dpe.failed.odb``, which the final stage never
+   reads.
 5. The database, DEF and netlist are written, the wires are extracted, and
    each mode is timed at SS and FF, one corner to a session with only that
    corner's libraries.
