@@ -43,6 +43,8 @@ step scan                make check-scan SCAN_NETLIST=$build/final/swiftlet_dpe.
 step scan_bad_input      make test-check-scan SCAN_NETLIST=$build/final/swiftlet_dpe.v
 step reset               make check-reset RESET_NETLISTS="$build/synth/swiftlet_dpe.synth.v $build/final/swiftlet_dpe.v"
 step reset_bad_input     make test-check-reset
+step eco_equivalence     make equiv-eco
+step eco_bad_input       make test-check-eco
 step slvt_share          make check-slvt SLVT_NETLIST=$build/final/swiftlet_dpe.v
 step slvt_bad_input      make test-check-slvt
 
