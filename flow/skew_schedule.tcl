@@ -12,5 +12,8 @@
 #
 # No offset is scheduled. The SRAM clock pins hang on the register tree
 # near each bank, and the read path from every SRAM to its read register
-# meets setup at ss without help, so no bank needs an earlier tap.
+# meets setup at ss without help, so no bank needs an earlier tap. The
+# skew schedule that make views writes gives the figures for each SRAM:
+# its clock arrival against its read register's, the read slack at ss and
+# the write-data and address hold slack at ff.
 set skew_schedule {}
