@@ -34,8 +34,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_db   $::env(BUILD_DIR)/final/$design.odb
 read_spef $::env(BUILD_DIR)/final/$design.spef
 
-# The port budgets are placed from the propagated clock arrivals, so the
-# tree counts as built before the constraints are read.
+# The constraints hold the port budgets as numbers, the block's derates
+# and case analysis for functional mode, and neither the chip's drivers
+# nor the block's clock uncertainty.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -44,7 +45,27 @@ set_propagated_clock [all_clocks]
 # Timing model
 # ------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(LIBERTY)
+# The note goes ahead of the library group, where a reader finds it
+# first, so the model is written to a scratch file and then joined.
+if {[info exists ::env(LIBERTY)]} {
+    set scratch $::env(LIBERTY).model
+    write_timing_model -library_name ${design}_$corner -cell_name $design $scratch
+
+    set model [open $scratch]
+    set text [read $model]
+    close $model
+    set note "/* $design timing model at $tag, functional mode only. It holds the
+   block's insertion delay and derates and leaves out the block's clock
+   uncertainty, which the chip's own clock uncertainty covers.
+   Written by make views from
+     build   $::env(VIEW_BUILD)
+     commit  $::env(VIEW_COMMIT) */"
+    set liberty [open $::env(LIBERTY) w]
+    puts $liberty $note
+    puts -nonewline $liberty $text
+    close $liberty
+    file delete $scratch
+}
 
 # ------------------------------------------------------------
 # Abstract
