@@ -498,42 +498,175 @@ signoff:
 # ------------------------------------------------------------
 
 VIEWS_DIR    := $(BUILD_DIR)/views
+VIEWS_WORK   := $(BUILD_DIR)/views_work
 VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
 VIEW_LEF     := $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_FILES   := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef .func.sdc .shift.sdc) $(VIEW_LEF) $(VIEW_LIBS)
-MODEL_SDC    := $(BUILD_DIR)/final/$(DESIGN).model.sdc
-TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-VIEW_SESSION  = SDC=$(MODEL_SDC) $(PNR_TOOL) -exit flow/views.tcl
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
+VIEW_COPIES  := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .spef)
+VIEW_FILES   := $(VIEW_COPIES) $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).skew_schedule.rpt
+VIEW_CHECKS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/hand_off_$(mode)_$(corner).result)) \
+                $(VIEWS_WORK)/models.pass $(VIEWS_WORK)/gds.pass
 
-# The timing models are written from the functional constraints without
-# set_driving_cell, which would count the chip's input driver into every
-# arc. The first corner's session also writes the abstract. The flow
-# extracts one SPEF, which serves every corner. Every view must hold data,
-# every Liberty file must read back in the timer and the abstract must
-# read back on the kit's technology LEF.
+# Timing sessions run one thread each, VIEW_JOBS at a time.
+VIEW_JOBS    ?= 2
+VIEW_TIMEOUT ?= 900
+
+# The build and commit that every written view names
+VIEW_BUILD  = $(abspath $(BUILD_DIR)), final DEF sha256 $(shell sha256sum $(FINAL_DEF) | cut -c1-12)
+VIEW_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain --untracked-files=no), with uncommitted changes)
+
+# Each view is written afresh from the final stage and committed files,
+# and each is read back: the netlist and SPEF by every timing session, the
+# stand-alone constraints against the committed ones, the abstract and
+# models against each other, the GDS against the die.
 .PHONY: views
-views: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_GDS)
-	@rm -rf $(VIEWS_DIR)
-	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(MODEL_SDC)
-	$(call run_stage,views_ss,CORNER=ss LIBERTY=$(VIEWS_DIR)/$(DESIGN)_ss.lib LEF=$(VIEW_LEF) $(VIEW_SESSION))
-	$(call run_stage,views_tt,CORNER=tt LIBERTY=$(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEW_SESSION))
-	$(call run_stage,views_ff,CORNER=ff LIBERTY=$(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEW_SESSION))
-	cp $(FINAL_GDS) $(FINAL_SPEF) $(BUILD_DIR)/final/$(DESIGN).v $(FLOW_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+views: $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS)
+	@git rev-parse HEAD > /dev/null || { echo "views: no commit to name"; exit 1; }
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) --output-sync=target \
+	    VIEW_BUILD="$(VIEW_BUILD)" VIEW_COMMIT="$(VIEW_COMMIT)" view-files; status=$$?; \
+	echo "views $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(BUILD_DIR)/runtimes.txt; \
+	exit $$status
 	@for file in $(VIEW_FILES); do \
 	    [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
-	@for corner in $(VIEW_CORNERS); do \
-	    sta -no_init -no_splash -exit <(echo "read_liberty $(VIEWS_DIR)/$(DESIGN)_$$corner.lib; \
-	        if {![llength [get_lib_cells -quiet $(DESIGN)_$$corner/$(DESIGN)]]} {exit 1}") \
-	        > $(BUILD_DIR)/views_$$corner/read_back.log 2>&1 \
-	        || { echo "views: $(DESIGN)_$$corner.lib does not read back"; exit 1; }; \
-	done
-	@openroad -no_init -no_splash -exit <(echo "read_lef $(TECH_LEF); read_lef $(VIEW_LEF); \
-	    if {[[ord::get_db] findMaster $(DESIGN)] eq {NULL}} {exit 1}") \
-	    > $(BUILD_DIR)/views_ss/lef_read_back.log 2>&1 && ! grep -qi error $(BUILD_DIR)/views_ss/lef_read_back.log \
-	    || { echo "views: $(DESIGN).lef does not read back"; exit 1; }
-	$(MAKE) --no-print-directory check-clock-tree
-	cp $(CLOCK_REPORT) $(VIEWS_DIR)/$(DESIGN).skew_schedule.rpt
-	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).skew_schedule.rpt
+	@ls -l $(VIEW_FILES)
+
+.PHONY: view-files
+view-files: $(VIEW_FILES) $(VIEW_CHECKS)
+
+# The committed sessions' results feed several views, so make keeps them.
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/committed_$(mode)_$(corner).result)) \
+            $(VIEW_SDCS) $(VIEWS_WORK)/model.sdc
+
+# The views target brings the final stage up to date before the copies.
+$(VIEW_COPIES): $(VIEWS_DIR)/%:
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/$* $@
+
+# One timing session on the hand-off netlist and SPEF at one corner
+define view_timing
+	@$(1) NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	    timeout $(VIEW_TIMEOUT) openroad -threads 1 -no_init -exit scripts/view_timing.tcl > $(2) 2>&1; status=$$?; \
+	echo "$(notdir $(2)): exit $$status"; \
+	grep -E '^(PASS|FAIL|info|setup|hold) ' $(2); \
+	if [ $$status -ne 0 ]; then tail -n 5 $(2); fi; \
+	exit $$status
+endef
+
+view_mode   = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
+
+# Every session reads the hand-off netlist and SPEF.
+VIEW_INPUTS := $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
+
+# Committed constraints: worst slack, the reference clock arrivals that
+# place the port budgets and, in functional mode, the SRAM figures and
+# scheduled offsets.
+$(VIEWS_WORK)/committed_%.result: $(VIEW_INPUTS) scripts/view_timing.tcl flow/skew_schedule.tcl
+	@mkdir -p $(@D)
+	$(call view_timing,MODE=$(view_mode) CORNER=$(view_corner) SDC=constraints/$(DESIGN).$(view_mode).sdc \
+	    RESULT=$@.new ARRIVALS=$(@:.result=.arrivals) \
+	    $(if $(filter func,$(view_mode)),SRAMS=$(@:.result=.srams)) \
+	    $(if $(filter func_ss,$*),SCHEDULE=flow/skew_schedule.tcl OFFSETS=$(@:.result=.offsets)),$(@:.result=.log))
+	@mv $@.new $@
+
+# Stand-alone constraints, budgets as numbers
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_WORK)/committed_%_ss.result $(VIEWS_WORK)/committed_%_ff.result flow/hand_off_sdc.tcl
+	tclsh flow/hand_off_sdc.tcl constraints/$(DESIGN).$*.sdc $(VIEWS_WORK)/committed_$*_ss.arrivals \
+	    $(VIEWS_WORK)/committed_$*_ff.arrivals $@ "$(VIEW_BUILD)" "$(VIEW_COMMIT)"
+
+# The stand-alone constraints must give the committed ones' worst setup
+# slack at ss and worst hold slack at ff, within 1 ps.
+.SECONDEXPANSION:
+$(VIEWS_WORK)/hand_off_%.result: $(VIEWS_WORK)/committed_%.result $(VIEW_INPUTS) \
+        $(VIEWS_DIR)/$(DESIGN).$$(word 1,$$(subst _, ,$$*)).sdc scripts/view_timing.tcl
+	$(call view_timing,MODE=$(view_mode) CORNER=$(view_corner) SDC=$(VIEWS_DIR)/$(DESIGN).$(view_mode).sdc \
+	    RESULT=$@.new REFERENCE=$<,$(@:.result=.log))
+	@mv $@.new $@
+
+# Models from the stand-alone functional constraints without the chip's
+# drivers, which would count into every arc, and without the block's
+# clock uncertainty, which the chip counts again.
+$(VIEWS_WORK)/model.sdc: $(VIEWS_DIR)/$(DESIGN).func.sdc
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty' $< > $@
+	@if grep -q -e 'set_driving_cell' -e 'set_clock_uncertainty' $@; then \
+	    echo "views: $@ still sets a driver or an uncertainty"; exit 1; fi
+	@grep -q '^set_timing_derate' $@ || { echo "views: $@ lost the derates"; exit 1; }
+
+VIEW_SESSION = BUILD_DIR=$(BUILD_DIR) THREADS=1 SDC=$(VIEWS_WORK)/model.sdc \
+               VIEW_BUILD="$(VIEW_BUILD)" VIEW_COMMIT="$(VIEW_COMMIT)" \
+               timeout $(VIEW_TIMEOUT) $(PNR_TOOL) -exit flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/model.sdc flow/views.tcl
+	@CORNER=$* LIBERTY=$@ $(VIEW_SESSION) > $(VIEWS_WORK)/model_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	@echo "model_$*: $@"
+
+$(VIEW_LEF): $(VIEWS_WORK)/model.sdc flow/views.tcl
+	@CORNER=ss LEF=$@ $(VIEW_SESSION) > $(VIEWS_WORK)/abstract.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@echo "abstract: $@"
+
+$(VIEWS_DIR)/$(DESIGN).skew_schedule.rpt: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_WORK)/committed_func_ff.result \
+        flow/skew_report.tcl
+	tclsh flow/skew_report.tcl $(VIEWS_WORK)/committed_func_ss.srams $(VIEWS_WORK)/committed_func_ff.srams \
+	    $(VIEWS_WORK)/committed_func_ss.offsets $@ "$(VIEW_BUILD)" "$(VIEW_COMMIT)"
+
+# Read-back of the abstract, the models and the GDS
+$(VIEWS_WORK)/models.pass: $(VIEW_LEF) $(VIEW_LIBS) scripts/check_view_models.tcl
+	@DEF=$(FINAL_DEF) LEF=$(VIEW_LEF) LIBERTIES="$(VIEW_LIBS)" timeout $(VIEW_TIMEOUT) \
+	    openroad -threads 1 -no_init -exit scripts/check_view_models.tcl > $(VIEWS_WORK)/models.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(VIEWS_WORK)/models.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(VIEWS_WORK)/models.log; exit 1; fi
+	@touch $@
+
+$(VIEWS_WORK)/gds.pass: $(VIEWS_DIR)/$(DESIGN).gds scripts/check_view_gds.py
+	@$(PYTHON_EXE) scripts/check_view_gds.py --gds $< --def $(FINAL_DEF) --top $(DESIGN)
+	@touch $@
+
+# Each read-back must fail on a bad view: stand-alone constraints with one
+# budget 2 ps off, a netlist with a cell outside the kit, parasitics that
+# miss a loaded net, a cut GDS, a die that the layout does not fill and a
+# model that lost a pin. The views of the last make views run serve as
+# the good inputs.
+VIEW_TESTS := $(BUILD_DIR)/tests/views
+
+define expect_failure
+	@$(2) > $(VIEW_TESTS)/$(1).log 2>&1; status=$$?; \
+	grep -E '^FAIL' $(VIEW_TESTS)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	grep -qE '^FAIL  $(3)' $(VIEW_TESTS)/$(1).log || { echo "$(1): failed for another reason"; exit 1; }
+endef
+
+VIEW_CASE = CORNER=ss timeout $(VIEW_TIMEOUT) openroad -threads 1 -no_init -exit
+
+.PHONY: test-check-views
+test-check-views: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEW_INPUTS) \
+        $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).gds
+	@rm -rf $(VIEW_TESTS)
+	@mkdir -p $(VIEW_TESTS)
+	@awk '/^set_input_delay .* -max .*\$$stream_in$$/ { $$5 = sprintf("%.1f", $$5 + 2); moved++ } 1; \
+	    END { exit moved != 1 }' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(VIEW_TESTS)/late_ready.sdc
+	$(call expect_failure,late_ready,MODE=func SDC=$(VIEW_TESTS)/late_ready.sdc RESULT=$(VIEW_TESTS)/late_ready.result \
+	    REFERENCE=$(VIEWS_WORK)/committed_func_ss.result NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	    SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(VIEW_CASE) scripts/view_timing.tcl,setup func ss)
+	$(call expect_failure,unknown_cell,NETLIST=tests/cases/view_unknown_cell.v \
+	    $(VIEW_CASE) scripts/view_timing.tcl,netlist)
+	$(call expect_failure,missing_net,NETLIST=tests/cases/view_two_buffers.v SPEF=tests/cases/view_missing_net.spef \
+	    $(VIEW_CASE) scripts/view_timing.tcl,parasitics)
+	@head -c 65536 $(VIEWS_DIR)/$(DESIGN).gds > $(VIEW_TESTS)/cut.gds
+	$(call expect_failure,cut_gds,$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEW_TESTS)/cut.gds \
+	    --def $(FINAL_DEF) --top $(DESIGN),gds)
+	$(call expect_failure,taller_die_gds,$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEWS_DIR)/$(DESIGN).gds \
+	    --def tests/cases/view_taller_die.def --top $(DESIGN),gds .*bounding box)
+	$(call expect_failure,taller_die_lef,DEF=tests/cases/view_taller_die.def LEF=$(VIEW_LEF) LIBERTIES="$(VIEW_LIBS)" \
+	    $(VIEW_CASE) scripts/check_view_models.tcl,lef .*size)
+	@sed 's/pin("pix_valid")/pin("pix_ready")/' $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(VIEW_TESTS)/$(DESIGN)_ss.lib
+	$(call expect_failure,lost_pin,DEF=$(FINAL_DEF) LEF=$(VIEW_LEF) LIBERTIES=$(VIEW_TESTS)/$(DESIGN)_ss.lib \
+	    $(VIEW_CASE) scripts/check_view_models.tcl,liberty )
