@@ -46,7 +46,7 @@ lappend lines "Skew schedule of swiftlet_dpe"
 lappend lines ""
 lappend lines "Build        $build"
 lappend lines "Commit       $commit"
-lappend lines "Constraints  constraints/swiftlet_dpe.func.sdc, as signed off"
+lappend lines "Timing       constraints/swiftlet_dpe.func.sdc on the hand-off netlist and SPEF"
 lappend lines ""
 
 # ------------------------------------------------------------
