@@ -279,3 +279,81 @@ so it would need a second set of models, one for each corner. That set is
 not built. The block meets shift timing with 1980 ps of setup slack at SS in
 run S02, and the chip can time its scan paths in shift on the delivered
 netlist and SPEF with swiftlet_dpe.shift.sdc.
+
+9 Hand-off constraints and models
+=================================
+
+The hand-off constraints, ``swiftlet_dpe.func.sdc`` and
+``swiftlet_dpe.shift.sdc``, are written by ``make views`` from the committed
+constraints of each mode and source no file. They keep the committed clocks,
+clock uncertainties, case analysis, drivers, loads, derates and exceptions.
+Only the port budgets change form, since each is written as a number against
+its clock.
+
+Each port delay counts from the edge of its clock at the block's clock pin,
+with the block's own tree propagated. The budgets of Table 3 count from the
+mean clock arrival at the block's registers, so a delay is the budget plus
+that arrival for an input and the budget less that arrival for an output.
+The arrival is read at the register nearest the clock's mean, at SS for the
+maximum delays and at FF for the minimum delays, because setup binds at SS
+and hold at FF. An input's maximum delay takes the late arrival and its
+minimum delay the early one. An output's maximum delay takes the early
+arrival and its minimum delay the late one, as a capturing register would.
+The header of each file names its reference registers and arrivals.
+
+Table 7 gives the arrivals that ``make views`` measured at commit 6cf231a on
+the final layout of run R08.
+
+.. table:: Table 7. Reference clock arrivals in ps
+
+   ===============  ========  =======  ========  =======
+   Clock            SS early  SS late  FF early  FF late
+   ===============  ========  =======  ========  =======
+   clk_core         237.9     280.8    147.5     172.1
+   clk_cfg          255.9     293.8    155.9     178.0
+   clk_pix          90.0      107.8    55.9      66.0
+   clk_scan, shift  228.1     267.0    143.1     165.7
+   ===============  ========  =======  ========  =======
+
+The m_axis_tready input, for example, has a maximum delay of 720.8 ps
+(440 + 280.8) and a minimum delay of 147.5 ps, and the zs_* outputs have a
+maximum delay of 72.1 ps (310 - 237.9) and a minimum delay of -172.1 ps.
+
+``make views`` times each file on the hand-off netlist and SPEF, one corner
+per session, and fails unless it gives the worst setup slack at SS and the
+worst hold slack at FF of the committed constraints within 1 ps. Table 8
+lists the figures of the same run. They rest on the hand-off SPEF, whereas
+the sign-off command extracts its own, so they differ from the figures of
+run S02 by 1.3 to 8.1 ps.
+
+.. table:: Table 8. Worst slack in ps, committed and hand-off constraints
+
+   =====  =====  ======  =========  ========
+   Mode   Check  Corner  Committed  Hand-off
+   =====  =====  ======  =========  ========
+   func   setup  SS      +75.8      +75.8
+   func   hold   FF      +5.1       +5.1
+   shift  setup  SS      +1971.7    +1971.7
+   shift  hold   FF      +5.4       +5.4
+   =====  =====  ======  =========  ========
+
+Only the input budgets are exact, and only for setup at SS and hold at FF.
+At any other corner a budget is off by the change in insertion delay between
+the corners, 90 to 110 ps for clk_core from SS to FF, so the worst input hold
+at SS reads -55.3 ps where the committed constraints give +25.7 ps. Output
+paths read worse than with the committed constraints even at SS and FF, by
+42.9 ps for setup and 24.6 ps for hold. A committed budget counts from a
+reference register, and the timer credits back the part of the clock path
+that this register shares with the launching one, which a number against
+the clock pin cannot do. The worst slacks of Table 8 are not affected,
+because they lie on input and internal paths. The chip should therefore time
+the block's ports with these files at SS for setup and at FF for hold only,
+and take the output figures as bounds.
+
+The timing models ``swiftlet_dpe_ss.lib``, ``swiftlet_dpe_tt.lib`` and
+``swiftlet_dpe_ff.lib`` are written one corner per session, from the
+functional hand-off constraints without set_driving_cell and
+set_clock_uncertainty. They carry the block's insertion delay and its
+derates (5% on cells and nets, 10% on the SRAMs) and none of the block's
+clock uncertainty, which the chip's own clock uncertainty covers. The models
+serve functional mode only, as Section 8 explains.
