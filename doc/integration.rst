@@ -234,15 +234,15 @@ Table 6 lists the views that the block's Makefile builds for the chip.
    Liberty, per corner     abstract timing model at SS, TT and FF, with the insertion delay
    Netlist                 scan-inserted Verilog netlist of the routed block
    SPEF                    extracted parasitics of the routed block, one set for every corner
-   SDC, per mode           swiftlet_dpe.func.sdc and swiftlet_dpe.shift.sdc
-   Skew schedule           clock-tree report with every scheduled offset, its path, reason and slack gain
+   SDC, per mode           stand-alone swiftlet_dpe.func.sdc and swiftlet_dpe.shift.sdc (Section 9)
+   Skew schedule           each SRAM's clock arrival against its read register, read and write slack, offsets
    ======================  ====================================================================
 
-The timing models carry the block's own 5% derates and clock uncertainties,
-so a chip that derates the block cell again counts them twice. They are
-written for functional mode only. The kit gives fakeram_256x64 as an abstract
-with no layout, so the GDS holds its outline only. The SRAMs also have a typical timing view only, so every
-figure that rests on them carries 10% and is an estimate.
+The timing models carry the block's derates but not its clock uncertainty,
+and serve functional mode only (Section 9). The kit gives fakeram_256x64 as
+an abstract with no layout, so the GDS holds its outline only. The SRAMs also
+have a typical timing view only, so every figure that rests on them carries
+10% and is an estimate.
 
 7 What the block expects from the chip
 ======================================
