@@ -288,7 +288,9 @@ The hand-off constraints, ``swiftlet_dpe.func.sdc`` and
 constraints of each mode and source no file. They keep the committed clocks,
 clock uncertainties, case analysis, drivers, loads, derates and exceptions.
 Only the port budgets change form, since each is written as a number against
-its clock.
+its clock. The files are written for OpenSTA, whose port direction values
+(input, output) they filter on, and the shift file uses its delete_from_list
+command. Another timer may need those two forms rewritten.
 
 Each port delay counts from the edge of its clock at the block's clock pin,
 with the block's own tree propagated. The budgets of Table 3 count from the
