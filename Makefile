@@ -307,6 +307,28 @@ test-insertion:
 	exit $$status
 
 # ------------------------------------------------------------
+# Worst-path excerpts
+# ------------------------------------------------------------
+
+# The worst setup and hold paths are cut from the sign-off run's timing
+# reports, and the SRAM read cycles are timed at ss on the final layout.
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+PATHS_DIR   := $(BUILD_DIR)/paths
+PATHS_FILES := $(addprefix $(PATHS_DIR)/,setup_func_ss.rpt hold_func_ff.rpt hold_shift_ff.rpt read_cycle_ss.rpt)
+
+.PHONY: paths
+paths: $(FINAL_DEF) $(FINAL_SPEF)
+	@rm -rf $(PATHS_DIR)
+	@mkdir -p $(PATHS_DIR)
+	SIGNOFF_DIR=$(SIGNOFF_DIR) OUT=$(PATHS_DIR) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) \
+	    openroad -threads $(THREADS) -exit scripts/worst_paths.tcl > $(PATHS_DIR)/worst_paths.log 2>&1 \
+	    || { tail -n 5 $(PATHS_DIR)/worst_paths.log; exit 1; }
+	@for file in $(PATHS_FILES); do \
+	    [ -s $$file ] || { echo "paths: $$file is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(PATHS_FILES)
+
+# ------------------------------------------------------------
 # Continuous integration: synthesis through global placement
 # ------------------------------------------------------------
 

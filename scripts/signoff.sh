@@ -29,8 +29,9 @@ step() {
 # Layout from the RTL to GDS
 step build make final THREADS=$threads
 
-# The sign-off command on the final layout
+# The sign-off command on the final layout, and the worst paths of its run
 step signoff signoff run $config -j $threads --out $build/signoff
+step paths   make paths SIGNOFF_DIR=$build/signoff
 
 # The project's own checks, each with its bad input
 step floorplan           make check-floorplan
