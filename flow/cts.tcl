@@ -457,8 +457,9 @@ estimate_parasitics -placement
 # ------------------------------------------------------------
 
 # The repair names its cells hold<N>, which the hold-buffer check counts.
-# scan_en keeps its case in each mode: released, it changes the clock
-# gates' arcs and hides functional misses.
+# scan_en keeps its case in functional mode, where releasing it would
+# change the clock gates' arcs and hide functional misses. Shift mode
+# times it as a test input.
 repair_timing -hold -hold_margin 5 {*}[tool_args HOLD_ARGS]
 
 detailed_placement
