@@ -113,12 +113,14 @@ and a ``[frozen]`` table whose exceptions list the changed cells.
 The following table lists the committed changes, each with the run that
 recorded it.
 
-==============================  ====================================  =====
-File                            Change                                Run
-==============================  ====================================  =====
-``01_tready_hold_buffer.tcl``   hold buffer hold11355 removed from    R09
-                                the m_axis_tready trunk
-==============================  ====================================  =====
+================================  ====================================  =====
+File                              Change                                Run
+================================  ====================================  =====
+``01_tready_hold_buffers.tcl``    hold buffers hold11588 and            R10
+                                  hold11589 removed from the
+                                  m_axis_tready trunk (first written
+                                  for hold11355 of R08's layout, R09)
+================================  ====================================  =====
 
 5 Checks of the stage
 =====================

@@ -139,3 +139,37 @@ R09. The detailed-route stop on a pin without access, which the tool notes
 warn of for ECOs, did not occur. The change is bound to the instance name
 hold11355 in this routed database, so a layout that is routed again needs
 the change checked against its own reports.
+
+R10: the change on the rebuilt layout
+=====================================
+
+The shift constraints then came to time scan_en as a test input (run record
+r06), and the tree and route stages rebuilt the layout with them. The
+rebuilt layout has no hold11355: the change file stopped the stage, as its
+guard intends, with "hold11355 is not within four cells of m_axis_tready".
+The worst setup paths at SS in func still ran from m_axis_tready to tuser
+(+71.7 ps) and tlast (+76.7 ps), now through two hold buffers in series,
+hold11588 and hold11589, which add 52 ps at SS and 25 ps at FF. Every hold
+path through them had at least 43.2 ps of slack at FF in func and 35.0 ps in
+shift, so the change file, now ``eco/01_tready_hold_buffers.tcl``, removes
+both, after checking that each is within five cells of the port. The
+[frozen] table of the sign-off configuration lists the two names.
+
+Table 3 gives the flow's timer on the routed database and after the stage,
+one mode and corner per session, from the stage's own timing report. The
+stage removed 2 cells, moved none, routed one net again and left no router
+marker.
+
+.. table:: Table 3. R10, routed database against the ECO (ps)
+
+   =====================  ========  ========
+   Figure                 Routed    ECO
+   =====================  ========  ========
+   Setup, func, SS        +71.7     +89.7
+   Setup, func, FF        +222.6    +248.4
+   Setup, shift, SS       +456.6    +456.6
+   Hold, both modes, FF   +5.1      +5.1
+   Hold, both modes, SS   +5.9      +5.9
+   =====================  ========  ========
+
+The sign-off figures of this layout are those of the release run.

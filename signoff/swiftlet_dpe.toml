@@ -23,8 +23,8 @@ max_delay_ns = 0.88889             # crossings with clk_pix and the reset inputs
 [frozen]
 start  = "build/swiftlet_dpe/route/swiftlet_dpe.def"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["hold11355"]
-reason = "the ECO stage removes only the hold buffer hold11355 from the m_axis_tready trunk (eco/01_tready_hold_buffer.tcl)"
+except = ["hold11588", "hold11589"]
+reason = "the ECO stage removes only the hold buffers hold11588 and hold11589 from the m_axis_tready trunk (eco/01_tready_hold_buffers.tcl)"
 
 # ------------------------------------------------------------
 # Modes
