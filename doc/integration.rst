@@ -199,11 +199,14 @@ The tester must keep these rules:
    same capture cycle, and patterns are generated that way. clk_core and
    clk_cfg may be pulsed together.
 
-The third rule is needed because the paths between clk_pix and the other two
-clocks have no hold check in any signed-off mode. In functional mode they are
-asynchronous, and in shift they are not exercised. clk_core arrives at about
-300 ps while clk_pix has a short western tree, so a common capture pulse could
-let new data from a clk_pix flop reach a clk_core flop before its own edge.
+The third rule keeps a margin that the timing does not give. Shift mode
+times the paths between clk_pix and the other two clocks for hold, and the
+flow repairs them there, but it takes the three pins as driven by one edge.
+A tester drives them from separate channels, whose skew the block cannot
+bound. clk_core arrives at about 300 ps while clk_pix has a short western
+tree, so a capture pulse that reaches clk_core late could let new data from
+a clk_pix flop reach a clk_core flop before its own edge. In functional mode
+the paths are asynchronous and pass through the synchronizers.
 Paths between clk_core and clk_cfg are timed for hold in functional mode with
 aligned edges, so a common pulse on them is safe.
 

@@ -200,14 +200,16 @@ Two modes are signed off, as Table 6 lists.
    Mode   Clocks                                                                 scan_en  test_mode
    =====  =====================================================================  =======  =========
    func   clk_core, clk_cfg and clk_pix as in Table 2                            0        0
-   shift  one 200 MHz test clock, clk_scan (5.0 ns), on all three clock ports    1        1
+   shift  one 200 MHz test clock, clk_scan (5.0 ns), on all three clock ports    timed    1
    =====  =====================================================================  =======  =========
 
 The corners are the kit's SS, TT and FF, with 5% OCV on cells and nets. The
-SRAMs have a typical view only and carry 10%. Scan capture is not a timed mode.
-It pulses clk_pix apart from clk_core and clk_cfg, because paths between
-clk_pix and the other clocks have no hold check (Swiftlet-DPE integration
-notes, Section 4).
+SRAMs have a typical view only and carry 10%. In shift mode scan_en is timed
+as a test input against clk_scan, because it changes between the last shift
+edge and the capture edge (Section 11.2). Scan capture is not a timed mode of
+its own. It pulses clk_pix apart from clk_core and clk_cfg, because the hold
+checks between clk_pix and the other clocks assume one edge on all three
+pins (Swiftlet-DPE integration notes, Section 4).
 
 3 Pixel word and tag
 ====================
