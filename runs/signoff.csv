@@ -4,12 +4,12 @@ swiftlet_dpe,cell_area_um2,9482.9
 swiftlet_dpe,core_area_um2,45072
 swiftlet_dpe,die_area_um2,47703.4
 swiftlet_dpe,excepted_endpoints,326
-swiftlet_dpe,exceptions,18
-swiftlet_dpe,hold_slack_ns,0.003803
+swiftlet_dpe,exceptions,17
+swiftlet_dpe,hold_slack_ns,0.003949
 swiftlet_dpe,max_delays_ns,0.888889
 swiftlet_dpe,period_ns,0.888889
 swiftlet_dpe,power_mw,138.416
-swiftlet_dpe,setup_slack_ns,0.077565
+swiftlet_dpe,setup_slack_ns,0.093585
 swiftlet_dpe,synth_cells,50172
-swiftlet_dpe,timed_endpoints,57330
+swiftlet_dpe,timed_endpoints,70824
 swiftlet_dpe,wire_length_um,424188
