@@ -506,6 +506,64 @@ test-check-slvt:
 	    echo "the check passed a 40% SLVT netlist"; exit 1; fi
 
 # ------------------------------------------------------------
+# Proof of the fusion read-select mutant
+# ------------------------------------------------------------
+
+# The mutant inverts read_late in read_now of dpe_fusion, and the bench
+# cannot kill it. The fusion unit and its SRAM, fed as the lanes feed
+# them, are proved equal at their ports against the mutated copy: agreement
+# through a reset, then induction over eight cycles. Both run in Yosys,
+# one thread each.
+FUSION_PROOF_DIR ?= $(BUILD_DIR)/proof_fusion_read
+ZONE_ORDER       ?= 1
+FUSION_SOURCES   := rtl/dpe_clock_gate.sv rtl/dpe_sram_256x64.sv \
+                    tests/fusion_read/fakeram_256x64.sv tests/fusion_read/dpe_fusion_env.sv
+GATE_LIBERTY     := $(ASAP7_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# $(call fusion_json,NAME,FUSION SOURCE) writes NAME.json with the clock
+# gates as enables
+fusion_json = yosys -q -l $(FUSION_PROOF_DIR)/$(1).read.log -p 'read_liberty -lib $(GATE_LIBERTY); \
+	    read_slang -G ZONE_ORDER=$(ZONE_ORDER) --top dpe_fusion_env $(FUSION_SOURCES) $(2); \
+	    hierarchy -top dpe_fusion_env; proc; flatten; opt_expr -mux_undef -mux_bool; opt_clean; \
+	    write_json $(FUSION_PROOF_DIR)/$(1).read.json' > /dev/null && \
+	python3 scripts/clock_gate_enables.py $(FUSION_PROOF_DIR)/$(1).read.json dpe_fusion_env $(1) \
+	    $(FUSION_PROOF_DIR)/$(1).json
+
+.PHONY: proof-fusion-read
+proof-fusion-read:
+	@rm -rf $(FUSION_PROOF_DIR)
+	@mkdir -p $(FUSION_PROOF_DIR)
+	@sed 's/| read_late;$$/| ~read_late;/' rtl/dpe_fusion.sv > $(FUSION_PROOF_DIR)/dpe_fusion.sv
+	@[ $$(diff rtl/dpe_fusion.sv $(FUSION_PROOF_DIR)/dpe_fusion.sv | grep -c '^>.*| ~read_late;') -eq 1 ] \
+	    || { echo "proof-fusion-read: the mutation does not apply to rtl/dpe_fusion.sv"; exit 1; }
+	@$(call fusion_json,golden,rtl/dpe_fusion.sv)
+	@$(call fusion_json,mutant,$(FUSION_PROOF_DIR)/dpe_fusion.sv)
+	@cp tests/fusion_read/read_path_signals.txt $(FUSION_PROOF_DIR)/
+	@for step in reset induction; do \
+	    start=$$(date +%s); \
+	    (cd $(FUSION_PROOF_DIR) && yosys -q -l $$step.log -s $(CURDIR)/tests/fusion_read/$$step.ys > /dev/null 2>&1); \
+	    status=$$?; \
+	    verdict=$$(grep -h -E 'Equivalence successfully proven|cells in .equiv_status' $(FUSION_PROOF_DIR)/$$step.log | tail -n 1); \
+	    echo "$$step: exit $$status after $$(( $$(date +%s) - start )) s: $${verdict:-no verdict}"; \
+	    [ $$status -eq 0 ] && grep -q 'Equivalence successfully proven' $(FUSION_PROOF_DIR)/$$step.log || exit 1; \
+	done
+
+# Without the zone order a held row-7 pair can be issued just before a
+# row-0 pair, and the mutant then takes the word that the write replaces.
+# The induction must fail on the compare registers that take the read.
+.PHONY: test-proof-fusion-read
+test-proof-fusion-read:
+	@mkdir -p $(BUILD_DIR)/tests
+	@$(MAKE) --no-print-directory proof-fusion-read ZONE_ORDER=0 \
+	    FUSION_PROOF_DIR=$(BUILD_DIR)/tests/proof_fusion_read > $(BUILD_DIR)/tests/proof_fusion_read.log 2>&1; \
+	status=$$?; \
+	cat $(BUILD_DIR)/tests/proof_fusion_read.log; \
+	if [ $$status -eq 0 ]; then echo "the proof passed without the zone order"; exit 1; fi; \
+	grep -q '^reset: exit 0' $(BUILD_DIR)/tests/proof_fusion_read.log && \
+	    grep -q 'Unproven .*pixel\[0\]\.compare_pass_gold' $(BUILD_DIR)/tests/proof_fusion_read/induction.log && \
+	    grep -q 'Unproven .*pixel\[1\]\.compare_pass_gold' $(BUILD_DIR)/tests/proof_fusion_read/induction.log
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
