@@ -8,11 +8,12 @@ then changed. A second set of cases was later worked through the same plan.
 Table 1 keeps every fault with its severity, the fix or the reason for none,
 and the test or run that covers it. Rows R, O and B come from the first
 review, except B5, which the first placement found, and rows S come from the
-second.
+second. Row M1 is a mutant that the bench cannot kill, with the proof that
+stands in for a test.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
 medium fault gives wrong output in a corner case, or leaves a target without
-margin. Bench runs are named by their plusarg (test=NAME). The clock-tree
+margin. A low fault changes nothing at the ports. Bench runs are named by their plusarg (test=NAME). The clock-tree
 checks are in scripts/check_clock_tree.tcl, which reports insertion delay,
 skew and the skew schedule, and the floorplan check in CI is
 scripts/check_floorplan.tcl.
@@ -232,3 +233,18 @@ scripts/check_floorplan.tcl.
        notes. Shift keeps the one test clock.
      - Swiftlet-DPE integration notes, Section 4. The scan shift simulation
        through every chain and the shift-mode sign-off cover shift.
+   * - M1
+     - The sign-off mutant check leaves read_late inverted in read_now of
+       u_fusion0 alive. At CORDIC_ITERATIONS = 14 every shared-row read is
+       the late one, and the mutant drops it and keeps the read of the cycle
+       before, from the same address. That read is lost only when a held
+       row-7 pair writes in the same cycle, which needs a row-0 pair issued
+       in the slot right after a row-7 pair.
+     - low
+     - No change to the design or the mutant list. Zones finalize one at a
+       time, so a row-0 pair reaches fusion at least 23,040 cycles after the
+       last row-7 pair, and no sequence at the block's ports shows the
+       mutant.
+     - make proof-fusion-read (fusion unit and SRAM against the mutant at
+       their ports, through a reset and by induction over eight cycles),
+       make test-proof-fusion-read
