@@ -83,6 +83,40 @@ equiv: $(EQUIV_NETLIST)
 	    $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    echo "exit $$status after $$(( $$(date +%s) - start )) s" >> equiv.log; \
 	    tail -n 5 equiv.log; exit $$status
+
+# ------------------------------------------------------------
+# Equivalence of the fusion read-select mutant
+# ------------------------------------------------------------
+
+# The reference is the fusion unit as the lanes feed it, the candidate the
+# same with read_late inverted in read_now. The checker takes Yosys gate
+# cells, not word cells, on the candidate's side. Both runs of this job so
+# far ended with exit 2 (fusion_read_equiv.log), so the proof of record is
+# proof-fusion-read in the Makefile.
+MUTANT_EQUIV_DIR     ?= $(BUILD_DIR)/equiv_fusion_read
+MUTANT_EQUIV_WALL_S  ?= 1200
+MUTANT_EQUIV_THREADS ?= 2
+MUTANT_NETLIST_SCRIPT = read_liberty -lib $(GATE_LIBERTY); \
+	read_slang --top dpe_fusion_env $(FUSION_SOURCES) $(MUTANT_EQUIV_DIR)/dpe_fusion.sv; \
+	hierarchy -top dpe_fusion_env; proc; flatten; opt_expr -mux_undef -mux_bool; memory; techmap; opt_clean; \
+	write_verilog -noattr -noexpr $(MUTANT_EQUIV_DIR)/inputs/mutant.v
+
+.PHONY: equiv-fusion-read
+equiv-fusion-read:
+	rm -rf $(MUTANT_EQUIV_DIR)
+	mkdir -p $(MUTANT_EQUIV_DIR)/inputs
+	sed 's/| read_late;$$/| ~read_late;/' rtl/dpe_fusion.sv > $(MUTANT_EQUIV_DIR)/dpe_fusion.sv
+	[ $$(diff rtl/dpe_fusion.sv $(MUTANT_EQUIV_DIR)/dpe_fusion.sv | grep -c '^>.*| ~read_late;') -eq 1 ]
+	$(SYNTH_TOOL) ref --top dpe_fusion_env --lib $(GATE_LIBERTY) \
+	    --findings $(MUTANT_EQUIV_DIR)/inputs/golden.findings -o $(MUTANT_EQUIV_DIR)/inputs/golden.v \
+	    $(FUSION_SOURCES) rtl/dpe_fusion.sv > $(MUTANT_EQUIV_DIR)/golden.log 2>&1
+	yosys -q -l $(MUTANT_EQUIV_DIR)/mutant.log -p '$(MUTANT_NETLIST_SCRIPT)' > /dev/null
+	sed -e 's|@LIB@|$(GATE_LIBERTY)|' -e 's|@THREADS@|$(MUTANT_EQUIV_THREADS)|' \
+	    -e 's|@WALL@|$(MUTANT_EQUIV_WALL_S)|' tools/fusion_read_equiv.yaml > $(MUTANT_EQUIV_DIR)/job.yaml
+	cd -P $(MUTANT_EQUIV_DIR) && start=$$(date +%s); \
+	    $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    echo "exit $$status after $$(( $$(date +%s) - start )) s" >> equiv.log; \
+	    grep -v 'search is at work' equiv.log | tail -n 8; exit $$status
 # ------------------------------------------------------------
 # Router options beyond OpenROAD's, read by the layout flow
 # ------------------------------------------------------------
