@@ -892,6 +892,16 @@ at the 200 MHz test clock.
 scan_out has the same indices as scan_in. It is tied low in the RTL and driven
 by the stitched chains.
 
+scan_en is timed in shift mode as a test input, with the 2.0 ns budget of
+scan_in, because it falls after the last shift edge and rises after the
+capture edge. It must reach the SE pins of the 13,376 scan flops, the test
+enables of the 118 clock gates and the 16 scan_out gates within one clk_scan
+period at SS, and must hold at FF. In run S04 the scan_out gates had
++494.9 ps and the SE pins +2061.5 ps of setup slack at SS. test_mode is not
+timed. It reaches only the bypass cells of the four reset synchronizers and
+the gates that merge the bypass with the synchronized reset, and it is held
+high through a whole test.
+
 11.3 Power grid
 ---------------
 

@@ -84,7 +84,7 @@ with ECO 01 applied after routing, gave the same scan_en figures: scan_en to
 scan_out[14] at +494.9 ps and scan_en to the SE pins at +2061.5 ps, both at
 SS, shift hold at +3.9 ps at FF, and 70,824 timed endpoints. Its only
 failure was the record check, on the timed endpoints and the exceptions
-(17, one fewer, since scan_en no longer carries a case), so
+(17 against 18), so
 runs/signoff.csv was written again from its slack, constrained and
 exceptions groups with --record.
 
