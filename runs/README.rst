@@ -26,6 +26,10 @@ area in um2. A dash marks a figure that the stage does not give.
    S01   a983399  sign-off        +53.2     0        +4.1   0         0      -       r04_first_full_pass.rst
    R08   93da2d4  final (GDS)     +77.7     0        +5.1   0         0      26,429  r05_second_full_pass.rst
    S02   93da2d4  sign-off        +77.6     0        +3.8   0         0      -       r05_second_full_pass.rst
+   S03   9c165f1  sign-off        +77.6     0        +3.8   0         0      -       r09_signoff_pass.rst
+   R09   f7fc2c3  ECO to GDS      +81.1     0        +5.1   -         0      -       r08_eco_tready_buffer.rst
+   R10   6df6267  ECO to GDS      +89.7     0        +5.1   0         0      26,446  r06_scan_enable_timing.rst
+   S04   6df6267  sign-off        +93.6     0        +3.9   0         0      -       r06_scan_enable_timing.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
@@ -36,5 +40,12 @@ tool's estimate before buffering, with wires estimated by fanout.
 (a) R03 ran on the flow scripts and constraints as they stood before their
 first commit, 25b0fce, which carries the fix that R03 called for.
 
-runs/signoff.csv holds the main figures of run S02, written by the sign-off
-command's --record option; later runs are compared with it.
+R09 and R10 are ECO runs on the routed database (eco/). R10 is the layout
+rebuilt once shift mode timed scan_en, with the ECO re-derived on it (record
+r08 and r06). S03 is the first run to print SIGNOFF PASS. S04 failed only
+its record check, because the timed endpoints rose with the SE pins.
+
+runs/signoff.csv holds the main figures of S04's layout, written by the
+sign-off command's --record option from its slack, constrained and
+exceptions groups; the other figures were last written by S02 and stayed
+within their tolerance. Later runs are compared with it.
