@@ -33,30 +33,19 @@ proc read_arrivals {file_name} {
 
 set arrivals [dict create ss [read_arrivals $ss_file] ff [read_arrivals $ff_file]]
 
-proc arrival {corner clock side} {
-    global arrivals
-    if {![dict exists $arrivals $corner $clock]} {
-        fail "no $corner arrival for $clock"
-    }
-    lindex [dict get $arrivals $corner $clock] [expr {$side eq "early" ? 1 : 2}]
-}
-
 # ------------------------------------------------------------
 # Latency convention
 # ------------------------------------------------------------
 
 set convention {
-# Every delay below counts from the clock's edge at its port of the block,
-# with the block's own tree propagated. The specification's budgets count
-# from the mean clock arrival at the block's registers, so each value is
-# the budget plus that arrival for an input and the budget less it for an
-# output. Setup takes the arrivals at SS and hold those at FF, where each
-# binds, at the register nearest the clock's mean. At any other corner a
-# budget is off by the change in insertion delay. Times are in ps and
-# loads in fF, the units of the kit's cell libraries.
-#
-#   input  -max  budget + SS late       output -max  budget - SS early
-#   input  -min  budget + FF early      output -min  budget - FF late
+# Every budget below counts from the clock's arrival at a reference
+# register of the block, with the block's own tree propagated, as the
+# specification states the budgets. The reference register is the one
+# nearest the clock's mean arrival, at SS for the maximum delays and at FF
+# for the minimum delays, where setup and hold bind. A timer then removes
+# the clock-path pessimism that a path shares with the reference register,
+# as it does with the committed constraints. Times are in ps and loads in
+# fF, the units of the kit's cell libraries.
 #
 #   clock     corner    early     late  reference register
 }
@@ -122,21 +111,13 @@ foreach line $lines {
             fail "$sdc_file:$number: budget '$budget' is no number"
         }
         set clock [dict get $placed $variable]
-        if {$command eq "set_input_delay"} {
-            if {$side eq "max"} {
-                set value [expr {$budget + [arrival ss $clock late]}]
-            } else {
-                set value [expr {$budget + [arrival ff $clock early]}]
-            }
-        } else {
-            if {$side eq "max"} {
-                set value [expr {$budget - [arrival ss $clock early]}]
-            } else {
-                set value [expr {$budget - [arrival ff $clock late]}]
-            }
+        set corner [expr {$side eq "max" ? "ss" : "ff"}]
+        if {![dict exists $arrivals $corner $clock]} {
+            fail "no $corner reference register for $clock"
         }
-        lappend written [format "%s%s%s-clock %-8s -%s %7.1f %s" \
-            $indent $command $gap $clock $side $value $objects]
+        set pin [string map {[ \\[ ] \\]} [lindex [dict get $arrivals $corner $clock] 0]]
+        lappend written [format "%s%s%s-clock %-8s -reference_pin \[get_pins {%s}\] -%s %6.1f %s" \
+            $indent $command $gap $clock $pin $side $budget $objects]
         incr budgets
         continue
     }
