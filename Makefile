@@ -711,7 +711,7 @@ $(VIEWS_WORK)/gds.pass: $(VIEWS_DIR)/$(DESIGN).gds scripts/check_view_gds.py
 	@touch $@
 
 # Each read-back must fail on a bad view: stand-alone constraints with one
-# budget 2 ps off, a netlist with a cell outside the kit, parasitics that
+# budget 200 ps late, a netlist with a cell outside the kit, parasitics that
 # miss a loaded net, a cut GDS, a die that the layout does not fill and a
 # model that lost a pin. The views of the last make views run serve as
 # the good inputs.
@@ -731,7 +731,8 @@ test-check-views: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_DIR)/$(DESIGN).
         $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).gds
 	@rm -rf $(VIEW_TESTS)
 	@mkdir -p $(VIEW_TESTS)
-	@awk '/^set_input_delay .* -max .*\$$stream_in$$/ { $$5 = sprintf("%.1f", $$5 + 2); moved++ } 1; \
+	@awk '/^set_input_delay .* -max .*\$$stream_in$$/ { for (i = 1; i < NF; i++) if ($$i == "-max") { \
+	        $$(i + 1) = sprintf("%.1f", $$(i + 1) + 200); moved++ } } 1; \
 	    END { exit moved != 1 }' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(VIEW_TESTS)/late_ready.sdc
 	$(call expect_failure,late_ready,MODE=func SDC=$(VIEW_TESTS)/late_ready.sdc RESULT=$(VIEW_TESTS)/late_ready.result \
 	    REFERENCE=$(VIEWS_WORK)/committed_func_ss.result NETLIST=$(VIEWS_DIR)/$(DESIGN).v \

@@ -42,7 +42,7 @@ receiver's registers, which the timing model gives.
 
 Table 2 gives the insertion delay of each clock at SS, TT and FF, from its pin
 to the clock pins of the registers and SRAMs that it reaches, on the layout of
-the last sign-off run, S02 (commit 93da2d4). Each corner was timed in a
+the release run, S05 (commit 4e4827d). Each corner was timed in a
 session of its own with the extracted parasitics of that layout. The figures
 are late arrivals of the rising edge and carry the block's late derate of 5%.
 They are printed by ``make insertion``, which runs the project's clock-tree
@@ -53,15 +53,15 @@ script once for each corner.
    ========  ======  =========  =====  ============  =========  ============
    Clock     Corner  Registers  SRAMs  Minimum (ps)  Mean (ps)  Maximum (ps)
    ========  ======  =========  =====  ============  =========  ============
-   clk_core  SS      12,018     24     248.5         280.3      296.6
-   clk_core  TT      12,018     24     189.8         210.7      223.7
-   clk_core  FF      12,018     24     155.6         171.8      182.6
-   clk_cfg   SS      326        0      292.3         293.9      295.4
-   clk_cfg   TT      326        0      219.4         220.6      221.9
-   clk_cfg   FF      326        0      176.9         178.0      179.2
-   clk_pix   SS      1,068      0      106.2         108.0      109.6
-   clk_pix   TT      1,068      0      79.3          80.8       82.3
-   clk_pix   FF      1,068      0      64.4          66.0       67.4
+   clk_core  SS      12,018     24     248.4         280.1      296.6
+   clk_core  TT      12,018     24     189.7         210.6      223.8
+   clk_core  FF      12,018     24     155.6         171.8      182.7
+   clk_cfg   SS      326        0      293.1         294.8      296.2
+   clk_cfg   TT      326        0      220.1         221.4      222.6
+   clk_cfg   FF      326        0      177.4         178.6      179.8
+   clk_pix   SS      1,068      0      106.1         107.9      109.3
+   clk_pix   TT      1,068      0      79.4          80.8       82.1
+   clk_pix   FF      1,068      0      64.4          65.9       67.3
    ========  ======  =========  =====  ============  =========  ============
 
 2 Resets
@@ -108,7 +108,7 @@ Section 2, and the consumer of the depth stream the m_axis_tready rule of its
 Section 4.
 
 Table 4 lists the signal pins by edge, as they stand in the final DEF of run
-S02 (commit 93da2d4). Each span runs along its edge from the die's
+S05 (commit 4e4827d). Each span runs along its edge from the die's
 south-west corner, that is from the south end of the west and east edges and
 from the west end of the north and south edges, and covers the pin shapes.
 The table is printed by ``make pin-table`` (scripts/pin_table.py). VDD and
@@ -170,7 +170,7 @@ group. The chip may leave them open or tie them.
 Every flop is a scan flop apart from the three asynchronous stages of each of
 the four reset synchronizers. Each of the 16 chains stays within one clock
 domain, and scan_in and scan_out have the same index for a chain. Table 5
-gives the chains of the routed netlist of run S02 (commit 93da2d4), as
+gives the chains of the routed netlist of run S05 (commit 4e4827d), as
 ``make scan-table`` prints them. It traces every chain from its scan_out pin
 back to its scan_in pin and every flop's clock back to its clock pin. The
 chains pass no lockup latch and are not compressed, so a load takes as many
@@ -276,12 +276,13 @@ figure of the block that involves an SRAM rests.
 
 The timing models cover functional mode alone. They are written from the
 functional constraints, with three clocks and scan_en and test_mode at 0.
-Shift mode drives all three clock pins from one 200 MHz clock, holds scan_en
-and test_mode at 1 and gives every port a budget of 2.0 ns against clk_scan,
-so it would need a second set of models, one for each corner. That set is
-not built. The block meets shift timing with 1980 ps of setup slack at SS in
-run S02, and the chip can time its scan paths in shift on the delivered
-netlist and SPEF with swiftlet_dpe.shift.sdc.
+Shift mode drives all three clock pins from one 200 MHz clock, holds
+test_mode at 1, times scan_en as a test input and gives every port a budget
+of 2.0 ns against clk_scan, so it would need a second set of models, one for
+each corner. That set is not built. The block meets shift timing with
+494.9 ps of setup slack at SS in run S05 (scan_en to scan_out[14]), and the
+chip can time its scan paths in shift on the delivered netlist and SPEF with
+swiftlet_dpe.shift.sdc.
 
 9 Hand-off constraints and models
 =================================

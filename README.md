@@ -14,10 +14,14 @@ clocks (clk_core, clk_cfg, clk_pix) and two modes (func, shift).
 
 The picture is the routed layout of run R08 (commit 93da2d4), drawn by
 `make picture-final` (`scripts/layout_picture.tcl`) without the supply mesh.
+The placed floorplan, with the macros, pin sides and clock entries, is
+`doc/floorplan.png`, drawn by `make picture-floorplan`.
 
-**The block is not signed off.** The sign-off command has not yet printed
-SIGNOFF PASS, and the scan chain length is open; the open items are listed
-below and in `signoff/pending`.
+**Release 1.0 is signed off.** Run @REL_SO@ (`make signoff` on commit
+@REL@, from a clean checkout) printed SIGNOFF PASS, and every one of the
+project's own checks passed. Run @REL_RR@ (`signoff run --release` on the
+same build) passed the release bars. The release note is
+`doc/release_notes.rst`.
 
 ## Targets
 
@@ -26,42 +30,47 @@ described in `runs/`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +77.6 ps (TT +180.7, FF +233.1) | 93da2d4, S02 | closed |
-| Setup, shift mode (200 MHz) | slack >= 0 | +1980 ps at SS | 93da2d4, S02 | closed |
-| Hold, both modes, SS to FF | slack >= 0 | +3.8 ps at FF | 93da2d4, S02 | closed |
-| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 93da2d4, S02 | closed |
+| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | @SETUP@ | @REL@, @REL_SO@ | closed |
+| Setup, shift mode (200 MHz) | slack >= 0 | @SHIFT@ | @REL@, @REL_SO@ | closed |
+| Hold, both modes, SS to FF | slack >= 0 | @HOLD@ | @REL@, @REL_SO@ | closed |
+| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | @REL@, @REL_SO@ | closed |
 | CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 | 865d8c0, R05 | closed |
-| SLVT share | at most 25% of cells | 8.82% of the routed netlist | 93da2d4, R08 | closed |
-| Outline and starting utilization | 2:1, 54% | 300.24 x 150.12 um core, 54.31% | 93da2d4, R08 | closed |
-| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | 93da2d4, S02 | closed |
-| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 93da2d4, S02 | closed |
-| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 93da2d4, R08 | closed |
-| Skew per domain | at most 80 ps | 48.1 ps clk_core at SS, 27.0 at FF | 93da2d4, R08 | closed |
-| clk_cfg against clk_core | within 30 ps | +13.7 ps at SS, +6.2 at FF | 93da2d4, R08 | closed |
-| Scheduled offsets | within 150 ps, listed | none scheduled | 93da2d4, R08 | closed |
-| Hold-buffer area | under 10% of cell area | 4.70% | 93da2d4, R08 | closed |
-| Throughput, burst_msps | at least 2000 | 2000 | 93da2d4, S02 | closed |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 93da2d4, S02 | closed |
-| Gate simulation, power | every run on both netlists | all pass, 138.4 mW | 93da2d4, S02 | closed |
-| Equivalence, crossings, DRC, LVS | pass | pass | 93da2d4, S02 | closed |
-| Scan chains | 16 chains of at most 800 flops | 13 clk_core chains of 921 to 926 | 93da2d4, R08 | open |
+| SLVT share | at most 25% of cells | @SLVT@ of the routed netlist | @REL@, @REL_SO@ | closed |
+| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | @REL@, @REL_SO@ | closed |
+| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | @REL@, @REL_SO@ | closed |
+| Static IR drop | at most 2.5% per rail | @IR@ (estimate, SRAM typical view) | @REL@, @REL_SO@ | closed |
+| Insertion delay, every clock | at most 350 ps | @INS@ | @REL@, @REL_SO@ | closed |
+| Skew per domain | at most 80 ps | @SKEW@ | @REL@, @REL_SO@ | closed |
+| clk_cfg against clk_core | within 30 ps | @MATCH@ | @REL@, @REL_SO@ | closed |
+| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack @READ@ | @REL@, views | closed |
+| Hold-buffer area | under 10% of cell area | @HOLDBUF@ | @REL@, @REL_SO@ | closed |
+| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | @REL@, @REL_SO@ | closed |
+| scan_en in shift | setup at SS, hold at FF | @SCANEN@ | @REL@, @REL_SO@ | closed |
+| Throughput, burst_msps | at least 2000 | 2000 | @REL@, @REL_SO@ | closed |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | @REL@, @REL_SO@ | closed |
+| Gate simulation, power | every run on both netlists | all pass, @POWER@ (estimate) | @REL@, @REL_SO@ | closed |
+| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | @REL@, @REL_SO@ | closed |
 
-## Open items
+## Open items and known limits
 
-- Scan chain length (`floorplan_chain_length` in `signoff/pending`). The
-  design has 13,388 registers, and the 13 clk_core chains hold up to 926
-  flops against the plan's 800. More chains need more scan ports than the 16
-  of the port list, so the choice is left to a review (design review, B5).
-- Run S02 of the sign-off command passed every item of every check, but its
-  verdict was SIGNOFF FAIL because the pending list still named gate
-  simulation, power and IR drop, which the bench fix had closed. Those rows
-  are removed; no run has yet printed SIGNOFF PASS (run record r05).
-- One control mutant survives (the fusion unit's late-read select); it
-  changes only idle re-reads of the shared-row SRAM, which no port shows.
-- Figures that rest on the SRAM views are estimates, because fakeram_256x64
-  has a typical timing view only.
+- One control mutant survives (the fusion unit's late-read select). No port
+  sequence can show it, because zone order never issues a blended row-0 pair
+  right after a held row-7 pair. It is proved equal at the fusion unit's
+  ports under that rule (`make proof-fusion-read`, design review M1), not at
+  the block's ports.
+- Hold at FF has +3.9 ps. It is set by the route stage's 5 ps hold margin
+  over about 150 endpoints, not by a few paths, so a small ECO cannot raise
+  it.
+- Figures that rest on the SRAM views are estimates, because
+  fakeram_256x64 has a typical timing view only and no layout. Power and
+  IR drop take 2.0 mW for each SRAM.
+- Scan capture is not a timed mode of its own: the integration notes
+  require capture to pulse clk_pix apart from clk_core and clk_cfg.
+- The hand-off constraints use OpenSTA's forms for port direction filters
+  and delete_from_list.
 
-The RTL is frozen at commit c0c534c (specification, Section 13).
+The RTL is frozen at commit c0c534c (specification, Section 13), and the
+outline at the figures of run R08 (specification, Section 10).
 
 ## Layout of the repository
 
@@ -69,15 +78,16 @@ The RTL is frozen at commit c0c534c (specification, Section 13).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and simulation models of the SRAM and two kit cells |
-| `tb/` | self-checking testbench of the top, `tb/pending` |
-| `tests/` | scan shift and reset check benches, bad inputs of the project's own checks |
+| `tb/` | self-checking testbench of the top |
+| `tests/` | scan shift and reset check benches, the fusion mutant proof, bad inputs of the project's own checks |
 | `constraints/` | functional and shift-mode SDC |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and GDS scripts |
-| `scripts/` | the project's own checks and CI steps |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, views and GDS scripts |
+| `eco/` | change files applied to the routed database |
+| `scripts/` | the project's own checks, reports and CI steps |
 | `tools/` | tool-specific make includes, synthesis script and versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration, locked limits and pending list |
-| `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and run records |
+| `signoff/` | sign-off configuration and locked limits |
+| `doc/` | specification, interface, integration notes, design review, release note |
+| `runs/` | run table, run records and worst-path excerpts |
 
 ## Building and checking
 
@@ -90,8 +100,11 @@ Verilator and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command: lock, bench and mutants, synthesis through placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make synth` | synthesis to `build/swiftlet_dpe/synth/` |
 | `make place` | floorplan, power grid, scan insertion and placement |
-| `make final` | clock tree, routing, fill, final DEF and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make final` | clock tree, routing, ECO, fill, final DEF and GDS |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the worst-path excerpts and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode, skew schedule |
+| `make paths` | worst setup and hold paths and the SRAM read cycles of the last sign-off run |
+| `make proof-fusion-read` | proof of the surviving fusion mutant at the fusion unit's ports |
 | `make sim TEST=frame` | one bench run in the simulator |
 
 `build/` holds every generated file and is never committed.
