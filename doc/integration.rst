@@ -291,70 +291,63 @@ The hand-off constraints, ``swiftlet_dpe.func.sdc`` and
 ``swiftlet_dpe.shift.sdc``, are written by ``make views`` from the committed
 constraints of each mode and source no file. They keep the committed clocks,
 clock uncertainties, case analysis, drivers, loads, derates and exceptions.
-Only the port budgets change form, since each is written as a number against
-its clock. The files are written for OpenSTA, whose port direction values
-(input, output) they filter on, and the shift file uses its delete_from_list
+Only the port budgets change form. Each is written as its number against its
+clock with a named reference register (-reference_pin), where the committed
+constraints call a helper of the sign-off command to find that register.
+The files are written for OpenSTA, whose port direction values (input,
+output) they filter on, and the shift file uses its delete_from_list
 command. Another timer may need those two forms rewritten.
 
-Each port delay counts from the edge of its clock at the block's clock pin,
-with the block's own tree propagated. The budgets of Table 3 count from the
-mean clock arrival at the block's registers, so a delay is the budget plus
-that arrival for an input and the budget less that arrival for an output.
-The arrival is read at the register nearest the clock's mean, at SS for the
-maximum delays and at FF for the minimum delays, because setup binds at SS
-and hold at FF. An input's maximum delay takes the late arrival and its
-minimum delay the early one. An output's maximum delay takes the early
-arrival and its minimum delay the late one, as a capturing register would.
-The header of each file names its reference registers and arrivals.
+The budgets of Table 3 count from the clock's arrival at the block's
+registers. Each port delay therefore counts from the clock at a reference
+register, the one nearest the clock's mean arrival, with the block's own
+tree propagated. The register is the one found at SS for the maximum delays
+and at FF for the minimum delays, because setup binds at SS and hold at FF.
+A timer removes the clock-path pessimism that a path shares with the
+reference register, as with the committed constraints. The header of each
+file names its reference registers and their arrivals. Table 7 gives them
+for the views of the release, made by ``make views`` at commit 91f7266 on
+the layout of run S05.
 
-Table 7 gives the arrivals that ``make views`` measured at commit 6cf231a on
-the final layout of run R08.
+.. table:: Table 7. Reference registers and clock arrivals in ps
 
-.. table:: Table 7. Reference clock arrivals in ps
-
-   ===============  ========  =======  ========  =======
-   Clock            SS early  SS late  FF early  FF late
-   ===============  ========  =======  ========  =======
-   clk_core         237.9     280.8    147.5     172.1
-   clk_cfg          255.9     293.8    155.9     178.0
-   clk_pix          90.0      107.8    55.9      66.0
-   clk_scan, shift  228.1     267.0    143.1     165.7
-   ===============  ========  =======  ========  =======
-
-The m_axis_tready input, for example, has a maximum delay of 720.8 ps
-(440 + 280.8) and a minimum delay of 147.5 ps, and the zs_* outputs have a
-maximum delay of 72.1 ps (310 - 237.9) and a minimum delay of -172.1 ps.
+   ===============  ======  =====  =====  ===================================================
+   Clock            Corner  Early  Late   Reference register (clock pin)
+   ===============  ======  =====  =====  ===================================================
+   clk_core         SS      236.8  281.7  u_cordic1_f1.iteration[7].meta_q[10]$_DFF_P_
+   clk_core         FF      148.2  171.3  u_out.fifo_entry[0][47]$_DFFE_PP_
+   clk_cfg          SS      256.6  294.7  u_csr.s_axil_rdata[5]$_SDFFE_PP0P_
+   clk_cfg          FF      156.6  178.6  u_sync_drop.stage2[15]$_DFF_P_
+   clk_pix          SS      89.9   107.7  u_cdc_fifo.entry[7][93]$_DFFE_PP_
+   clk_pix          FF      55.9   66.0   u_cdc_fifo.entry[3][32]$_DFFE_PP_
+   clk_scan, shift  SS      226.2  267.5  u_fusion1.out_data[3]$_DFF_P_
+   clk_scan, shift  FF      139.9  164.2  u_cordic1_f1.iteration[9].meta_q[18]$_DFF_P_
+   ===============  ======  =====  =====  ===================================================
 
 ``make views`` times each file on the hand-off netlist and SPEF, one corner
 per session, and fails unless it gives the worst setup slack at SS and the
 worst hold slack at FF of the committed constraints within 1 ps. Table 8
 lists the figures of the same run. They rest on the hand-off SPEF, whereas
 the sign-off command extracts its own, so they differ from the figures of
-run S02 by 1.3 to 8.1 ps.
+run S05 by a few picoseconds.
 
 .. table:: Table 8. Worst slack in ps, committed and hand-off constraints
 
    =====  =====  ======  =========  ========
    Mode   Check  Corner  Committed  Hand-off
    =====  =====  ======  =========  ========
-   func   setup  SS      +75.8      +75.8
+   func   setup  SS      +89.8      +89.8
    func   hold   FF      +5.1       +5.1
-   shift  setup  SS      +1971.7    +1971.7
-   shift  hold   FF      +5.4       +5.4
+   shift  setup  SS      +497.8     +497.8
+   shift  hold   FF      +5.1       +5.1
    =====  =====  ======  =========  ========
 
-Only the input budgets are exact, and only for setup at SS and hold at FF.
-At any other corner a budget is off by the change in insertion delay between
-the corners, 90 to 110 ps for clk_core from SS to FF, so the worst input hold
-at SS reads -55.3 ps where the committed constraints give +25.7 ps. Output
-paths read worse than with the committed constraints even at SS and FF, by
-42.9 ps for setup and 24.6 ps for hold. A committed budget counts from a
-reference register, and the timer credits back the part of the clock path
-that this register shares with the launching one, which a number against
-the clock pin cannot do. The worst slacks of Table 8 are not affected,
-because they lie on input and internal paths. The chip should therefore time
-the block's ports with these files at SS for setup and at FF for hold only,
-and take the output figures as bounds.
+At FF every port figure of both modes agrees as well. At SS the worst input
+setup in func reads 7.2 ps more slack with the hand-off files and the worst
+output setup 7.2 ps less, and in shift the worst input and output hold
+differ by 5.9 ps. The cause of those differences was not traced. A chip that
+times the block's inputs at SS with these files should therefore keep
+7.2 ps of margin on them.
 
 The timing models ``swiftlet_dpe_ss.lib``, ``swiftlet_dpe_tt.lib`` and
 ``swiftlet_dpe_ff.lib`` are written one corner per session, from the
