@@ -30,6 +30,8 @@ area in um2. A dash marks a figure that the stage does not give.
    R09   f7fc2c3  ECO to GDS      +81.1     0        +5.1   -         0      -       r08_eco_tready_buffer.rst
    R10   6df6267  ECO to GDS      +89.7     0        +5.1   0         0      26,446  r06_scan_enable_timing.rst
    S04   6df6267  sign-off        +93.6     0        +3.9   0         0      -       r06_scan_enable_timing.rst
+   S05   4e4827d  sign-off        +93.6     0        +3.9   0         0      26,446  r10_release.rst
+   S06   4e4827d  release bars    +93.6     0        +3.9   0         0      -       r10_release.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
@@ -43,7 +45,10 @@ first commit, 25b0fce, which carries the fix that R03 called for.
 R09 and R10 are ECO runs on the routed database (eco/). R10 is the layout
 rebuilt once shift mode timed scan_en, with the ECO re-derived on it (record
 r08 and r06). S03 is the first run to print SIGNOFF PASS. S04 failed only
-its record check, because the timed endpoints rose with the SE pins.
+its record check, because the timed endpoints rose with the SE pins. S05 is
+``make signoff`` of release 1.0 from a clean checkout, and S06 the sign-off
+command with --release on the same build; runs/paths holds S05's worst
+paths.
 
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and

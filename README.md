@@ -12,15 +12,18 @@ clocks (clk_core, clk_cfg, clk_pix) and two modes (func, shift).
 
 ![Layout of swiftlet_dpe](doc/layout.png)
 
-The picture is the routed layout of run R08 (commit 93da2d4), drawn by
-`make picture-final` (`scripts/layout_picture.tcl`) without the supply mesh.
+The picture is the routed layout of the release run S05 (commit 4e4827d),
+drawn by `scripts/layout_picture.tcl` (`make picture-final`) with
+PICTURE_RESOLUTION=0.5, without the supply mesh.
 The placed floorplan, with the macros, pin sides and clock entries, is
 `doc/floorplan.png`, drawn by `make picture-floorplan`.
 
-**Release 1.0 is signed off.** Run @REL_SO@ (`make signoff` on commit
-@REL@, from a clean checkout) printed SIGNOFF PASS, and every one of the
-project's own checks passed. Run @REL_RR@ (`signoff run --release` on the
-same build) passed the release bars. The release note is
+**Release 1.0 is signed off.** Run S05 (`make signoff` on commit
+4e4827d, from a clean checkout) printed SIGNOFF PASS, and every one of the
+project's own checks passed. Run S06 (`signoff run --release` on the
+same build) passed the release bars. `make views` built and checked every
+hand-off view on that build at commit 91f7266, whose changes after 4e4827d
+touch only the views and the documents. The release note is
 `doc/release_notes.rst`.
 
 ## Targets
@@ -30,34 +33,35 @@ described in `runs/`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | @SETUP@ | @REL@, @REL_SO@ | closed |
-| Setup, shift mode (200 MHz) | slack >= 0 | @SHIFT@ | @REL@, @REL_SO@ | closed |
-| Hold, both modes, SS to FF | slack >= 0 | @HOLD@ | @REL@, @REL_SO@ | closed |
-| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | @REL@, @REL_SO@ | closed |
+| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +93.6 ps (TT +211.1, FF +252.6) | 4e4827d, S05 | closed |
+| Setup, shift mode (200 MHz) | slack >= 0 | +494.9 ps at SS (scan_en to scan_out[14]) | 4e4827d, S05 | closed |
+| Hold, both modes, SS to FF | slack >= 0 | +3.9 ps at FF | 4e4827d, S05 | closed |
+| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 4e4827d, S05 | closed |
 | CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 | 865d8c0, R05 | closed |
-| SLVT share | at most 25% of cells | @SLVT@ of the routed netlist | @REL@, @REL_SO@ | closed |
-| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | @REL@, @REL_SO@ | closed |
-| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | @REL@, @REL_SO@ | closed |
-| Static IR drop | at most 2.5% per rail | @IR@ (estimate, SRAM typical view) | @REL@, @REL_SO@ | closed |
-| Insertion delay, every clock | at most 350 ps | @INS@ | @REL@, @REL_SO@ | closed |
-| Skew per domain | at most 80 ps | @SKEW@ | @REL@, @REL_SO@ | closed |
-| clk_cfg against clk_core | within 30 ps | @MATCH@ | @REL@, @REL_SO@ | closed |
-| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack @READ@ | @REL@, views | closed |
-| Hold-buffer area | under 10% of cell area | @HOLDBUF@ | @REL@, @REL_SO@ | closed |
-| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | @REL@, @REL_SO@ | closed |
-| scan_en in shift | setup at SS, hold at FF | @SCANEN@ | @REL@, @REL_SO@ | closed |
-| Throughput, burst_msps | at least 2000 | 2000 | @REL@, @REL_SO@ | closed |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | @REL@, @REL_SO@ | closed |
-| Gate simulation, power | every run on both netlists | all pass, @POWER@ (estimate) | @REL@, @REL_SO@ | closed |
-| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | @REL@, @REL_SO@ | closed |
+| SLVT share | at most 25% of cells | 9.53% of the routed netlist | 4e4827d, S05 | closed |
+| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | 4e4827d, S05 | closed |
+| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | 4e4827d, S05 | closed |
+| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 4e4827d, S05 | closed |
+| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 4e4827d, S05 | closed |
+| Skew per domain | at most 80 ps | 48.2 ps clk_core at SS, 27.1 at FF | 4e4827d, S05 | closed |
+| clk_cfg against clk_core | within 30 ps | +14.6 ps at SS, +6.8 at FF | 4e4827d, S05 | closed |
+| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS | 91f7266, make views on S05 | closed |
+| Hold-buffer area | under 10% of cell area | 4.76% | 4e4827d, S05 | closed |
+| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | 4e4827d, S05 | closed |
+| scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | 4e4827d, S05 | closed |
+| Throughput, burst_msps | at least 2000 | 2000 | 4e4827d, S05 | closed |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 4e4827d, S05 | closed |
+| Gate simulation, power | every run on both netlists | all pass, 138.4 mW (estimate) | 4e4827d, S05 | closed |
+| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | 4e4827d, S05 | closed |
 
 ## Open items and known limits
 
-- One control mutant survives (the fusion unit's late-read select). No port
-  sequence can show it, because zone order never issues a blended row-0 pair
-  right after a held row-7 pair. It is proved equal at the fusion unit's
-  ports under that rule (`make proof-fusion-read`, design review M1), not at
-  the block's ports.
+- One control mutant survives (the fusion unit's late-read select). It
+  replaces the late read of the shared-row SRAM with the read of the cycle
+  before, from the same address, and the word could differ only if a held
+  row-7 write fell in that cycle, which zone order rules out. It is proved
+  equal at the fusion unit's ports under that rule (`make proof-fusion-read`,
+  design review M1, run record r07), not at the block's ports.
 - Hold at FF has +3.9 ps. It is set by the route stage's 5 ps hold margin
   over about 150 endpoints, not by a few paths, so a small ECO cannot raise
   it.
