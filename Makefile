@@ -2,6 +2,27 @@
 # Makefile    Swiftlet-DPE build, layout flow and checks
 # ============================================================
 
+# ------------------------------------------------------------
+# Release
+# ------------------------------------------------------------
+
+# RELEASE=1.1 selects the saturated-range ECO: its own build folder, the
+# change files in eco/sat_range, the 1.0 final database as the start of
+# its layout, and the patched copy of the sources.
+RELEASE         ?= 1.0
+SAT_RANGE_BUILD := build/swiftlet_dpe_sat_range
+SAT_RANGE_SRC   := $(SAT_RANGE_BUILD)/src
+RELEASE_10_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ifeq ($(RELEASE),1.1)
+BUILD_DIR := $(SAT_RANGE_BUILD)
+ECO_DIR   := eco/sat_range
+ECO_START := build/swiftlet_dpe/final
+RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
+else ifneq ($(RELEASE),1.0)
+$(error RELEASE must be 1.0 or 1.1)
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/config.mk
@@ -751,3 +772,34 @@ test-check-views: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_DIR)/$(DESIGN).
 	@sed 's/pin("pix_valid")/pin("pix_ready")/' $(VIEWS_DIR)/$(DESIGN)_ss.lib > $(VIEW_TESTS)/$(DESIGN)_ss.lib
 	$(call expect_failure,lost_pin,DEF=$(FINAL_DEF) LEF=$(VIEW_LEF) LIBERTIES=$(VIEW_TESTS)/$(DESIGN)_ss.lib \
 	    $(VIEW_CASE) scripts/check_view_models.tcl,liberty )
+
+# ------------------------------------------------------------
+# Release 1.1: patched copy of the sources
+# ------------------------------------------------------------
+
+# The RTL, model and testbench of 1.0 are copied and patched, and the copy
+# gets a design description whose paths name it. SAT_RANGE_MUTANT adds one
+# more patch on top, for the mutants of the change.
+SAT_RANGE_PATCHES := eco/sat_range/rtl.patch eco/sat_range/model.patch eco/sat_range/tb.patch
+SAT_RANGE_MUTANT  ?=
+SAT_RANGE_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+
+$(SAT_RANGE_BUILD)/stamps/src.sha256: $(SAT_RANGE_SOURCES) $(SAT_RANGE_PATCHES) $(SAT_RANGE_MUTANT) FORCE
+	$(content_stamp)
+
+$(SAT_RANGE_SRC)/design.json: $(SAT_RANGE_BUILD)/stamps/src.sha256
+	@rm -rf $(SAT_RANGE_SRC)
+	@mkdir -p $(SAT_RANGE_SRC)
+	@cp -r rtl model tb design.json $(SAT_RANGE_SRC)/
+	@for patch in $(SAT_RANGE_PATCHES) $(SAT_RANGE_MUTANT); do \
+	    echo "sat-range-src: $$patch"; \
+	    patch -d $(SAT_RANGE_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 -c 'import json, sys; \
+	    prefix = sys.argv[1] + "/"; d = json.load(open("design.json")); \
+	    d["files"] = [prefix + f for f in d["files"]]; \
+	    d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(prefix + "design.json", "w"), indent=2)' $(SAT_RANGE_SRC)
+
+.PHONY: sat-range-src
+sat-range-src: $(SAT_RANGE_SRC)/design.json
