@@ -796,7 +796,7 @@ $(SAT_RANGE_SRC)/design.json: $(SAT_RANGE_BUILD)/stamps/src.sha256
 	    patch -d $(SAT_RANGE_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@python3 -c 'import json, sys; \
-	    prefix = sys.argv[1] + "/"; d = json.load(open("design.json")); \
+	    prefix = sys.argv[1] + "/"; d = json.load(open(prefix + "design.json")); \
 	    d["files"] = [prefix + f for f in d["files"]]; \
 	    d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
 	    json.dump(d, open(prefix + "design.json", "w"), indent=2)' $(SAT_RANGE_SRC)
