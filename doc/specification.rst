@@ -418,8 +418,17 @@ and its saturation flag::
    conf = clamp(c, 0, 255)
 
 A saturated pixel gets conf = 0 and adds 1 to SAT_COUNT (16 bits, saturating).
-Its range and amplitude are computed as usual. The pixel word is range in bits
-15:0, amp in 23:16 and conf in 31:24.
+From release 1.1 it also gets range = 0, and its amplitude is computed as
+usual. The range is replaced wherever the flag is set, at the input of the
+confidence unit, so fusion receives and holds the pixel with range 0 and
+conf 0, and the latency is unchanged. The flag alone decides, so a saturated
+pixel gets range 0 also while SAT_COUNT stands at 65535. A pixel that is not
+saturated keeps its computed range at any conf, 0 included.
+
+In release 1.0 the range and amplitude of a saturated pixel are computed as
+usual, the range from its clipped sums (Section 4.5).
+
+The pixel word is range in bits 15:0, amp in 23:16 and conf in 31:24.
 
 4.7 Fusion
 ----------
@@ -442,6 +451,56 @@ A held pixel h and a new pixel n (range r, amplitude a, confidence c) give::
 
 Fusion has the same latency for every row, blended or not, so both lanes stay
 in step. It reads the shared-row SRAM in even cycles and writes it in odd ones.
+
+From release 1.1 a saturated pixel reaches fusion, and is held, with range 0,
+conf 0 and its amplitude (Section 4.6). The rules above are those of release
+1.0 and are unchanged. A pixel of conf 0 has no weight in a blend. The weight q
+is 256 when only the held pixel has conf 0 and 0 when only the new pixel has,
+and the blend then returns the other pixel exactly, with nothing lost to
+rounding. The window test compares the other pixel's range with 0. It only
+selects whether the blend or the higher confidence gives the result, and both
+give the same pixel. Table 10 gives the outcome when one side or both are
+saturated, with h and n as finalize gave them.
+
+.. table:: Table 10. Shared row with a saturated pixel, release 1.1
+
+   ====  ============================  ============================  =================  =====  =========  ====
+   Case  Held pixel h                  New pixel n                   Rule taken         Range  Amplitude  Conf
+   ====  ============================  ============================  =================  =====  =========  ====
+   1     saturated                     c_n > 0, r_n < BLEND_WINDOW   blend, q = 256     r_n    a_n        c_n
+   2     saturated                     c_n > 0, r_n >= BLEND_WINDOW  higher confidence  r_n    a_n        c_n
+   3     saturated                     saturated                     both conf 0        0      a_h        0
+   4     saturated                     not saturated, c_n = 0        both conf 0        0      a_h        0
+   5     c_h > 0, r_h < BLEND_WINDOW   saturated                     blend, q = 0       r_h    a_h        c_h
+   6     c_h > 0, r_h >= BLEND_WINDOW  saturated                     higher confidence  r_h    a_h        c_h
+   7     not saturated, c_h = 0        saturated                     both conf 0        r_h    a_h        0
+   ====  ============================  ============================  =================  =====  =========  ====
+
+Release 1.0 gives the same pixels, apart from the range in cases 3 and 4,
+which is the held pixel's computed range. A saturated pixel is therefore never
+averaged with a measured one, and no shared-row pixel takes a fraction of a
+range. Note that the outcome is not symmetric. A shared-row pixel leaves with
+range 0 only when the held pixel is saturated and the new one has conf 0
+(cases 3 and 4). In case 7 the held pixel, which has conf 0 without being
+saturated, passes on the tie and leaves with its computed range and conf 0.
+
+Every other row passes fusion unchanged: local rows 1 to 6 of every zone,
+zone 0's local row 0 and the last zone's local row 7 (all eight rows when
+ZONES is 1). A saturated pixel on these rows leaves with range 0, conf 0 and
+its amplitude. Local row 7 of any other zone leaves only through the blend
+with the next zone's local row 0.
+
+SAT_COUNT counts at finalize, as in release 1.0. A pixel of a shared row is
+counted once in each zone that finds it saturated, so case 3 adds 2, and a
+held pixel is counted whether or not it leaves.
+
+A held row is read only by the next zone of its own frame, and the shared-row
+SRAM is not cleared. When a core reset or an abort (Section 7.5) ends a frame,
+the held pairs that the next zone has not yet read never leave, saturated or
+not. Their SAT_COUNT increments stay after an abort, and a core reset clears
+the count. The next frame starts at zone 0, whose local row 0 is not blended,
+and zone 0's local row 7 writes every pair of the held row before zone 1
+reads it.
 
 4.8 Output and raster order
 ---------------------------
@@ -469,9 +528,9 @@ holds its row.
 All 24 macros are fakeram_256x64. Each is single-port, 16.72 um wide and
 42.0 um tall, with every signal pin on the west edge on M4 in orientation R0.
 Its clock-to-output time is 218 ps, and its setup and hold times are 50 ps.
-Read data appears in the cycle after the read. Table 10 gives their use.
+Read data appears in the cycle after the read. Table 11 gives their use.
 
-.. table:: Table 10. Memories
+.. table:: Table 11. Memories
 
    ====================  ======================================  =====  ==========  =====================
    Use                   Instances                               Count  Words used  Word
@@ -488,9 +547,9 @@ gates each access.
 
 Each lane issues a pair only in an even cycle t. The even pixel's accumulator
 read issues at t and the odd pixel's at t+1, and each write-back issues three
-cycles after its read, as Table 11 shows.
+cycles after its read, as Table 12 shows.
 
-.. table:: Table 11. Bank schedule of one pair
+.. table:: Table 12. Bank schedule of one pair
 
    =====  ===========================  ===========================
    Cycle  Even pixel (even bank)       Odd pixel (odd bank)
@@ -615,10 +674,10 @@ is inside dpe_out when the drain ends and the empty test sees it.
 7.5 Errors and abort
 --------------------
 
-The conditions of Table 12 abort the frame. Only the first faulty cycle of a
+The conditions of Table 13 abort the frame. Only the first faulty cycle of a
 zone is recorded, because the zone closes at once.
 
-.. table:: Table 12. Abort causes
+.. table:: Table 13. Abort causes
 
    ============  =====  ==============================================================
    ERROR bit     Bit    Condition
@@ -668,10 +727,10 @@ The quiet period does not apply between the frames of normal operation.
 ======================
 
 The registers lie in clk_cfg behind a 32-bit AXI4-Lite slave with a 12-bit
-byte address. Table 13 lists them, and the Swiftlet-DPE interface, Section 6,
+byte address. Table 14 lists them, and the Swiftlet-DPE interface, Section 6,
 gives every field, reset value and access rule.
 
-.. table:: Table 13. Registers
+.. table:: Table 14. Registers
 
    ==============  ============  =========  ====================================
    Address         Name          Access     Content
@@ -705,11 +764,11 @@ meets a PENDING flag or ERROR bits that the same reset has cleared.
 9 Timing budget
 ===============
 
-Table 14 estimates the main single-cycle paths at SS with 5% OCV on cells and
+Table 15 estimates the main single-cycle paths at SS with 5% OCV on cells and
 wires, against the clk_core period less its setup uncertainty (888.9 - 26.7 =
 862.2 ps). SRAM timing carries 10%.
 
-.. table:: Table 14. Timing budget of internal paths at SS
+.. table:: Table 15. Timing budget of internal paths at SS
 
    ================================  ======================================================  ========  ======
    Path                              Parts (ps)                                              Estimate  Slack
@@ -720,11 +779,11 @@ wires, against the clk_core period less its setup uncertainty (888.9 - 26.7 =
    One CORDIC stage                  280 for a 23-bit add with sign select, 5% OCV           294 ps    568 ps
    ================================  ======================================================  ========  ======
 
-Table 15 gives the time left for the block's own logic on paths that meet a
+Table 16 gives the time left for the block's own logic on paths that meet a
 port or another clock. The external delays count from the mean clock arrival
 at the registers.
 
-.. table:: Table 15. Budgets at the ports and between clocks
+.. table:: Table 16. Budgets at the ports and between clocks
 
    ======================================  ==================================================  =========
    Path                                    Derivation (ps)                                     Available
@@ -770,10 +829,10 @@ and the count of pairs is kept at 2 modulo 4, so that the pins of the flipped
 north row sit on the M4 tracks. The nearest such count is 278 pairs, so the
 core is 150.12 um high and 300.24 um wide. A margin of eight rows (2.16 um)
 at the north and south and twice that at the east and west keeps the die 2:1.
-Table 16 gives the frozen figures, which the floorplan stage sets and the
+Table 17 gives the frozen figures, which the floorplan stage sets and the
 floorplan check holds the layout to.
 
-.. table:: Table 16. Frozen outline
+.. table:: Table 17. Frozen outline
 
    ====================  ==================================  ===============
    Item                  Corners (um)                        Size (um)
@@ -787,9 +846,9 @@ floorplan check holds the layout to.
 The 20 accumulator macros fill the eastern three quarters in two rows, lane 0
 along the north edge and lane 1 along the south edge, flush with the core
 edge. Each row holds five even and odd pairs and the lane's shared-row macro,
-with the widths of Table 17.
+with the widths of Table 18.
 
-.. table:: Table 17. Length of a macro row
+.. table:: Table 18. Length of a macro row
 
    ===============================  =====  ==========  ==========
    Item                             Count  Width (um)  Total (um)
@@ -870,7 +929,7 @@ enable is scan_en.
 ---------
 
 Every flop is a scan flop apart from the three asynchronous stages of each of
-the four reset synchronizers. The port list's 16 chains are kept, as Table 18
+the four reset synchronizers. The port list's 16 chains are kept, as Table 19
 lists. Chains stay within one clock domain, are balanced within it and hold
 at most 1,000 flops each. They are stitched by location after the first
 global placement. A register estimate had first set 800 flops a chain, but
@@ -879,7 +938,7 @@ to 926 flops (run S02). Two more chains would need two more scan port pairs,
 whereas the longer chains add only 0.6 us to a load, which takes about 4.6 us
 at the 200 MHz test clock.
 
-.. table:: Table 18. Scan chains
+.. table:: Table 19. Scan chains
 
    ========  ======  ===============  ==================  ================
    Domain    Chains  Scan ports       Capacity (flops)    Flops (run S02)
@@ -909,9 +968,9 @@ Signals route on M1 to M7, and M8 and M9 carry power. The grid has followpin
 rails on M1 and M2, straps on M5 and M6, and a mesh of 2.0 um straps on M8 and
 M9 at a pitch of 10 um per rail. The mesh is fed at points on M9, 2 um square,
 on a lattice of 50 um per rail. Static IR drop must stay within 2.5% per rail
-with 2.0 mW for each SRAM. Table 19 derives the feed pitch at the SS supply.
+with 2.0 mW for each SRAM. Table 20 derives the feed pitch at the SS supply.
 
-.. table:: Table 19. IR drop per rail at a 50 um feed pitch
+.. table:: Table 20. IR drop per rail at a 50 um feed pitch
 
    ====================================================================  ==========
    Quantity                                                              Value
@@ -941,14 +1000,14 @@ It is planned at 16, and values from 12 to 18 are accepted. Its final value is
 set after the first synthesis, within that range, to bring the cell count
 nearest 50,000, and is recorded here with the synthesis run that set it.
 
-The final value is 14, set by the synthesis runs of Table 20 (run R05 of the
+The final value is 14, set by the synthesis runs of Table 21 (run R05 of the
 run records), which were made after the fraction and guard bits of
 Section 4.4 were added. At 14 the block has 50,356 cells, 356 over the
 target, and at 13 it has 49,067. Builds vary by about 500 cells with small
 changes. At 14 the phase error above a magnitude of 4096 is 2.3 LSB
 (Table 9).
 
-.. table:: Table 20. Cells against CORDIC_ITERATIONS
+.. table:: Table 21. Cells against CORDIC_ITERATIONS
 
    ==========  ======  ======  ======  ======  ======  ======
    Iterations  13      14      15      16      17      18
@@ -962,10 +1021,17 @@ from iteration 15 on, so iterations past 14 changed no phase. The fraction and
 guard bits were added to make every iteration count before the value was
 chosen.
 
-13 RTL freeze
-=============
+13 RTL freeze and releases
+==========================
 
 The RTL is frozen at commit c0c534c, after the first full pass through
 routing and sign-off. From then on an RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit message and
 in a run record.
+
+Release 1.0 is built from the frozen RTL. Release 1.1 is the 1.0 RTL with one
+functional change, range 0 for a saturated pixel (Section 4.6), applied as an
+ECO on the final layout of release 1.0. The frozen RTL is not edited. The
+change is a patch that the build applies to a copy of it, and the layout
+change is made on the 1.0 database. Nothing else differs in release 1.1:
+ports, registers, latency, constraints and outline are those of release 1.0.
