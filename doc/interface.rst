@@ -132,6 +132,20 @@ every row, and m_axis_tuser the first beat of every frame. A beat passes when
 m_axis_tvalid and m_axis_tready are both high at a clk_core edge. m_axis_tvalid
 and the data come from a register slice, and m_axis_tready drives only flops.
 
+From release 1.1 a pixel that finalize finds saturated (Swiftlet-DPE
+specification, Section 4.3) leaves with range 0 and confidence 0, and with its
+amplitude as before. Release 1.0 gives it confidence 0 and the range computed
+from its clipped sums. On an image row that two zones share (row 7z for z = 1
+to ZONES-1), a saturated pixel is never averaged into the other zone's pixel.
+When the other pixel has a confidence above 0, the word is exactly that pixel.
+When neither has, the earlier zone's pixel leaves, so the word has range 0
+when the earlier zone's pixel is saturated, and that pixel's computed range
+with confidence 0 when only the later zone's pixel is. The Swiftlet-DPE
+specification, Section 4.7, gives every case. A pixel that is not saturated
+keeps its computed range at any confidence, as in release 1.0, so confidence 0
+with a non-zero range still occurs. Latency, SAT_COUNT and every other field,
+register and port are those of release 1.0.
+
 The output never stalls the lanes, so m_axis_tready must follow a rule. During
 the output rows of a zone (the final read's lit rows) the output receives
 8/9 of a beat per clk_core cycle, because each sensor beat (one per 2.25
