@@ -40,7 +40,8 @@ SCAN_DIR     ?= $(BUILD_DIR)/check_scan
 
 # The trace and the flush both run, and either one fails the check.
 .PHONY: check-scan
-check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+check-scan: $(CELL_MODELS)
+	$(call need_built,$(SCAN_NETLIST))
 	@rm -rf $(SCAN_DIR)
 	@mkdir -p $(SCAN_DIR)
 	@start=$$(date +%s); \
@@ -62,7 +63,8 @@ check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
 SCAN_TEST_DIR := $(BUILD_DIR)/tests/check_scan
 
 .PHONY: test-check-scan
-test-check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+test-check-scan: $(CELL_MODELS)
+	$(call need_built,$(SCAN_NETLIST))
 	@mkdir -p $(SCAN_TEST_DIR)
 	@status=0; \
 	for case in cut:5 swap:3,4; do \
@@ -93,7 +95,8 @@ RESET_NETLISTS ?= $(SYNTH_NETLIST)
 RESET_DIR      ?= $(BUILD_DIR)/check_reset
 
 .PHONY: check-reset
-check-reset: $(if $(RESET_NETLISTS),$(CELL_MODELS) $(RESET_NETLISTS))
+check-reset: $(if $(RESET_NETLISTS),$(CELL_MODELS))
+	$(call need_built,$(RESET_NETLISTS))
 	@rm -rf $(RESET_DIR)
 	@mkdir -p $(RESET_DIR)
 	@start=$$(date +%s); \

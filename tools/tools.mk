@@ -44,7 +44,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 SYNTH_SDC     ?= constraints/$(DESIGN).func.sdc
 SYNTH_THREADS ?= $(or $(THREADS),6)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
+$(BUILD_DIR)/stamps/synth.sha256: tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) FORCE
+	$(content_stamp)
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/stamps/synth.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(CORDIC_ITERATIONS) $(SYNTH_THREADS) \
@@ -68,7 +71,8 @@ EQUIV_DIR     ?= $(BUILD_DIR)/equiv
 EQUIV_WALL_S  ?= 3600
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST)
+equiv:
+	$(call need_built,$(EQUIV_NETLIST) $(EQUIV_STAGES))
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(CELL_LIBS),--lib $(lib)) \
