@@ -62,6 +62,19 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Checks, tables, pictures and views read the layout as it was built and
+# never build it. Each stops when a file that it reads is missing, or when
+# the inputs of a built stage differ from those it was built from.
+define need_built
+	@for file in $(1); do \
+	    [ -e $$file ] || { echo "$$file is not built: run make final$(if $(filter 1.1,$(RELEASE)), RELEASE=1.1)"; exit 1; }; \
+	done
+	@for stamp in $(wildcard $(BUILD_DIR)/stamps/*.sha256); do \
+	    sha256sum --check --quiet --strict $$stamp > /dev/null 2>&1 \
+	        || { echo "$$stamp: the stage's inputs changed since it ran: run make final"; exit 1; }; \
+	done
+endef
+
 # ------------------------------------------------------------
 # Floorplan, scan swap and power grid
 # ------------------------------------------------------------
@@ -127,12 +140,32 @@ cts: $(CTS_DB)
 
 ROUTED_DB := $(BUILD_DIR)/route/$(DESIGN).odb
 
+ifdef ECO_START
+
+# A later release starts from the final database of 1.0, which takes the
+# place of the routed stage. The 1.0 layout is built first where missing.
+START_FILES := $(addprefix $(ECO_START)/$(DESIGN).,odb def v spef)
+
+$(START_FILES):
+	$(MAKE) --no-print-directory final RELEASE=1.0
+
+$(BUILD_DIR)/stamps/route.sha256: $(START_FILES) FORCE
+	$(content_stamp)
+
+$(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
+	@mkdir -p $(@D)
+	cp $(START_FILES) $(@D)/
+
+else
+
 $(BUILD_DIR)/stamps/route.sha256: $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/route.tcl \
         $(STAGE_TOOLS) FORCE
 	$(content_stamp)
 
 $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
 	$(call run_stage,route,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/route.tcl)
+
+endif
 
 .PHONY: route
 route: $(ROUTED_DB)
@@ -179,7 +212,8 @@ eco: $(ECO_DB)
 ECO_CASES := eco_overlap eco_missing
 
 .PHONY: test-check-eco
-test-check-eco: $(ROUTED_DB)
+test-check-eco:
+	$(call need_built,$(ROUTED_DB))
 	@status=0; \
 	for case in $(ECO_CASES); do \
 	    dir=$(BUILD_DIR)/tests/$$case; rm -rf $$dir; mkdir -p $$dir; ln -s ../../route $$dir/route; \
@@ -197,7 +231,8 @@ test-check-eco: $(ROUTED_DB)
 
 # Equivalence of the changed netlist against the RTL
 .PHONY: equiv-eco
-equiv-eco: $(ECO_NETLIST)
+equiv-eco:
+	$(call need_built,$(ECO_NETLIST))
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(BUILD_DIR)/equiv_eco
 
 # ------------------------------------------------------------
@@ -241,7 +276,8 @@ CLOCK_REPORT := $(BUILD_DIR)/final/clock_tree.rpt
 CLOCK_MODES  := func $(if $(shell grep -l -- '-clock_path' $(SHIFT_SDC)),shift)
 
 .PHONY: check-clock-tree
-check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
+check-clock-tree:
+	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
 	@status=0; rm -f $(CLOCK_REPORT); \
 	for mode in $(CLOCK_MODES); do for corner in ss ff; do \
 	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$(DESIGN).$$mode.sdc MODE=$$mode CORNER=$$corner \
@@ -253,7 +289,8 @@ check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
 
 # An insertion-delay limit of 1 ps must fail the check at ss.
 .PHONY: test-check-clock-tree
-test-check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
+test-check-clock-tree:
+	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
 	@mkdir -p $(BUILD_DIR)/tests
 	@DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) CORNER=ss INSERTION_LIMIT_PS=1 \
 	    REPORT=$(BUILD_DIR)/tests/clock_tree_limit.rpt \
@@ -264,12 +301,14 @@ test-check-clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
 	grep -q '^FAIL  *insertion_clk_core' $(BUILD_DIR)/tests/clock_tree_limit.log
 
 .PHONY: check-hold-buffers
-check-hold-buffers: $(FINAL_DEF)
+check-hold-buffers:
+	$(call need_built,$(FINAL_DEF))
 	DEF=$(FINAL_DEF) openroad -threads $(THREADS) -exit scripts/check_hold_buffers.tcl
 
 # A share limit of 0.1% must fail the check.
 .PHONY: test-check-hold-buffers
-test-check-hold-buffers: $(FINAL_DEF)
+test-check-hold-buffers:
+	$(call need_built,$(FINAL_DEF))
 	@mkdir -p $(BUILD_DIR)/tests
 	@DEF=$(FINAL_DEF) HOLD_LIMIT_PCT=0.1 openroad -threads $(THREADS) -exit scripts/check_hold_buffers.tcl \
 	    > $(BUILD_DIR)/tests/hold_buffers_limit.log 2>&1; status=$$?; \
@@ -288,7 +327,8 @@ INSERTION_REPORT := $(BUILD_DIR)/final/insertion.rpt
 INSERTION_TITLE  ?= Table 2. Clock insertion delay
 
 .PHONY: insertion
-insertion: $(FINAL_DEF) $(FINAL_SPEF)
+insertion:
+	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
 	@status=0; rm -f $(INSERTION_REPORT); \
 	for corner in ss tt ff; do \
 	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) MODE=func CORNER=$$corner \
@@ -338,7 +378,8 @@ PATHS_DIR   := $(BUILD_DIR)/paths
 PATHS_FILES := $(addprefix $(PATHS_DIR)/,setup_func_ss.rpt hold_func_ff.rpt hold_shift_ff.rpt read_cycle_ss.rpt)
 
 .PHONY: paths
-paths: $(FINAL_DEF) $(FINAL_SPEF)
+paths:
+	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
 	@rm -rf $(PATHS_DIR)
 	@mkdir -p $(PATHS_DIR)
 	SIGNOFF_DIR=$(SIGNOFF_DIR) OUT=$(PATHS_DIR) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FLOW_SDC) \
@@ -366,7 +407,8 @@ ci-flow: $(GLOBAL_DB)
 # ------------------------------------------------------------
 
 .PHONY: check-floorplan
-check-floorplan: $(PLACED_DEF)
+check-floorplan:
+	$(call need_built,$(FLOORPLAN_DEF) $(PLACED_DEF))
 	START_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
@@ -409,7 +451,8 @@ test-check-floorplan:
 # ------------------------------------------------------------
 
 .PHONY: early
-early: $(PLACED_DEF)
+early:
+	$(call need_built,$(PLACED_DEF))
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
 # ------------------------------------------------------------
@@ -417,12 +460,14 @@ early: $(PLACED_DEF)
 # ------------------------------------------------------------
 
 .PHONY: picture
-picture: $(PLACED_DEF)
+picture:
+	$(call need_built,$(PLACED_DEF))
 	DEF=$(PLACED_DEF) PICTURE=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
 
 .PHONY: picture-final
-picture-final: $(FINAL_DEF)
+picture-final:
+	$(call need_built,$(FINAL_DEF))
 	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
 
@@ -431,7 +476,8 @@ picture-final: $(FINAL_DEF)
 FLOORPLAN_PICTURE ?= doc/floorplan.png
 
 .PHONY: picture-floorplan
-picture-floorplan: $(PLACED_DEF)
+picture-floorplan:
+	$(call need_built,$(PLACED_DEF))
 	DEF=$(PLACED_DEF) PICTURE=$(FLOORPLAN_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    timeout 600 openroad -gui -exit -threads $(THREADS) scripts/floorplan_picture.tcl
 	@test -s $(FLOORPLAN_PICTURE) && ls -l $(FLOORPLAN_PICTURE)
@@ -445,11 +491,13 @@ SCAN_TABLE_TITLE   ?= Table 5. Scan chains
 SCAN_TABLE_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 
 .PHONY: pin-table
-pin-table: $(FINAL_DEF)
+pin-table:
+	$(call need_built,$(FINAL_DEF))
 	@python3 scripts/pin_table.py $(FINAL_DEF) --title "$(PIN_TABLE_TITLE)"
 
 .PHONY: scan-table
-scan-table: $(CELL_MODELS) $(SCAN_TABLE_NETLIST)
+scan-table: $(CELL_MODELS)
+	$(call need_built,$(SCAN_TABLE_NETLIST))
 	@python3 scripts/scan_table.py $(SCAN_TABLE_NETLIST) $(CELL_MODELS) $(OWN_MODELS) --title "$(SCAN_TABLE_TITLE)"
 
 # Bad inputs are made from the floorplan case: clk_core unplaced, and
@@ -482,7 +530,8 @@ test-pin-table:
 SCAN_TABLE_TEST_DIR := $(BUILD_DIR)/tests/scan_table
 
 .PHONY: test-scan-table
-test-scan-table: $(CELL_MODELS) $(SCAN_TABLE_NETLIST)
+test-scan-table: $(CELL_MODELS)
+	$(call need_built,$(SCAN_TABLE_NETLIST))
 	@mkdir -p $(SCAN_TABLE_TEST_DIR)
 	@python3 scripts/scan_fault.py $(SCAN_TABLE_NETLIST) $(CELL_MODELS) $(OWN_MODELS) --cut 5 \
 	    --output $(SCAN_TABLE_TEST_DIR)/cut.v
@@ -517,7 +566,8 @@ ci:
 SLVT_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: check-slvt
-check-slvt: $(SLVT_NETLIST)
+check-slvt:
+	$(call need_built,$(SLVT_NETLIST))
 	tclsh scripts/slvt_share.tcl $(SLVT_NETLIST)
 
 # Two of five cells in the case are SLVT, so the check must fail.
@@ -623,7 +673,8 @@ VIEW_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --po
 # stand-alone constraints against the committed ones, the abstract and
 # models against each other, the GDS against the die.
 .PHONY: views
-views: $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS)
+views:
+	$(call need_built,$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS))
 	@git rev-parse HEAD > /dev/null || { echo "views: no commit to name"; exit 1; }
 	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
@@ -644,7 +695,7 @@ view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/committed_$(mode)_$(corner).result)) \
             $(VIEW_SDCS) $(VIEWS_WORK)/model.sdc
 
-# The views target brings the final stage up to date before the copies.
+# The views target checks that the final stage is built before the copies.
 $(VIEW_COPIES): $(VIEWS_DIR)/%:
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$* $@
@@ -803,3 +854,7 @@ $(SAT_RANGE_SRC)/design.json: $(SAT_RANGE_BUILD)/stamps/src.sha256
 
 .PHONY: sat-range-src
 sat-range-src: $(SAT_RANGE_SRC)/design.json
+
+ifeq ($(RELEASE),1.1)
+$(RTL_FILES): $(SAT_RANGE_SRC)/design.json ;
+endif
