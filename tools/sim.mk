@@ -130,9 +130,9 @@ RESET_TEST_DIR := $(BUILD_DIR)/tests/check_reset
 .PHONY: test-check-reset
 test-check-reset:
 	@mkdir -p $(RESET_TEST_DIR)
-	@python3 scripts/drop_reset.py rtl/dpe_csr.sv s_axil_bvalid $(RESET_TEST_DIR)/dpe_csr.sv
+	@python3 scripts/drop_reset.py $(filter %rtl/dpe_csr.sv,$(RTL_FILES)) s_axil_bvalid $(RESET_TEST_DIR)/dpe_csr.sv
 	@$(MAKE) --no-print-directory check-reset RESET_NETLISTS= RESET_DIR=$(RESET_TEST_DIR)/run \
-	    RESET_RTL="$(patsubst rtl/dpe_csr.sv,$(RESET_TEST_DIR)/dpe_csr.sv,$(RTL_FILES))" \
+	    RESET_RTL="$(patsubst %rtl/dpe_csr.sv,$(RESET_TEST_DIR)/dpe_csr.sv,$(RTL_FILES))" \
 	    > $(RESET_TEST_DIR)/run.log 2>&1; \
 	status=$$?; \
 	grep '^s_axil_bvalid unknown' $(RESET_TEST_DIR)/run/rtl.log; \
