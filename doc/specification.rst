@@ -410,7 +410,8 @@ allows. At 4:5 the unambiguous range holds eight pairs, which give entries 0,
 --------------
 
 Each lane's confidence unit takes the two magnitudes, the pixel's background BG
-and its saturation flag::
+and its saturation flag, and carries the unwrap unit's range through its two
+stages beside them::
 
    A    = (mag1 + mag2) >> 1
    amp  = min(255, A >> AMP_SHIFT)
@@ -419,11 +420,16 @@ and its saturation flag::
 
 A saturated pixel gets conf = 0 and adds 1 to SAT_COUNT (16 bits, saturating).
 From release 1.1 it also gets range = 0, and its amplitude is computed as
-usual. The range is replaced wherever the flag is set, at the input of the
-confidence unit, so fusion receives and holds the pixel with range 0 and
-conf 0, and the latency is unchanged. The flag alone decides, so a saturated
-pixel gets range 0 also while SAT_COUNT stands at 65535. A pixel that is not
-saturated keeps its computed range at any conf, 0 included.
+usual. The unwrap unit's range is replaced by 0 wherever the flag is set, as
+it enters the confidence unit, so fusion receives and holds the pixel with
+range 0 and conf 0, and the latency is unchanged. The flag alone decides, so a
+saturated pixel gets range 0 also while SAT_COUNT stands at 65535. A pixel
+that is not saturated keeps its computed range at any conf, 0 included.
+
+Range 0 does not mark saturation alone. A pixel that is not
+saturated also has range 0 when U * RANGE_SCALE is below 2^20 (Section 4.5),
+which at the reset scale of 0x3333 means U of 80 or less, at any conf. A
+blend on the shared row can also give range 0 (Section 4.7).
 
 In release 1.0 the range and amplitude of a saturated pixel are computed as
 usual, the range from its clipped sums (Section 4.5).
@@ -477,12 +483,16 @@ saturated, with h and n as finalize gave them.
    ====  ============================  ============================  =================  =====  =========  ====
 
 Release 1.0 gives the same pixels, apart from the range in cases 3 and 4,
-which is the held pixel's computed range. A saturated pixel is therefore never
-averaged with a measured one, and no shared-row pixel takes a fraction of a
-range. Note that the outcome is not symmetric. A shared-row pixel leaves with
-range 0 only when the held pixel is saturated and the new one has conf 0
-(cases 3 and 4). In case 7 the held pixel, which has conf 0 without being
-saturated, passes on the tie and leaves with its computed range and conf 0.
+which is the held pixel's computed range. In both releases a saturated pixel
+is therefore never averaged with a measured one, and a shared-row pixel with a
+saturated side leaves as one of its two pixels, unchanged. Of the cases in
+Table 10, only cases 3 and 4 give range 0 because of saturation. Note that the
+outcome is not symmetric. In case 7 both pixels have conf 0, so the first rule
+passes the held pixel, which leaves with its computed range and conf 0.
+
+Range 0 also comes from pixels that are not saturated (Section 4.6), and from
+a blend of two of them. For example, r_h = 0 with c_h = 200 and r_n = 1 with
+c_n = 1 give q = 1 and r = 0.
 
 Every other row passes fusion unchanged: local rows 1 to 6 of every zone,
 zone 0's local row 0 and the last zone's local row 7 (all eight rows when
@@ -495,12 +505,16 @@ counted once in each zone that finds it saturated, so case 3 adds 2, and a
 held pixel is counted whether or not it leaves.
 
 A held row is read only by the next zone of its own frame, and the shared-row
-SRAM is not cleared. When a core reset or an abort (Section 7.5) ends a frame,
-the held pairs that the next zone has not yet read never leave, saturated or
-not. Their SAT_COUNT increments stay after an abort, and a core reset clears
-the count. The next frame starts at zone 0, whose local row 0 is not blended,
-and zone 0's local row 7 writes every pair of the held row before zone 1
-reads it.
+SRAM is not cleared. When an abort ends a frame, a pixel of the shared row
+leaves only if its output beat is written into the output FIFO at or before
+the abort edge (Section 7.5), whether it was held, blended or neither. The
+other pixels of the row never leave, even where finalize and fusion have
+still to process them. Every pixel of a beat that passed its check before the
+abort edge is still finalized and counted in SAT_COUNT, held pixels included. When a core
+reset ends a frame, a pixel leaves only if it passed m_axis before the reset
+took effect, and the reset clears SAT_COUNT. The next frame starts at zone 0,
+whose local row 0 is not blended, and zone 0's local row 7 writes every pair
+of the held row before zone 1 reads it.
 
 4.8 Output and raster order
 ---------------------------
@@ -692,15 +706,45 @@ The timeout counter starts at zone sync and restarts at every popped beat, so
 TIMEOUT must also cover the time from zone sync to the zone's first popped
 beat. TIMEOUT = 0 turns both the timeout and the quiet period off.
 
-An abort closes the zone, cuts the output, sets the ERROR bit and adds 1 to
-ABORT_COUNT. The sequencer then waits 16 cycles, so that the closed flag
-reaches the receiver, runs the sweep and the quiet period, and starts a new
-frame at zone 0 when the conditions of Section 7.2 hold. A pixel reset during
-this sequence clears the receiver and the FIFO, raises no error and leaves the
-sequence running. The cut lets beats already in the output FIFO and register
-slice leave, and drops every later beat up to the next frame start, so the
-consumer sees a frame that stops short and then a beat with m_axis_tuser.
-Beats dropped by a cut are not counted.
+The sequencer sees a tag or row-length fault in the check cycle of the faulty
+beat, which is the cycle after its pop (Section 7.3). It sees a pixel reset in
+the first cycle in which fifo_rd_srst_n is low, and a timeout in the first
+cycle without a checked beat in which the count has reached TIMEOUT. That
+cycle is the abort cycle, and the clk_core edge that ends it is the abort
+edge. The abort edge closes the zone, sets the ERROR bit and starts the output
+cut, and ABORT_COUNT adds 1 at the next edge. The sequencer then waits 16 cycles, so that the closed flag reaches
+the receiver, runs the sweep and the quiet period, and starts a new frame at
+zone 0 when the conditions of Section 7.2 hold. A pixel reset during this
+sequence clears the receiver and the FIFO, raises no error and leaves the
+sequence running.
+
+An abort does not flush the lanes, finalize or fusion. Every beat checked at
+its expected position in the abort cycle or earlier enters its lane and goes
+on through finalize and fusion. Its invalid samples are counted in
+CLIP_COUNT and its saturated pixels in SAT_COUNT, whether or not its output
+beat leaves. The faulty beat of a tag or row-length fault never reaches the
+lanes and is not counted, and neither is any beat popped after it, because the
+sequencer discards them (Section 7.3). At a pixel reset, a beat checked in the
+abort cycle at its expected position does enter its lane and is counted, and
+the beats still in the crossing FIFO are lost with the reset.
+
+The cut acts where beats enter the output FIFO. dpe_out writes each beat at
+the edge that ends the cycle in which it arrives, and the lane 1 beat of a pair
+one cycle after the lane 0 beat. A beat written at the abort edge or earlier
+leaves through the FIFO and the register slice as m_axis_tready allows. A
+beat that arrives after the abort edge is dropped, and so is every later beat
+up to the next frame start, so the consumer sees a frame that stops short and
+then a beat with m_axis_tuser. Beats dropped by a cut are not counted.
+
+For a tag or row-length fault whose beat is popped in cycle t, the abort edge
+ends cycle t + 1. A final-read pair popped in cycle p enters its lane in cycle
+p + 2, so the lane 0 beat of a row that fusion does not hold arrives at
+dpe_out in cycle p + CORDIC_ITERATIONS + 26 (Section 4.8). That beat leaves
+when p <= t - CORDIC_ITERATIONS - 25, and the lane 1 beat when
+p <= t - CORDIC_ITERATIONS - 26. Pops fall in even cycles, so at 14
+iterations a pair popped in cycle t - 40 or earlier leaves whole and a later
+pair leaves nothing. At an odd CORDIC_ITERATIONS the last pair to leave can
+leave its lane 0 beat alone.
 
 A beat that finds the output FIFO full sets OUTPUT_LOST (bit 4) and starts the
 same output drop, and LOST_FRAMES adds 1 once for the frame. This does not
