@@ -146,6 +146,13 @@ keeps its computed range at any confidence, as in release 1.0, so confidence 0
 with a non-zero range still occurs. Latency, SAT_COUNT and every other field,
 register and port are those of release 1.0.
 
+Range 0 does not mark saturation alone. A pixel that is not saturated also
+has range 0 when its distance is below one range unit (U * RANGE_SCALE below
+2^20, with U as in the Swiftlet-DPE specification, Section 4.5), and a blend
+on a shared row can give range 0 as well, at any confidence. A consumer that
+reads range 0 as no return therefore also drops these measured pixels. A word
+with confidence above 0 is never a saturated pixel.
+
 The output never stalls the lanes, so m_axis_tready must follow a rule. During
 the output rows of a zone (the final read's lit rows) the output receives
 8/9 of a beat per clk_core cycle, because each sensor beat (one per 2.25
@@ -172,9 +179,13 @@ finds the FIFO full is dropped, ERROR.OUTPUT_LOST is set, LOST_FRAMES adds 1,
 and every later beat up to the next frame start is dropped. The stream then
 resumes with a beat that has m_axis_tuser set.
 
-An abort cuts the stream in the same way without a count. A consumer therefore
-treats m_axis_tuser as the start of a frame, whether or not the previous frame
-ended with its last m_axis_tlast.
+An abort cuts the stream in the same way without a count. The last beat to
+leave is the last one written into the output FIFO at or before the clk_core
+edge that sets the ERROR bit. After a tag or row-length fault at 14
+iterations, the final-read pairs that leave are those popped at least 40
+clk_core cycles before the faulty beat (Swiftlet-DPE specification,
+Section 7.5). A consumer therefore treats m_axis_tuser as the start of a
+frame, whether or not the previous frame ended with its last m_axis_tlast.
 
 5 AXI4-Lite
 ===========
@@ -271,6 +282,12 @@ The fields mean the following.
   DROP_COUNT counts beats dropped by the receiver, CLIP_COUNT invalid lit
   samples, SAT_COUNT saturated pixels, LOST_FRAMES frames cut by a full output
   FIFO, ABORT_COUNT aborts and FRAME_COUNT frame starts.
+* SAT_COUNT counts every pixel that finalize finds saturated, once in each
+  zone that finalizes it. This includes held shared-row pixels that never
+  leave, so a shared-row pixel saturated in both zones adds 2. A frame of
+  ZONES zones finalizes 8 ZONES rows of 640 pixels and sends 7 ZONES + 1. The
+  pixels of an aborted frame are counted as the Swiftlet-DPE specification,
+  Section 7.5, states.
 * INTENSITY holds the last completed zone's total of positive tap sums, 32-bit
   and saturating.
 
