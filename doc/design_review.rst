@@ -9,14 +9,19 @@ Table 1 keeps every fault with its severity, the fix or the reason for none,
 and the test or run that covers it. Rows R, O and B come from the first
 review, except B5, which the first placement found, and rows S come from the
 second. Row M1 is a mutant that the bench cannot kill, with the proof that
-stands in for a test.
+stands in for a test. Rows C come from a review of the release 1.1 change
+(range 0 for a saturated pixel), made against the requirements, the
+specification, the interface and the change alone, which worked concrete cases
+through the documents. Unless a row says otherwise, its cases use
+BLEND_WINDOW = 0x0400, CORDIC_ITERATIONS = 14 and RANGE_SCALE = 0x3333.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
 medium fault gives wrong output in a corner case, or leaves a target without
-margin. A low fault changes nothing at the ports. Bench runs are named by their plusarg (test=NAME). The clock-tree
-checks are in scripts/check_clock_tree.tcl, which reports insertion delay,
-skew and the skew schedule, and the floorplan check in CI is
-scripts/check_floorplan.tcl.
+margin. A low fault changes nothing at the ports. Bench runs are named by
+their plusarg (test=NAME), and test=sat_range is the run that the release 1.1
+testbench adds. The clock-tree checks are in scripts/check_clock_tree.tcl,
+which reports insertion delay, skew and the skew schedule, and the floorplan
+check in CI is scripts/check_floorplan.tcl.
 
 .. list-table:: Table 1. Faults found in review
    :header-rows: 1
@@ -248,3 +253,91 @@ scripts/check_floorplan.tcl.
      - make proof-fusion-read (fusion unit and SRAM against the mutant at
        their ports, through a reset and by induction over eight cycles),
        make test-proof-fusion-read
+   * - C1
+     - ZONES = 3. Beat 100 of lit row 0 in zone 2's final read, popped in
+       cycle t, has a wrong zone field, while row 0 is blended with the held
+       row. The held pixel at lane 0 pair 90 is saturated and the new one has
+       conf 0 (case 4, word range 0, amplitude 180, conf 0). Pair 90 was
+       popped at t - 22 and its beat would be valid on m_axis at t + 20. The
+       text let the held pairs that had been read leave, without saying what
+       read means in time or at which edge the cut takes effect.
+     - medium
+     - Specification, Sections 7.5 and 4.7. The abort edge ends the faulty
+       beat's check cycle (t + 1) and sets the ERROR bit. A beat that dpe_out
+       writes into its FIFO at that edge or earlier leaves, and later beats are
+       dropped, so at 14 iterations the pairs popped at t - 40 or earlier leave
+       and pair 90 does not. A shared-row pixel leaves after an abort by this
+       rule alone. The interface, Section 4, names the edge. The wording the
+       review proposed would also drop the beat written at that edge, which the
+       design keeps.
+     - test=sat_range (abort with saturated pixels), test=outstall (tag fault
+       in a final read). The bench accepts any part of a cut frame, so no run
+       checks the exact cut point.
+   * - C2
+     - A saturated new pixel at lane 0 pair 95 of lit row 0 is popped at
+       t - 11, and beat 100 aborts the frame at t + 1. The pixel reaches the
+       confidence unit about 30 cycles after the abort. Whether it adds 1 to
+       SAT_COUNT, and whether the faulty beat's own samples count in
+       CLIP_COUNT and SAT_COUNT, was not stated, so two designs could differ by
+       1 or 2.
+     - medium
+     - Specification, Section 7.5. An abort flushes nothing. Every beat
+       checked at its expected position in the abort cycle or earlier goes
+       through finalize and fusion and is counted, whether or not its beat
+       leaves. The faulty beat and every later beat never reach the lanes.
+       Section 4.7 applies this to held pixels.
+     - test=rowlen (short row in a final read at READS = 2), test=outstall
+       (tag fault in a final read) and test=sat_range (abort), each comparing
+       CLIP_COUNT and SAT_COUNT with the model, which counts every beat before
+       the faulty one
+   * - C3
+     - A held pixel with n1 = 0, p1 = 40 and conf 40 has U = 40 and range
+       (40 x 13107) >> 20 = 0, and with a saturated new pixel (case 5) the word
+       leaves with range 0 and conf 40. A blend of r_h = 0, c_h = 200 with
+       r_n = 1, c_n = 1 gives q = 1 and r = 0. The specification said that
+       only cases 3 and 4 give range 0, and the interface let a consumer take
+       range 0 as no return.
+     - medium
+     - Specification, Sections 4.6 and 4.7. Only cases 3 and 4 give range 0
+       because of saturation, and a pixel that is not saturated has range 0
+       when U * RANGE_SCALE is below 2^20, as can a blend. Interface,
+       Section 4. Range 0 does not mark saturation, and a word with confidence
+       above 0 is never a saturated pixel.
+     - documentation only
+   * - C4
+     - r_h = 500, c_h = 100 and r_n = 600, c_n = 100 give q = 128 and
+       r = 550, against the statement that no shared-row pixel takes a
+       fraction of a range.
+     - low
+     - Specification, Section 4.7. A shared-row pixel with a saturated side
+       leaves as one of its two pixels, unchanged.
+     - documentation only
+   * - C5
+     - Held pixel not saturated with range 3000, amplitude 5 and conf 0, new
+       pixel saturated with range 0, amplitude 250 and conf 0. The first rule
+       (both conf 0) returns h, as Table 10 says, but the text said that h
+       passes on the tie, which is the third rule and is not reached.
+     - low
+     - Specification, Section 4.7. Case 7 is passed by the first rule.
+     - documentation only. The case itself is in test=sat_range.
+   * - C6
+     - The confidence unit was listed with the two magnitudes, BG and the
+       saturation flag as inputs, yet the range was said to be replaced at its
+       input. The range comes from the unwrap unit.
+     - low
+     - Specification, Section 4.6. The confidence unit carries the unwrap
+       unit's range through its two stages, and the range is replaced by 0 as
+       it enters wherever the flag is set, so the latency is unchanged.
+     - documentation only
+   * - C7
+     - ZONES = 2, READS = 1, SAT_LEVEL = 0 and every pixel saturated. Counting
+       at finalize gives 2 x 8 x 640 = 10,240 a frame, while counting the
+       saturated pixels that leave gives 15 x 640 = 9,600. The interface said
+       only that SAT_COUNT counts saturated pixels.
+     - medium
+     - Interface, Section 6. SAT_COUNT counts every pixel that finalize finds
+       saturated, once in each zone that finalizes it, held shared-row pixels
+       included, so a shared-row pixel saturated in both zones adds 2.
+     - test=saturation, test=sat_range (saturated held and new pixels and
+       both, SAT_COUNT at its ceiling), each comparing SAT_COUNT with the
+       model's count at finalize
