@@ -18,6 +18,10 @@ ifeq ($(RELEASE),1.1)
 BUILD_DIR := $(SAT_RANGE_BUILD)
 ECO_DIR   := eco/sat_range
 ECO_START := build/swiftlet_dpe/final
+
+# Its floorplan check reads the final layout against the 1.0 floorplan.
+CHECK_START_DEF  := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
+CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
 RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0 or 1.1)
@@ -390,6 +394,24 @@ paths:
 	done
 	@ls -l $(PATHS_FILES)
 
+# Worst setup and hold paths through the cells that a layout change added,
+# in each mode at SS and FF, one corner to a session
+CHANGE_CELLS ?= range_mask* range_keep*
+CHANGE_DIR   := $(BUILD_DIR)/change_paths
+
+.PHONY: change-paths
+change-paths:
+	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
+	@rm -rf $(CHANGE_DIR)
+	@mkdir -p $(CHANGE_DIR)
+	@for mode in func shift; do for corner in ss ff; do \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner \
+	        CELLS="$(CHANGE_CELLS)" REPORT=$(CHANGE_DIR)/$${mode}_$$corner.rpt \
+	        openroad -threads $(THREADS) -exit scripts/change_paths.tcl > $(CHANGE_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 5 $(CHANGE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    grep -E '^(PASS|FAIL) ' $(CHANGE_DIR)/$${mode}_$$corner.log; \
+	done; done
+
 # ------------------------------------------------------------
 # Continuous integration: synthesis through global placement
 # ------------------------------------------------------------
@@ -407,15 +429,19 @@ ci-flow: $(GLOBAL_DB)
 # ------------------------------------------------------------
 
 .PHONY: check-floorplan
+CHECK_START_DEF  ?= $(FLOORPLAN_DEF)
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+
 check-floorplan:
-	$(call need_built,$(FLOORPLAN_DEF) $(PLACED_DEF))
-	START_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) \
+	$(call need_built,$(CHECK_START_DEF) $(CHECK_PLACED_DEF))
+	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # The cases hold the rows, SRAMs, ports and blockages of the planned
 # floorplan and no grid, so the items that need cells, nets or the grid
 # are skipped. Each case must fail on its one fault alone: an SRAM turned,
-# a die one row pair larger, and a clk_core chain of 1,001 flops.
+# a die one row pair larger, a clk_core chain of 1,001 flops, and a signal
+# wire on M8.
 CASE_DEF  := tests/cases/rotated_sram.def
 CASE_SKIP := start_utilization mesh_layers_power scan_swap chain chain_length chains_per_domain chain_coverage
 CASE_DIR   = $(BUILD_DIR)/tests/floorplan
@@ -425,8 +451,9 @@ test-check-floorplan:
 	@mkdir -p $(CASE_DIR)
 	@python3 tests/cases/floorplan_case.py moved_outline $(CASE_DEF) $(CASE_DIR)/moved_outline.def
 	@python3 tests/cases/floorplan_case.py long_chain $(CASE_DEF) $(CASE_DIR)/long_chain.def
+	@python3 tests/cases/floorplan_case.py signal_on_mesh $(CASE_DEF) $(CASE_DIR)/signal_on_mesh.def
 	@status=0; \
-	for case in rotated_sram moved_outline long_chain; do \
+	for case in rotated_sram moved_outline long_chain signal_on_mesh; do \
 	    case $$case in \
 	        rotated_sram)  def=$(CASE_DEF); skip="$(CASE_SKIP)"; \
 	                       expected='orientation  *u_accum_lane1.u_odd2.u_macro' ;; \
@@ -434,6 +461,8 @@ test-check-floorplan:
 	                       expected='outline_frozen ' ;; \
 	        long_chain)    def=$(CASE_DIR)/long_chain.def; skip="start_utilization mesh_layers_power chain chains_per_domain"; \
 	                       expected='chain_length  *0 clk_core 1001 flops, limit 1000' ;; \
+	        signal_on_mesh) def=$(CASE_DIR)/signal_on_mesh.def; skip="$(CASE_SKIP)"; \
+	                       expected='mesh_layers_signals  *1 signal shapes on M8 or M9' ;; \
 	    esac; \
 	    START_DEF=$$def PLACED_DEF=$$def CHECK_SKIP="$$skip" \
 	        openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(CASE_DIR)/$$case.log 2>&1; \
@@ -858,3 +887,60 @@ sat-range-src: $(SAT_RANGE_SRC)/design.json
 ifeq ($(RELEASE),1.1)
 $(RTL_FILES): $(SAT_RANGE_SRC)/design.json ;
 endif
+
+# ------------------------------------------------------------
+# Release 1.1: abstract and pins against 1.0
+# ------------------------------------------------------------
+
+# The chip placed and routed against the 1.0 abstract, so a later layout
+# must give the same LEF, comment lines aside, and the same pins in its
+# DEF. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
+MATCH_LEF ?= build/swiftlet_dpe/views/$(DESIGN).lef
+MATCH_DEF ?= build/swiftlet_dpe/final/$(DESIGN).def
+MATCH_DIR ?= $(BUILD_DIR)/views_match
+
+.PHONY: views-match
+views-match:
+	$(call need_built,$(MATCH_LEF) $(MATCH_DEF) $(VIEW_LEF) $(FINAL_DEF))
+	@rm -rf $(MATCH_DIR)
+	@mkdir -p $(MATCH_DIR)
+	@grep -v '^#' $(MATCH_LEF) > $(MATCH_DIR)/start.lef
+	@grep -v '^#' $(VIEW_LEF) > $(MATCH_DIR)/this.lef
+	@sed -n '/^PINS /,/^END PINS/p' $(MATCH_DEF) > $(MATCH_DIR)/start.pins
+	@sed -n '/^PINS /,/^END PINS/p' $(FINAL_DEF) > $(MATCH_DIR)/this.pins
+	@status=0; \
+	for kind in lef pins; do \
+	    [ -s $(MATCH_DIR)/this.$$kind ] || { echo "FAIL  $$kind  nothing read from this layout"; status=1; continue; }; \
+	    if cmp -s $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind; then \
+	        echo "PASS  $$kind  $$(wc -l < $(MATCH_DIR)/this.$$kind) lines equal to those of $$([ $$kind = lef ] && echo $(MATCH_LEF) || echo $(MATCH_DEF))"; \
+	    else \
+	        diff $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind > $(MATCH_DIR)/$$kind.diff; \
+	        echo "FAIL  $$kind  $$(grep -c '^[<>]' $(MATCH_DIR)/$$kind.diff) lines differ, see $(MATCH_DIR)/$$kind.diff"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# A 1.0 abstract with the pin clk_core moved by one track and a 1.0 DEF
+# with the same pin moved must each fail the comparison.
+.PHONY: test-views-match
+test-views-match:
+	$(call need_built,$(MATCH_LEF) $(MATCH_DEF))
+	@mkdir -p $(BUILD_DIR)/tests/views_match
+	@awk '/^  PIN clk_core$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.144); \
+	        $$4 = sprintf("%.3f", $$4 + 0.144); moved = 1 } { print } END { exit !moved }' \
+	    $(MATCH_LEF) > $(BUILD_DIR)/tests/views_match/moved_pin.lef
+	@sed '/^    - clk_core /,/PLACED/s/PLACED ( \([0-9]*\) /PLACED ( \1 1/' $(MATCH_DEF) \
+	    > $(BUILD_DIR)/tests/views_match/moved_pin.def
+	@! cmp -s $(MATCH_DEF) $(BUILD_DIR)/tests/views_match/moved_pin.def || { echo "the DEF case moved nothing"; exit 1; }
+	@status=0; \
+	for case in lef def; do \
+	    if [ $$case = lef ]; then files="MATCH_LEF=$(BUILD_DIR)/tests/views_match/moved_pin.lef"; \
+	    else files="MATCH_DEF=$(BUILD_DIR)/tests/views_match/moved_pin.def"; fi; \
+	    $(MAKE) --no-print-directory views-match $$files MATCH_DIR=$(BUILD_DIR)/tests/views_match/$$case \
+	        > $(BUILD_DIR)/tests/views_match/$$case.log 2>&1 && { echo "$$case: the comparison passed a moved pin"; status=1; }; \
+	    grep '^FAIL' $(BUILD_DIR)/tests/views_match/$$case.log | sed "s/^/$$case: /"; \
+	done; \
+	grep -q '^FAIL  lef ' $(BUILD_DIR)/tests/views_match/lef.log || status=1; \
+	grep -q '^FAIL  pins ' $(BUILD_DIR)/tests/views_match/def.log || status=1; \
+	exit $$status

@@ -336,18 +336,21 @@ if {$layers_ok} {
     report_item 0 routing_layers "no set_routing_layers in flow/place.tcl"
 }
 
+# Signal wires are read from the NETS section of the DEF, where each
+# routed segment names its layer after ROUTED or NEW.
 set signal_on_mesh 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[[$shape getTechLayer] getName] in {M8 M9}} {
-                incr signal_on_mesh
-            }
-        }
+set def_file [open $::env(PLACED_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets && [regexp {(ROUTED|NEW) M[89] } $line]} {
+        incr signal_on_mesh
     }
 }
+close $def_file
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {

@@ -25,6 +25,32 @@ start  = "build/swiftlet_dpe/final/swiftlet_dpe.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "release 1.1 adds the range mask of eco/sat_range to the final database of release 1.0, whose cells stay in place"
 
+# The estimate is one AND2 in front of each of the 32 range registers and
+# one buffer for each lane's 16 gates, so 34 cells, and 68 nets: the 32
+# range nets that now end on a gate, the 32 gate outputs, the two flag
+# complements that now drive the buffers, and the two buffer outputs. The
+# bounds are twice the estimate, and no cell of 1.0 moves, goes or is
+# resized.
+[[goal]]
+figure = "cells_added"
+max    = 68
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 136
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
 # ------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------

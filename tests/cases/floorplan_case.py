@@ -11,12 +11,31 @@ CHAIN_LENGTH = 1001
 FLOP = "SDFHx1_ASAP7_75t_L"
 
 
-def long_chain(text):
+def planned_sram(text):
     # Turn the SRAM back to its planned orientation
     text, count = re.subn(r"(u_accum_lane1\.u_odd2\.u_macro fakeram_256x64 \+ FIXED \( \d+ \d+ \)) \S+ ;",
                           r"\1 N ;", text)
     if count != 1:
         sys.exit("floorplan_case: the turned SRAM was not found")
+    return text
+
+
+def add_nets(text, nets):
+    if "\nNETS " in text:
+        sys.exit("floorplan_case: the source already has a NETS section")
+    section = f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\n"
+    return text.replace("END DESIGN", section + "END DESIGN", 1)
+
+
+def signal_on_mesh(text):
+    # One signal net routed on M8, which only the power grid may use
+    text = planned_sram(text)
+    return add_nets(text, ["    - scan_in[0] ( PIN scan_in[0] )\n"
+                           "      + ROUTED M8 ( 100000 70200 ) ( 120000 * ) ;"])
+
+
+def long_chain(text):
+    text = planned_sram(text)
 
     # Flops in ten rows across the spine, clear of the SRAM rows
     components = []
@@ -38,10 +57,7 @@ def long_chain(text):
     total = int(match.group(1)) + CHAIN_LENGTH
     text = text.replace(match.group(0), f"COMPONENTS {total} ;\n" + "\n".join(components) + "\n", 1)
 
-    if "\nNETS " in text:
-        sys.exit("floorplan_case: the source already has a NETS section")
-    section = f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\n"
-    return text.replace("END DESIGN", section + "END DESIGN", 1)
+    return add_nets(text, nets)
 
 
 def moved_outline(text):
@@ -55,14 +71,15 @@ def moved_outline(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["long_chain", "moved_outline"])
+    parser.add_argument("case", choices=["long_chain", "moved_outline", "signal_on_mesh"])
     parser.add_argument("source")
     parser.add_argument("output")
     args = parser.parse_args()
 
     with open(args.source) as source:
         text = source.read()
-    text = long_chain(text) if args.case == "long_chain" else moved_outline(text)
+    cases = {"long_chain": long_chain, "moved_outline": moved_outline, "signal_on_mesh": signal_on_mesh}
+    text = cases[args.case](text)
     with open(args.output, "w") as output:
         output.write(text)
 

@@ -1,0 +1,57 @@
+# ============================================================
+# change_paths.tcl    Worst paths through an ECO's new cells
+# ============================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set corner   $::env(CORNER)
+set tag      [string toupper $corner]
+set cells    $::env(CELLS)
+set report   $::env(REPORT)
+
+# ------------------------------------------------------------
+# Layout, one corner and parasitics
+# ------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+read_liberty $lib_dir/fakeram_256x64.lib
+
+read_def  $::env(DEF)
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------
+# Paths through the new cells
+# ------------------------------------------------------------
+
+# Every output pin of the named cells is a through point. A pattern that
+# names no cell fails the run rather than reporting nothing.
+set pins [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
+if {![llength $pins]} {
+    puts "FAIL  change_paths  no output pin of a cell named $cells"
+    exit 1
+}
+
+set handle [open $report w]
+puts $handle "[llength $pins] output pins of $cells, corner $tag, $::env(SDC)"
+close $handle
+foreach kind {max min} {
+    report_checks -path_delay $kind -through $pins -group_path_count 3 -fields {slew cap fanout} \
+        -digits 1 >> $report
+}
+puts "PASS  change_paths  [llength $pins] pins, report $report"
