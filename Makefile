@@ -667,22 +667,29 @@ VIEW_INPUTS := $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
 
 # Committed constraints: worst slack, the reference clock arrivals that
 # place the port budgets and, in functional mode, the SRAM figures and
-# scheduled offsets.
+# scheduled offsets. The FF session also times the SS reference registers,
+# which the hand-off constraints name, so it follows the SS session.
 $(VIEWS_WORK)/committed_%.result: $(VIEW_INPUTS) scripts/view_timing.tcl flow/skew_schedule.tcl
 	@mkdir -p $(@D)
 	$(call view_timing,MODE=$(view_mode) CORNER=$(view_corner) SDC=constraints/$(DESIGN).$(view_mode).sdc \
 	    RESULT=$@.new ARRIVALS=$(@:.result=.arrivals) \
+	    $(if $(filter ff,$(view_corner)),REFERENCE_PINS=$(VIEWS_WORK)/committed_$(view_mode)_ss.arrivals \
+	        REFERENCE_ARRIVALS=$(@:.result=.held)) \
 	    $(if $(filter func,$(view_mode)),SRAMS=$(@:.result=.srams)) \
 	    $(if $(filter func_ss,$*),SCHEDULE=flow/skew_schedule.tcl OFFSETS=$(@:.result=.offsets)),$(@:.result=.log))
 	@mv $@.new $@
 
+$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/committed_$(mode)_ff.result): \
+        $(VIEWS_WORK)/committed_%_ff.result: $(VIEWS_WORK)/committed_%_ss.result
+
 # Stand-alone constraints, budgets as numbers
 $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_WORK)/committed_%_ss.result $(VIEWS_WORK)/committed_%_ff.result flow/hand_off_sdc.tcl
 	tclsh flow/hand_off_sdc.tcl constraints/$(DESIGN).$*.sdc $(VIEWS_WORK)/committed_$*_ss.arrivals \
-	    $(VIEWS_WORK)/committed_$*_ff.arrivals $@ "$(VIEW_BUILD)" "$(VIEW_COMMIT)"
+	    $(VIEWS_WORK)/committed_$*_ff.arrivals $(VIEWS_WORK)/committed_$*_ff.held $@ "$(VIEW_BUILD)" "$(VIEW_COMMIT)"
 
 # The stand-alone constraints must give the committed ones' worst setup
-# slack at ss and worst hold slack at ff, within 1 ps.
+# slack at ss and worst hold slack at ff, overall and for the inputs and
+# outputs of every port group, within 0.01 ps.
 .SECONDEXPANSION:
 $(VIEWS_WORK)/hand_off_%.result: $(VIEWS_WORK)/committed_%.result $(VIEW_INPUTS) \
         $(VIEWS_DIR)/$(DESIGN).$$(word 1,$$(subst _, ,$$*)).sdc scripts/view_timing.tcl

@@ -3,9 +3,11 @@
 # ============================================================
 
 # The arrival files come from scripts/view_timing.tcl on the committed
-# constraints at ss and ff, one line per clock: name, reference register
-# pin, early and late arrival in ps.
-lassign $argv sdc_file ss_file ff_file output build commit
+# constraints, one line per clock: name, register clock pin, early and
+# late arrival in ps. The SS and FF files hold the register nearest the
+# clock's mean arrival at that corner, and the third holds the SS
+# registers timed at FF.
+lassign $argv sdc_file ss_file ff_file held_file output build commit
 
 proc fail {message} {
     puts stderr "hand_off_sdc: $message"
@@ -31,7 +33,34 @@ proc read_arrivals {file_name} {
     return $found
 }
 
-set arrivals [dict create ss [read_arrivals $ss_file] ff [read_arrivals $ff_file]]
+set arrivals [dict create ss [read_arrivals $ss_file] ff [read_arrivals $ff_file] held [read_arrivals $held_file]]
+
+# OpenSTA keeps one reference pin for the minimum and maximum delay of a
+# port and clock edge, and the last set_input_delay or set_output_delay
+# sets it for both. Every delay therefore names the SS register, and each
+# minimum delay carries the step in early arrival at FF from that register
+# to the FF one, so that hold at FF counts from the FF register as with
+# the committed constraints.
+set steps {}
+dict for {clock entry} [dict get $arrivals ss] {
+    lassign $entry pin
+    foreach corner {ff held} {
+        if {![dict exists $arrivals $corner $clock]} {
+            fail "no [dict get {ff {FF register} held {FF arrival of the SS register}} $corner] for $clock"
+        }
+    }
+    lassign [dict get $arrivals held $clock] held_pin held_early
+    if {$held_pin ne $pin} {
+        fail "$held_file times $held_pin for $clock, not $pin"
+    }
+    lassign [dict get $arrivals ff $clock] ff_pin ff_early
+    dict set steps $clock [expr {$ff_early - $held_early}]
+}
+
+# A larger minimum delay is kinder to hold on an input and on an output
+proc tighter {value} {
+    format %.3f [expr {floor($value * 1000.0 + 1e-6) / 1000.0}]
+}
 
 # ------------------------------------------------------------
 # Latency convention
@@ -41,20 +70,24 @@ set convention {
 # Every budget below counts from the clock's arrival at a reference
 # register of the block, with the block's own tree propagated, as the
 # specification states the budgets. The reference register is the one
-# nearest the clock's mean arrival, at SS for the maximum delays and at FF
-# for the minimum delays, where setup and hold bind. A timer then removes
-# the clock-path pessimism that a path shares with the reference register,
-# as it does with the committed constraints. Times are in ps and loads in
-# fF, the units of the kit's cell libraries.
+# nearest the clock's mean arrival at SS, where setup binds. A timer keeps
+# one reference pin for both delays of a port, so each minimum delay also
+# holds the FF step: the early arrival at FF of the register nearest the
+# mean at FF, where hold binds, less that of the reference register. The
+# step is added on inputs and taken off on outputs, rounded to 0.001 ps on
+# the tighter side. Times are in ps and loads in fF, the units of the
+# kit's cell libraries.
 #
-#   clock     corner    early     late  reference register
+#   clock     corner    early     late  register
 }
 set rows {}
-foreach corner {ss ff} {
-    dict for {clock entry} [dict get $arrivals $corner] {
-        lassign $entry pin early late
-        lappend rows [format "#   %-9s %-6s %8.1f %8.1f  %s" $clock [string toupper $corner] $early $late $pin]
+dict for {clock entry} [dict get $arrivals ss] {
+    foreach corner {ss held ff} label {SS FF FF} {
+        lassign [dict get $arrivals $corner $clock] pin early late
+        set role [dict get {ss reference held reference ff {nearest the mean}} $corner]
+        lappend rows [format "#   %-9s %-6s %8.3f %8.3f  %s, %s" $clock $label $early $late $role $pin]
     }
+    lappend rows [format "#   %-9s FF step %+.3f ps" $clock [dict get $steps $clock]]
 }
 set convention "[string trim $convention]\n[join $rows \n]"
 
@@ -111,12 +144,15 @@ foreach line $lines {
             fail "$sdc_file:$number: budget '$budget' is no number"
         }
         set clock [dict get $placed $variable]
-        set corner [expr {$side eq "max" ? "ss" : "ff"}]
-        if {![dict exists $arrivals $corner $clock]} {
-            fail "no $corner reference register for $clock"
+        if {![dict exists $arrivals ss $clock]} {
+            fail "no SS reference register for $clock"
         }
-        set pin [string map {[ \\[ ] \\]} [lindex [dict get $arrivals $corner $clock] 0]]
-        lappend written [format "%s%s%s-clock %-8s -reference_pin \[get_pins {%s}\] -%s %6.1f %s" \
+        set pin [string map {[ \\[ ] \\]} [lindex [dict get $arrivals ss $clock] 0]]
+        if {$side eq "min"} {
+            set step [dict get $steps $clock]
+            set budget [tighter [expr {$command eq "set_input_delay" ? $budget + $step : $budget - $step}]]
+        }
+        lappend written [format "%s%s%s-clock %-8s -reference_pin \[get_pins {%s}\] -%s %8.3f %s" \
             $indent $command $gap $clock $pin $side $budget $objects]
         incr budgets
         continue

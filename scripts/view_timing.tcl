@@ -132,10 +132,27 @@ set figures [dict create \
     output_setup [worst max -to [all_outputs]] \
     output_hold  [worst min -to [all_outputs]]]
 
+# Port groups, each direction apart
+foreach group {pix_ zs_ m_axis_ s_axil_ scan_ rst_} {
+    set found 0
+    foreach direction {input output} {
+        set ports [get_ports -quiet $group* -filter "direction == $direction"]
+        if {![llength $ports]} continue
+        set found 1
+        set through [dict get {input -from output -to} $direction]
+        dict set figures "$group ${direction}_setup" [worst max $through $ports]
+        dict set figures "$group ${direction}_hold"  [worst min $through $ports]
+    }
+    if {!$found} {
+        puts "FAIL  ports: no port matches $group*"
+        exit 1
+    }
+}
+
 set result [open $::env(RESULT) w]
 dict for {name figure} $figures {
-    puts $result [join [concat $name $figure] "\t"]
-    puts [format "%-13s %10s ps  %s to %s" $name {*}$figure]
+    puts $result [join [concat [list $name] $figure] "\t"]
+    puts [format "%-20s %10s ps  %s to %s" $name {*}$figure]
 }
 close $result
 
@@ -146,6 +163,16 @@ close $result
 # The committed constraints place each port budget against the register
 # nearest the clock's mean arrival. Its early and late arrivals turn the
 # budgets into numbers against the clock's edge at its port.
+proc write_arrival {channel name pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        puts "FAIL  arrivals: no clock arrival at [get_full_name $pin]"
+        exit 1
+    }
+    puts $channel [join [list $name [get_full_name $pin] [format %.6f $early] [format %.6f $late]] "\t"]
+}
+
 if {[optional ARRIVALS] ne ""} {
     if {[info commands at_mean_arrival] eq ""} {
         puts "FAIL  arrivals: the constraints place no budget at the mean clock arrival"
@@ -160,14 +187,26 @@ if {[optional ARRIVALS] ne ""} {
             puts "FAIL  arrivals: no reference register for $name"
             exit 1
         }
-        set pin [lindex $words $at+1]
-        set early [get_property $pin arrival_min_rise]
-        set late  [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
-            puts "FAIL  arrivals: no clock arrival at [get_full_name $pin]"
+        write_arrival $arrivals $name [lindex $words $at+1]
+    }
+    close $arrivals
+}
+
+# The hand-off constraints name the registers found at SS for both delays
+# of a port, so the FF session also gives their arrivals here.
+if {[optional REFERENCE_PINS] ne ""} {
+    set channel [open $::env(REFERENCE_PINS)]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set arrivals [open $::env(REFERENCE_ARRIVALS) w]
+    foreach line $lines {
+        lassign [split $line "\t"] name pin_name
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            puts "FAIL  arrivals: no pin $pin_name of $::env(REFERENCE_PINS)"
             exit 1
         }
-        puts $arrivals [join [list $name [get_full_name $pin] [format %.3f $early] [format %.3f $late]] "\t"]
+        write_arrival $arrivals $name $pin
     }
     close $arrivals
 }
@@ -266,10 +305,14 @@ if {[optional OFFSETS] ne ""} {
 # ------------------------------------------------------------
 
 # Setup binds at ss and hold at ff, so each corner's session compares
-# the figure that binds there. The others are printed for the record.
+# every setup or every hold figure, port groups included, and prints the
+# others for the record. The hand-off budgets are written to 0.001 ps,
+# rounded to the tighter side, and the slacks are printed to 0.001 ps, so
+# equal timing reads within 0.002 ps. The limit of 0.01 ps allows for that
+# rounding alone, on either side.
 if {[optional REFERENCE] ne ""} {
     set bound [dict get {ss setup ff hold} $corner]
-    set tolerance [expr {[optional TOLERANCE_PS] ne "" ? $::env(TOLERANCE_PS) : 1.0}]
+    set tolerance [expr {[optional TOLERANCE_PS] ne "" ? $::env(TOLERANCE_PS) : 0.01}]
     set channel [open $::env(REFERENCE)]
     set reference {}
     foreach line [split [string trim [read $channel]] "\n"] {
@@ -279,24 +322,33 @@ if {[optional REFERENCE] ne ""} {
     close $channel
 
     set status 0
+    dict for {name figure} $reference {
+        if {![dict exists $figures $name]} {
+            puts "FAIL  $name $mode $corner: missing from the hand-off timing"
+            set status 1
+        }
+    }
     dict for {name figure} $figures {
         set here [lindex $figure 0]
         if {![dict exists $reference $name]} {
-            puts "FAIL  $name: missing from $::env(REFERENCE)"
-            exit 1
+            puts "FAIL  $name $mode $corner: missing from $::env(REFERENCE)"
+            set status 1
+            continue
         }
         set there [dict get $reference $name]
         if {![string is double -strict $here] || ![string is double -strict $there]} {
             set line [format "%s %s %s: hand-off %s, committed %s" $name $mode $corner $here $there]
             set passed [expr {$here eq $there}]
         } else {
-            set line [format "%s %s %s: hand-off %+.1f ps, committed %+.1f ps, difference %+.2f ps" \
+            set line [format "%s %s %s: hand-off %+.3f ps, committed %+.3f ps, difference %+.3f ps" \
                 $name $mode $corner $here $there [expr {$here - $there}]]
             set passed [expr {abs($here - $there) <= $tolerance}]
         }
-        if {$name eq $bound} {
-            puts [format "%-4s  %s, limit %.1f ps" [expr {$passed ? "PASS" : "FAIL"}] $line $tolerance]
-            set status [expr {!$passed}]
+        if {[string match "*$bound" $name]} {
+            puts [format "%-4s  %s, limit %.3f ps" [expr {$passed ? "PASS" : "FAIL"}] $line $tolerance]
+            if {!$passed} {
+                set status 1
+            }
         } else {
             puts "info  $line"
         }
