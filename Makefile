@@ -739,10 +739,12 @@ $(VIEWS_WORK)/gds.pass: $(VIEWS_DIR)/$(DESIGN).gds scripts/check_view_gds.py
 	@touch $@
 
 # Each read-back must fail on a bad view: stand-alone constraints with one
-# budget 200 ps late, a netlist with a cell outside the kit, parasitics that
-# miss a loaded net, a cut GDS, a die that the layout does not fill and a
-# model that lost a pin. The views of the last make views run serve as
-# the good inputs.
+# budget 200 ps late, with the zone sync output budget 10 ps kinder at SS
+# and with the pixel input hold budget 10 ps kinder at FF, a netlist with a
+# cell outside the kit, parasitics that miss a loaded net, a cut GDS, a die
+# that the layout does not fill and a model that lost a pin. The two kinder
+# budgets move no worst slack of the block, only their own group's. The
+# views of the last make views run serve as the good inputs.
 VIEW_TESTS := $(BUILD_DIR)/tests/views
 
 define expect_failure
@@ -755,7 +757,8 @@ endef
 VIEW_CASE = CORNER=ss timeout $(VIEW_TIMEOUT) openroad -threads 1 -no_init -exit
 
 .PHONY: test-check-views
-test-check-views: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEW_INPUTS) \
+test-check-views: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_WORK)/committed_func_ff.result \
+        $(VIEWS_DIR)/$(DESIGN).func.sdc $(VIEW_INPUTS) \
         $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).gds
 	@rm -rf $(VIEW_TESTS)
 	@mkdir -p $(VIEW_TESTS)
@@ -765,6 +768,20 @@ test-check-views: $(VIEWS_WORK)/committed_func_ss.result $(VIEWS_DIR)/$(DESIGN).
 	$(call expect_failure,late_ready,MODE=func SDC=$(VIEW_TESTS)/late_ready.sdc RESULT=$(VIEW_TESTS)/late_ready.result \
 	    REFERENCE=$(VIEWS_WORK)/committed_func_ss.result NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
 	    SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(VIEW_CASE) scripts/view_timing.tcl,setup func ss)
+	@awk '/^set_output_delay .* -max .*zs_\*/ { for (i = 1; i < NF; i++) if ($$i == "-max") { \
+	        $$(i + 1) = sprintf("%.3f", $$(i + 1) - 10); moved++ } } 1; \
+	    END { exit moved != 1 }' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(VIEW_TESTS)/kind_zone_sync.sdc
+	$(call expect_failure,kind_zone_sync,MODE=func SDC=$(VIEW_TESTS)/kind_zone_sync.sdc \
+	    RESULT=$(VIEW_TESTS)/kind_zone_sync.result REFERENCE=$(VIEWS_WORK)/committed_func_ss.result \
+	    NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	    $(VIEW_CASE) scripts/view_timing.tcl,zs_ output_setup func ss)
+	@awk '/^set_input_delay .* -min .*pix_\*/ { for (i = 1; i < NF; i++) if ($$i == "-min") { \
+	        $$(i + 1) = sprintf("%.3f", $$(i + 1) + 10); moved++ } } 1; \
+	    END { exit moved != 1 }' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(VIEW_TESTS)/kind_pixel_hold.sdc
+	$(call expect_failure,kind_pixel_hold,MODE=func CORNER=ff SDC=$(VIEW_TESTS)/kind_pixel_hold.sdc \
+	    RESULT=$(VIEW_TESTS)/kind_pixel_hold.result REFERENCE=$(VIEWS_WORK)/committed_func_ff.result \
+	    NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	    timeout $(VIEW_TIMEOUT) openroad -threads 1 -no_init -exit scripts/view_timing.tcl,pix_ input_hold func ff)
 	$(call expect_failure,unknown_cell,NETLIST=tests/cases/view_unknown_cell.v \
 	    $(VIEW_CASE) scripts/view_timing.tcl,netlist)
 	$(call expect_failure,missing_net,NETLIST=tests/cases/view_two_buffers.v SPEF=tests/cases/view_missing_net.spef \
