@@ -300,38 +300,59 @@ command. Another timer may need those two forms rewritten.
 
 The budgets of Table 3 count from the clock's arrival at the block's
 registers. Each port delay therefore counts from the clock at a reference
-register, the one nearest the clock's mean arrival, with the block's own
-tree propagated. The register is the one found at SS for the maximum delays
-and at FF for the minimum delays, because setup binds at SS and hold at FF.
-A timer removes the clock-path pessimism that a path shares with the
-reference register, as with the committed constraints. The header of each
-file names its reference registers and their arrivals. Table 7 gives them
-for the views of the release, made by ``make views`` at commit 91f7266 on
-the layout of run S05.
+register, with the block's own tree propagated. It is the register nearest
+the clock's mean arrival at SS, where setup binds, and it is named on both
+the maximum and the minimum delay of a port, because OpenSTA keeps a single
+reference pin for the two. Hold binds at FF, where the committed
+constraints count from the register nearest the mean at FF instead. Every
+minimum delay therefore carries its clock's FF step, the early arrival at
+FF of that register less the early arrival at FF of the reference
+register. The step is added to an input budget and taken off an output
+budget, rounded to 0.001 ps on the tighter side, so hold at FF counts from
+the same arrival as with the committed constraints. The header of each
+file names the registers, their arrivals and the steps. Table 7 gives them
+for the views of run R11, written by ``make views`` at commit cb8477e on the
+layout of run S05 (a clean checkout of commit 9831049).
 
 .. table:: Table 7. Reference registers and clock arrivals in ps
 
-   ===============  ======  =====  =====  ===================================================
-   Clock            Corner  Early  Late   Reference register (clock pin)
-   ===============  ======  =====  =====  ===================================================
-   clk_core         SS      236.8  281.7  u_cordic1_f1.iteration[7].meta_q[10]$_DFF_P_
-   clk_core         FF      148.2  171.3  u_out.fifo_entry[0][47]$_DFFE_PP_
-   clk_cfg          SS      256.6  294.7  u_csr.s_axil_rdata[5]$_SDFFE_PP0P_
-   clk_cfg          FF      156.6  178.6  u_sync_drop.stage2[15]$_DFF_P_
-   clk_pix          SS      89.9   107.7  u_cdc_fifo.entry[7][93]$_DFFE_PP_
-   clk_pix          FF      55.9   66.0   u_cdc_fifo.entry[3][32]$_DFFE_PP_
-   clk_scan, shift  SS      226.2  267.5  u_fusion1.out_data[3]$_DFF_P_
-   clk_scan, shift  FF      139.9  164.2  u_cordic1_f1.iteration[9].meta_q[18]$_DFF_P_
-   ===============  ======  =====  =====  ===================================================
+   ===============  =============================================  =======  =======  =======  =======
+   Clock            Reference register (clock pin)                 SS       SS       FF       FF step
+                                                                   early    late     early
+   ===============  =============================================  =======  =======  =======  =======
+   clk_core         u_cordic1_f1.iteration[7].meta_q[10]$_DFF_P_   236.757  281.651  148.304  -0.057
+   clk_cfg          u_csr.s_axil_rdata[5]$_SDFFE_PP0P_             256.605  294.679  156.199  +0.379
+   clk_pix          u_cdc_fifo.entry[7][93]$_DFFE_PP_              89.925   107.717  56.341   -0.440
+   clk_scan, shift  u_fusion1.out_data[3]$_DFF_P_                  226.150  267.472  139.242  +0.676
+   ===============  =============================================  =======  =======  =======  =======
+
+Table 8 gives the registers nearest the mean arrival at FF, from which the
+steps are taken.
+
+.. table:: Table 8. Registers nearest the mean clock arrival at FF, in ps
+
+   ===============  =============================================  ========
+   Clock            Register (clock pin)                           FF early
+   ===============  =============================================  ========
+   clk_core         u_out.fifo_entry[0][47]$_DFFE_PP_              148.247
+   clk_cfg          u_sync_drop.stage2[15]$_DFF_P_                 156.578
+   clk_pix          u_cdc_fifo.entry[3][32]$_DFFE_PP_              55.902
+   clk_scan, shift  u_cordic1_f1.iteration[9].meta_q[18]$_DFF_P_   139.919
+   ===============  =============================================  ========
 
 ``make views`` times each file on the hand-off netlist and SPEF, one corner
-per session, and fails unless it gives the worst setup slack at SS and the
-worst hold slack at FF of the committed constraints within 1 ps. Table 8
-lists the figures of the same run. They rest on the hand-off SPEF, whereas
+per session, and compares it with the committed constraints on the same
+netlist and SPEF. It fails unless the worst setup slack at SS and the worst
+hold slack at FF agree within 0.01 ps, for the block as a whole and for the
+inputs and the outputs of every port group (pix\_, zs\_, m_axis\_,
+s_axil\_, scan\_ and rst\_) in both modes. The limit covers the rounding of
+the steps and of the printed slacks alone. Table 9 lists the worst figures
+of run R11. Every group agreed within 0.001 ps, and none was kinder than
+the committed constraints. The figures rest on the hand-off SPEF, whereas
 the sign-off command extracts its own, so they differ from the figures of
 run S05 by a few picoseconds.
 
-.. table:: Table 8. Worst slack in ps, committed and hand-off constraints
+.. table:: Table 9. Worst slack in ps, committed and hand-off constraints
 
    =====  =====  ======  =========  ========
    Mode   Check  Corner  Committed  Hand-off
@@ -342,12 +363,13 @@ run S05 by a few picoseconds.
    shift  hold   FF      +5.1       +5.1
    =====  =====  ======  =========  ========
 
-At FF every port figure of both modes agrees as well. At SS the worst input
-setup in func reads 7.2 ps more slack with the hand-off files and the worst
-output setup 7.2 ps less, and in shift the worst input and output hold
-differ by 5.9 ps. The cause of those differences was not traced. A chip that
-times the block's inputs at SS with these files should therefore keep
-7.2 ps of margin on them.
+Hold at SS, setup at FF and every check at TT are not compared, because
+they do not bind. At those corners the committed constraints count from
+the register nearest the mean at that corner, and the hand-off files from
+the SS register with the FF step. In run R11 the port figures therefore
+differed by up to 0.68 ps for hold at SS and up to 3.2 ps for setup at FF
+(clk_core ports in func), in either direction. Setup at FF has more than
+240 ps of slack on every port group.
 
 The timing models ``swiftlet_dpe_ss.lib``, ``swiftlet_dpe_tt.lib`` and
 ``swiftlet_dpe_ff.lib`` are written one corner per session, from the
