@@ -700,7 +700,8 @@ VIEW_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --po
 # Each view is written afresh from the final stage and committed files,
 # and each is read back: the netlist and SPEF by every timing session, the
 # stand-alone constraints against the committed ones, the abstract and
-# models against each other, the GDS against the die.
+# models against each other, the GDS against the die. With RELEASE=1.1 the
+# abstract and pins must also equal those of 1.0 (views-match).
 .PHONY: views
 views:
 	$(call need_built,$(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS))
@@ -716,6 +717,7 @@ views:
 	    [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
 	@ls -l $(VIEW_FILES)
+	$(if $(ECO_START),@$(MAKE) --no-print-directory views-match)
 
 .PHONY: view-files
 view-files: $(VIEW_FILES) $(VIEW_CHECKS)

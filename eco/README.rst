@@ -87,27 +87,48 @@ After a timing change the new netlist is proved equal to the RTL by
 ``build/swiftlet_dpe/eco/swiftlet_dpe.v`` in ``build/swiftlet_dpe/equiv_eco``.
 Sign-off proves the final netlist again on its own.
 
-A functional change has three parts in this folder: the RTL change as a
-patch (``NN_subject.patch``, for ``patch -p1``), the change file that edits
-the netlist, and any testbench change as a second patch. The RTL in
-``rtl/`` stays as frozen. The patch is applied to a copy of the repository,
-whose synthesis gives the new netlist. The place-and-route tool has a step
-of its own that carries a new netlist onto a routed database and keeps the
-cells that still serve. It would stand as a hook in ``tools/`` that the
-change file calls, and the stage then legalizes and routes what moved.
-Without it, the fan-in cones of the changed registers are rebuilt by hand
-with the connection commands above, since register names match between the
-two netlists and gate and net names do not. Neither way has been tried on
-this design. The equivalence check then runs against the patched copy of
-the RTL, with the stages of that copy's synthesis as hints::
+4 Functional changes
+====================
 
-   cp -r rtl design.json COPY/ && patch -d COPY -p1 < eco/NN_subject.patch
-   make equiv-eco RTL_FILES="COPY/rtl/..." EQUIV_STAGES=COPY/build/swiftlet_dpe/synth/stages
+A functional change keeps the RTL, model and testbench of the release it
+changes. Its folder holds three patches for ``patch -p1``, which make
+applies to a copy of the sources in the change's build folder, and the
+change files that edit the routed database of that release. The copy is
+synthesized on its own, and that netlist serves the equivalence checks
+only. The layout keeps every cell of the earlier release in place, so the
+change is a base-layer ECO with placement frozen. The block has no spare
+cells, so no metal-only change is possible.
 
-The ECO then needs a sign-off configuration of its own with the same limits
-and a ``[frozen]`` table whose exceptions list the changed cells.
+The change files rebuild the changed registers' fan-in by hand with the
+connection commands of Section 2, because register names match between
+the two netlists and gate and net names do not. Each new cell is placed on
+its load register and legalized with every other cell locked.
 
-4 Changes
+Release 1.1 is such a change, in ``eco/sat_range``. ``RELEASE=1.1`` on the
+make command line selects its build folder
+(``build/swiftlet_dpe_sat_range``), its change files and its sources. The
+following table lists its files.
+
+==================================  ==============================================
+File                                Contents
+==================================  ==============================================
+``rtl.patch``                       range forced to 0 where the finalize
+                                    saturation flag is set, in both lanes
+``model.patch``                     the same rule in the reference model
+``tb.patch``                        the bench run ``sat_range``
+``mutants/*.patch``                 two mutants of the change, which the patched
+                                    bench must catch
+``01_range_mask.tcl``               an AND2 in front of each of the 32 range
+                                    registers and one buffer per lane
+==================================  ==============================================
+
+The stage reads the final database of 1.0 in place of a routed one, takes
+its fillers out, applies the change and writes a database from which the
+final stage fills the rows again. ``make equiv-eco RELEASE=1.1`` proves
+the changed netlist equal to the patched RTL, with the stages of the
+copy's synthesis as hints.
+
+5 Changes
 =========
 
 The following table lists the committed changes, each with the run that
@@ -120,9 +141,11 @@ File                              Change                                Run
                                   hold11589 removed from the
                                   m_axis_tready trunk (first written
                                   for hold11355 of R08's layout, R09)
+``sat_range/01_range_mask.tcl``   release 1.1, range 0 for saturated    R12
+                                  pixels (Section 4)
 ================================  ====================================  =====
 
-5 Checks of the stage
+6 Checks of the stage
 =====================
 
 ``make test-check-eco`` runs the stage on two bad change lists in
