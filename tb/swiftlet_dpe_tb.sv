@@ -2563,6 +2563,14 @@ module swiftlet_dpe_tb;
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
+    // The checker binds to dpe_fusion, which a flat netlist does not have
+    if (dpe_fusion_order_pkg::units_bound == 0)
+      $display("fusion order: no dpe_fusion in this build, not checked");
+    else
+      $display("fusion order: %0d units, %0d pairs checked, %0d of them blended",
+               dpe_fusion_order_pkg::units_bound, dpe_fusion_order_pkg::pairs_checked,
+               dpe_fusion_order_pkg::blend_pairs);
+
     if (bench_errors == 0 && scoreboard.errors == 0)
       $display("BENCH PASS");
     else
