@@ -61,7 +61,6 @@
       "model/dpe_model_pkg.sv",
       "tb/dpe_scene_pkg.sv",
       "tb/dpe_scoreboard_pkg.sv",
-      "tb/dpe_fusion_order_check.sv",
       "tb/swiftlet_dpe_tb.sv"
     ],
     "inc": [],

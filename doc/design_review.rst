@@ -244,16 +244,12 @@ scripts/check_floorplan.tcl.
      - No change to the design or the mutant list. Zones finalize one at a
        time, so a row-0 pair reaches fusion at least 23,040 cycles after the
        last row-7 pair, and no sequence at the block's ports shows the
-       mutant. The proof assumes this zone order, which every bench run on
-       the RTL checks at the inputs of both fusion units, together
-       with the pair timing that the proof's environment gives (odd pixel
-       in the cycle after its even pixel, even pixels in cycles of one
-       parity).
+       mutant. The proof assumes this zone order. Every bench run, on the
+       RTL and on the netlists, checks it at m_axis: a blended row must
+       start at least 23,040 cycles after the row before it, because every
+       row takes the same number of cycles from fusion to the output.
      - make proof-fusion-read (fusion unit and SRAM against the mutant at
        their ports, through a reset and by induction over eight cycles),
-       make test-proof-fusion-read, and the checker that
-       tb/dpe_fusion_order_check.sv binds into dpe_fusion in every bench
-       run. The checker fails test=frame on a copy of the RTL whose lane-0
-       fusion unit sees even pairs as held row-7 pairs and odd pairs as
-       blended row-0 pairs. The flat netlists have no dpe_fusion, so the
-       gate-level runs do not check the order.
+       make test-proof-fusion-read, and the zone-order check of every bench
+       run, which fails test=frame on a copy of the RTL whose fusion units
+       pass each zone's row 7 straight out

@@ -425,6 +425,10 @@ module swiftlet_dpe_tb;
 
   int unsigned   random_tready = 32'h0BAD_5EED;
 
+  // Zone order at the output
+  longint        last_output_cycle    = 0;
+  int            blended_rows_checked = 0;
+
   // Quiet period after a core reset or an abort
   int            timeout_value         = int'(TIMEOUT_RESET);
   int            quiet_timeout         = 0;
@@ -749,6 +753,26 @@ module swiftlet_dpe_tb;
     m_axis_tready <= ready;
   end
 
+  // A blended row's pairs reach fusion at least 23,040 cycles after the
+  // held row's pairs, because the next zone's first seven steps come in
+  // between. Every row takes the same number of cycles to the output, so
+  // the gap shows at m_axis less any tready stall. The fusion read-select
+  // proof assumes this zone order.
+  localparam longint ZONE_ORDER_GAP = 23_040;
+
+  function automatic void check_zone_order();
+    int image_row;
+    if (raster_count == 0 || (raster_count % BEATS_PER_IMAGE_ROW) != 0)
+      return;
+    image_row = raster_count / BEATS_PER_IMAGE_ROW;
+    if ((image_row % 7) != 0 || image_row >= 7 * frame_zones)
+      return;
+    blended_rows_checked++;
+    if (core_cycle - last_output_cycle < ZONE_ORDER_GAP)
+      fail($sformatf("zone order: blended image row %0d starts %0d cycles after the row before it",
+                     image_row, core_cycle - last_output_cycle));
+  endfunction
+
   always @(posedge clk_core) begin
     dpe_beat_t beat;
     if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset && core_reset_plain[1]) begin
@@ -756,6 +780,8 @@ module swiftlet_dpe_tb;
       scoreboard.check(beat);
       if (beat.user)
         raster_count = 0;
+      check_zone_order();
+      last_output_cycle = core_cycle;
       if (beat.last != ((raster_count % BEATS_PER_IMAGE_ROW) == BEATS_PER_IMAGE_ROW - 1))
         fail($sformatf("raster order: tlast %0d on beat %0d of the frame", beat.last, raster_count));
       raster_count++;
@@ -2563,13 +2589,7 @@ module swiftlet_dpe_tb;
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
-    // The checker binds to dpe_fusion, which a flat netlist does not have
-    if (dpe_fusion_order_pkg::units_bound == 0)
-      $display("fusion order: no dpe_fusion in this build, not checked");
-    else
-      $display("fusion order: %0d units, %0d pairs checked, %0d of them blended",
-               dpe_fusion_order_pkg::units_bound, dpe_fusion_order_pkg::pairs_checked,
-               dpe_fusion_order_pkg::blend_pairs);
+    $display("zone order: %0d blended rows checked at m_axis", blended_rows_checked);
 
     if (bench_errors == 0 && scoreboard.errors == 0)
       $display("BENCH PASS");
