@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -79,7 +79,8 @@
+@@ -78,7 +78,8 @@
        "+test=settings",
        "+test=fusion",
        "+test=resets",
@@ -52,7 +52,7 @@
      // Beat of four pixels; slot 0 and 1 are the guard rows, 2 to 9 the lit rows
 --- a/tb/swiftlet_dpe_tb.sv
 +++ b/tb/swiftlet_dpe_tb.sv
-@@ -438,6 +438,46 @@
+@@ -442,6 +442,46 @@
    bit            old_zone_stop         = 0;
    int            old_zone_beats        = 0;
  
@@ -99,7 +99,7 @@
    // ============================================================
    // Checks on the ports
    // ============================================================
-@@ -599,10 +639,15 @@
+@@ -603,10 +643,15 @@
    endfunction
  
    function automatic bit push_beat(logic [15:0] tag, logic [95:0] data);
@@ -116,7 +116,7 @@
      scoreboard.collect(model, 0);
      if (alternate != null)
        scoreboard.collect(alternate, 1);
-@@ -614,6 +659,155 @@
+@@ -618,6 +663,155 @@
    endfunction
  
    // ============================================================
@@ -272,7 +272,7 @@
    // Sensor
    // ============================================================
  
-@@ -754,6 +948,8 @@
+@@ -778,6 +972,8 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset && core_reset_plain[1]) begin
        beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
        scoreboard.check(beat);
@@ -280,8 +280,8 @@
 +        check_saturated(beat);
        if (beat.user)
          raster_count = 0;
-       if (beat.last != ((raster_count % BEATS_PER_IMAGE_ROW) == BEATS_PER_IMAGE_ROW - 1))
-@@ -1694,6 +1890,118 @@
+       check_zone_order();
+@@ -1720,6 +1916,118 @@
    endfunction
  
    // ============================================================
@@ -400,7 +400,7 @@
    // Resets: each alone, in each cycle of a crossing, all together
    // ============================================================
  
-@@ -2560,6 +2868,7 @@
+@@ -2586,6 +2894,7 @@
        "fusion":     run_fusion();
        "resets":     run_resets();
        "axil":       run_axil();
