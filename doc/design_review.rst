@@ -249,10 +249,15 @@ check in CI is scripts/check_floorplan.tcl.
      - No change to the design or the mutant list. Zones finalize one at a
        time, so a row-0 pair reaches fusion at least 23,040 cycles after the
        last row-7 pair, and no sequence at the block's ports shows the
-       mutant.
+       mutant. The proof assumes this zone order. Every bench run, on the
+       RTL and on the netlists, checks it at m_axis: a blended row must
+       start at least 23,040 cycles after the row before it, because every
+       row takes the same number of cycles from fusion to the output.
      - make proof-fusion-read (fusion unit and SRAM against the mutant at
        their ports, through a reset and by induction over eight cycles),
-       make test-proof-fusion-read
+       make test-proof-fusion-read, and the zone-order check of every bench
+       run, which fails test=frame on a copy of the RTL whose fusion units
+       pass each zone's row 7 straight out
    * - C1
      - ZONES = 3. Beat 100 of lit row 0 in zone 2's final read, popped in
        cycle t, has a wrong zone field, while row 0 is blended with the held
