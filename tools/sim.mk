@@ -146,7 +146,8 @@ test-check-reset:
 # make sim TEST=frame runs one run of the self-checking testbench, and
 # make sim-all every run that design.json lists (in parallel under -j).
 # The kit's cells in the RTL take the project's own models.
-design_value = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+DESIGN_JSON  ?= design.json
+design_value  = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 BENCH_TOP    := $(call design_value,d["bench"]["top"])
 BENCH_FILES  := $(call design_value," ".join(d["bench"]["files"]))
@@ -156,7 +157,7 @@ BENCH_DIR    := $(BUILD_DIR)/bench
 BENCH_LIST   := $(BENCH_DIR)/files.f
 TEST         ?= frame
 
-$(BENCH_LIST): design.json
+$(BENCH_LIST): $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	@printf '%s\n' model/AND2x2_ASAP7_75t_L.sv model/ICGx2_ASAP7_75t_L.sv $(RTL_FILES) $(BENCH_FILES) > $@
 
@@ -186,3 +187,57 @@ sim-all: $(BENCH_TARGETS)
 
 $(BENCH_TARGETS): sim-run-%: $(BENCH_LIST)
 	@$(call bench_run,$*)
+
+# ------------------------------------------------------------
+# Zone order at the fusion inputs
+# ------------------------------------------------------------
+
+# The sign-off bench may not bind into the design, so the order that the
+# fusion read-select proof assumes is checked here, in every run of the
+# bench on the RTL, by a checker bound into both fusion units. Each run
+# must pass with both units bound and no order error (the register run
+# sends no pixels, so its units check none).
+ZONE_ORDER_DIR ?= $(BUILD_DIR)/zone_order
+ZONE_ORDER_RTL ?= $(RTL_FILES)
+
+.PHONY: check-zone-order
+check-zone-order:
+	@rm -rf $(ZONE_ORDER_DIR)
+	@mkdir -p $(ZONE_ORDER_DIR)
+	@printf '%s\n' model/AND2x2_ASAP7_75t_L.sv model/ICGx2_ASAP7_75t_L.sv $(ZONE_ORDER_RTL) $(BENCH_FILES) \
+	    tests/zone_order/dpe_fusion_order_check.sv > $(ZONE_ORDER_DIR)/files.f
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(SIM_TOOL) sim --top $(BENCH_TOP) $(SIM_FLAGS) -f $(ZONE_ORDER_DIR)/files.f +test=$$run \
+	        +period_ns=$(BENCH_PERIOD) > $(ZONE_ORDER_DIR)/$$run.log 2>&1; \
+	    exit_code=$$?; \
+	    units=$$(grep -c 'u_order_check: [0-9]* pairs checked' $(ZONE_ORDER_DIR)/$$run.log); \
+	    pairs=$$(sed -n 's/.*u_order_check: \([0-9]*\) pairs checked.*/\1/p' $(ZONE_ORDER_DIR)/$$run.log | paste -sd+ | bc); \
+	    verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(ZONE_ORDER_DIR)/$$run.log || echo 'no verdict'); \
+	    errors=$$(grep -c -E 'row-0 pair|odd pixel|even pixel' $(ZONE_ORDER_DIR)/$$run.log); \
+	    printf '%-12s %-12s exit %d, %d units, %s pairs checked, %d order errors\n' $$run "$$verdict" $$exit_code \
+	        $$units "$${pairs:-0}" $$errors; \
+	    [ $$exit_code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$units -eq 2 ] && [ $$errors -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# The bad input is a copy of the RTL whose lane-0 fusion unit sees even
+# pairs as held row-7 pairs and odd pairs as blended row-0 pairs. The check
+# must fail with an order error in the frame run.
+ZONE_ORDER_TEST_DIR := $(BUILD_DIR)/tests/zone_order
+
+.PHONY: test-check-zone-order
+test-check-zone-order:
+	@mkdir -p $(ZONE_ORDER_TEST_DIR)
+	@sed -e 's/^    \.in_row        (conf0_row),/    .in_row        (conf0_pair[0] ? 3'"'"'d0 : 3'"'"'d7),/' \
+	    -e '/u_fusion0 (/,/);/s/^    \.in_zone_\(first\|last\) *(conf0_zone_\(first\|last\)),/    .in_zone_\1 (1'"'"'b0),/' \
+	    $(filter %rtl/swiftlet_dpe.sv,$(RTL_FILES)) > $(ZONE_ORDER_TEST_DIR)/swiftlet_dpe.sv
+	@[ $$(diff $(filter %rtl/swiftlet_dpe.sv,$(RTL_FILES)) $(ZONE_ORDER_TEST_DIR)/swiftlet_dpe.sv | grep -c '^>') -eq 3 ] \
+	    || { echo "test-check-zone-order: the bad input does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory check-zone-order BENCH_RUNS=frame ZONE_ORDER_DIR=$(ZONE_ORDER_TEST_DIR)/run \
+	    ZONE_ORDER_RTL="$(patsubst %rtl/swiftlet_dpe.sv,$(ZONE_ORDER_TEST_DIR)/swiftlet_dpe.sv,$(RTL_FILES))" \
+	    > $(ZONE_ORDER_TEST_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(ZONE_ORDER_TEST_DIR)/run.log; \
+	if [ $$status -eq 0 ]; then echo "check-zone-order passed the bad RTL"; exit 1; fi; \
+	grep -m 1 'row-0 pair .* follows a held row-7 pair' $(ZONE_ORDER_TEST_DIR)/run/frame.log
