@@ -23,6 +23,7 @@ ECO_START := build/swiftlet_dpe/final
 CHECK_START_DEF  := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
 CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
 RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
+DESIGN_JSON := $(SAT_RANGE_SRC)/design.json
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0 or 1.1)
 endif

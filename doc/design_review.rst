@@ -249,15 +249,24 @@ check in CI is scripts/check_floorplan.tcl.
      - No change to the design or the mutant list. Zones finalize one at a
        time, so a row-0 pair reaches fusion at least 23,040 cycles after the
        last row-7 pair, and no sequence at the block's ports shows the
-       mutant. The proof assumes this zone order. Every bench run, on the
-       RTL and on the netlists, checks it at m_axis: a blended row must
-       start at least 23,040 cycles after the row before it, because every
-       row takes the same number of cycles from fusion to the output.
+       mutant. The proof assumes this zone order, which is now checked in
+       every bench run. A checker bound into both fusion units fails a run
+       when a row-0 pair enters in the issue slot after a held row-7 pair,
+       or when pairs break the timing that the proof's environment gives.
+       The sign-off bench may not bind into the design, so make
+       check-zone-order runs every bench run of 1.0 and 1.1 on the RTL with
+       the checker, in CI. The sign-off bench itself, on the RTL and on the
+       netlists, checks the order at m_axis: a blended row must start at
+       least 23,040 cycles after the row before it, because every row takes
+       the same number of cycles from fusion to the output.
      - make proof-fusion-read (fusion unit and SRAM against the mutant at
        their ports, through a reset and by induction over eight cycles),
-       make test-proof-fusion-read, and the zone-order check of every bench
-       run, which fails test=frame on a copy of the RTL whose fusion units
-       pass each zone's row 7 straight out
+       make test-proof-fusion-read, make check-zone-order (fails test=frame
+       on a copy of the RTL whose lane-0 fusion unit takes even pairs as
+       held row-7 pairs and odd pairs as row-0 pairs, make
+       test-check-zone-order), and the bench's own check at m_axis, which
+       fails test=frame on a copy of the RTL whose fusion units pass each
+       zone's row 7 straight out
    * - C1
      - ZONES = 3. Beat 100 of lit row 0 in zone 2's final read, popped in
        cycle t, has a wrong zone field, while row 0 is blended with the held

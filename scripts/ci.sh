@@ -29,6 +29,18 @@ step() {
 step lock      signoff lock
 step function  signoff run $config --only lock,design,bench,coverage,mutants --out $build/ci_function
 
+# Release 1.1: the patched bench, coverage and mutants on the patched RTL,
+# and the mutants of the change itself
+step sources_11  make sat-range-src
+step function_11 signoff run signoff/swiftlet_dpe_sat_range.toml --only lock,design,bench,coverage,mutants,faults \
+    --out build/swiftlet_dpe_sat_range/ci_function
+
+# Zone order at the fusion units' inputs in every bench run of both
+# releases, and the check's bad input
+step zone_order_10 make check-zone-order
+step zone_order_11 make check-zone-order RELEASE=1.1
+step zone_order_bad_input make test-check-zone-order
+
 # Synthesis through global placement, then the equivalence of its netlist
 step flow      make ci-flow
 step equiv     make equiv EQUIV_NETLIST=$build/global/swiftlet_dpe.v
