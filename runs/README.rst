@@ -32,6 +32,11 @@ area in um2. A dash marks a figure that the stage does not give.
    S04   6df6267  sign-off        +93.6     0        +3.9   0         0      -       r06_scan_enable_timing.rst
    S05   4e4827d  sign-off        +93.6     0        +3.9   0         0      26,446  r10_release.rst
    S06   4e4827d  release bars    +93.6     0        +3.9   0         0      -       r10_release.rst
+   R11   cb8477e  hand-off views  +89.8     0        +5.1   -         -      -       r11_hand_off_ports.rst
+   R12   d98dabc  1.1 ECO to GDS  +89.7     0        +5.0   0         0      26,449  r12_saturated_range_eco.rst
+   S07   98b99ac  1.1 sign-off    +93.6     0        +3.9   0         0      -       r12_saturated_range_eco.rst
+   R13   7ed1d00  1.0 rebuild     +89.7     0        +5.1   0         0      26,446  r13_content_stamps.rst
+   S08   203c714  1.1 sign-off    +93.6     0        +3.9   0         0      -       r12_saturated_range_eco.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
@@ -49,6 +54,15 @@ its record check, because the timed endpoints rose with the SE pins. S05 is
 ``make signoff`` of release 1.0 from a clean checkout, and S06 the sign-off
 command with --release on the same build; runs/paths holds S05's worst
 paths.
+
+R11 is the hand-off views of S05's build, written again once the port
+budgets named one reference register per clock; its slacks are those of
+the hand-off timing sessions. R12 is the release 1.1 change on the final
+database of 1.0 (``make final RELEASE=1.1``), and S07 and S08 the sign-off
+command on it, S07 before the model and bench patches of 1.1 were
+committed, so that its bench, coverage, mutants, gate simulation and faults
+checks failed. R13 rebuilt the 1.0 layout from the clock tree after a
+constraint changed and was restored, and reproduced it byte for byte.
 
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and

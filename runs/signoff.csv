@@ -13,3 +13,17 @@ swiftlet_dpe,setup_slack_ns,0.093585
 swiftlet_dpe,synth_cells,50172
 swiftlet_dpe,timed_endpoints,70824
 swiftlet_dpe,wire_length_um,424188
+swiftlet_dpe_sat_range,bench_burst_msps,2000
+swiftlet_dpe_sat_range,cell_area_um2,9503.43
+swiftlet_dpe_sat_range,core_area_um2,45072
+swiftlet_dpe_sat_range,die_area_um2,47703.4
+swiftlet_dpe_sat_range,excepted_endpoints,326
+swiftlet_dpe_sat_range,exceptions,17
+swiftlet_dpe_sat_range,hold_slack_ns,0.003949
+swiftlet_dpe_sat_range,max_delays_ns,0.888889
+swiftlet_dpe_sat_range,period_ns,0.888889
+swiftlet_dpe_sat_range,power_mw,138.43
+swiftlet_dpe_sat_range,setup_slack_ns,0.093585
+swiftlet_dpe_sat_range,synth_cells,50340
+swiftlet_dpe_sat_range,timed_endpoints,70824
+swiftlet_dpe_sat_range,wire_length_um,426167
