@@ -293,7 +293,7 @@ constraints of each mode and source no file. They keep the committed clocks,
 clock uncertainties, case analysis, drivers, loads, derates and exceptions.
 Only the port budgets change form. Each is written as its number against its
 clock with a named reference register (-reference_pin), where the committed
-constraints call a helper of the sign-off command to find that register.
+constraints call a procedure of the sign-off command to find that register.
 The files are written for OpenSTA, whose port direction values (input,
 output) they filter on, and the shift file uses its delete_from_list
 command. Another timer may need those two forms rewritten.
@@ -378,3 +378,23 @@ set_clock_uncertainty. They carry the block's insertion delay and its
 derates (5% on cells and nets, 10% on the SRAMs) and none of the block's
 clock uncertainty, which the chip's own clock uncertainty covers. The models
 serve functional mode only, as Section 8 explains.
+
+10 Release 1.1
+==============
+
+Release 1.1 changes what the chip receives on m_axis and nothing else. A
+pixel that is saturated for finalize leaves with range 0 and conf 0, and a
+shared-row pixel follows the blend rules of the specification, Section 4.7,
+with such pixels (interface, Section 4). The point-cloud stage can therefore
+take range 0 as no return without reading the confidence, although range 0
+with a confidence above 0 is a measured pixel.
+
+The layout of 1.1 keeps every cell, pin, clock buffer and the outline of
+1.0, and adds 34 cells in the rows' whitespace. ``make views RELEASE=1.1``
+writes its views and fails unless its LEF, comment lines aside, and the
+pins of its DEF equal those of 1.0, so a chip placed and routed against the
+1.0 abstract takes the 1.1 block unchanged. The netlist, SPEF, GDS and
+timing models must be replaced. Run S10 gave the timing, clock tree,
+power and IR figures of release 1.0 to within 1.1 ps and 0.1 mW, and the
+hand-off constraints of 1.1 match its committed ones in every port group
+(run record r14).

@@ -37,6 +37,9 @@ area in um2. A dash marks a figure that the stage does not give.
    S07   98b99ac  1.1 sign-off    +93.6     0        +3.9   0         0      -       r12_saturated_range_eco.rst
    R13   7ed1d00  1.0 rebuild     +89.7     0        +5.1   0         0      26,446  r13_content_stamps.rst
    S08   203c714  1.1 sign-off    +93.6     0        +3.9   0         0      -       r12_saturated_range_eco.rst
+   S09   5fbf471  sign-off        +93.6     0        +3.9   0         0      26,446  r14_release_1_1.rst
+   S10   5fbf471  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r14_release_1_1.rst
+   S11   5fbf471  1.1 release     +93.6     0        +3.9   0         0      -       r14_release_1_1.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
@@ -64,7 +67,14 @@ committed, so that its bench, coverage, mutants, gate simulation and faults
 checks failed. R13 rebuilt the 1.0 layout from the clock tree after a
 constraint changed and was restored, and reproduced it byte for byte.
 
+S09 and S10 are ``make signoff`` from a clean checkout of commit 5fbf471,
+which signed off release 1.0 and then release 1.1 on its layout, and S11
+the sign-off command with --release on the 1.1 configuration and the same
+build; runs/paths_1_1 holds S10's worst paths and those through the new
+cells.
+
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and
 exceptions groups; the other figures were last written by S02 and stayed
-within their tolerance. Later runs are compared with it.
+within their tolerance. Its rows for swiftlet_dpe_sat_range were written by
+S08. Later runs are compared with it.

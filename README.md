@@ -18,41 +18,55 @@ PICTURE_RESOLUTION=0.5, without the supply mesh.
 The placed floorplan, with the macros, pin sides and clock entries, is
 `doc/floorplan.png`, drawn by `make picture-floorplan`.
 
-**Release 1.0 is signed off.** Run S05 (`make signoff` on commit
-4e4827d, from a clean checkout) printed SIGNOFF PASS, and every one of the
-project's own checks passed. Run S06 (`signoff run --release` on the
-same build) passed the release bars. `make views` built and checked every
-hand-off view on that build at commit 91f7266, whose changes after 4e4827d
-touch only the views and the documents. The release note is
+**Release 1.1 is signed off.** Runs S09 and S10 (`make signoff` on
+commit 5fbf471, from a clean checkout) printed SIGNOFF PASS for the 1.0 and
+the 1.1 configurations, and every one of the project's own checks passed on
+both layouts. Run S11 (`signoff run --release` on the 1.1 configuration and
+the same build) printed SIGNOFF PASS with the release bars. `make ci` passed on a second clean checkout of the
+same commit (18 steps, 13 min 48 s), and `make views` and
+`make views RELEASE=1.1` built and checked every hand-off view on S10's
+build, with the LEF and pins of 1.1 equal to those of 1.0 (run record
+r14). Release 1.0 stays signed off by S05 and S06 on commit 4e4827d, and
+S09 rebuilt its layout with the same final DEF (sha256 17373495c99d).
+
+Release 1.1 differs from 1.0 in one point: a pixel that is saturated for
+finalize leaves with range 0 as well as conf 0 (specification, Sections
+4.6 and 4.7). It is a base-layer ECO on the 1.0 final layout: 34 new cells
+beside their registers, 68 nets routed again, and every 1.0 cell, pin and
+clock buffer in place (`eco/sat_range`, run record R12). The 1.0 RTL stays
+frozen in `rtl/`; the change, its model and its bench are patches that make
+applies to a copy. The release notes are `doc/release_notes_1_1.rst` and
 `doc/release_notes.rst`.
 
 ## Targets
 
 Each figure names the commit and the run that produced it. The runs are
-described in `runs/`.
+described in `runs/`. Release 1.1 is built with `RELEASE=1.1`.
 
-| Target | Limit | Measured | Commit, run | State |
+| Target | Limit | 1.0: measured (4e4827d, S05) | 1.1: measured (5fbf471, S10) | State |
 |---|---|---|---|---|
-| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +93.6 ps (TT +211.1, FF +252.6) | 4e4827d, S05 | closed |
-| Setup, shift mode (200 MHz) | slack >= 0 | +494.9 ps at SS (scan_en to scan_out[14]) | 4e4827d, S05 | closed |
-| Hold, both modes, SS to FF | slack >= 0 | +3.9 ps at FF | 4e4827d, S05 | closed |
-| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 4e4827d, S05 | closed |
-| CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 | 865d8c0, R05 | closed |
-| SLVT share | at most 25% of cells | 9.53% of the routed netlist | 4e4827d, S05 | closed |
-| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | 4e4827d, S05 | closed |
-| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | 4e4827d, S05 | closed |
-| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 4e4827d, S05 | closed |
-| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 4e4827d, S05 | closed |
-| Skew per domain | at most 80 ps | 48.2 ps clk_core at SS, 27.1 at FF | 4e4827d, S05 | closed |
-| clk_cfg against clk_core | within 30 ps | +14.6 ps at SS, +6.8 at FF | 4e4827d, S05 | closed |
-| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS | 91f7266, make views on S05 | closed |
-| Hold-buffer area | under 10% of cell area | 4.76% | 4e4827d, S05 | closed |
-| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | 4e4827d, S05 | closed |
-| scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | 4e4827d, S05 | closed |
-| Throughput, burst_msps | at least 2000 | 2000 | 4e4827d, S05 | closed |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 4e4827d, S05 | closed |
-| Gate simulation, power | every run on both netlists | all pass, 138.4 mW (estimate) | 4e4827d, S05 | closed |
-| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | 4e4827d, S05 | closed |
+| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +93.6 ps (TT +211.1, FF +252.6) | +93.6 ps (TT +210.0, FF +252.0) | closed |
+| Setup, shift mode (200 MHz) | slack >= 0 | +494.9 ps at SS (scan_en to scan_out[14]) | +494.9 ps at SS | closed |
+| Hold, both modes, SS to FF | slack >= 0 | +3.9 ps at FF | +3.9 ps at FF | closed |
+| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 1.0's cells and 34 added by the ECO | closed |
+| CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 (865d8c0, R05) | 14 | closed |
+| SLVT share | at most 25% of cells | 9.53% of the routed netlist | 9.52% | closed |
+| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | unchanged (frozen check) | closed |
+| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | as limited, 0 router violations | closed |
+| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 1.85% (estimate) | closed |
+| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 296.6 ps, clock tree unchanged | closed |
+| Skew per domain | at most 80 ps | 48.2 ps clk_core at SS, 27.1 at FF | 48.2 ps at SS, 27.1 at FF | closed |
+| clk_cfg against clk_core | within 30 ps | +14.6 ps at SS, +6.8 at FF | +14.6 ps at SS, +6.8 at FF | closed |
+| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS (91f7266, make views on S05) | none needed (make views RELEASE=1.1, 5fbf471, make views RELEASE=1.1 on S10) | closed |
+| Hold-buffer area | under 10% of cell area | 4.76% | 4.76% | closed |
+| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | unchanged, flush through all 16 passes | closed |
+| scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | the same | closed |
+| Throughput, burst_msps | at least 2000 | 2000 | 2000 | closed |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20, and both mutants of the change caught | closed |
+| Gate simulation, power | every run on both netlists | all pass, 138.4 mW (estimate) | all pass (12 runs), 138.4 mW (estimate) | closed |
+| Change, against the 1.0 layout | 1.1 goals: at most 68 cells added, 136 nets rerouted, none moved, removed or resized | - | 34 added, 68 nets, 0 moved, removed or resized | closed |
+| Hand-off views | LEF and pins of 1.1 equal to 1.0's; port groups no kinder than committed | - | equal; every group within 0.01 ps (R11 on 1.0, 5fbf471, make views RELEASE=1.1 on S10) | closed |
+| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | pass | closed |
 
 ## Open items and known limits
 
@@ -61,17 +75,32 @@ described in `runs/`.
   before, from the same address, and the word could differ only if a held
   row-7 write fell in that cycle, which zone order rules out. It is proved
   equal at the fusion unit's ports under that rule (`make proof-fusion-read`,
-  design review M1, run record r07), not at the block's ports.
-- Hold at FF has +3.9 ps. It is set by the route stage's 5 ps hold margin
-  over about 150 endpoints, not by a few paths, so a small ECO cannot raise
-  it.
+  design review M1, run record r07). The rule itself is now checked in
+  every bench run: at both fusion units' inputs by a bound checker
+  (`make check-zone-order`, in CI), because the sign-off bench may not bind
+  into the design, and at m_axis by the sign-off bench on the RTL and the
+  netlists.
+- Hold at FF has +3.9 ps in both releases. It is set by the route stage's
+  5 ps hold margin over about 150 endpoints, not by a few paths, so a small
+  ECO cannot raise it.
 - Figures that rest on the SRAM views are estimates, because
   fakeram_256x64 has a typical timing view only and no layout. Power and
   IR drop take 2.0 mW for each SRAM.
 - Scan capture is not a timed mode of its own: the integration notes
   require capture to pulse clk_pix apart from clk_core and clk_cfg.
 - The hand-off constraints use OpenSTA's forms for port direction filters
-  and delete_from_list.
+  and delete_from_list. They equal the committed constraints within
+  0.01 ps for setup at SS and hold at FF in every port group (R11); hold at
+  SS and setup at FF may differ by up to 3.2 ps.
+- The block has no spare cells, so a later change needs a base-layer ECO as
+  1.1 did.
+- The bench's scenes all get the seed 0 under the simulator that sign-off
+  uses, so the +seed arguments do not vary them; the bench was not changed,
+  because only the zone-order check may change in `tb/`.
+- The review of the 1.1 change (design review rows C1 to C7) found that no
+  run checks the exact beat at which an abort cuts the output stream, or
+  the exact counts of a pixel reset that aborts with clipped beats in
+  flight.
 
 The RTL is frozen at commit c0c534c (specification, Section 13), and the
 outline at the figures of run R08 (specification, Section 10).
@@ -86,11 +115,11 @@ outline at the figures of run R08 (specification, Section 10).
 | `tests/` | scan shift and reset check benches, the fusion mutant proof, bad inputs of the project's own checks |
 | `constraints/` | functional and shift-mode SDC |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, views and GDS scripts |
-| `eco/` | change files applied to the routed database |
+| `eco/` | change files applied to the routed database; `eco/sat_range` holds release 1.1's patches, mutants and layout change |
 | `scripts/` | the project's own checks, reports and CI steps |
 | `tools/` | tool-specific make includes, synthesis script and versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration and locked limits |
-| `doc/` | specification, interface, integration notes, design review, release note |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, and the locked limits |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and worst-path excerpts |
 
 ## Building and checking
@@ -101,12 +130,15 @@ Verilator and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench and mutants, synthesis through placement, equivalence, early sign-off, floorplan, scan and reset checks |
+| `make ci` | the test command: lock, bench, coverage and mutants of both releases with the mutants of the 1.1 change, the zone-order checks, synthesis through placement, equivalence, early sign-off, floorplan, scan and reset checks |
 | `make synth` | synthesis to `build/swiftlet_dpe/synth/` |
 | `make place` | floorplan, power grid, scan insertion and placement |
 | `make final` | clock tree, routing, ECO, fill, final DEF and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the worst-path excerpts and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode, skew schedule |
+| `make signoff` | release 1.0 from a clean checkout to GDS and its sign-off, then the 1.1 change on that layout and its sign-off, each with the worst-path excerpts and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode, skew schedule; with `RELEASE=1.1`, also the LEF and pins against 1.0's |
+| `make final RELEASE=1.1` | the 1.1 layout change on the 1.0 final database |
+| `make check-zone-order` | every bench run on the RTL with the zone-order checker bound into the fusion units (`RELEASE=1.1` for the patched bench) |
+| `make change-paths RELEASE=1.1` | worst setup and hold paths through the cells of the 1.1 change |
 | `make paths` | worst setup and hold paths and the SRAM read cycles of the last sign-off run |
 | `make proof-fusion-read` | proof of the surviving fusion mutant at the fusion unit's ports |
 | `make sim TEST=frame` | one bench run in the simulator |
