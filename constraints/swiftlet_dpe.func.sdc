@@ -3,17 +3,51 @@
 # ============================================================
 
 # ------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------
+
+# The block is built in two speed grades with one function, one outline
+# and one set of pins: 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz
+# (release 1.2). DPE_GRADE names the grade, as a Tcl variable or in the
+# environment, and 1125 is taken where it is unset. Only the clk_core
+# period is written per grade. The other figures that move with it follow
+# from it here, and every line below uses them:
+#   - clk_cfg is clk_core divided by two in the PLL, so its period is twice
+#     clk_core's;
+#   - the setup uncertainty of each clock is 3% of its period, rounded to
+#     0.01 ps (clk_pix keeps 2 ns in every grade, so its 60 ps is fixed);
+#   - the crossings with clk_pix and the reset inputs are bound by one
+#     clk_core period (see their sections).
+# Port budgets are set in ns by the specification and do not change with
+# the grade.
+array set dpe_core_periods {1125 888.889 1250 800.000}
+if {[info exists ::DPE_GRADE]} {
+    set dpe_grade $::DPE_GRADE
+} elseif {[info exists ::env(DPE_GRADE)]} {
+    set dpe_grade $::env(DPE_GRADE)
+} else {
+    set dpe_grade 1125
+}
+if {![info exists dpe_core_periods($dpe_grade)]} {
+    error "swiftlet_dpe.func.sdc: no speed grade '$dpe_grade'"
+}
+set core_period [format %.3f $dpe_core_periods($dpe_grade)]
+set cfg_period  [format %.3f [expr {2 * $core_period}]]
+set core_setup_uncertainty [format %.2f [expr {0.03 * $core_period}]]
+set cfg_setup_uncertainty  [format %.2f [expr {0.03 * $cfg_period}]]
+
+# ------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------
 
 # clk_cfg is clk_core divided by two in the PLL and phase-aligned at the
 # pins, so the two are timed together in both directions.
-create_clock -name clk_core -period  888.889 [get_ports clk_core]
-create_clock -name clk_cfg  -period 1777.778 [get_ports clk_cfg]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
 create_clock -name clk_pix  -period 2000.000 [get_ports clk_pix]
 
-set_clock_uncertainty -setup 26.67 [get_clocks clk_core]
-set_clock_uncertainty -setup 53.33 [get_clocks clk_cfg]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup $cfg_setup_uncertainty  [get_clocks clk_cfg]
 set_clock_uncertainty -setup 60.00 [get_clocks clk_pix]
 set_clock_uncertainty -hold   8.00 [get_clocks {clk_core clk_cfg clk_pix}]
 
@@ -111,7 +145,7 @@ set_output_delay {*}$outside -min   0 [get_ports {scan_out[15]}]
 # period brings an assertion to every synchronizer of a reset within one
 # core cycle. Release is synchronized, so hold is not checked.
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_pix_n}]
-set_max_delay 888.889 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ------------------------------------------------------------
@@ -120,39 +154,40 @@ set_false_path -hold -from $reset_ports
 
 # Every crossing ends in a two-stage synchronizer or in a FIFO word that a
 # synchronized Gray pointer releases. The bound is one clk_core period
-# (888.889 ps), at most half the shortest time between two changes of a
-# Gray-coded source (1777.778 ps for the read pointer, 2000 ps for the write
-# pointer and the drop count), so the first stage never sees two changes in
-# flight. The same bound keeps the FIFO words ahead of the write pointer,
-# which reaches the read side two clk_core edges after its own bound.
+# (888.889 ps at 1.125 GHz, 800 ps at 1.25 GHz), at most half the shortest
+# time between two changes of a Gray-coded source (two clk_core periods for
+# the read pointer, 2000 ps for the write pointer and the drop count), so
+# the first stage never sees two changes in flight. The same bound keeps
+# the FIFO words ahead of the write pointer, which reaches the read side
+# two clk_core edges after its own bound.
 # Hold is not checked across these asynchronous clocks.
 
 # Write pointer, clk_pix to clk_core
 set write_pointer_sync [get_cells u_cdc_fifo.u_sync_write_pointer.stage1*]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_pix] -to $write_pointer_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_pix] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks clk_pix] -to $write_pointer_sync
 
 # Read pointer, clk_core to clk_pix
 set read_pointer_sync [get_cells u_cdc_fifo.u_sync_read_pointer.stage1*]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
 
 # FIFO words, read in clk_core
 set fifo_words [get_cells u_cdc_fifo.entry*]
-set_max_delay 888.889 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_core]
 
 # Core accepts beats, clk_core to clk_pix
 set accept_sync [get_cells u_sync_accept.stage1*]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_core] -to $accept_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $accept_sync
 set_false_path -hold -from [get_clocks clk_core] -to $accept_sync
 
 # Receiver recently active, clk_pix to clk_core
 set active_sync [get_cells u_sync_active.stage1*]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_pix] -to $active_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_pix] -to $active_sync
 set_false_path -hold -from [get_clocks clk_pix] -to $active_sync
 
 # Gray-coded drop count, clk_pix to clk_cfg
 set drop_sync [get_cells u_sync_drop.stage1*]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_pix] -to $drop_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_pix] -to $drop_sync
 set_false_path -hold -from [get_clocks clk_pix] -to $drop_sync
