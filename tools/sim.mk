@@ -147,7 +147,9 @@ test-check-reset:
 # make sim-all every run that design.json lists (in parallel under -j).
 # The kit's cells in the RTL take the project's own models.
 DESIGN_JSON  ?= design.json
-design_value  = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
+# A description that a target writes (RELEASE=1.2) may not exist yet when
+# make reads this file, and its values are then empty.
+design_value  = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))' 2> /dev/null)
 
 BENCH_TOP    := $(call design_value,d["bench"]["top"])
 BENCH_FILES  := $(call design_value," ".join(d["bench"]["files"]))
