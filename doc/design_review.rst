@@ -12,7 +12,10 @@ second. Row M1 is a mutant that the bench cannot kill, with the proof that
 stands in for a test. Rows C come from a review of the release 1.1 change
 (range 0 for a saturated pixel), made against the requirements, the
 specification, the interface and the change alone, which worked concrete cases
-through the documents. Unless a row says otherwise, its cases use
+through the documents. Rows G come from a review of the plan of the 1.25 GHz
+grade (specification, Section 14), made against the requirements, the
+specification with that section, the interface and the reports of release
+1.1, including run R15. Unless a row says otherwise, its cases use
 BLEND_WINDOW = 0x0400, CORDIC_ITERATIONS = 14 and RANGE_SCALE = 0x3333.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
@@ -355,3 +358,120 @@ check in CI is scripts/check_floorplan.tcl.
      - test=saturation, test=sat_range (saturated held and new pixels and
        both, SAT_COUNT at its ceiling), each comparing SAT_COUNT with the
        model's count at finalize
+   * - G1
+     - The tready class keeps +37.9 ps at 0.8 ns on the 1.1 layout only
+       because a change file removed two hold buffers (52 ps at SS) that the
+       hold repair had put on the m_axis_tready trunk. With them the path
+       would read 37.9 - 52 = -14.1 ps. The plan dropped that change and
+       relied on the repair that had inserted them.
+     - high
+     - Specification, Table 25. The tready class is judged after hold repair
+       on the grade's own layout, and a removal like the 1.0 change is made
+       only if the repair puts buffers there again.
+     - R16: the grade's repair put none on the trunk, and the class reads
+       +66.7 ps at SS (runs/grade_1250/r16_func_ss_max.rpt); S12 setup at SS
+   * - G2
+     - The read cycle at 0.8 ns was given as 183 ps from the R15 session,
+       which reads it 24 ps kinder than the 1.1 read-cycle report (245.5 ps
+       at 1.125 GHz, so 159.3 ps at 0.8 ns). With an SRAM clock pin 50 ps
+       after its read registers the cycle keeps 151 ps, against the plan's
+       150 ps test.
+     - medium
+     - Specification, Section 14.3 and Table 25. The read cycle is taken as
+       159 ps, and the SRAM taps must stay within 50 ps of the read
+       registers. The difference between the two sessions was not traced.
+     - R16 (read cycle +159.7 ps, runs/grade_1250/r16_func_ss_max.rpt),
+       make paths on the grade's build (read_cycle_ss.rpt), S12 setup at SS
+   * - G3
+     - A scheduled offset of up to 150 ps does not fit: insertion delay is
+       296.6 ps against 350 ps, so a late offset can take 53 ps at most;
+       28,218 endpoints lie within 100 ps of a hold miss at FF; neighbouring
+       stages of the CORDIC and background pipelines have the same slack, so
+       an offset only moves the miss; and an earlier SRAM tap costs setup at
+       the SRAM inputs, which keep 91.8 ps at 0.8 ns, not the 676 ps that
+       Section 9 gave.
+     - medium
+     - Specification, Sections 9 and 14.4. Late offsets within 50 ps,
+       earlier SRAM taps within about 85 ps, each checked at FF, and none
+       for the pipelined arithmetic. Section 9 gives the measured setup at
+       the SRAM inputs.
+     - No offset was scheduled (skew schedule of make views RELEASE=1.2);
+       make check-clock-tree RELEASE=1.2 (insertion within 350 ps)
+   * - G4
+     - The TIMEOUT register path from clk_cfg to clk_core (u_csr.cfg_timeout
+       to u_zone_seq.expect_step) keeps +32.0 ps at 0.8 ns and had no
+       planned fix, while the plan said that every crossing keeps 90 ps.
+       clk_cfg arrives 14.7 ps after clk_core at SS, and the 30 ps match
+       limit would allow 15 ps more.
+     - medium
+     - Specification, Tables 24 and 25. A row for the sequencer and its
+       TIMEOUT path: synthesis at the target and repair, clk_cfg built to
+       clk_core's insertion within 30 ps. "Crossings" now means those with
+       clk_pix.
+     - R16 (sequencer class +91.1 ps), make check-clock-tree RELEASE=1.2
+       (clk_cfg match at SS and FF), S12
+   * - G5
+     - The rule that every cycle count is kept made the core reset 9
+       clk_core cycles, which is 7.2 ns at 0.8 ns, below the 8.0 ns (4
+       clk_pix cycles) that the pixel domain needs.
+     - medium
+     - Specification, Section 14.1. Minimum reset lengths are times: 8.0 ns
+       (10 clk_core cycles at the grade) for rst_core_n and rst_pix_n, 6.4 ns
+       for rst_cfg_n. The bench applies its resets in ns (8.0 and 7.112 ns),
+       so it keeps to the grade's minimum for the core and pixel resets and
+       exceeds it for rst_cfg_n, whose grade minimum of 6.4 ns no run
+       applies.
+     - test=resets at 0.8 ns in S12 (8.0 ns core and pixel resets); the
+       6.4 ns rst_cfg_n pulse is not run
+   * - G6
+     - Table 23 gave 776 ps for both directions between clk_core and
+       clk_cfg. A path captured by clk_cfg carries its 48 ps uncertainty,
+       so clk_core to clk_cfg has 752 ps.
+     - low
+     - Specification, Table 23 gives both rows.
+     - documentation only; S12 times both directions
+   * - G7
+     - Section 14.3 gave +5.0 ps of hold at FF "as at 1.125 GHz" on a
+       confidence path. That is the R15 session's figure. The 1.1 sign-off
+       reads +3.9 ps on a fusion path.
+     - low
+     - Specification, Section 14.3 gives both figures.
+     - documentation only; S12 hold at FF
+   * - G8
+     - The power breakdown added 3.2 mW of leakage to groups that already
+       hold it (141.7 against 138.4 mW), and the 138 mW lower bound
+       ignored the ungated SRAM clock pins.
+     - low
+     - Specification, Section 14.1. Leakage is given inside the four
+       groups, and about 147 mW is expected if the SRAM model charges its
+       power by clock edge.
+     - S12 power from the workload run at 0.8 ns
+   * - G9
+     - "IR drop below 2.1%" counts against 0.70 V. Against the 0.63 V of
+       Table 20 the scaled figure is 2.28%.
+     - low
+     - Specification, Section 14.1 gives the drop in mV and the supply.
+     - S12 static IR drop
+   * - G10
+     - Table 24 left out classes (scan ports in functional mode at
+       +100.0 ps, the clk_core to clk_cfg paths, the output FIFO, the FIFO
+       pointers, the pixel inputs), and R15 had no run record.
+     - low
+     - Specification, Table 24 lists them; run record r15_grade_plan.rst
+       gives the settings and the differences from sign-off.
+     - R15
+   * - G11
+     - The interface and the integration notes gave only the 1.125 GHz
+       clocks and tready rule.
+     - low
+     - Interface, Tables 1 and 3, and integration notes, Table 1, give the
+       grade beside 1.125 GHz.
+     - documentation only
+   * - G12
+     - The SLVT share "after synthesis" and the reset-input bound credited
+       to Section 2.2 had no source.
+     - low
+     - Section 2.2 now states the bound. The SLVT share is taken from the
+       grade's own runs.
+     - R16 synthesis (10.11%), make check-slvt RELEASE=1.2 on the routed
+       netlist in S12's make signoff

@@ -11,17 +11,18 @@ interface.
 1 Clocks
 ========
 
-Table 1 lists the clock pins and what the chip drives on them.
+Table 1 lists the clock pins and what the chip drives on them in each
+release. Release 1.2 is the 1.25 GHz speed grade, with the pins of 1.0.
 
 .. table:: Table 1. Clock pins
 
-   ========  ==========================  =========  ======================================================
-   Pin       Edge                        Frequency  Source
-   ========  ==========================  =========  ======================================================
-   clk_core  south, west end             1.125 GHz  chip PLL
-   clk_cfg   south, beside clk_core      562.5 MHz  same PLL, divided by 2, phase-aligned with clk_core
-   clk_pix   west, beside the pixel bus  500 MHz    sensor receiver, asynchronous to the PLL clocks
-   ========  ==========================  =========  ======================================================
+   ========  ==========================  ==========  ==========  ======================================================
+   Pin       Edge                        1.0, 1.1    1.2         Source
+   ========  ==========================  ==========  ==========  ======================================================
+   clk_core  south, west end             1.125 GHz   1.25 GHz    chip PLL
+   clk_cfg   south, beside clk_core      562.5 MHz   625 MHz     same PLL, divided by 2, phase-aligned with clk_core
+   clk_pix   west, beside the pixel bus  500 MHz     500 MHz     sensor receiver, asynchronous to the PLL clocks
+   ========  ==========================  ==========  ==========  ======================================================
 
 clk_core and clk_cfg must arrive at their pins with rising edges together,
 because paths between them are timed as synchronous paths in both directions.

@@ -20,8 +20,8 @@ rising edge.
    ==================  ===  =====  ==========  ==================================================
    Port                Dir  Width  Clock       Function
    ==================  ===  =====  ==========  ==================================================
-   clk_core            in   1                  core clock, 1.125 GHz
-   clk_cfg             in   1                  register clock, 562.5 MHz, 1:2 with clk_core
+   clk_core            in   1                  core clock, 1.125 GHz (1.25 GHz in release 1.2)
+   clk_cfg             in   1                  register clock, 1:2 with clk_core, 562.5 MHz (625 MHz)
    clk_pix             in   1                  pixel clock from the sensor receiver, 500 MHz
    rst_core_n          in   1      async       core reset, active low
    rst_cfg_n           in   1      async       register reset, active low
@@ -155,22 +155,25 @@ with confidence above 0 is never a saturated pixel.
 
 The output never stalls the lanes, so m_axis_tready must follow a rule. During
 the output rows of a zone (the final read's lit rows) the output receives
-8/9 of a beat per clk_core cycle, because each sensor beat (one per 2.25
-clk_core cycles) gives two output beats. The synchronizers and the even-cycle pops can
-put up to four beats ahead of that average. Table 3 derives the rule from the
-16-entry FIFO, leaving the register slice as margin.
+8/9 of a beat per clk_core cycle at 1.125 GHz, because each sensor beat (one
+per 2.25 clk_core cycles) gives two output beats, and 4/5 of a beat at
+1.25 GHz (one sensor beat per 2.5 cycles). The synchronizers and the
+even-cycle pops can put up to four beats ahead of that average. Table 3
+derives the rule for each speed grade from the 16-entry FIFO, leaving the
+register slice as margin. A stream that keeps the 1.125 GHz rule keeps the
+1.25 GHz one, since both count clk_core cycles.
 
 .. table:: Table 3. m_axis_tready budget
 
-   ==================================================  ========================
-   Quantity                                            Value
-   ==================================================  ========================
-   beats received in any W cycles, at most             8W/9 + 4
-   FIFO entries                                        16
-   tready low in any window of W cycles, at most       12 + W/9 cycles
-   longest single low period                           13 cycles
-   high time after a low period of L cycles            at least 8L cycles
-   ==================================================  ========================
+   ==================================================  ====================  ====================
+   Quantity                                            1.125 GHz             1.25 GHz
+   ==================================================  ====================  ====================
+   beats received in any W cycles, at most             8W/9 + 4              4W/5 + 4
+   FIFO entries                                        16                    16
+   tready low in any window of W cycles, at most       12 + W/9 cycles       12 + W/5 cycles
+   longest single low period                           13 cycles             15 cycles
+   high time after a low period of L cycles            at least 8L cycles    at least 4L cycles
+   ==================================================  ====================  ====================
 
 The window rule is the requirement, and the last two rows are its simplest
 pattern. The rule is sufficient at any time, and between output rows it is

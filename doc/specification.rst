@@ -90,7 +90,10 @@ asynchronous flops in the design, and every other flop resets synchronously
 from srst_n. After an assertion srst_n is low within two clock edges. After a
 release it rises on the fifth edge, or on the sixth when the release falls
 inside the first stage's recovery window. In test_mode the synchronizer is
-bypassed and srst_n follows the reset port.
+bypassed and srst_n follows the reset port. The reset inputs are timed to
+the three cleared stages with a maximum delay of one clk_core period, so
+that an assertion reaches every synchronizer of a reset within one core
+cycle.
 
 Four synchronizers make the reset domains of Table 3.
 
@@ -850,8 +853,9 @@ are clocked together. The SRAM clock pins therefore hang on the register tree
 near each bank. No late offset is planned, because one on a read register would
 add to an insertion delay already near 350 ps. A read path that is measured to
 need help gets an earlier tap for its bank's SRAM clock pins instead. This
-eases hold at the SRAM inputs and costs write setup, which has about 676 ps to
-spare. Each offset stays within 150 ps of nominal and is listed with its path,
+eases hold at the SRAM inputs and costs setup at the SRAM inputs, whose least
+slack was 178 ps in the 1.1 layout (a bank enable from the background unit,
+run R15). Each offset stays within 150 ps of nominal and is listed with its path,
 reason and measured slack gain in the skew schedule. Hold at the SRAM inputs
 (55 ps plus skew at FF) is fixed on each bank's address and write-data trunk,
 before its five-way fanout, not at each pin.
@@ -1079,3 +1083,192 @@ ECO on the final layout of release 1.0. The frozen RTL is not edited. The
 change is a patch that the build applies to a copy of it, and the layout
 change is made on the 1.0 database. Nothing else differs in release 1.1:
 ports, registers, latency, constraints and outline are those of release 1.0.
+
+Release 1.2 is the 1.25 GHz speed grade of Section 14: the function of
+release 1.1, built anew from synthesis to GDS at the faster clock, with the
+outline and pins of release 1.0. Its RTL is that of release 1.1, unchanged.
+
+14 Speed grade 1.25 GHz (release 1.2)
+=====================================
+
+14.1 What changes
+-----------------
+
+A second camera processor needs the block faster. In the 1.25 GHz grade
+clk_core runs at 1.25 GHz at SS (0.63 V, 100 C), a period of 0.8 ns, and
+clk_cfg at 625 MHz (1.6 ns), still synchronous 1:2 with clk_core,
+phase-aligned at the pins and timed both ways. clk_pix stays at 500 MHz and
+the shift clock clk_scan at 200 MHz. Table 22 lists every figure of the
+constraints that differs between the grades. The functional constraints
+write only the clk_core period per grade, in one table, and derive the rest
+from it as the table's last column says.
+
+.. table:: Table 22. Figures that differ between the speed grades
+
+   ========================================  ============  ============  ==================================
+   Figure                                    1.125 GHz     1.25 GHz      Rule
+   ========================================  ============  ============  ==================================
+   clk_core period                           888.889 ps    800.000 ps    the grade
+   clk_cfg period                            1777.778 ps   1600.000 ps   twice clk_core, PLL divider
+   setup uncertainty, clk_core               26.67 ps      24.00 ps      3% of the period
+   setup uncertainty, clk_cfg                53.33 ps      48.00 ps      3% of the period
+   maximum delay, crossings with clk_pix     888.889 ps    800.000 ps    one clk_core period (Section 9)
+   maximum delay, reset inputs               888.889 ps    800.000 ps    one clk_core period (Section 2.2)
+   ========================================  ============  ============  ==================================
+
+The crossing bound stays within half the shortest time between two changes
+of a Gray-coded source: the read pointer changes at most every second
+clk_core cycle (1600 ps), and the write pointer and drop count at most every
+clk_pix cycle (2000 ps). Hold uncertainty (8 ps), clk_pix's uncertainty
+(60 ps), derates, drivers, loads and every port budget in ns are those of
+Section 9, so Table 23 restates Table 16 for the grade.
+
+.. table:: Table 23. Budgets at the ports and between clocks, 1.25 GHz
+
+   ======================================  ==================================================  =========
+   Path                                    Derivation (ps)                                     Available
+   ======================================  ==================================================  =========
+   one clk_core cycle, register to         800 less 24 uncertainty                             776 ps
+   register, and clk_cfg to clk_core
+   clk_core to clk_cfg                     800 less 48 uncertainty of clk_cfg                  752 ps
+   m_axis_tready port to register          776 less 440 input delay                            336 ps
+   register to m_axis_* ports              776 less 440 output delay                           336 ps
+   register to zs_* ports                  776 less 310 output delay                           466 ps
+   pix_* ports to register                 2000 less 60 uncertainty and 800 input delay        1140 ps
+   s_axil_* ports to register and back     1600 less 48 uncertainty and 950 delay              602 ps
+   crossings to and from clk_pix           maximum delay of one clk_core period                800 ps
+   ======================================  ==================================================  =========
+
+Latencies (Sections 4 and 7), DRAIN, the abort wait and the quiet period's
+TIMEOUT are counted in clk_core cycles and keep their counts, so each takes
+0.9 of its 1.125 GHz time. A chip that sets TIMEOUT for a sensor gap in ns
+needs 1.25/1.125 times as many cycles at the grade. The minimum reset
+lengths of Table 5 are times, set by the slowest domain that a reset
+clears. rst_core_n and rst_pix_n must stay low for at least 8.0 ns, which
+is 4 clk_pix cycles and 10 clk_core cycles at the grade, and rst_cfg_n for
+at least 6.4 ns (4 clk_cfg cycles). The 1.125 GHz lengths of 8.0 ns and
+7.11 ns therefore also serve the grade. The unpacker pops 625 Mbeat/s against
+the sensor's 500, a margin of 25% (12.5% at 1.125 GHz). During output rows
+the output receives 4/5 of a beat per clk_core cycle (one sensor beat in 2.5
+cycles), so the tready rule of the interface's Table 3 becomes at most
+12 + W/5 cycles low in any window of W cycles, at most 15 cycles in one
+low period and at least 4L cycles high after a low period of L. A stream
+that keeps the 1.125 GHz rule in cycles keeps this one.
+
+Power is judged from the workload run at the grade's clocks. At 1.125 GHz
+that run gave 138.4 mW at TT (S10): 124.0 mW in the SRAMs (of which the
+2.0 mW per macro of the limits is 48.0 mW), 7.0 mW in registers, 4.1 mW in
+the clock network and 3.4 mW in logic, with 3.2 mW of leakage among them.
+At 1.25 GHz the workload moves the same frames at the sensor's rate, so
+SRAM accesses and data toggles per second stay about the same, while every
+clock pin of the core toggles 11% more often. The SRAM clock pins are not
+gated, so if the macro model charges its internal power by clock edge, the
+figure rises to about 147 mW. The bound, everything but leakage scaled by
+1.25/1.125, is 153 mW. Static IR drop was 12.9 mV in S10 (1.85% of 0.70 V,
+2.05% of the 0.63 V of Table 20). Scaled the same way it reaches 14.4 mV,
+2.28% of 0.63 V, within the 2.5% limit with the grid of Section 11.3
+unchanged.
+
+14.2 What stays
+---------------
+
+The grade carries exactly the function of release 1.1: the RTL of release
+1.0 with the saturated-range patch, the same testbench, model and runs.
+Registers, latency in cycles, throughput (2000 Msample/s in a burst, set by
+the sensor), scan (16 chains of at most 1,000 flops), the outline (die
+308.88 x 154.44 um, core 300.24 x 150.12 um), the pins, their shapes and
+order, the layers, the port budgets in ns and every limit other than the
+periods are those of release 1.0. The pins are copied shape by shape from
+the 1.0 floorplan, so the grade drops into the chip's floorplan of 1.0, and
+its abstract must equal the 1.0 abstract.
+
+14.3 The 1.1 layout at the grade's constraints
+----------------------------------------------
+
+Before any new synthesis, the final layout of release 1.1 (S10's build) was
+timed with the grade's constraints in both modes at SS and FF (run R15),
+one corner to a session, and each endpoint's worst path was sorted into
+the classes of Table 24 by its start and end points. No endpoint fails.
+The classes that bind are the wide adders of the background and the CORDIC
+iterations, as at 1.125 GHz, with a few ps left. On the same layout at
+1.125 GHz this session reads logic paths 3.8 ps below sign-off (89.8
+against 93.6 ps), hold at FF 1.1 ps above it (+5.0 against +3.9 ps), and
+the SRAM read cycle 24 ps above the 1.1 read-cycle report (269.6 against
+245.5 ps), whose cause was not traced. The read cycle is therefore taken
+as 159 ps at the grade, the report's figure less 86.2 ps.
+
+.. table:: Table 24. The 1.1 layout at 1.25 GHz, setup at SS (run R15)
+
+   ==============================================  ============  ==========  ============
+   Class                                           Worst slack   Endpoints   At 1.125 GHz
+                                                                 within
+                                                                 100 ps
+   ==============================================  ============  ==========  ============
+   background subtract and clamp (u_background*)   +3.6 ps       149         +89.8 ps
+   CORDIC iteration adders (u_cordic*)             +6.3 ps       481         +92.5 ps
+   unwrap, confidence and fusion arithmetic        +6.4 ps       346         +92.6 ps
+   sequencer, TIMEOUT from clk_cfg (u_zone_seq)    +32.0 ps      19          +118.2 ps
+   accumulate lanes, read to write register        +34.4 ps      135         +120.6 ps
+   m_axis_tready fan-out (0.44 ns in 0.8 ns)       +37.9 ps      63          +124.1 ps
+   unpacker (u_unpack)                             +71.0 ps      45          +157.2 ps
+   SRAM inputs (write data, address, enables)      +91.8 ps      2           +178.0 ps
+   scan ports in functional mode                   +100.0 ps     0           +186.2 ps
+   zs_ and m_axis_ outputs                         +148.2 ps     0           +234.4 ps
+   s_axil_ ports (0.95 ns in 1.6 ns)               +181.6 ps     0           +354.1 ps
+   SRAM read cycle (R15 session)                   +183.4 ps     0           +269.6 ps
+   output FIFO (u_out)                             +201.1 ps     0           +287.3 ps
+   crossings with clk_pix and resets at 0.8 ns     +295.1 ps     0           +384.0 ps
+   FIFO pointers in clk_core (u_cdc_fifo)          +371.4 ps     0           +457.6 ps
+   scan_en and scan ports, shift mode              +497.8 ps     0           +497.8 ps
+   clk_core to clk_cfg (u_csr)                     +586.4 ps     0           +670.0 ps
+   pix_ inputs                                     +1016.3 ps    0           +1016.3 ps
+   ==============================================  ============  ==========  ============
+
+Hold does not depend on the period. At FF the R15 session reads +5.0 ps in
+both modes, and the 1.1 sign-off +3.9 ps on a fusion path, as at 1.125 GHz.
+28,218 endpoints lie within 100 ps of a hold miss at FF.
+
+14.4 Plan
+---------
+
+The RTL is not changed, so speed comes from synthesis, placement, Vt,
+sizing and the clock tree. Table 25 gives the fix planned for each class.
+Each is judged at placement with scan flops, clock gates, OCV and
+uncertainty in, and routing starts only once placed timing at SS is met.
+
+.. table:: Table 25. Planned fix per class
+
+   ==============================================  ========================================================
+   Class                                           Fix in the grade's implementation
+   ==============================================  ========================================================
+   background, CORDIC, unwrap, confidence,         synthesis at the 0.8 ns target, with the same 5% of
+   fusion arithmetic                               derate on top as room for placement, so that the wide
+                                                   adders get faster structures and SLVT on their
+                                                   critical bits, with SLVT held within 25%; repair at SS
+                                                   after placement and after the tree
+   sequencer TIMEOUT path, clk_cfg to clk_core     the same synthesis and repair; clk_cfg built to
+                                                   clk_core's insertion delay within 30 ps, as in 1.0
+   accumulate lanes and SRAM read cycle            the macro rows of 1.0, the lane pipelines beside their
+                                                   banks, and the SRAM clock taps on the register tree
+                                                   within 50 ps of the read registers, which keeps over
+                                                   150 ps of read slack, so no offset
+   SRAM inputs                                     the hold trunks of 1.0, judged after hold repair
+   m_axis_tready fan-out                           judged after hold repair: in 1.0 the repair put two
+                                                   hold buffers on this trunk (52 ps at SS), which a
+                                                   change file then removed; if the grade's repair does
+                                                   the same, the grade gets its own removal
+   ports, crossings with clk_pix, scan_en          none: each keeps over 90 ps
+   hold at FF                                      the hold repair and SRAM input trunks of 1.0
+   ==============================================  ========================================================
+
+The floorplan (macro rows, pin channels, power grid) and the clock tree of
+1.0 are kept, because no class is bound by the SRAM places or by
+congestion. Offsets are no remedy for the pipelined arithmetic, whose
+neighbouring stages have the same slack. Where a measured path needs one,
+it stays within what the layout allows: a late offset within 50 ps at SS
+(insertion delay is near 300 ps against the 350 ps limit), an earlier SRAM
+tap within about 85 ps (setup at the SRAM inputs), and every offset is
+checked against hold at FF. Each is listed in the skew schedule. Should a class still
+miss after three different attempts, it is listed as open with its best
+figure and the RTL change it calls for. The grade's measured figures are
+given in the README's table of targets and in the run records.
