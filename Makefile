@@ -9,9 +9,16 @@
 # RELEASE=1.1 selects the saturated-range ECO: its own build folder, the
 # change files in eco/sat_range, the 1.0 final database as the start of
 # its layout, and the patched copy of the sources.
+#
+# RELEASE=1.2 selects the 1.25 GHz grade: the function of 1.1 (the same
+# patched copy of the sources), built from synthesis to GDS in its own
+# folder with the same flow scripts and constraints, which take the grade
+# from DPE_GRADE. Its design description is the 1.1 one with the grade's
+# clock periods.
 RELEASE         ?= 1.0
 SAT_RANGE_BUILD := build/swiftlet_dpe_sat_range
 SAT_RANGE_SRC   := $(SAT_RANGE_BUILD)/src
+GRADE_BUILD     := build/swiftlet_dpe_1250
 RELEASE_10_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ifeq ($(RELEASE),1.1)
@@ -24,8 +31,21 @@ CHECK_START_DEF  := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
 CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
 RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
 DESIGN_JSON := $(SAT_RANGE_SRC)/design.json
+SIGNOFF_CONFIG := signoff/swiftlet_dpe_sat_range.toml
+MATCH_RELEASE_10 := 1
+else ifeq ($(RELEASE),1.2)
+BUILD_DIR := $(GRADE_BUILD)
+export DPE_GRADE := 1250
+ECO_DIR   := eco/grade_1250
+
+# Its pins are those of the 1.0 floorplan, copied shape by shape.
+PIN_DEF := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
+RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
+DESIGN_JSON := $(GRADE_BUILD)/design.json
+SIGNOFF_CONFIG := signoff/swiftlet_dpe_1250.toml
+MATCH_RELEASE_10 := 1
 else ifneq ($(RELEASE),1.0)
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 
 include tools/tools.mk
@@ -38,7 +58,7 @@ export BUILD_DIR FLOW_HOME
 
 FLOW_SDC  := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
-SIGNOFF  := signoff/$(DESIGN).toml
+SIGNOFF  := $(or $(SIGNOFF_CONFIG),signoff/$(DESIGN).toml)
 
 # ------------------------------------------------------------
 # Content stamps
@@ -72,7 +92,7 @@ FORCE:
 # the inputs of a built stage differ from those it was built from.
 define need_built
 	@for file in $(1); do \
-	    [ -e $$file ] || { echo "$$file is not built: run make final$(if $(filter 1.1,$(RELEASE)), RELEASE=1.1)"; exit 1; }; \
+	    [ -e $$file ] || { echo "$$file is not built: run make final$(if $(filter-out 1.0,$(RELEASE)), RELEASE=$(RELEASE))"; exit 1; }; \
 	done
 	@for stamp in $(wildcard $(BUILD_DIR)/stamps/*.sha256); do \
 	    sha256sum --check --quiet --strict $$stamp > /dev/null 2>&1 \
@@ -91,11 +111,16 @@ GLOBAL_DB     := $(BUILD_DIR)/global/$(DESIGN).odb
 PLACED_DB     := $(BUILD_DIR)/place/$(DESIGN).odb
 PLACED_DEF    := $(BUILD_DIR)/place/$(DESIGN).def
 
-$(BUILD_DIR)/stamps/floorplan.sha256: $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD_DIR)/stamps/floorplan.sha256: $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(PIN_DEF) FORCE
 	$(content_stamp)
 
 $(FLOORPLAN_DEF) $(SCAN_DB) &: $(BUILD_DIR)/stamps/floorplan.sha256
-	$(call run_stage,floorplan,NETLIST=$(SYNTH_NETLIST) $(PNR_TOOL) -exit flow/floorplan.tcl)
+	$(call run_stage,floorplan,NETLIST=$(SYNTH_NETLIST) PIN_DEF=$(PIN_DEF) $(PNR_TOOL) -exit flow/floorplan.tcl)
+
+ifdef PIN_DEF
+$(PIN_DEF):
+	$(MAKE) --no-print-directory floorplan RELEASE=1.0
+endif
 
 $(BUILD_DIR)/stamps/pdn.sha256: $(SCAN_DB) flow/setup.tcl flow/pdn.tcl FORCE
 	$(content_stamp)
@@ -718,7 +743,7 @@ views:
 	    [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
 	@ls -l $(VIEW_FILES)
-	$(if $(ECO_START),@$(MAKE) --no-print-directory views-match)
+	$(if $(MATCH_RELEASE_10),@$(MAKE) --no-print-directory views-match)
 
 .PHONY: view-files
 view-files: $(VIEW_FILES) $(VIEW_CHECKS)
@@ -911,32 +936,52 @@ $(SAT_RANGE_SRC)/design.json: $(SAT_RANGE_BUILD)/stamps/src.sha256
 .PHONY: sat-range-src
 sat-range-src: $(SAT_RANGE_SRC)/design.json
 
-ifeq ($(RELEASE),1.1)
+ifneq ($(filter 1.1 1.2,$(RELEASE)),)
 $(RTL_FILES): $(SAT_RANGE_SRC)/design.json ;
 endif
 
 # ------------------------------------------------------------
-# Release 1.1: abstract and pins against 1.0
+# Release 1.2: design description of the 1.25 GHz grade
+# ------------------------------------------------------------
+
+# The 1.1 description with the grade's clocks, whose periods are read from
+# the grade table of the functional constraints, so that they are written
+# once. Sign-off runs the bench at the first clock's period.
+$(GRADE_BUILD)/stamps/design.sha256: $(SAT_RANGE_SRC)/design.json scripts/grade_design.py \
+        constraints/$(DESIGN).func.sdc FORCE
+	$(content_stamp)
+
+$(GRADE_BUILD)/design.json: $(GRADE_BUILD)/stamps/design.sha256
+	python3 scripts/grade_design.py --grade 1250 --sdc constraints/$(DESIGN).func.sdc \
+	    $(SAT_RANGE_SRC)/design.json $@
+
+.PHONY: grade-design
+grade-design: $(GRADE_BUILD)/design.json
+
+# ------------------------------------------------------------
+# Releases 1.1 and 1.2: abstract and pins against 1.0
 # ------------------------------------------------------------
 
 # The chip placed and routed against the 1.0 abstract, so a later layout
 # must give the same LEF, comment lines aside, and the same pins in its
 # DEF. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
-MATCH_LEF ?= build/swiftlet_dpe/views/$(DESIGN).lef
-MATCH_DEF ?= build/swiftlet_dpe/final/$(DESIGN).def
-MATCH_DIR ?= $(BUILD_DIR)/views_match
+# MATCH_KINDS=pins compares the DEF pins alone, before any views exist.
+MATCH_LEF   ?= build/swiftlet_dpe/views/$(DESIGN).lef
+MATCH_DEF   ?= build/swiftlet_dpe/final/$(DESIGN).def
+MATCH_DIR   ?= $(BUILD_DIR)/views_match
+MATCH_KINDS ?= lef pins
 
 .PHONY: views-match
 views-match:
-	$(call need_built,$(MATCH_LEF) $(MATCH_DEF) $(VIEW_LEF) $(FINAL_DEF))
+	$(call need_built,$(MATCH_DEF) $(FINAL_DEF) $(if $(filter lef,$(MATCH_KINDS)),$(MATCH_LEF) $(VIEW_LEF)))
 	@rm -rf $(MATCH_DIR)
 	@mkdir -p $(MATCH_DIR)
-	@grep -v '^#' $(MATCH_LEF) > $(MATCH_DIR)/start.lef
-	@grep -v '^#' $(VIEW_LEF) > $(MATCH_DIR)/this.lef
+	$(if $(filter lef,$(MATCH_KINDS)),@grep -v '^#' $(MATCH_LEF) > $(MATCH_DIR)/start.lef)
+	$(if $(filter lef,$(MATCH_KINDS)),@grep -v '^#' $(VIEW_LEF) > $(MATCH_DIR)/this.lef)
 	@sed -n '/^PINS /,/^END PINS/p' $(MATCH_DEF) > $(MATCH_DIR)/start.pins
 	@sed -n '/^PINS /,/^END PINS/p' $(FINAL_DEF) > $(MATCH_DIR)/this.pins
 	@status=0; \
-	for kind in lef pins; do \
+	for kind in $(MATCH_KINDS); do \
 	    [ -s $(MATCH_DIR)/this.$$kind ] || { echo "FAIL  $$kind  nothing read from this layout"; status=1; continue; }; \
 	    if cmp -s $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind; then \
 	        echo "PASS  $$kind  $$(wc -l < $(MATCH_DIR)/this.$$kind) lines equal to those of $$([ $$kind = lef ] && echo $(MATCH_LEF) || echo $(MATCH_DEF))"; \
@@ -948,26 +993,34 @@ views-match:
 	done; \
 	exit $$status
 
+.PHONY: pins-match
+pins-match:
+	@$(MAKE) --no-print-directory views-match MATCH_KINDS=pins
+
 # A 1.0 abstract with the pin clk_core moved by one track and a 1.0 DEF
 # with the same pin moved must each fail the comparison.
 .PHONY: test-views-match
 test-views-match:
-	$(call need_built,$(MATCH_LEF) $(MATCH_DEF))
+	$(call need_built,$(MATCH_DEF) $(if $(filter lef,$(MATCH_KINDS)),$(MATCH_LEF)))
 	@mkdir -p $(BUILD_DIR)/tests/views_match
-	@awk '/^  PIN clk_core$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.144); \
+	$(if $(filter lef,$(MATCH_KINDS)),@awk '/^  PIN clk_core$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.144); \
 	        $$4 = sprintf("%.3f", $$4 + 0.144); moved = 1 } { print } END { exit !moved }' \
-	    $(MATCH_LEF) > $(BUILD_DIR)/tests/views_match/moved_pin.lef
+	    $(MATCH_LEF) > $(BUILD_DIR)/tests/views_match/moved_pin.lef)
 	@sed '/^    - clk_core /,/PLACED/s/PLACED ( \([0-9]*\) /PLACED ( \1 1/' $(MATCH_DEF) \
 	    > $(BUILD_DIR)/tests/views_match/moved_pin.def
 	@! cmp -s $(MATCH_DEF) $(BUILD_DIR)/tests/views_match/moved_pin.def || { echo "the DEF case moved nothing"; exit 1; }
 	@status=0; \
-	for case in lef def; do \
-	    if [ $$case = lef ]; then files="MATCH_LEF=$(BUILD_DIR)/tests/views_match/moved_pin.lef"; \
-	    else files="MATCH_DEF=$(BUILD_DIR)/tests/views_match/moved_pin.def"; fi; \
-	    $(MAKE) --no-print-directory views-match $$files MATCH_DIR=$(BUILD_DIR)/tests/views_match/$$case \
+	for kind in $(MATCH_KINDS); do \
+	    if [ $$kind = lef ]; then case=lef; files="MATCH_LEF=$(BUILD_DIR)/tests/views_match/moved_pin.lef"; \
+	    else case=def; files="MATCH_DEF=$(BUILD_DIR)/tests/views_match/moved_pin.def"; fi; \
+	    $(MAKE) --no-print-directory views-match $$files MATCH_KINDS="$(MATCH_KINDS)" \
+	        MATCH_DIR=$(BUILD_DIR)/tests/views_match/$$case \
 	        > $(BUILD_DIR)/tests/views_match/$$case.log 2>&1 && { echo "$$case: the comparison passed a moved pin"; status=1; }; \
 	    grep '^FAIL' $(BUILD_DIR)/tests/views_match/$$case.log | sed "s/^/$$case: /"; \
+	    grep -q "^FAIL  $$kind " $(BUILD_DIR)/tests/views_match/$$case.log || status=1; \
 	done; \
-	grep -q '^FAIL  lef ' $(BUILD_DIR)/tests/views_match/lef.log || status=1; \
-	grep -q '^FAIL  pins ' $(BUILD_DIR)/tests/views_match/def.log || status=1; \
 	exit $$status
+
+.PHONY: test-pins-match
+test-pins-match:
+	@$(MAKE) --no-print-directory test-views-match MATCH_KINDS=pins

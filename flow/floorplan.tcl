@@ -167,7 +167,55 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set_io_pin_constraint -group -order -pin_names $chain_ports
 }
 
-place_pins -hor_layers M4 -ver_layers M5
+# A later layout of the block (another speed grade) drops into the chip's
+# floorplan of release 1.0, so it takes every pin shape from the 1.0
+# floorplan DEF named by PIN_DEF instead of placing pins anew. A port
+# without a placed pin there, or a pin there without a port, stops the run.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units]} {
+        error "floorplan: no distance units in $def_file"
+    }
+    if {![regexp {\nPINS ([0-9]+) ;\n(.*?)\nEND PINS} $text -> count section]} {
+        error "floorplan: no PINS section in $def_file"
+    }
+    set scale [expr {[$block getDbUnitsPerMicron] / $def_units}]
+    set copied 0
+    foreach entry [lrange [regexp -all -inline -lineanchor {^    - [^;]*;} $section] 0 end] {
+        if {![regexp {^    - (\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s*\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N ;$} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            error "floorplan: unparsed pin in $def_file: [string range $entry 0 80]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: $def_file places $name, which the netlist lacks"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}] \
+            [expr {($x + $x2) * $scale}] [expr {($y + $y2) * $scale}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != $count} {
+        error "floorplan: $copied of the $count pins of $def_file copied"
+    }
+    foreach bterm [$block getBTerms] {
+        if {![llength [$bterm getBPins]]} {
+            error "floorplan: port [$bterm getName] has no pin in $def_file"
+        }
+    }
+    puts "floorplan: $copied pins copied from $def_file"
+}
+
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+    copy_pins $::env(PIN_DEF)
+} else {
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 save_stage floorplan
 

@@ -103,8 +103,37 @@ set placed {}
 set written {}
 set budgets 0
 set number 0
+set grade_block {}
 foreach line $lines {
     incr number
+
+    # The grade table is resolved for the grade of this build, and its
+    # explanation gives way to the figures.
+    if {[regexp {^array set dpe_core_periods } $line]} {
+        while {[llength $written] && [string match "#*" [lindex $written end]]} {
+            set written [lrange $written 0 end-1]
+        }
+        set grade_block [list $line]
+        continue
+    }
+    if {[llength $grade_block]} {
+        lappend grade_block $line
+        if {![regexp {^set cfg_setup_uncertainty } $line]} continue
+        set grade [interp create -safe]
+        if {[info exists ::env(DPE_GRADE)]} {
+            $grade eval [list set ::DPE_GRADE $::env(DPE_GRADE)]
+        }
+        if {[catch {$grade eval [join $grade_block "\n"]} message]} {
+            fail "$sdc_file:$number: grade table: $message"
+        }
+        lappend written "# Speed grade [$grade eval {set dpe_grade}], resolved from the grade table of $sdc_file"
+        foreach name {core_period cfg_period core_setup_uncertainty cfg_setup_uncertainty} {
+            lappend written [format "set %-22s %s" $name [$grade eval [list set $name]]]
+        }
+        interp delete $grade
+        set grade_block {}
+        continue
+    }
 
     # Banner
     if {$number == 2} {
