@@ -48,6 +48,20 @@ step equiv     make equiv EQUIV_NETLIST=$build/global/swiftlet_dpe.v
 # Constraints and taps on the placed layout
 step early     make early
 
+# Release 1.2, the 1.25 GHz grade: the bench at the grade's clocks, the
+# flow through global placement with the 1.0 pins, the equivalence of its
+# netlist, and constraints and taps on its placed layout
+grade=build/swiftlet_dpe_1250
+step design_12    make grade-design RELEASE=1.2
+step function_12  env DPE_GRADE=1250 signoff run signoff/swiftlet_dpe_1250.toml --only lock,design,bench \
+    --out $grade/ci_function
+step flow_12      make ci-flow RELEASE=1.2
+step equiv_12     make equiv RELEASE=1.2 EQUIV_NETLIST=$grade/global/swiftlet_dpe.v
+step early_12     make early RELEASE=1.2
+step floorplan_12 make check-floorplan RELEASE=1.2
+step pins_12      make pins-match RELEASE=1.2 MATCH_DEF=$build/floorplan/swiftlet_dpe.def \
+    FINAL_DEF=$grade/place/swiftlet_dpe.def
+
 # Floorplan and scan targets, and the check's own bad input
 step floorplan make check-floorplan
 step floorplan_bad_input make test-check-floorplan

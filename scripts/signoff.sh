@@ -26,25 +26,30 @@ step() {
 
 # Release 1.0 is built from the RTL to GDS. Release 1.1 is the layout
 # change of eco/sat_range on the 1.0 final database, with the patched
-# sources resynthesized for its equivalence checks. Each is signed off in
-# turn, one sign-off run at a time, and checked by the project's scripts.
-for release in 1.0 1.1; do
-    if [ "$release" = 1.0 ]; then
-        config=signoff/swiftlet_dpe.toml
-        build=build/swiftlet_dpe
-    else
-        config=signoff/swiftlet_dpe_sat_range.toml
-        build=build/swiftlet_dpe_sat_range
-    fi
+# sources resynthesized for its equivalence checks. Release 1.2, the
+# 1.25 GHz grade, is the 1.1 function built anew from synthesis with the
+# pins of 1.0. Each is signed off in turn, one sign-off run at a time, and
+# checked by the project's scripts.
+for release in 1.0 1.1 1.2; do
+    # The constraints take the speed grade from DPE_GRADE, which make sets
+    # for its own targets and the sign-off command needs from here.
+    grade=1125
+    case $release in
+        1.0) config=signoff/swiftlet_dpe.toml;            build=build/swiftlet_dpe ;;
+        1.1) config=signoff/swiftlet_dpe_sat_range.toml;  build=build/swiftlet_dpe_sat_range ;;
+        1.2) config=signoff/swiftlet_dpe_1250.toml;       build=build/swiftlet_dpe_1250; grade=1250 ;;
+    esac
     tag=${release/./}
     run="make --no-print-directory RELEASE=$release THREADS=$threads"
 
-    # Layout, and for 1.1 the synthesis of the patched sources
+    # Layout, and for 1.1 the synthesis of the patched sources. The grade's
+    # design description gives sign-off its clocks.
     step build_$tag $run final
     [ "$release" = 1.1 ] && step synthesis_$tag $run synth
+    [ "$release" = 1.2 ] && step design_$tag $run grade-design
 
     # The sign-off command on the final layout, and the worst paths of its run
-    step signoff_$tag signoff run $config -j $threads --out $build/signoff
+    step signoff_$tag env DPE_GRADE=$grade signoff run $config -j $threads --out $build/signoff
     step paths_$tag   $run paths SIGNOFF_DIR=$build/signoff
 
     # The project's own checks, each with its bad input
@@ -62,6 +67,12 @@ for release in 1.0 1.1; do
     step eco_bad_input_$tag       $run test-check-eco
     step slvt_share_$tag          $run check-slvt SLVT_NETLIST=$build/final/swiftlet_dpe.v
     step slvt_bad_input_$tag      $run test-check-slvt
+
+    # Later releases keep the pins of 1.0, shape for shape
+    if [ "$release" != 1.0 ]; then
+        step pins_$tag           $run pins-match
+        step pins_bad_input_$tag $run test-pins-match
+    fi
 done
 
 for name in "${failures[@]}"; do
