@@ -13,6 +13,20 @@ swiftlet_dpe,setup_slack_ns,0.093585
 swiftlet_dpe,synth_cells,50172
 swiftlet_dpe,timed_endpoints,70824
 swiftlet_dpe,wire_length_um,424188
+swiftlet_dpe_1250,bench_burst_msps,2000
+swiftlet_dpe_1250,cell_area_um2,9691.88
+swiftlet_dpe_1250,core_area_um2,45072
+swiftlet_dpe_1250,die_area_um2,47703.4
+swiftlet_dpe_1250,excepted_endpoints,326
+swiftlet_dpe_1250,exceptions,17
+swiftlet_dpe_1250,hold_slack_ns,0.001695
+swiftlet_dpe_1250,max_delays_ns,0.8
+swiftlet_dpe_1250,period_ns,0.8
+swiftlet_dpe_1250,power_mw,147.862
+swiftlet_dpe_1250,setup_slack_ns,0.066418
+swiftlet_dpe_1250,synth_cells,51546
+swiftlet_dpe_1250,timed_endpoints,70824
+swiftlet_dpe_1250,wire_length_um,442865
 swiftlet_dpe_sat_range,bench_burst_msps,2000
 swiftlet_dpe_sat_range,cell_area_um2,9503.43
 swiftlet_dpe_sat_range,core_area_um2,45072

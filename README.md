@@ -57,7 +57,7 @@ described in `runs/`. Release 1.1 is built with `RELEASE=1.1`.
 | Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 296.6 ps, clock tree unchanged | closed |
 | Skew per domain | at most 80 ps | 48.2 ps clk_core at SS, 27.1 at FF | 48.2 ps at SS, 27.1 at FF | closed |
 | clk_cfg against clk_core | within 30 ps | +14.6 ps at SS, +6.8 at FF | +14.6 ps at SS, +6.8 at FF | closed |
-| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS (91f7266, make views on S05) | none needed (make views RELEASE=1.1, 5fbf471, make views RELEASE=1.1 on S10) | closed |
+| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS (91f7266, make views on S05) | none needed (5fbf471, make views RELEASE=1.1 on S10) | closed |
 | Hold-buffer area | under 10% of cell area | 4.76% | 4.76% | closed |
 | Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | unchanged, flush through all 16 passes | closed |
 | scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | the same | closed |
@@ -113,12 +113,12 @@ outline at the figures of run R08 (specification, Section 10).
 | `model/` | reference model and simulation models of the SRAM and two kit cells |
 | `tb/` | self-checking testbench of the top |
 | `tests/` | scan shift and reset check benches, the fusion mutant proof, bad inputs of the project's own checks |
-| `constraints/` | functional and shift-mode SDC |
+| `constraints/` | functional and shift-mode SDC; the functional one holds the table of speed grades |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO, views and GDS scripts |
-| `eco/` | change files applied to the routed database; `eco/sat_range` holds release 1.1's patches, mutants and layout change |
+| `eco/` | change files applied to the routed database; `eco/sat_range` holds release 1.1's patches, mutants and layout change, `eco/grade_1250` the grade's (none) |
 | `scripts/` | the project's own checks, reports and CI steps |
 | `tools/` | tool-specific make includes, synthesis script and versions (`tools/README.rst`) |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, and the locked limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and the 1.25 GHz grade, and the locked limits of both grades |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and worst-path excerpts |
 
@@ -130,13 +130,15 @@ Verilator and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants of both releases with the mutants of the 1.1 change, the zone-order checks, synthesis through placement, equivalence, early sign-off, floorplan, scan and reset checks |
+| `make ci` | the test command: lock, bench, coverage and mutants of 1.0 and 1.1 with the mutants of the 1.1 change, the bench of the 1.25 GHz grade, the zone-order checks, synthesis through placement, equivalence and early sign-off of 1.0 and of the grade, floorplan, pin, scan and reset checks |
 | `make synth` | synthesis to `build/swiftlet_dpe/synth/` |
 | `make place` | floorplan, power grid, scan insertion and placement |
 | `make final` | clock tree, routing, ECO, fill, final DEF and GDS |
-| `make signoff` | release 1.0 from a clean checkout to GDS and its sign-off, then the 1.1 change on that layout and its sign-off, each with the worst-path excerpts and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode, skew schedule; with `RELEASE=1.1`, also the LEF and pins against 1.0's |
+| `make signoff` | release 1.0 from a clean checkout to GDS and its sign-off, then the 1.1 change on that layout and its sign-off, then the 1.25 GHz grade from synthesis and its sign-off, each with the worst-path excerpts and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC per mode, skew schedule; with `RELEASE=1.1` or `RELEASE=1.2`, also the LEF and pins against 1.0's |
 | `make final RELEASE=1.1` | the 1.1 layout change on the 1.0 final database |
+| `make final RELEASE=1.2` | the 1.25 GHz grade from synthesis to GDS, with the pins of the 1.0 floorplan |
+| `DPE_GRADE=1250 signoff run signoff/swiftlet_dpe_1250.toml` | the sign-off command on the grade; the constraints take the grade from the environment |
 | `make check-zone-order` | every bench run on the RTL with the zone-order checker bound into the fusion units (`RELEASE=1.1` for the patched bench) |
 | `make change-paths RELEASE=1.1` | worst setup and hold paths through the cells of the 1.1 change |
 | `make paths` | worst setup and hold paths and the SRAM read cycles of the last sign-off run |
