@@ -958,6 +958,11 @@ $(GRADE_BUILD)/design.json: $(GRADE_BUILD)/stamps/design.sha256
 .PHONY: grade-design
 grade-design: $(GRADE_BUILD)/design.json
 
+# The grade's checks read its description with the layout.
+ifeq ($(RELEASE),1.2)
+final: $(GRADE_BUILD)/design.json
+endif
+
 # ------------------------------------------------------------
 # Releases 1.1 and 1.2: abstract and pins against 1.0
 # ------------------------------------------------------------
