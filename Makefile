@@ -970,21 +970,23 @@ endif
 # The chip placed and routed against the 1.0 abstract, so a later layout
 # must give the same LEF, comment lines aside, and the same pins in its
 # DEF. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
-# MATCH_KINDS=pins compares the DEF pins alone, before any views exist.
+# MATCH_KINDS=pins compares the DEF pins alone, before any views exist,
+# and MATCH_THIS names another DEF of this layout than the final one.
 MATCH_LEF   ?= build/swiftlet_dpe/views/$(DESIGN).lef
 MATCH_DEF   ?= build/swiftlet_dpe/final/$(DESIGN).def
 MATCH_DIR   ?= $(BUILD_DIR)/views_match
 MATCH_KINDS ?= lef pins
+MATCH_THIS  ?= $(FINAL_DEF)
 
 .PHONY: views-match
 views-match:
-	$(call need_built,$(MATCH_DEF) $(FINAL_DEF) $(if $(filter lef,$(MATCH_KINDS)),$(MATCH_LEF) $(VIEW_LEF)))
+	$(call need_built,$(MATCH_DEF) $(MATCH_THIS) $(if $(filter lef,$(MATCH_KINDS)),$(MATCH_LEF) $(VIEW_LEF)))
 	@rm -rf $(MATCH_DIR)
 	@mkdir -p $(MATCH_DIR)
 	$(if $(filter lef,$(MATCH_KINDS)),@grep -v '^#' $(MATCH_LEF) > $(MATCH_DIR)/start.lef)
 	$(if $(filter lef,$(MATCH_KINDS)),@grep -v '^#' $(VIEW_LEF) > $(MATCH_DIR)/this.lef)
 	@sed -n '/^PINS /,/^END PINS/p' $(MATCH_DEF) > $(MATCH_DIR)/start.pins
-	@sed -n '/^PINS /,/^END PINS/p' $(FINAL_DEF) > $(MATCH_DIR)/this.pins
+	@sed -n '/^PINS /,/^END PINS/p' $(MATCH_THIS) > $(MATCH_DIR)/this.pins
 	@status=0; \
 	for kind in $(MATCH_KINDS); do \
 	    [ -s $(MATCH_DIR)/this.$$kind ] || { echo "FAIL  $$kind  nothing read from this layout"; status=1; continue; }; \

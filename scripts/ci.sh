@@ -59,8 +59,8 @@ step flow_12      make ci-flow RELEASE=1.2
 step equiv_12     make equiv RELEASE=1.2 EQUIV_NETLIST=$grade/global/swiftlet_dpe.v
 step early_12     make early RELEASE=1.2
 step floorplan_12 make check-floorplan RELEASE=1.2
-step pins_12      make pins-match RELEASE=1.2 MATCH_DEF=$build/floorplan/swiftlet_dpe.def \
-    FINAL_DEF=$grade/place/swiftlet_dpe.def
+step pins_12      make pins-match RELEASE=1.2 MATCH_DEF=$build/place/swiftlet_dpe.def \
+    MATCH_THIS=$grade/place/swiftlet_dpe.def
 
 # Floorplan and scan targets, and the check's own bad input
 step floorplan make check-floorplan
