@@ -40,6 +40,13 @@ area in um2. A dash marks a figure that the stage does not give.
    S09   5fbf471  sign-off        +93.6     0        +3.9   0         0      26,446  r14_release_1_1.rst
    S10   5fbf471  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r14_release_1_1.rst
    S11   5fbf471  1.1 release     +93.6     0        +3.9   0         0      -       r14_release_1_1.rst
+   R15   (b)      1.1 at 0.8 ns   +3.6      0        +5.0   -         -      -       r15_grade_plan.rst
+   R16   (b)      1.2 to GDS      +61.1     0        +5.1   0         0      26,638  r16_grade_first_build.rst
+   S12   (b)      1.2 sign-off    +66.4     0        +1.7   0         0      -       r16_grade_first_build.rst
+   S13   c8503a4  sign-off        +93.6     0        +3.9   0         0      26,446  r17_release_1_2.rst
+   S14   c8503a4  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r17_release_1_2.rst
+   S15   c8503a4  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r17_release_1_2.rst
+   S16   c8503a4  1.2 release     +66.4     0        +1.7   0         0      -       r17_release_1_2.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
@@ -73,8 +80,24 @@ the sign-off command with --release on the 1.1 configuration and the same
 build; runs/paths_1_1 holds S10's worst paths and those through the new
 cells.
 
+(b) R15 ran on the scripts and constraints committed in adb0fc7, and R16
+and S12 on those committed up to f4975fa, before each was committed. The
+grade's final DEF of R16 (sha256 819c899885c2) was built again from the
+committed files and came out the same, as it did in S15.
+
+R15 timed the final layout of 1.1 with the constraints of the 1.25 GHz
+grade, by path class (runs/grade_1250). R16 is the grade's layout from
+synthesis with the pins of 1.0, and S12 the sign-off command on it, whose
+exceptions check failed while the grade was a mode variable. S13 to S15
+are ``make signoff`` from a clean checkout of commit c8503a4, which signed
+off 1.0, 1.1 and the grade in turn, and S16 the sign-off command with
+--release on the grade's configuration and the same build; runs/paths_1_2
+holds S15's worst paths.
+
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and
 exceptions groups; the other figures were last written by S02 and stayed
 within their tolerance. Its rows for swiftlet_dpe_sat_range were written by
-S08. Later runs are compared with it.
+S08, and those for swiftlet_dpe_1250 by S12, with its exceptions figures
+written again by a partial run once the grade came from the environment.
+Later runs are compared with it.

@@ -54,7 +54,7 @@ clk_cfg paths 83.6 ps and the crossings 88.9 ps.
    m_axis_tready fan-out                       +124.1 ps    +37.9 ps
    SRAM inputs                                 +178.0 ps    +91.8 ps
    SRAM read cycle                             +269.6 ps    +183.4 ps
-   s_axil_ ports                               +354.1 ps    +181.6 ps
+   s_axil ports                                +354.1 ps    +181.6 ps
    crossings with clk_pix, resets              +384.0 ps    +295.1 ps
    scan_en, shift mode                         +497.8 ps    +497.8 ps
    ==========================================  ===========  ===========

@@ -55,7 +55,7 @@ when PIN_DEF names it (``make RELEASE=1.2`` does), and stops on a port
 without a pin there or a pin without a port. G2's PINS section equals that
 of the 1.0 final DEF line for line (``make pins-match RELEASE=1.2``). The
 1.0 pins also suit the grade better: setup at SS rose from +10.3 to
-+61.1 ps, since the pin placer of G1 had spread m_axis_ and pix_ pins
++61.1 ps, since the pin placer of G1 had spread the m_axis and pix pins
 against the new netlist.
 
 4 Classes
@@ -80,7 +80,7 @@ offsets.
    m_axis_tready fan-out                       +37.9        +66.7
    SRAM inputs                                 +91.8        +136.4
    SRAM read cycle (R15 session)               +183.4       +159.7
-   s_axil_ ports                               +181.6       +289.6
+   s_axil ports                                +181.6       +289.6
    crossings with clk_pix, resets              +295.1       +251.4
    scan_en and scan ports, shift mode          +497.8       +442.1
    ==========================================  ===========  ===========
