@@ -369,7 +369,7 @@ check in CI is scripts/check_floorplan.tcl.
        on the grade's own layout, and a removal like the 1.0 change is made
        only if the repair puts buffers there again.
      - R16: the grade's repair put none on the trunk, and the class reads
-       +66.7 ps at SS (runs/grade_1250/r16_func_ss_max.rpt); S12 setup at SS
+       +66.7 ps at SS (runs/grade_1250/r16_func_ss_max.rpt); S15 setup at SS
    * - G2
      - The read cycle at 0.8 ns was given as 183 ps from the R15 session,
        which reads it 24 ps kinder than the 1.1 read-cycle report (245.5 ps
@@ -381,7 +381,7 @@ check in CI is scripts/check_floorplan.tcl.
        159 ps, and the SRAM taps must stay within 50 ps of the read
        registers. The difference between the two sessions was not traced.
      - R16 (read cycle +159.7 ps, runs/grade_1250/r16_func_ss_max.rpt),
-       make paths on the grade's build (read_cycle_ss.rpt), S12 setup at SS
+       runs/paths_1_2/read_cycle_ss.rpt (159.7 ps in S15), S15 setup at SS
    * - G3
      - A scheduled offset of up to 150 ps does not fit: insertion delay is
        296.6 ps against 350 ps, so a late offset can take 53 ps at most;
@@ -409,7 +409,7 @@ check in CI is scripts/check_floorplan.tcl.
        clk_core's insertion within 30 ps. "Crossings" now means those with
        clk_pix.
      - R16 (sequencer class +91.1 ps), make check-clock-tree RELEASE=1.2
-       (clk_cfg match at SS and FF), S12
+       (clk_cfg match at SS and FF), S15
    * - G5
      - The rule that every cycle count is kept made the core reset 9
        clk_core cycles, which is 7.2 ns at 0.8 ns, below the 8.0 ns (4
@@ -421,7 +421,7 @@ check in CI is scripts/check_floorplan.tcl.
        so it keeps to the grade's minimum for the core and pixel resets and
        exceeds it for rst_cfg_n, whose grade minimum of 6.4 ns no run
        applies.
-     - test=resets at 0.8 ns in S12 (8.0 ns core and pixel resets); the
+     - test=resets at 0.8 ns in S15 (8.0 ns core and pixel resets); the
        6.4 ns rst_cfg_n pulse is not run
    * - G6
      - Table 23 gave 776 ps for both directions between clk_core and
@@ -429,14 +429,14 @@ check in CI is scripts/check_floorplan.tcl.
        so clk_core to clk_cfg has 752 ps.
      - low
      - Specification, Table 23 gives both rows.
-     - documentation only; S12 times both directions
+     - documentation only; S15 times both directions
    * - G7
      - Section 14.3 gave +5.0 ps of hold at FF "as at 1.125 GHz" on a
        confidence path. That is the R15 session's figure. The 1.1 sign-off
        reads +3.9 ps on a fusion path.
      - low
      - Specification, Section 14.3 gives both figures.
-     - documentation only; S12 hold at FF
+     - documentation only; S15 hold at FF
    * - G8
      - The power breakdown added 3.2 mW of leakage to groups that already
        hold it (141.7 against 138.4 mW), and the 138 mW lower bound
@@ -445,13 +445,13 @@ check in CI is scripts/check_floorplan.tcl.
      - Specification, Section 14.1. Leakage is given inside the four
        groups, and about 147 mW is expected if the SRAM model charges its
        power by clock edge.
-     - S12 power from the workload run at 0.8 ns
+     - S15 power from the workload run at 0.8 ns
    * - G9
      - "IR drop below 2.1%" counts against 0.70 V. Against the 0.63 V of
        Table 20 the scaled figure is 2.28%.
      - low
      - Specification, Section 14.1 gives the drop in mV and the supply.
-     - S12 static IR drop
+     - S15 static IR drop
    * - G10
      - Table 24 left out classes (scan ports in functional mode at
        +100.0 ps, the clk_core to clk_cfg paths, the output FIFO, the FIFO
@@ -474,4 +474,4 @@ check in CI is scripts/check_floorplan.tcl.
      - Section 2.2 now states the bound. The SLVT share is taken from the
        grade's own runs.
      - R16 synthesis (10.11%), make check-slvt RELEASE=1.2 on the routed
-       netlist in S12's make signoff
+       netlist in the make signoff of S15

@@ -399,3 +399,58 @@ timing models must be replaced. Run S10 gave the timing, clock tree,
 power and IR figures of release 1.0 to within 1.1 ps and 0.1 mW, and the
 hand-off constraints of 1.1 match its committed ones in every port group
 (run record r14).
+
+11 Release 1.2, the 1.25 GHz grade
+==================================
+
+Release 1.2 runs clk_core at 1.25 GHz and clk_cfg at 625 MHz (Table 1),
+with the function of release 1.1. It is a new layout of the same die, with
+the pins of 1.0 copied shape by shape, so its LEF equals the 1.0 abstract
+and a chip placed and routed against 1.0 takes it unchanged.
+``make views RELEASE=1.2`` fails unless its LEF, comment lines aside, and
+the pins of its DEF equal those of 1.0, and the sign-off configuration of
+the grade checks ports, pins, pin order and outline against the 1.0 final
+DEF. The netlist, SPEF, GDS, timing models and stand-alone constraints
+must be replaced.
+
+Table 10 gives what changes for the chip. The port budgets of Table 3 are
+the same in ns at both grades. Latencies, DRAIN, the abort wait and TIMEOUT
+count clk_core cycles, so each takes 0.9 of its 1.125 GHz time, and a
+TIMEOUT set for a sensor gap in ns needs 1.25/1.125 times as many cycles.
+
+.. table:: Table 10. The chip's side of release 1.2
+
+   ======================================  ======================  ======================
+   Item                                    Release 1.1             Release 1.2
+   ======================================  ======================  ======================
+   clk_core, clk_cfg                       1.125 GHz, 562.5 MHz    1.25 GHz, 625 MHz
+   clk_pix, shift clock                    500 MHz, 200 MHz        500 MHz, 200 MHz
+   rst_core_n, rst_pix_n low for at least  8.0 ns                  8.0 ns (10 clk_core)
+   rst_cfg_n low for at least              7.11 ns                 6.4 ns
+   tready rule (interface, Table 3)        12 + W/9 low in W       12 + W/5 low in W
+   insertion delay, clk_core, SS           296.6 ps                308.8 ps
+   clk_cfg against clk_core, SS / FF       +14.6 / +6.8 ps         +6.0 / -0.8 ps
+   power, workload at TT                   138.4 mW                147.9 mW
+   static IR drop                          1.85%                   1.97%
+   hold at FF inside the block             +3.9 ps                 +1.7 ps
+   ======================================  ======================  ======================
+
+The chip balances the block's clock pins to the 350 ps point from the
+insertion delay in the grade's own timing models, which differs from that
+of 1.1. The 1.1 reset lengths serve the grade too. Hold at FF inside the
+grade is 2.2 ps thinner than in 1.1, so flat timing at the chip must leave
+no less margin than it leaves for 1.1.
+
+``make views RELEASE=1.2`` writes the grade's timing models one corner per
+session, as for 1.0 (Section 9), with the grade's clocks, and its
+stand-alone constraints with the grade's figures as plain numbers. On the
+release build (run S15, commit c8503a4) every port group of both modes
+matched the committed constraints within 0.01 ps, and the skew schedule
+needed no offset: the least SRAM read slack was 159.7 ps at SS, and every
+SRAM clock pin arrived within 16.3 ps of its read register (run record
+r17).
+
+The grade is signed off at 1.25 GHz only. Its constraints at 1.125 GHz
+differ in periods, uncertainties and maximum delays alone, all of which are
+looser, but no sign-off run judged the grade at 1.125 GHz.
+

@@ -941,6 +941,14 @@ south edge. Each chain's scan_in and scan_out stand together in a slot of
 their own along the rest of the south edge, west to east in chain order. Pin
 positions along each edge are set from the first placement.
 
+The 1.25 GHz grade (Section 14) keeps this floorplan unchanged: the die,
+the macro rows and orientations, the pin channels, the power grid and the
+clock tree's plan. Its pins are not placed again but copied shape by shape
+from the 1.0 floorplan, so their positions and order stay those of 1.0.
+No measured path or congestion called for a change. Global routing of the
+grade ended with no overflow, and its least SRAM read slack was 159.7 ps at
+SS (run R16), so neither the macro places nor the channels bind.
+
 .. figure:: floorplan.png
 
    Figure 1. Placed layout of run S02 (commit 93da2d4) before routing, with
@@ -1213,15 +1221,15 @@ as 159 ps at the grade, the report's figure less 86.2 ps.
    unpacker (u_unpack)                             +71.0 ps      45          +157.2 ps
    SRAM inputs (write data, address, enables)      +91.8 ps      2           +178.0 ps
    scan ports in functional mode                   +100.0 ps     0           +186.2 ps
-   zs_ and m_axis_ outputs                         +148.2 ps     0           +234.4 ps
-   s_axil_ ports (0.95 ns in 1.6 ns)               +181.6 ps     0           +354.1 ps
+   zs and m_axis outputs                           +148.2 ps     0           +234.4 ps
+   s_axil ports (0.95 ns in 1.6 ns)                +181.6 ps     0           +354.1 ps
    SRAM read cycle (R15 session)                   +183.4 ps     0           +269.6 ps
    output FIFO (u_out)                             +201.1 ps     0           +287.3 ps
    crossings with clk_pix and resets at 0.8 ns     +295.1 ps     0           +384.0 ps
    FIFO pointers in clk_core (u_cdc_fifo)          +371.4 ps     0           +457.6 ps
    scan_en and scan ports, shift mode              +497.8 ps     0           +497.8 ps
    clk_core to clk_cfg (u_csr)                     +586.4 ps     0           +670.0 ps
-   pix_ inputs                                     +1016.3 ps    0           +1016.3 ps
+   pix inputs                                      +1016.3 ps    0           +1016.3 ps
    ==============================================  ============  ==========  ============
 
 Hold does not depend on the period. At FF the R15 session reads +5.0 ps in
@@ -1268,7 +1276,17 @@ neighbouring stages have the same slack. Where a measured path needs one,
 it stays within what the layout allows: a late offset within 50 ps at SS
 (insertion delay is near 300 ps against the 350 ps limit), an earlier SRAM
 tap within about 85 ps (setup at the SRAM inputs), and every offset is
-checked against hold at FF. Each is listed in the skew schedule. Should a class still
-miss after three different attempts, it is listed as open with its best
-figure and the RTL change it calls for. The grade's measured figures are
-given in the README's table of targets and in the run records.
+checked against hold at FF. Each is listed in the skew schedule. Should a
+class still miss after three different attempts, it is listed as open with
+its best figure and the RTL change it calls for.
+
+14.5 Result
+-----------
+
+The grade's own synthesis at 0.8 ns and the 1.0 flow with the 1.0 pins met
+every class on the first build that copied the pins (run R16), so no class
+needed a second attempt, an offset or a change of floorplan. Its sign-off
+run from a clean checkout (S15) gave +66.4 ps of setup at SS, +1.7 ps of
+hold at FF, 308.8 ps of clk_core insertion delay, 147.9 mW and 1.97% of
+static IR drop. The README's table of targets lists every figure with its
+run.

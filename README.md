@@ -16,18 +16,23 @@ The picture is the routed layout of the release run S05 (commit 4e4827d),
 drawn by `scripts/layout_picture.tcl` (`make picture-final`) with
 PICTURE_RESOLUTION=0.5, without the supply mesh.
 The placed floorplan, with the macros, pin sides and clock entries, is
-`doc/floorplan.png`, drawn by `make picture-floorplan`.
+`doc/floorplan.png`, drawn by `make picture-floorplan`. The routed layout
+of the 1.25 GHz grade, whose final DEF equals that of run S15 (sha256
+819c899885c2), is `doc/layout_1250.png`, drawn the same way with
+`RELEASE=1.2`.
 
-**Release 1.1 is signed off.** Runs S09 and S10 (`make signoff` on
-commit 5fbf471, from a clean checkout) printed SIGNOFF PASS for the 1.0 and
-the 1.1 configurations, and every one of the project's own checks passed on
-both layouts. Run S11 (`signoff run --release` on the 1.1 configuration and
-the same build) printed SIGNOFF PASS with the release bars. `make ci` passed on a second clean checkout of the
-same commit (18 steps, 13 min 48 s), and `make views` and
-`make views RELEASE=1.1` built and checked every hand-off view on S10's
-build, with the LEF and pins of 1.1 equal to those of 1.0 (run record
-r14). Release 1.0 stays signed off by S05 and S06 on commit 4e4827d, and
-S09 rebuilt its layout with the same final DEF (sha256 17373495c99d).
+**Release 1.2, the 1.25 GHz grade, is signed off.** `make signoff` on
+commit c8503a4, from a clean checkout, printed SIGNOFF PASS for the 1.0
+configuration (S13), the 1.1 configuration (S14) and the grade
+(S15), and every one of the project's own checks passed on all three
+layouts. Run S16 (`signoff run --release` on the grade's configuration
+and the same build) printed SIGNOFF PASS with the release bars. `make ci`
+passed on another clean checkout of the same commit (25 steps, 16 min 14 s), and
+`make views RELEASE=1.2` built and checked every hand-off view of the
+grade, with its LEF and pins equal to those of 1.0 (run record r17).
+Releases 1.0 and 1.1 stay as they were: S13 rebuilt the 1.0 layout with
+the same final DEF (sha256 17373495c99d) and S14 the 1.1 layout with
+that of S10 (8ed19c5fc097).
 
 Release 1.1 differs from 1.0 in one point: a pixel that is saturated for
 finalize leaves with range 0 as well as conf 0 (specification, Sections
@@ -35,38 +40,50 @@ finalize leaves with range 0 as well as conf 0 (specification, Sections
 beside their registers, 68 nets routed again, and every 1.0 cell, pin and
 clock buffer in place (`eco/sat_range`, run record R12). The 1.0 RTL stays
 frozen in `rtl/`; the change, its model and its bench are patches that make
-applies to a copy. The release notes are `doc/release_notes_1_1.rst` and
-`doc/release_notes.rst`.
+applies to a copy.
+
+Release 1.2 is the function of 1.1 built anew from synthesis at 1.25 GHz
+(clk_cfg 625 MHz) in the 1.0 die, with the 1.0 pins copied shape by shape
+(specification, Section 14; `make final RELEASE=1.2`). Only the clk_core
+period is written per grade, in the functional constraints. A chip at
+1.125 GHz should take release 1.1, which keeps 3.9 ps of hold at FF
+against the grade's 1.7 ps and draws 9 mW less; a chip at 1.25 GHz takes
+release 1.2, which was not signed off at 1.125 GHz. The release notes are
+`doc/release_notes.rst`, `doc/release_notes_1_1.rst` and
+`doc/release_notes_1_2.rst`.
 
 ## Targets
 
 Each figure names the commit and the run that produced it. The runs are
-described in `runs/`. Release 1.1 is built with `RELEASE=1.1`.
+described in `runs/`. Release 1.1 is built with `RELEASE=1.1` and the
+grade with `RELEASE=1.2`; the grade's limits are those of 1.0 but for the
+clock periods and their uncertainties.
 
-| Target | Limit | 1.0: measured (4e4827d, S05) | 1.1: measured (5fbf471, S10) | State |
-|---|---|---|---|---|
-| Clock, setup at SS, func | 1.125 GHz, slack >= 0 | +93.6 ps (TT +211.1, FF +252.6) | +93.6 ps (TT +210.0, FF +252.0) | closed |
-| Setup, shift mode (200 MHz) | slack >= 0 | +494.9 ps at SS (scan_en to scan_out[14]) | +494.9 ps at SS | closed |
-| Hold, both modes, SS to FF | slack >= 0 | +3.9 ps at FF | +3.9 ps at FF | closed |
-| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 1.0's cells and 34 added by the ECO | closed |
-| CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 (865d8c0, R05) | 14 | closed |
-| SLVT share | at most 25% of cells | 9.53% of the routed netlist | 9.52% | closed |
-| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | unchanged (frozen check) | closed |
-| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | as limited, 0 router violations | closed |
-| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 1.85% (estimate) | closed |
-| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 296.6 ps, clock tree unchanged | closed |
-| Skew per domain | at most 80 ps | 48.2 ps clk_core at SS, 27.1 at FF | 48.2 ps at SS, 27.1 at FF | closed |
-| clk_cfg against clk_core | within 30 ps | +14.6 ps at SS, +6.8 at FF | +14.6 ps at SS, +6.8 at FF | closed |
-| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS (91f7266, make views on S05) | none needed (5fbf471, make views RELEASE=1.1 on S10) | closed |
-| Hold-buffer area | under 10% of cell area | 4.76% | 4.76% | closed |
-| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | unchanged, flush through all 16 passes | closed |
-| scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | the same | closed |
-| Throughput, burst_msps | at least 2000 | 2000 | 2000 | closed |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20, and both mutants of the change caught | closed |
-| Gate simulation, power | every run on both netlists | all pass, 138.4 mW (estimate) | all pass (12 runs), 138.4 mW (estimate) | closed |
-| Change, against the 1.0 layout | 1.1 goals: at most 68 cells added, 136 nets rerouted, none moved, removed or resized | - | 34 added, 68 nets, 0 moved, removed or resized | closed |
-| Hand-off views | LEF and pins of 1.1 equal to 1.0's; port groups no kinder than committed | - | equal; every group within 0.01 ps (R11 on 1.0, 5fbf471, make views RELEASE=1.1 on S10) | closed |
-| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | pass | closed |
+| Target | Limit | 1.0: measured (4e4827d, S05) | 1.1: measured (5fbf471, S10) | 1.2: measured (c8503a4, S15) | State |
+|---|---|---|---|---|---|
+| Clock, setup at SS, func | 1.125 GHz (1.2: 1.25 GHz), slack >= 0 | +93.6 ps (TT +211.1, FF +252.6) | +93.6 ps (TT +210.0, FF +252.0) | +66.4 ps at 1.25 GHz (TT +140.7, FF +177.8) | closed |
+| Setup, shift mode (200 MHz) | slack >= 0 | +494.9 ps at SS (scan_en to scan_out[14]) | +494.9 ps at SS | +464.7 ps at SS | closed |
+| Hold, both modes, SS to FF | slack >= 0 | +3.9 ps at FF | +3.9 ps at FF | +1.7 ps at FF | closed |
+| Cells | about 50,000 (ceiling 100,000) | 50,172 synthesized | 1.0's cells and 34 added by the ECO | 51,546 synthesized | closed |
+| CORDIC_ITERATIONS | 12 to 18, nearest 50,000 cells | 14 (865d8c0, R05) | 14 | 14 | closed |
+| SLVT share | at most 25% of cells | 9.53% of the routed netlist | 9.52% | 10.56% | closed |
+| Outline, frozen | die at most 47,710 um2, 2:1, 54% | 308.88 x 154.44 um die (47,703 um2), 54.31% | unchanged (frozen check) | the 1.0 die and core (frozen check against 1.0), 54.62% | closed |
+| Pins | those of 1.0 for later releases | placed at the floorplan | unchanged (frozen check) | copied from 1.0; DEF pins and LEF equal to 1.0's | closed |
+| Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | as limited, 0 router violations | as limited, 0 router violations | closed |
+| Static IR drop | at most 2.5% per rail | 1.85% (estimate, SRAM typical view) | 1.85% (estimate) | 1.97% (estimate) | closed |
+| Insertion delay, every clock | at most 350 ps | 296.6 ps clk_core at SS, SRAMs included | 296.6 ps, clock tree unchanged | 308.8 ps clk_core at SS | closed |
+| Skew per domain | at most 80 ps | 48.2 ps clk_core at SS, 27.1 at FF | 48.2 ps at SS, 27.1 at FF | 36.8 ps at SS, 25.6 at FF | closed |
+| clk_cfg against clk_core | within 30 ps | +14.6 ps at SS, +6.8 at FF | +14.6 ps at SS, +6.8 at FF | +6.0 ps at SS, -0.8 at FF | closed |
+| Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 245.5 ps at SS (91f7266, make views on S05) | none needed (5fbf471, make views RELEASE=1.1 on S10) | none needed, least SRAM read slack 159.7 ps at SS (make views RELEASE=1.2 on S15) | closed |
+| Hold-buffer area | under 10% of cell area | 4.76% | 4.76% | 4.84% | closed |
+| Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | unchanged, flush through all 16 passes | 13 clk_core chains of 921 to 926, flush through all 16 passes | closed |
+| scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | the same | +464.7 ps at SS, hold +1.7 ps at FF | closed |
+| Throughput, burst_msps | at least 2000 | 2000 | 2000 | 2000, bench at 0.8 ns | closed |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20, and both mutants of the change caught | 100%, 30 of 30, 19 of 20, both mutants of the 1.1 change caught | closed |
+| Gate simulation, power | every run on both netlists | all pass, 138.4 mW (estimate) | all pass (12 runs), 138.4 mW (estimate) | all pass (12 runs), 147.9 mW at 1.25 GHz (estimate) | closed |
+| Change, against the 1.0 layout | 1.1 goals: at most 68 cells added, 136 nets rerouted, none moved, removed or resized | - | 34 added, 68 nets, 0 moved, removed or resized | - (new layout) | closed |
+| Hand-off views | LEF and pins of 1.1 and 1.2 equal to 1.0's; port groups no kinder than committed | - | equal; every group within 0.01 ps (R11 on 1.0, 5fbf471, make views RELEASE=1.1 on S10) | equal; every group within 0.01 ps (make views RELEASE=1.2 on S15) | closed |
+| Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | pass | pass | closed |
 
 ## Open items and known limits
 
@@ -80,9 +97,16 @@ described in `runs/`. Release 1.1 is built with `RELEASE=1.1`.
   (`make check-zone-order`, in CI), because the sign-off bench may not bind
   into the design, and at m_axis by the sign-off bench on the RTL and the
   netlists.
-- Hold at FF has +3.9 ps in both releases. It is set by the route stage's
-  5 ps hold margin over about 150 endpoints, not by a few paths, so a small
-  ECO cannot raise it.
+- Hold at FF has +3.9 ps in releases 1.0 and 1.1 and +1.7 ps in the
+  grade. It is set by the route stage's 5 ps hold margin over many
+  endpoints, not by a few paths, so a small ECO cannot raise it. Flat timing
+  at a chip has read hold inside a block a few ps worse than the block
+  alone, so the chip must time the block flat with its own margin.
+- The grade's sign-off configuration takes the grade from DPE_GRADE in the
+  environment. Given as a mode variable instead, the grade made the sign-off
+  command's exceptions check count each crossing exception twice and fail
+  (run record r16); without DPE_GRADE the constraints give 1.125 GHz and
+  the sdc check fails on the period.
 - Figures that rest on the SRAM views are estimates, because
   fakeram_256x64 has a typical timing view only and no layout. Power and
   IR drop take 2.0 mW for each SRAM.
