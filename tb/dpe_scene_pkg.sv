@@ -275,6 +275,31 @@ package dpe_scene_pkg;
       tap_b = clamp_tap(forced(key, column, 1, clip_lit, tap_b));
     endfunction
 
+    // ------------------------------------------------------------
+    // Digest
+    // ------------------------------------------------------------
+
+    // CRC-32 (reflected, polynomial 0xEDB88320) of the first zone's samples:
+    // every beat of read 0, steps 0 and 1, all ten row slots and every pair,
+    // twelve bytes a beat. Two scenes that differ in any generator that the
+    // seed drives give different digests.
+    function int unsigned digest(int pairs);
+      int unsigned crc;
+      logic [95:0] data;
+      crc = 32'hFFFF_FFFF;
+      for (int step = 0; step < 2; step++)
+        for (int slot = 0; slot < 10; slot++)
+          for (int pair = 0; pair < pairs; pair++) begin
+            data = beat(0, 0, step, slot, pair);
+            for (int octet = 0; octet < 12; octet++) begin
+              crc = crc ^ {24'd0, data[8 * octet +: 8]};
+              for (int bit_index = 0; bit_index < 8; bit_index++)
+                crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+            end
+          end
+      return ~crc;
+    endfunction
+
     // Beat of four pixels; slot 0 and 1 are the guard rows, 2 to 9 the lit rows
     function logic [95:0] beat(int zone, int read_index, int step, int slot, int pair);
       logic [95:0] data;

@@ -1214,10 +1214,20 @@ module swiftlet_dpe_tb;
   // Runs
   // ============================================================
 
-  function automatic dpe_scene new_scene();
+  // The sign-off simulator passes 0 to a constructor whose argument is a
+  // function call, so every scene was built with seed 0 and +seed never
+  // reached one. The seed goes through a variable, and the scene's own seed
+  // is checked after construction.
+  function automatic dpe_scene seeded_scene(int unsigned scene_seed);
     dpe_scene fresh;
-    fresh = new(mix(seed, scene_queue.size() + frames_started * 17));
+    fresh = new(scene_seed);
+    if (fresh.seed != scene_seed)
+      fatal($sformatf("scene built with seed %0d, not %0d", fresh.seed, scene_seed));
     return fresh;
+  endfunction
+
+  function automatic dpe_scene new_scene();
+    return seeded_scene(mix(seed, scene_queue.size() + frames_started * 17));
   endfunction
 
   // Sustained bursts at the full pixel rate over several zones
@@ -2571,7 +2581,9 @@ module swiftlet_dpe_tb;
     random_tready = mix(seed, 32'h0000_7EAD);
     model      = new(CORDIC_ITERATIONS);
     scoreboard = new();
-    scene      = new(mix(seed, 32'h5CE7_E000));
+    scene      = seeded_scene(mix(seed, 32'h5CE7_E000));
+    $display("run %s seed %0d: scene seed %0d, first-zone digest %08h", test_name, seed, scene.seed,
+             scene.digest(PAIRS));
     power_on();
 
     case (test_name)

@@ -49,7 +49,7 @@
 +      tap_b = clamp_tap(forced(key, column, 1, clip_rate, tap_b));
      endfunction
  
-     // Beat of four pixels; slot 0 and 1 are the guard rows, 2 to 9 the lit rows
+     // ------------------------------------------------------------
 --- a/tb/swiftlet_dpe_tb.sv
 +++ b/tb/swiftlet_dpe_tb.sv
 @@ -442,6 +442,46 @@
@@ -281,7 +281,7 @@
        if (beat.user)
          raster_count = 0;
        check_zone_order();
-@@ -1720,6 +1916,118 @@
+@@ -1730,6 +1926,118 @@
    endfunction
  
    // ============================================================
@@ -400,7 +400,7 @@
    // Resets: each alone, in each cycle of a crossing, all together
    // ============================================================
  
-@@ -2586,6 +2894,7 @@
+@@ -2598,6 +2906,7 @@
        "fusion":     run_fusion();
        "resets":     run_resets();
        "axil":       run_axil();
