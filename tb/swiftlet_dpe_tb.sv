@@ -42,10 +42,8 @@ module swiftlet_dpe_tb;
   // CORDIC depth of the top's default build
   localparam int CORDIC_ITERATIONS = 14;
 
-  // Shortest allowed resets: 4 clk_pix cycles for the core and
-  // pixel resets, 4 clk_cfg cycles for the configuration reset
-  localparam realtime RESET_LENGTH     = 8.0;
-  localparam realtime CFG_RESET_LENGTH = 7.112;
+  // Shortest core and pixel reset: 4 clk_pix cycles at either grade
+  localparam realtime RESET_LENGTH = 8.0;
 
   // ============================================================
   // Block ports
@@ -222,12 +220,17 @@ module swiftlet_dpe_tb;
   int unsigned seed      = 1;
   real         core_period = 0.888889;
 
+  // Shortest configuration reset: 4 clk_cfg cycles of the grade, rounded up
+  // to the picosecond (7.112 ns at 1.125 GHz, 6.400 ns at 1.25 GHz)
+  realtime     cfg_reset_length = 7.112;
+
   initial begin : options
     real period;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    cfg_reset_length = $ceil(8000.0 * core_period - 0.001) / 1000.0;
   end
 
   int bench_errors = 0;
@@ -1048,15 +1051,16 @@ module swiftlet_dpe_tb;
       @(posedge clk_cfg);
   endtask
 
-  // Asserts the chosen resets together, holds them for the shortest length
-  // or longer, releases them and makes an access on each port in the first
-  // cycle after.
+  // Asserts the chosen resets together, releases each after its own
+  // shortest length (or the hold, if longer) and makes an access on each
+  // port in the first cycle after it. Together, the configuration reset
+  // ends first.
   task automatic pulse_resets(bit core, bit cfg, bit pixel, realtime hold = 0.0);
     logic [31:0] value;
     realtime     length;
-    length = (core || pixel) ? RESET_LENGTH : CFG_RESET_LENGTH;
-    if (hold > length)
-      length = hold;
+    realtime     cfg_length;
+    length     = (hold > RESET_LENGTH) ? hold : RESET_LENGTH;
+    cfg_length = (hold > cfg_reset_length) ? hold : cfg_reset_length;
     if (core) begin
       rst_core_n = 1'b0;
       core_reset_effects();
@@ -1070,46 +1074,51 @@ module swiftlet_dpe_tb;
       if (!core)
         pixel_reset_effects();
     end
-    #(length);
 
-    if (core)
-      rst_core_n = 1'b1;
-    if (cfg)
-      rst_cfg_n = 1'b1;
-    if (pixel)
-      rst_pix_n = 1'b1;
+    fork
+      // Register accesses in the first clk_cfg cycle
+      if (cfg) begin
+        #(cfg_length);
+        rst_cfg_n = 1'b1;
+        probe_registers(1, REG_TIMEOUT, 32'h0000_0345, REG_ID, value);
+        timeout_value = 32'h0000_0345;
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after a clk_cfg reset gave %h", value));
+        expect_register(REG_TIMEOUT, 32'h0000_0345, 32'hFFFF_FFFF, "TIMEOUT written after reset");
+      end
 
-    // Stream sink ready from the first clk_core cycle
-    if (core)
-      m_axis_tready = 1'b1;
+      if (core || pixel) begin
+        logic [31:0] count;
+        #(length);
+        if (core)
+          rst_core_n = 1'b1;
+        if (pixel)
+          rst_pix_n = 1'b1;
 
-    // A zone-start beat in the first clk_pix cycle, which must be ignored
-    if (core || pixel) begin
-      fork
-        begin
-          pix_valid = 1'b1;
-          pix_tag   = make_tag(1, 1, 0, 0, 0, 0);
-          pix_data  = scene.beat(0, 0, 0, 0, 0);
-          @(posedge clk_pix);
-          pix_valid <= 1'b0;
-          @(posedge clk_pix);
-          sensor_halt = 0;
+        // Stream sink ready from the first clk_core cycle
+        if (core)
+          m_axis_tready = 1'b1;
+
+        // A zone-start beat in the first clk_pix cycle, which must be ignored
+        fork
+          begin
+            pix_valid = 1'b1;
+            pix_tag   = make_tag(1, 1, 0, 0, 0, 0);
+            pix_data  = scene.beat(0, 0, 0, 0, 0);
+            @(posedge clk_pix);
+            pix_valid <= 1'b0;
+            @(posedge clk_pix);
+            sensor_halt = 0;
+          end
+        join_none
+
+        if (core && !cfg) begin
+          probe_registers(0, REG_ID, 32'd0, REG_FRAME_COUNT, count);
+          if (count[15:0] !== 16'd0)
+            fail($sformatf("FRAME_COUNT read in the first cycle after a core reset gave %h", count));
         end
-      join_none
-    end
-
-    // Register accesses in the first clk_cfg cycle
-    if (cfg) begin
-      probe_registers(1, REG_TIMEOUT, 32'h0000_0345, REG_ID, value);
-      timeout_value = 32'h0000_0345;
-      if (value !== ID_VALUE)
-        fail($sformatf("ID read in the first cycle after a clk_cfg reset gave %h", value));
-      expect_register(REG_TIMEOUT, 32'h0000_0345, 32'hFFFF_FFFF, "TIMEOUT written after reset");
-    end else if (core) begin
-      probe_registers(0, REG_ID, 32'd0, REG_FRAME_COUNT, value);
-      if (value[15:0] !== 16'd0)
-        fail($sformatf("FRAME_COUNT read in the first cycle after a core reset gave %h", value));
-    end
+      end
+    join
     wait (!sensor_halt);
   endtask
 
@@ -2413,7 +2422,7 @@ module swiftlet_dpe_tb;
     // A clk_cfg reset alone
     rst_cfg_n = 1'b0;
     cfg_reset_effects();
-    #(CFG_RESET_LENGTH);
+    #(cfg_reset_length);
     rst_cfg_n = 1'b1;
     expect_register(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a clk_cfg reset in test mode");
 
@@ -2584,6 +2593,8 @@ module swiftlet_dpe_tb;
     scene      = seeded_scene(mix(seed, 32'h5CE7_E000));
     $display("run %s seed %0d: scene seed %0d, first-zone digest %08h", test_name, seed, scene.seed,
              scene.digest(PAIRS));
+    $display("reset lengths: core and pixel %0.3f ns, configuration %0.3f ns", RESET_LENGTH,
+             cfg_reset_length);
     power_on();
 
     case (test_name)
