@@ -1031,3 +1031,65 @@ test-views-match:
 .PHONY: test-pins-match
 test-pins-match:
 	@$(MAKE) --no-print-directory test-views-match MATCH_KINDS=pins
+
+# ------------------------------------------------------------
+# Scene seeds
+# ------------------------------------------------------------
+
+# The bench is built in Verilator, as sign-off builds it but without C++
+# optimization, which takes the build from about 5 minutes to under one, and
+# one run is made at two seeds. Each prints its seed and a CRC of its first zone's
+# samples, and the check fails unless both runs pass and the two digests
+# differ. SEED_TB replaces the top of the bench for the bad-input test.
+SEED_DIR     ?= $(BUILD_DIR)/scene_seed
+SEED_TB      ?= tb/swiftlet_dpe_tb.sv
+SEED_RUN     ?= frame
+SEED_VALUES  ?= 1 2
+SEED_FILES    = $(filter-out tb/swiftlet_dpe_tb.sv,$(RELEASE_10_FILES) \
+                $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')) \
+                $(SEED_TB)
+
+.PHONY: check-scene-seed
+check-scene-seed:
+	@rm -rf $(SEED_DIR)
+	@mkdir -p $(SEED_DIR)
+	@start=$$(date +%s); \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique -j $(or $(THREADS),4) -O1 --top-module swiftlet_dpe_tb \
+	    --MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    --Mdir $(SEED_DIR)/obj -o bench model/AND2x2_ASAP7_75t_L.sv model/ICGx2_ASAP7_75t_L.sv \
+	    $(SEED_FILES) > $(SEED_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(SEED_DIR)/build.log; echo "check-scene-seed: the bench did not build"; exit 1; }; \
+	status=0; \
+	for value in $(SEED_VALUES); do \
+	    timeout 300 $(SEED_DIR)/obj/bench +verilator+seed+1 +test=$(SEED_RUN) +seed=$$value \
+	        +period_ns=$(BENCH_PERIOD) > $(SEED_DIR)/seed_$$value.log 2>&1; \
+	    verdict=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(SEED_DIR)/seed_$$value.log || echo 'no verdict'); \
+	    digest=$$(sed -n 's/^run .* seed \([0-9]*\): scene seed \([0-9]*\), first-zone digest \([0-9a-f]*\)$$/\1 \2 \3/p' \
+	        $(SEED_DIR)/seed_$$value.log); \
+	    echo "seed $$value: $$verdict, seed scene digest: $${digest:-none printed}"; \
+	    [ "$$verdict" = "BENCH PASS" ] && [ -n "$$digest" ] && [ "$${digest%% *}" = "$$value" ] || status=1; \
+	    echo "$${digest##* }" >> $(SEED_DIR)/digests.txt; \
+	done; \
+	distinct=$$(sort -u $(SEED_DIR)/digests.txt | grep -c .); \
+	echo "check-scene-seed: $(words $(SEED_VALUES)) runs of $(SEED_RUN), $$distinct distinct digests, $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && [ $$distinct -eq $(words $(SEED_VALUES)) ]
+
+# The bad input is the bench with its first scene built as it was, by a
+# constructor whose argument is a function call, so every seed gives the
+# same scene. The check must fail on equal digests.
+SEED_TEST_DIR := $(BUILD_DIR)/tests/scene_seed
+
+.PHONY: test-check-scene-seed
+test-check-scene-seed:
+	@mkdir -p $(SEED_TEST_DIR)
+	@sed 's/^    scene      = seeded_scene(mix(seed, 32'"'"'h5CE7_E000));/    scene      = new(mix(seed, 32'"'"'h5CE7_E000));/' \
+	    tb/swiftlet_dpe_tb.sv > $(SEED_TEST_DIR)/swiftlet_dpe_tb.sv
+	@[ $$(diff tb/swiftlet_dpe_tb.sv $(SEED_TEST_DIR)/swiftlet_dpe_tb.sv | grep -c '^>') -eq 1 ] \
+	    || { echo "test-check-scene-seed: the bad input does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory check-scene-seed SEED_TB=$(SEED_TEST_DIR)/swiftlet_dpe_tb.sv \
+	    SEED_DIR=$(SEED_TEST_DIR)/run > $(SEED_TEST_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(SEED_TEST_DIR)/run.log; \
+	if [ $$status -eq 0 ]; then echo "check-scene-seed passed the bad bench"; exit 1; fi; \
+	grep -q ', 1 distinct digests' $(SEED_TEST_DIR)/run.log || { echo "test-check-scene-seed: failed for another reason"; exit 1; }

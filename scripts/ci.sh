@@ -29,6 +29,9 @@ step() {
 step lock      signoff lock
 step function  signoff run $config --only lock,design,bench,coverage,mutants --out $build/ci_function
 
+# Every scene follows the run's seed in the sign-off simulator
+step scene_seed make check-scene-seed
+
 # Release 1.1: the patched bench, coverage and mutants on the patched RTL,
 # and the mutants of the change itself
 step sources_11  make sat-range-src

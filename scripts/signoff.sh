@@ -5,6 +5,7 @@
 set -u
 
 threads=${THREADS:-8}
+release_bars=${SIGNOFF_RELEASE_BARS:-}
 passed=0
 failed=0
 failures=()
@@ -23,6 +24,11 @@ step() {
         echo "=== $name: FAIL in $((SECONDS - start)) s"
     fi
 }
+
+# Every scene of the bench follows the run's seed, checked in the
+# simulator that the sign-off command runs the bench in, with a bad input
+step scene_seed           make --no-print-directory check-scene-seed THREADS=$threads
+step scene_seed_bad_input make --no-print-directory test-check-scene-seed THREADS=$threads
 
 # Release 1.0 is built from the RTL to GDS. Release 1.1 is the layout
 # change of eco/sat_range on the 1.0 final database, with the patched
@@ -48,8 +54,12 @@ for release in 1.0 1.1 1.2; do
     [ "$release" = 1.1 ] && step synthesis_$tag $run synth
     [ "$release" = 1.2 ] && step design_$tag $run grade-design
 
-    # The sign-off command on the final layout, and the worst paths of its run
-    step signoff_$tag env DPE_GRADE=$grade signoff run $config -j $threads --out $build/signoff
+    # The sign-off command on the final layout, and the worst paths of its
+    # run. A release named in SIGNOFF_RELEASE_BARS is run with the release
+    # bars, so that one run serves both.
+    bars=
+    [[ " $release_bars " == *" $release "* ]] && bars=--release
+    step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars -j $threads --out $build/signoff
     step paths_$tag   $run paths SIGNOFF_DIR=$build/signoff
 
     # The project's own checks, each with its bad input
