@@ -379,9 +379,15 @@ check in CI is scripts/check_floorplan.tcl.
      - medium
      - Specification, Section 14.3 and Table 25. The read cycle is taken as
        159 ps, and the SRAM taps must stay within 50 ps of the read
-       registers. The difference between the two sessions was not traced.
+       registers. The difference is the basis of the two tables: R15
+       counts a read path only where it is its register's worst path, and
+       the least read path ends at read_word[9], whose worst path comes
+       from the bank select. Timed path by path, both sessions agree.
      - R16 (read cycle +159.7 ps, runs/grade_1250/r16_func_ss_max.rpt),
-       runs/paths_1_2/read_cycle_ss.rpt (159.7 ps in S15), S15 setup at SS
+       runs/paths_1_2/read_cycle_ss.rpt (159.7 ps in S15), S15 setup at
+       SS, R18 (both sessions +245.5 ps on u_odd1 into read_word[9] and
+       +269.6 ps on u_even1 into read_word[35]; +159.3 ps with the grade's
+       constraints)
    * - G3
      - A scheduled offset of up to 150 ps does not fit: insertion delay is
        296.6 ps against 350 ps, so a late offset can take 53 ps at most;

@@ -1200,10 +1200,16 @@ the classes of Table 24 by its start and end points. No endpoint fails.
 The classes that bind are the wide adders of the background and the CORDIC
 iterations, as at 1.125 GHz, with a few ps left. On the same layout at
 1.125 GHz this session reads logic paths 3.8 ps below sign-off (89.8
-against 93.6 ps), hold at FF 1.1 ps above it (+5.0 against +3.9 ps), and
-the SRAM read cycle 24 ps above the 1.1 read-cycle report (269.6 against
-245.5 ps), whose cause was not traced. The read cycle is therefore taken
-as 159 ps at the grade, the report's figure less 86.2 ps.
+against 93.6 ps) and hold at FF 1.1 ps above it (+5.0 against +3.9 ps).
+Its SRAM read class (+269.6 ps) is not the least read slack, because a
+read path is counted there only where it is the worst path into its read
+register. The least read path, from u_accum_lane1.u_odd1 into read_word[9]
+(+245.5 ps in the 1.1 skew schedule), ends at a register whose worst path
+comes from the bank select (+238.6 ps), so the session counted that
+register with the lane logic (run R18). The read cycle is therefore taken
+as 159.3 ps at the grade, the skew schedule's figure less 86.2 ps, which
+the same session gives with the grade's constraints. Sign-off's own
+parasitics give it 14 ps more.
 
 .. table:: Table 24. The 1.1 layout at 1.25 GHz, setup at SS (run R15)
 
@@ -1223,7 +1229,7 @@ as 159 ps at the grade, the report's figure less 86.2 ps.
    scan ports in functional mode                   +100.0 ps     0           +186.2 ps
    zs and m_axis outputs                           +148.2 ps     0           +234.4 ps
    s_axil ports (0.95 ns in 1.6 ns)                +181.6 ps     0           +354.1 ps
-   SRAM read cycle (R15 session)                   +183.4 ps     0           +269.6 ps
+   SRAM read cycle, every read path (run R18)      +159.3 ps     0           +245.5 ps
    output FIFO (u_out)                             +201.1 ps     0           +287.3 ps
    crossings with clk_pix and resets at 0.8 ns     +295.1 ps     0           +384.0 ps
    FIFO pointers in clk_core (u_cdc_fifo)          +371.4 ps     0           +457.6 ps

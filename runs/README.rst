@@ -47,9 +47,11 @@ area in um2. A dash marks a figure that the stage does not give.
    S14   c8503a4  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r17_release_1_2.rst
    S15   c8503a4  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r17_release_1_2.rst
    S16   c8503a4  1.2 release     +66.4     0        +1.7   0         0      -       r17_release_1_2.rst
+   R18   e89d25c  1.1 read cycle  -         -        -      -         -      -       r18_read_cycle.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
-R02 is the same synthesis at CORDIC_ITERATIONS = 18. From R07 on, slacks
+R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
+read cycles of the 1.1 layout only (least read slack +245.5 ps at SS). From R07 on, slacks
 are with propagated clocks and extracted parasitics. S runs are whole runs of
 the sign-off command; their DRC column counts markers beyond the stock ones. Synthesis slacks are the
 tool's estimate before buffering, with wires estimated by fanout.

@@ -53,11 +53,15 @@ clk_cfg paths 83.6 ps and the crossings 88.9 ps.
    TIMEOUT, clk_cfg to clk_core                +118.2 ps    +32.0 ps
    m_axis_tready fan-out                       +124.1 ps    +37.9 ps
    SRAM inputs                                 +178.0 ps    +91.8 ps
-   SRAM read cycle                             +269.6 ps    +183.4 ps
+   SRAM read registers (worst path a read)     +269.6 ps    +183.4 ps
    s_axil ports                                +354.1 ps    +181.6 ps
    crossings with clk_pix, resets              +384.0 ps    +295.1 ps
    scan_en, shift mode                         +497.8 ps    +497.8 ps
    ==========================================  ===========  ===========
+
+The SRAM class leaves out read registers whose worst path starts
+elsewhere. The least read slack is +245.5 ps at 1.125 GHz and +159.3 ps
+at 1.25 GHz (run R18).
 
 ::
 
@@ -72,10 +76,14 @@ check depends on the period.
 
 On this layout at 1.125 GHz the session reads logic paths 3.8 ps below
 sign-off (+89.8 against +93.6 ps in S10), hold at FF 1.1 ps above it (+5.0
-against +3.9 ps), and the SRAM read cycle 24 ps above the 1.1 read-cycle
-report of the same layout (+269.6 against +245.5 ps). The last difference
-was not traced. The specification therefore takes the read cycle at the
-grade as 159 ps (245.5 - 86.2), not the session's 183 ps.
+against +3.9 ps), and the SRAM read class 24 ps above the 1.1 read-cycle
+report of the same layout (+269.6 against +245.5 ps). Run R18 traced the
+difference to the basis: this session counts a read path only where it is
+the worst path into its register, and the least read path ends at
+u_accum_lane1.read_word[9], whose worst path comes from return_select[5]
+(+238.6 ps). On each path both sessions give the same slack. The
+specification takes the read cycle at the grade as 159 ps (245.5 - 86.2),
+not the class's 183 ps.
 
 5 Decision
 ==========

@@ -79,7 +79,7 @@ offsets.
    TIMEOUT path, clk_cfg to clk_core           +32.0        +91.1
    m_axis_tready fan-out                       +37.9        +66.7
    SRAM inputs                                 +91.8        +136.4
-   SRAM read cycle (R15 session)               +183.4       +159.7
+   SRAM read cycle, every read path (R18)      +159.3       +159.7
    s_axil ports                                +181.6       +289.6
    crossings with clk_pix, resets              +295.1       +251.4
    scan_en and scan ports, shift mode          +497.8       +442.1
@@ -87,9 +87,9 @@ offsets.
 
 The hold repair put no buffer on the m_axis_tready trunk (review row G1),
 and the tready class keeps +66.7 ps. Hold at FF reads +5.1 ps in the
-session. The read cycle of G2 reads +159.7 ps, 24 ps below the 1.1 layout
-in the same session, close to what the review expected from the 1.1
-read-cycle report (159.3 ps).
+session. The read cycle of G2 reads +159.7 ps, 0.4 ps above the 1.1
+layout's least read slack at the grade (+159.3 ps, run R18). The R15 class
+figure of +183.4 ps left out the 1.1 layout's least read path.
 
 5 Sign-off, S12
 ===============
