@@ -437,6 +437,49 @@ module swiftlet_dpe_tb;
   longint        pixel_reset_end_cycle = 0;
   longint        quiet_silence         = 0;
 
+  // Directed cuts: the sensor's timing around a faulty beat, and the beat
+  // at which the output must stop
+  typedef enum int {
+    CUT_STREAMING,
+    CUT_IDLE,
+    CUT_READY_LOW
+  } cut_place_e;
+
+  typedef struct {
+    string      name;
+    cut_place_e place;
+    int         frame;
+    longint     fault_beat;
+    int         flight_beats;
+    int         gap_cycles;
+    int         leave_beats;
+    realtime    last_sent;
+    realtime    flight_sent;
+    realtime    fault_sent;
+    int         last_lane;
+    int         last_row;
+    int         last_pair;
+    dpe_beat_t  last_beat;
+    longint     last_cycle;
+    longint     edge_cycle;
+    int         after_edge;
+    bit         last_seen;
+    bit         closed;
+  } cut_case_t;
+
+  cut_case_t     cut_cases [int];
+  int            cuts_checked          = 0;
+  longint        cut_stall_at          = -1;
+  longint        cut_hold_until        = 0;
+  bit            cut_hold_now          = 0;
+
+  // Pixel reset with pairs in finalize: the sensor stops after hold_beat
+  int            hold_frame            = -1;
+  longint        hold_beat             = -1;
+  int            hold_clip_beats       = 0;
+  bit            hold_reached          = 0;
+  realtime       hold_sent             = 0.0;
+
   // Sensor beats of an abandoned zone
   bit            old_zone_released     = 0;
   bit            old_zone_stop         = 0;
@@ -633,11 +676,23 @@ module swiftlet_dpe_tb;
     int          tail;
     int          length;
     longint      beats;
+    longint      index;
+    bit          shaped;
+    longint      cut_fault;
+    int          cut_flight;
+    int          cut_gap;
     realtime     first_beat;
     logic [15:0] tag;
     logic [95:0] data;
 
     planned = take_plan(request.frame, request.zone, plan);
+    shaped  = 0;
+    if (request.zone == 0 && cut_cases.exists(request.frame)) begin
+      shaped     = 1;
+      cut_fault  = cut_cases[request.frame].fault_beat;
+      cut_flight = cut_cases[request.frame].flight_beats;
+      cut_gap    = cut_cases[request.frame].gap_cycles;
+    end
     if (planned && plan.kind == FAULT_SILENT) begin
       expect_abort(ERROR_TIMEOUT, "zone left unanswered");
       return;
@@ -681,12 +736,24 @@ module swiftlet_dpe_tb;
                 mark_sent = 1;
             end
 
+            index = beats;
+            if (shaped && index == cut_fault - cut_flight) begin
+              pix_valid <= 1'b0;
+              repeat (cut_gap)
+                @(posedge clk_pix);
+            end
+
             tag = make_tag(pair == 0, slot < 2, (slot < 2) ? slot : slot - 2, step, read_index,
                            request.zone);
             if (planned && plan.kind == FAULT_TAG && plan_at(plan, read_index, step, slot) &&
                 plan.pair == pair)
               tag[10:8] = tag[10:8] ^ 3'd1;
             data = request.scene.beat(request.zone, read_index, step, slot, pair % PAIRS);
+            if (shaped && index <= cut_fault && index + cut_flight + CUT_CLIP_BEFORE >= cut_fault)
+              data = clip_taps(data);
+            if (request.frame == hold_frame && request.zone == 0 && index <= hold_beat &&
+                index + hold_clip_beats > hold_beat)
+              data = clip_taps(data);
 
             pix_valid <= 1'b1;
             pix_tag   <= tag;
@@ -700,7 +767,20 @@ module swiftlet_dpe_tb;
               drop_high = drop_high + tail;
               drop_low  = drop_low + ((tail > 16) ? tail - 16 : 0);
             end
+            if (shaped)
+              note_cut_beat(request.frame, index, faulted);
+            if (request.frame == hold_frame && request.zone == 0 && index == hold_beat)
+              hold_sent = $realtime;
             @(posedge clk_pix);
+
+            // Sensor held after the beat, until a pixel reset halts it
+            if (request.frame == hold_frame && request.zone == 0 && index == hold_beat) begin
+              pix_valid <= 1'b0;
+              hold_reached = 1;
+              wait (sensor_halt);
+              stop = 1;
+              break;
+            end
 
             if (gap_per_mille > 0 && random_below(1000) < gap_per_mille) begin
               pix_valid <= 1'b0;
@@ -736,6 +816,266 @@ module swiftlet_dpe_tb;
   end
 
   // ============================================================
+  // Directed cuts
+  // ============================================================
+
+  // A pair popped in cycle p leaves whole when the faulty beat is popped in
+  // cycle p + CORDIC_ITERATIONS + 26 or later, and leaves nothing when it is
+  // popped before p + CORDIC_ITERATIONS + 25. The bench cannot see pops, so
+  // the sensor leaves a gap before the last pairs of the cut and the rule is
+  // judged from the send times. Two beats sent n clk_pix cycles apart are
+  // popped n * PIXEL_PERIOD / core_period cycles apart to within 2 cycles
+  // (one for the pointer synchronizer's phase, one for the even-cycle pop),
+  // so every pair must clear the rule by CUT_MARGIN = 6 cycles, three times
+  // that. The gap puts the last leaving pair CUT_LEAVE_MARGIN = 9 cycles
+  // clear of the rule, which keeps its beats close enough to the abort edge
+  // that a tready stall of 13 cycles can hold them across it.
+  localparam realtime PIXEL_PERIOD     = 2.0;
+  localparam int      CUT_MARGIN       = 6;
+  localparam int      CUT_LEAVE_MARGIN = 9;
+  localparam int      CUT_IDLE_GAP     = 60;
+  localparam int      CUT_CLIP_BEFORE  = 3;
+  localparam int      CUT_STALL        = 13;
+
+  // From a beat's send edge to its pop, measured at both clock periods
+  localparam int      CROSSING_CYCLES  = 8;
+
+  // A pixel reset this many cycles after the last beat's pop, which leaves
+  // that beat CUT_MARGIN clear of its check and its pair about 20 cycles
+  // short of the confidence unit
+  localparam int      HOLD_RESET_CYCLES = 8;
+
+  function automatic longint zone_beat(int read_index, int step, int slot, int pair);
+    return longint'(((read_index * STEPS + step) * ROW_SLOTS + slot) * PAIRS + pair);
+  endfunction
+
+  function automatic longint cycle_at(realtime moment);
+    return longint'($floor(moment / core_period + 0.5));
+  endfunction
+
+  // Tap A of all four pixels at full scale, so every lit sample clips
+  function automatic logic [95:0] clip_taps(logic [95:0] data);
+    for (int pixel = 0; pixel < 4; pixel++)
+      data[24 * pixel +: 12] = 12'hFFF;
+    return data;
+  endfunction
+
+  // The faulty beat of a cut frame, flight_beats beats sent just before it
+  // and a gap before those
+  function automatic void plan_cut(string name, cut_place_e place, fault_plan_t plan,
+                                   longint fault_beat, int flight_beats);
+    cut_case_t cut;
+    cut.name         = name;
+    cut.place        = place;
+    cut.frame        = plan.frame;
+    cut.fault_beat   = fault_beat;
+    cut.flight_beats = flight_beats;
+    if (place == CUT_IDLE)
+      cut.gap_cycles = CUT_IDLE_GAP;
+    else
+      cut.gap_cycles = int'($ceil((CORDIC_ITERATIONS + 26 + CUT_LEAVE_MARGIN) * core_period / PIXEL_PERIOD))
+                       - flight_beats - 1;
+    cut.leave_beats  = -1;
+    cut.edge_cycle   = 64'h7FFF_FFFF_FFFF_FFFF;
+    cut.after_edge   = 0;
+    cut.last_seen    = 0;
+    cut.closed       = 0;
+    cut_cases[plan.frame] = cut;
+    fault_plans.push_back(plan);
+  endfunction
+
+  function automatic void note_cut_beat(int frame, longint index, bit faulted);
+    dpe_expected_frame expected;
+    longint            last_index;
+    longint            arrival;
+    real               leave_gap;
+    real               drop_gap;
+    last_index = cut_cases[frame].fault_beat - cut_cases[frame].flight_beats - 1;
+
+    if (index == last_index) begin
+      expected = scoreboard.last_frame();
+      cut_cases[frame].leave_beats = expected.beats[0].size();
+      cut_cases[frame].last_sent   = $realtime;
+      cut_cases[frame].last_lane   = (expected.beats[0].size() - 1) % 2;
+      cut_cases[frame].last_pair   = ((expected.beats[0].size() - 1) % BEATS_PER_IMAGE_ROW) / 2;
+      cut_cases[frame].last_row    = (expected.beats[0].size() - 1) / BEATS_PER_IMAGE_ROW;
+
+      // The lane 1 beat of the last pair reaches dpe_out in cycle arrival,
+      // and the abort edge follows about 10 cycles later. A stall from 3
+      // cycles before arrival leaves a few beats to stream out with tready
+      // high across the edge.
+      arrival = cycle_at($realtime) + CROSSING_CYCLES + CORDIC_ITERATIONS + 27;
+      if (cut_cases[frame].place == CUT_STREAMING)
+        cut_stall_at = arrival - 3;
+    end
+    if (index == last_index + 1)
+      cut_cases[frame].flight_sent = $realtime;
+
+    if (index == cut_cases[frame].fault_beat) begin
+      cut_cases[frame].fault_sent = $realtime;
+      cut_cases[frame].edge_cycle = cycle_at($realtime) + CROSSING_CYCLES + 2;
+      if (!faulted)
+        fail($sformatf("cut %s: the model took the planned faulty beat", cut_cases[frame].name));
+      leave_gap = (cut_cases[frame].fault_sent - cut_cases[frame].last_sent) / core_period;
+      if (leave_gap < CORDIC_ITERATIONS + 26 + CUT_MARGIN)
+        fail($sformatf("cut %s: last pair sent only %.1f cycles before the faulty beat",
+                       cut_cases[frame].name, leave_gap));
+      drop_gap = 0.0;
+      if (cut_cases[frame].flight_beats > 0) begin
+        drop_gap = (cut_cases[frame].fault_sent - cut_cases[frame].flight_sent) / core_period;
+        if (drop_gap > CORDIC_ITERATIONS + 25 - CUT_MARGIN)
+          fail($sformatf("cut %s: first cut pair sent %.1f cycles before the faulty beat",
+                         cut_cases[frame].name, drop_gap));
+      end
+      $display("[%0t] cut %s: faulty beat sent in core cycle %0d, abort edge predicted near %0d; last pair %.1f cycles before it, first cut pair %.1f",
+               $realtime, cut_cases[frame].name, cycle_at($realtime), cut_cases[frame].edge_cycle,
+               leave_gap, drop_gap);
+    end
+  endfunction
+
+  // Called for every beat taken at m_axis, after the scoreboard
+  function automatic void watch_cut(dpe_beat_t beat);
+    int frame;
+    int received;
+    if (beat.user)
+      foreach (cut_cases[number])
+        if (!cut_cases[number].closed && number < scoreboard.current)
+          close_cut(number, beat);
+
+    frame = scoreboard.current;
+    if (frame < 0 || !cut_cases.exists(frame))
+      return;
+    if (cut_cases[frame].closed || cut_cases[frame].leave_beats < 0)
+      return;
+    received = scoreboard.frames[frame].received;
+    if (core_cycle > cut_cases[frame].edge_cycle)
+      cut_cases[frame].after_edge++;
+    // tready falls as the last pair's lane 0 beat passes, which holds its
+    // lane 1 beat in the register slice across the abort edge
+    if (received == cut_cases[frame].leave_beats - 1 && cut_cases[frame].place == CUT_READY_LOW) begin
+      cut_hold_until = core_cycle + CUT_STALL;
+      cut_hold_now   = 1;
+    end
+    if (received == cut_cases[frame].leave_beats) begin
+      cut_cases[frame].last_seen  = 1;
+      cut_cases[frame].last_beat  = beat;
+      cut_cases[frame].last_cycle = core_cycle;
+    end else if (received == cut_cases[frame].leave_beats + 1) begin
+      fail($sformatf("cut %s: beat %0d of frame %0d leaves after the predicted last beat: %s",
+                     cut_cases[frame].name, received - 1, frame, scoreboard.show(beat)));
+    end
+  endfunction
+
+  function automatic void close_cut(int frame, dpe_beat_t next);
+    dpe_expected_frame expected;
+    dpe_beat_t         predicted;
+    longint            predicted_cycle;
+    int                received;
+    string             timing;
+
+    cut_cases[frame].closed = 1;
+    cuts_checked++;
+    expected = scoreboard.frames[frame];
+    received = expected.received;
+    if (cut_cases[frame].leave_beats < 1) begin
+      fail($sformatf("cut %s: the last leaving pair was never sent", cut_cases[frame].name));
+      return;
+    end
+    predicted       = expected.beats[0][cut_cases[frame].leave_beats - 1];
+    predicted_cycle = cycle_at(cut_cases[frame].last_sent) + CROSSING_CYCLES + CORDIC_ITERATIONS + 29;
+    timing          = (cut_cases[frame].place == CUT_IDLE) ? "" : " with tready high";
+
+    $display("[%0t] cut %s predicted: frame %0d row %0d pair %0d lane %0d data %016h, beat %0d, on m_axis in core cycle %0d%s",
+             $realtime, cut_cases[frame].name, frame, cut_cases[frame].last_row,
+             cut_cases[frame].last_pair, cut_cases[frame].last_lane, predicted.data,
+             cut_cases[frame].leave_beats, predicted_cycle, timing);
+    if (cut_cases[frame].last_seen)
+      $display("[%0t] cut %s measured: %0d beats, last data %016h in core cycle %0d, %0d beats after the abort edge; next beat user %0d data %016h in core cycle %0d",
+               $realtime, cut_cases[frame].name, received, cut_cases[frame].last_beat.data,
+               cut_cases[frame].last_cycle, cut_cases[frame].after_edge, next.user, next.data, core_cycle);
+
+    if (received != cut_cases[frame].leave_beats)
+      fail($sformatf("cut %s: frame %0d left %0d beats, the cut predicts %0d", cut_cases[frame].name,
+                     frame, received, cut_cases[frame].leave_beats));
+    else if (cut_cases[frame].last_beat != predicted)
+      fail($sformatf("cut %s: last beat %s, predicted %s", cut_cases[frame].name,
+                     scoreboard.show(cut_cases[frame].last_beat), scoreboard.show(predicted)));
+    if (scoreboard.current != frame + 1)
+      fail($sformatf("cut %s: the beat after the cut starts frame %0d, not %0d", cut_cases[frame].name,
+                     scoreboard.current, frame + 1));
+    else if (!next.user || scoreboard.frames[frame + 1].beats[0].size() == 0 ||
+             next != scoreboard.frames[frame + 1].beats[0][0])
+      fail($sformatf("cut %s: first beat of frame %0d is %s", cut_cases[frame].name, frame + 1,
+                     scoreboard.show(next)));
+  endfunction
+
+  function automatic void check_cuts_closed();
+    foreach (cut_cases[number])
+      if (!cut_cases[number].closed)
+        fail($sformatf("cut %s: frame %0d was never followed by a tuser beat", cut_cases[number].name,
+                       number));
+  endfunction
+
+  // Counters and ERROR once the pairs of an abort have passed finalize, and
+  // before the next frame's first zone sync
+  task automatic check_abort_counts(string name);
+    expect_register(REG_CLIP_COUNT, 32'(model.clip_count), 32'h0000_FFFF, {name, ": CLIP_COUNT"});
+    expect_register(REG_SAT_COUNT, 32'(model.sat_count), 32'h0000_FFFF, {name, ": SAT_COUNT"});
+    expect_register(REG_ABORT_COUNT, 32'(expect_aborts), 32'h0000_FFFF, {name, ": ABORT_COUNT"});
+    expect_register(REG_ERROR, 32'(error_required), 32'h0000_001F, {name, ": ERROR"});
+    $display("[%0t] %s: CLIP_COUNT %0d, SAT_COUNT %0d, ABORT_COUNT %0d, ERROR %05b as the model", $realtime,
+             name, model.clip_count, model.sat_count, expect_aborts, error_required);
+  endtask
+
+  // Clears ERROR after checking the bits that earlier frames set
+  task automatic clear_errors();
+    logic [31:0] value;
+    axil_read(REG_ERROR, value);
+    if ((value[4:0] & error_required) != error_required || (value[4:0] & ~error_allowed) != 0)
+      fail($sformatf("ERROR reads %b, bits %b must be set and only %b may be", value[4:0],
+             error_required, error_allowed));
+    axil_write(REG_ERROR, 32'h0000_001F);
+    error_required = '0;
+    error_allowed  = '0;
+  endtask
+
+  // Three frames cut by the faults in plans, each followed at once by the
+  // next frame, then a whole frame. The settings in use must be one zone
+  // and one read. The faulty beat's index in the zone is found from its plan,
+  // counting the beats that a short row leaves out. Each fault must leave at
+  // least 150 beats of its zone to send, because the bench's DROP_COUNT range
+  // assumes the whole tail after a fault is sent.
+  task automatic run_cuts(string names [3], cut_place_e places [3], fault_plan_t plans [3],
+                          int flight_beats [3]);
+    int     first;
+    int     aborts;
+    longint fault_beat;
+    first = plans[0].frame;
+    gap_per_mille = 0;
+    foreach (plans[index]) begin
+      if (plans[index].kind == FAULT_SHORT_ROW)
+        fault_beat = zone_beat(plans[index].read_index, plans[index].step, plans[index].slot, plans[index].count);
+      else if (plans[index].kind == FAULT_LONG_ROW)
+        fault_beat = zone_beat(plans[index].read_index, plans[index].step, plans[index].slot, PAIRS);
+      else
+        fault_beat = zone_beat(plans[index].read_index, plans[index].step, plans[index].slot, plans[index].pair);
+      plan_cut(names[index], places[index], plans[index], fault_beat, flight_beats[index]);
+    end
+
+    for (int index = 0; index < 3; index++) begin
+      wait_frame_start(first + index);
+      clear_errors();
+      aborts = expect_aborts;
+      while (expect_aborts == aborts)
+        @(posedge clk_core);
+      repeat (150)
+        @(posedge clk_core);
+      check_abort_counts({"cut ", names[index]});
+    end
+    wait_frame_start(first + 3);
+  endtask
+
+  // ============================================================
   // AXI4-Stream sink
   // ============================================================
 
@@ -746,7 +1086,11 @@ module swiftlet_dpe_tb;
       stall_at_beat   = -1;
       stall_remaining = stall_length;
     end
-    ready = !tready_hold_low && stall_remaining == 0 &&
+    if (cut_stall_at >= 0 && core_cycle >= cut_stall_at) begin
+      cut_stall_at    = -1;
+      stall_remaining = CUT_STALL;
+    end
+    ready = !tready_hold_low && stall_remaining == 0 && core_cycle >= cut_hold_until &&
             !(tready_low_per_mille > 0 && (random_tready % 1000) < tready_low_per_mille);
     if (stall_remaining > 0)
       stall_remaining--;
@@ -786,6 +1130,10 @@ module swiftlet_dpe_tb;
         fail($sformatf("raster order: tlast %0d on beat %0d of the frame", beat.last, raster_count));
       raster_count++;
       frame_beats_seen = beat.user ? 1 : frame_beats_seen + 1;
+      watch_cut(beat);
+      if (cut_hold_now)
+        m_axis_tready <= 1'b0;
+      cut_hold_now = 0;
     end
 
     if (stall_seen && core_reset_plain[1] && core_reset_prior) begin
@@ -1436,8 +1784,24 @@ module swiftlet_dpe_tb;
     // cycles in mid-zone is no fault
     set_timeout(0);
     wait_frame_start(10);
+
+    // Frames 11 to 13: row-length faults in the final read that cut the
+    // output while it streams, while it is idle and while tready is low
+    fork
+      begin
+        wait_frame_start(11);
+        set_timeout(400);
+      end
+    join_none
+    run_cuts('{"short row, streaming", "long row, idle", "short row, tready low"},
+             '{CUT_STREAMING, CUT_IDLE, CUT_READY_LOW},
+             '{'{kind: FAULT_SHORT_ROW, frame: 11, zone: 0, read_index: 0, step: 7, slot: 5, pair: -1, count: 100},
+               '{kind: FAULT_LONG_ROW, frame: 12, zone: 0, read_index: 0, step: 7, slot: 3, pair: -1, count: 0},
+               '{kind: FAULT_SHORT_ROW, frame: 13, zone: 0, read_index: 0, step: 7, slot: 8, pair: -1, count: 50}},
+             '{4, 0, 4});
     enable(0);
     finish_run();
+    check_cuts_closed();
   endtask
 
   // Output stalls within the FIFO depth, beyond it in mid-row and across
@@ -1535,9 +1899,18 @@ module swiftlet_dpe_tb;
       @(posedge clk_core);
     tready_hold_low = 0;
 
+    // Frames 7 to 9: tag faults in the final read that cut the output while
+    // it streams, while it is idle and while tready is low
     wait_frame_start(6);
+    run_cuts('{"tag, streaming", "tag, idle", "tag, tready low"},
+             '{CUT_STREAMING, CUT_IDLE, CUT_READY_LOW},
+             '{'{kind: FAULT_TAG, frame: 7, zone: 0, read_index: 0, step: 7, slot: 4, pair: 90, count: 0},
+               '{kind: FAULT_TAG, frame: 8, zone: 0, read_index: 0, step: 7, slot: 6, pair: 30, count: 0},
+               '{kind: FAULT_TAG, frame: 9, zone: 0, read_index: 0, step: 7, slot: 8, pair: 120, count: 0}},
+             '{4, 0, 4});
     enable(0);
     finish_run();
+    check_cuts_closed();
   endtask
 
   // Settings per frame: commit between frames, writes without commit, a late
@@ -1917,6 +2290,36 @@ module swiftlet_dpe_tb;
     error_allowed  = '0;
   endtask
 
+  // A pixel reset in the final read, with the sensor held after a run of
+  // clipped beats. Every beat sent has been popped and checked by the abort
+  // edge, and the last pairs are still in CORDIC, so they reach the
+  // confidence unit after it and must be counted.
+  task automatic pixel_reset_in_finalize();
+    longint reset_cycle;
+    hold_frame      = frames_started;
+    hold_beat       = zone_beat(0, 7, 6, 79);
+    hold_clip_beats = 12;
+    hold_reached    = 0;
+    wait_frame_start(hold_frame);
+    clear_errors();
+    while (!hold_reached)
+      @(posedge clk_pix);
+
+    // Last beat popped about CROSSING_CYCLES after its send edge and checked
+    // one cycle later; the abort edge follows the reset by about 3 cycles
+    while (core_cycle < cycle_at(hold_sent) + CROSSING_CYCLES + HOLD_RESET_CYCLES)
+      @(posedge clk_core);
+    #0.05;
+    reset_cycle = core_cycle;
+    $display("[%0t] pixel reset in core cycle %0d, %0d cycles after the last clipped beat was sent",
+             $realtime, reset_cycle, reset_cycle - cycle_at(hold_sent));
+    pulse_resets(0, 0, 1);
+    repeat (150)
+      @(posedge clk_core);
+    check_abort_counts("pixel reset in finalize");
+    hold_frame = -1;
+  endtask
+
   task automatic run_resets();
     dpe_settings_t settings;
 
@@ -1989,6 +2392,9 @@ module swiftlet_dpe_tb;
     write_settings(base_settings(1, 1));
     commit();
     enable(1);
+    wait_frame_start(frames_started);
+
+    pixel_reset_in_finalize();
     wait_frame_start(frames_started);
     enable(0);
     finish_run();

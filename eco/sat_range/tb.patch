@@ -52,7 +52,7 @@
      // ------------------------------------------------------------
 --- a/tb/swiftlet_dpe_tb.sv
 +++ b/tb/swiftlet_dpe_tb.sv
-@@ -442,6 +442,46 @@
+@@ -485,6 +485,46 @@
    bit            old_zone_stop         = 0;
    int            old_zone_beats        = 0;
  
@@ -99,7 +99,7 @@
    // ============================================================
    // Checks on the ports
    // ============================================================
-@@ -603,10 +643,15 @@
+@@ -646,10 +686,15 @@
    endfunction
  
    function automatic bit push_beat(logic [15:0] tag, logic [95:0] data);
@@ -116,7 +116,7 @@
      scoreboard.collect(model, 0);
      if (alternate != null)
        scoreboard.collect(alternate, 1);
-@@ -618,6 +663,155 @@
+@@ -661,6 +706,155 @@
    endfunction
  
    // ============================================================
@@ -272,7 +272,7 @@
    // Sensor
    // ============================================================
  
-@@ -778,6 +972,8 @@
+@@ -1122,6 +1316,8 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset && core_reset_plain[1]) begin
        beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
        scoreboard.check(beat);
@@ -281,7 +281,7 @@
        if (beat.user)
          raster_count = 0;
        check_zone_order();
-@@ -1730,6 +1926,118 @@
+@@ -2103,6 +2299,118 @@
    endfunction
  
    // ============================================================
@@ -400,7 +400,7 @@
    // Resets: each alone, in each cycle of a crossing, all together
    // ============================================================
  
-@@ -2598,6 +2906,7 @@
+@@ -3004,6 +3312,7 @@
        "fusion":     run_fusion();
        "resets":     run_resets();
        "axil":       run_axil();
