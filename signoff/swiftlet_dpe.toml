@@ -148,3 +148,26 @@ reason = "a lane's zone total stays below 2^32: at most 163,840 pairs (16 reads,
 module = "dpe_zone_seq"
 text   = ["default: begin"]
 reason = "state is reset to STATE_SWEEP and assigned only the six codes of its type, so codes 6 and 7 never occur"
+
+# ------------------------------------------------------------
+# Faults of the abort cut and counts
+# ------------------------------------------------------------
+
+# The directed cut cases of test=rowlen and test=outstall and the pixel
+# reset of test=resets must catch each of these RTL faults.
+
+[[fault]]
+patch = "tests/faults/cut_one_beat_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cut_one_beat_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_faulty_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_after_abort.patch"
+fails = "bench"

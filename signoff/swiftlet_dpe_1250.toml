@@ -179,3 +179,30 @@ fails = "bench"
 name  = "mask_field"
 build = "make sat-range-src SAT_RANGE_MUTANT=eco/sat_range/mutants/mask_field.patch"
 fails = "bench"
+
+# ------------------------------------------------------------
+# Faults of the abort cut and counts
+# ------------------------------------------------------------
+
+# The same RTL faults as in release 1.0, patched into rtl/ before the
+# copy is made, so that the change's patches go on top of them.
+
+[[fault]]
+patch = "tests/faults/cut_one_beat_late.patch"
+build = "make sat-range-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cut_one_beat_early.patch"
+build = "make sat-range-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_faulty_beat.patch"
+build = "make sat-range-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_after_abort.patch"
+build = "make sat-range-src"
+fails = "bench"
