@@ -52,7 +52,7 @@
      // ------------------------------------------------------------
 --- a/tb/swiftlet_dpe_tb.sv
 +++ b/tb/swiftlet_dpe_tb.sv
-@@ -445,6 +445,46 @@
+@@ -488,6 +488,46 @@
    bit            old_zone_stop         = 0;
    int            old_zone_beats        = 0;
  
@@ -99,7 +99,7 @@
    // ============================================================
    // Checks on the ports
    // ============================================================
-@@ -606,10 +646,15 @@
+@@ -649,10 +689,15 @@
    endfunction
  
    function automatic bit push_beat(logic [15:0] tag, logic [95:0] data);
@@ -116,7 +116,7 @@
      scoreboard.collect(model, 0);
      if (alternate != null)
        scoreboard.collect(alternate, 1);
-@@ -621,6 +666,155 @@
+@@ -664,6 +709,155 @@
    endfunction
  
    // ============================================================
@@ -272,7 +272,7 @@
    // Sensor
    // ============================================================
  
-@@ -781,6 +975,8 @@
+@@ -1125,6 +1319,8 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset && core_reset_plain[1]) begin
        beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
        scoreboard.check(beat);
@@ -281,7 +281,7 @@
        if (beat.user)
          raster_count = 0;
        check_zone_order();
-@@ -1739,6 +1935,118 @@
+@@ -2112,6 +2308,118 @@
    endfunction
  
    // ============================================================
@@ -400,7 +400,7 @@
    // Resets: each alone, in each cycle of a crossing, all together
    // ============================================================
  
-@@ -2609,6 +2917,7 @@
+@@ -3015,6 +3323,7 @@
        "fusion":     run_fusion();
        "resets":     run_resets();
        "axil":       run_axil();
