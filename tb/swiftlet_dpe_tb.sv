@@ -827,12 +827,13 @@ module swiftlet_dpe_tb;
   // popped n * PIXEL_PERIOD / core_period cycles apart to within 2 cycles
   // (one for the pointer synchronizer's phase, one for the even-cycle pop),
   // so every pair must clear the rule by CUT_MARGIN = 6 cycles, three times
-  // that. The gap puts the last leaving pair CUT_LEAVE_MARGIN = 9 cycles
+  // that. The gap puts the last leaving pair CUT_LEAVE_MARGIN = 7 cycles
   // clear of the rule, which keeps its beats close enough to the abort edge
-  // that a tready stall of 13 cycles can hold them across it.
+  // that a tready stall of 13 cycles, the longest that the interface allows,
+  // can hold them across it.
   localparam realtime PIXEL_PERIOD     = 2.0;
   localparam int      CUT_MARGIN       = 6;
-  localparam int      CUT_LEAVE_MARGIN = 9;
+  localparam int      CUT_LEAVE_MARGIN = 7;
   localparam int      CUT_IDLE_GAP     = 60;
   localparam int      CUT_CLIP_BEFORE  = 3;
   localparam int      CUT_STALL        = 13;
@@ -901,7 +902,7 @@ module swiftlet_dpe_tb;
       cut_cases[frame].last_row    = (expected.beats[0].size() - 1) / BEATS_PER_IMAGE_ROW;
 
       // The lane 1 beat of the last pair reaches dpe_out in cycle arrival,
-      // and the abort edge follows about 10 cycles later. A stall from 3
+      // and the abort edge follows about 8 cycles later. A stall from 3
       // cycles before arrival leaves a few beats to stream out with tready
       // high across the edge.
       arrival = cycle_at($realtime) + CROSSING_CYCLES + CORDIC_ITERATIONS + 27;
@@ -950,9 +951,10 @@ module swiftlet_dpe_tb;
     received = scoreboard.frames[frame].received;
     if (core_cycle > cut_cases[frame].edge_cycle)
       cut_cases[frame].after_edge++;
-    // tready falls as the last pair's lane 0 beat passes, which holds its
-    // lane 1 beat in the register slice across the abort edge
-    if (received == cut_cases[frame].leave_beats - 1 && cut_cases[frame].place == CUT_READY_LOW) begin
+    // tready falls as the pair before the last one passes, which holds the
+    // last pair's lane 0 beat in the register slice and its lane 1 beat in
+    // the output FIFO across the abort edge
+    if (received == cut_cases[frame].leave_beats - 2 && cut_cases[frame].place == CUT_READY_LOW) begin
       cut_hold_until = core_cycle + CUT_STALL;
       cut_hold_now   = 1;
     end

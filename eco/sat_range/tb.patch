@@ -272,7 +272,7 @@
    // Sensor
    // ============================================================
  
-@@ -1122,6 +1316,8 @@
+@@ -1124,6 +1318,8 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset && core_reset_plain[1]) begin
        beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
        scoreboard.check(beat);
@@ -281,7 +281,7 @@
        if (beat.user)
          raster_count = 0;
        check_zone_order();
-@@ -2103,6 +2299,118 @@
+@@ -2105,6 +2301,118 @@
    endfunction
  
    // ============================================================
@@ -400,7 +400,7 @@
    // Resets: each alone, in each cycle of a crossing, all together
    // ============================================================
  
-@@ -3004,6 +3312,7 @@
+@@ -3006,6 +3314,7 @@
        "fusion":     run_fusion();
        "resets":     run_resets();
        "axil":       run_axil();
