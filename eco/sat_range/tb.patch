@@ -272,7 +272,7 @@
    // Sensor
    // ============================================================
  
-@@ -1125,6 +1319,8 @@
+@@ -1127,6 +1321,8 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tready && !core_in_reset && core_reset_plain[1]) begin
        beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
        scoreboard.check(beat);
@@ -281,7 +281,7 @@
        if (beat.user)
          raster_count = 0;
        check_zone_order();
-@@ -2112,6 +2308,118 @@
+@@ -2114,6 +2310,118 @@
    endfunction
  
    // ============================================================
@@ -400,7 +400,7 @@
    // Resets: each alone, in each cycle of a crossing, all together
    // ============================================================
  
-@@ -3015,6 +3323,7 @@
+@@ -3017,6 +3325,7 @@
        "fusion":     run_fusion();
        "resets":     run_resets();
        "axil":       run_axil();
