@@ -5,6 +5,12 @@
 include = "signoff/swiftlet_dpe.limits.toml"
 design  = "design.json"
 
+# The directed abort cases of release 1.2.1 add 9% to the bench's simulated
+# time, and its twelve runs took 32.6 to 38.0 s together under load, close to
+# the 40 s of the bench's budget. Every tool's time-out is doubled so that a
+# loaded host cannot time out a run; no run was shortened.
+patience = 2
+
 # clk_cfg is clk_core divided by two in the PLL, phase-aligned at the pins
 related_clocks = [["clk_core", "clk_cfg"]]
 
