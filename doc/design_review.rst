@@ -15,7 +15,10 @@ specification, the interface and the change alone, which worked concrete cases
 through the documents. Rows G come from a review of the plan of the 1.25 GHz
 grade (specification, Section 14), made against the requirements, the
 specification with that section, the interface and the reports of release
-1.1, including run R15. Unless a row says otherwise, its cases use
+1.1, including run R15. Rows W and Y come from a review of release 1.2
+(runs S13 to S16) and of its testbench, read from the released
+repository. Release 1.2.1 and run R18 answer W1, W2, Y1 and Y2. Unless a
+row says otherwise, its cases use
 BLEND_WINDOW = 0x0400, CORDIC_ITERATIONS = 14 and RANGE_SCALE = 0x3333.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
@@ -288,8 +291,8 @@ check in CI is scripts/check_floorplan.tcl.
        review proposed would also drop the beat written at that edge, which the
        design keeps.
      - test=sat_range (abort with saturated pixels), test=outstall (tag fault
-       in a final read). The bench accepts any part of a cut frame, so no run
-       checks the exact cut point.
+       in a final read). Since release 1.2.1, test=rowlen and test=outstall
+       check the exact last beat of six cuts (row W2)
    * - C2
      - A saturated new pixel at lane 0 pair 95 of lit row 0 is popped at
        t - 11, and beat 100 aborts the frame at t + 1. The pixel reaches the
@@ -306,7 +309,9 @@ check in CI is scripts/check_floorplan.tcl.
      - test=rowlen (short row in a final read at READS = 2), test=outstall
        (tag fault in a final read) and test=sat_range (abort), each comparing
        CLIP_COUNT and SAT_COUNT with the model, which counts every beat before
-       the faulty one
+       the faulty one. Since release 1.2.1 the faulty beat and the beats in
+       flight carry clipped taps, and test=resets checks a pixel reset with
+       pairs in finalize (row W2)
    * - C3
      - A held pixel with n1 = 0, p1 = 40 and conf 40 has U = 40 and range
        (40 x 13107) >> 20 = 0, and with a saturated new pixel (case 5) the word
@@ -423,12 +428,11 @@ check in CI is scripts/check_floorplan.tcl.
      - medium
      - Specification, Section 14.1. Minimum reset lengths are times: 8.0 ns
        (10 clk_core cycles at the grade) for rst_core_n and rst_pix_n, 6.4 ns
-       for rst_cfg_n. The bench applies its resets in ns (8.0 and 7.112 ns),
-       so it keeps to the grade's minimum for the core and pixel resets and
-       exceeds it for rst_cfg_n, whose grade minimum of 6.4 ns no run
-       applies.
-     - test=resets at 0.8 ns in S15 (8.0 ns core and pixel resets); the
-       6.4 ns rst_cfg_n pulse is not run
+       for rst_cfg_n. The bench applies 8.0 ns to the core and pixel resets
+       and, since release 1.2.1, 4 clk_cfg cycles of the run's period to
+       rst_cfg_n (row Y1).
+     - test=resets at 0.8 ns in S15 (8.0 ns core and pixel resets), and in
+       S19 with the 6.4 ns rst_cfg_n pulse
    * - G6
      - Table 23 gave 776 ps for both directions between clk_core and
        clk_cfg. A path captured by clk_cfg carries its 48 ps uncertainty,
@@ -481,3 +485,78 @@ check in CI is scripts/check_floorplan.tcl.
        grade's own runs.
      - R16 synthesis (10.11%), make check-slvt RELEASE=1.2 on the routed
        netlist in the make signoff of S15
+   * - W1
+     - Every scene of the bench was built with seed 0 in the simulator that
+       sign-off runs the bench in: a constructor whose argument is a
+       function call received 0, so +seed varied the pixel clock phase and
+       the tready pattern but never a scene. Run frame at seeds 1 and 2
+       printed the same first-zone digest (a9d24b4d).
+     - low
+     - The bench passes each scene's seed through a variable and checks it
+       after construction, and every run prints its seed and a CRC of its
+       first zone's samples.
+     - make check-scene-seed (CI; digests 066cbd64 and fac5b797), make
+       test-check-scene-seed (fails on the old construction), every bench
+       run of S17 to S19 on the RTL and both netlists
+   * - W2
+     - No run checked the beat at which an abort cuts the output stream,
+       nor the counts of a pixel-reset abort with clipped beats in flight
+       (rows C1 and C2): the bench accepted any part of a cut frame, so a
+       cut one beat late or early, or a count that took the faulty beat's
+       samples or missed a pixel finished after the abort edge, passed.
+     - low
+     - test=rowlen and test=outstall end with three cuts each (a short row,
+       a long row and a tag fault) placed with the output streaming, idle
+       and with tready held low across the abort edge. The sensor leaves a
+       gap before the last pairs, so that the rule of Section 7.5 decides
+       every pair at least 6 cycles clear of the crossing's uncertainty;
+       the bench checks the exact last beat of the frame against the
+       model, that the next beat is the next frame's tuser beat, and
+       CLIP_COUNT, SAT_COUNT, ABORT_COUNT and ERROR. test=resets ends with
+       a pixel reset in a final read with clipped beats in finalize, its
+       counts checked exactly.
+     - the faults check in S17 to S19 (tests/faults: the cut one beat late
+       and one beat early, the faulty beat counted, SAT_COUNT missing the
+       pixels after the abort edge), every bench run on the RTL and both
+       netlists
+   * - Y1
+     - The grade's rst_cfg_n minimum of 6.4 ns was applied by no run: the
+       bench held rst_cfg_n for 7.112 ns at either period.
+     - medium
+     - The bench takes the rst_cfg_n length from the run's period (4
+       clk_cfg cycles rounded up to the ps: 7.112 ns at 1.125 GHz, 6.400 ns
+       at the grade) and holds the core and pixel resets for 8.0 ns. Each
+       reset is applied at its minimum alone, all three together (each
+       released at its own minimum), from a seeded random point and in each
+       cycle of a crossing, with an access in the first cycle after it ends.
+     - test=resets and test=axil at 0.8 ns (6.400 ns) in S19, at
+       0.888889 ns (7.112 ns) in S17 and S18
+   * - Y2
+     - Two timings of the same SRAM read cycle on the 1.1 layout differed
+       by 24 ps (R15 +269.6 ps against the read-cycle report's +245.5 ps),
+       and the grade's least read slack rested on one of them.
+     - low
+     - The two tables have different bases: R15 counts a read path only
+       where it is the worst path into its register, and the least read
+       path ends at read_word[9], whose worst path is the bank select. On
+       each path both sessions agree. The report's figure is the least
+       read slack on the flow's parasitics, and the specification's 159 ps
+       at the grade stands. Sign-off's parasitics read the grade's least
+       read cycle at +153.3 ps.
+     - R18
+   * - Y3
+     - The grade's configuration takes DPE_GRADE from the environment,
+       because with a mode variable the exceptions check counted each
+       crossing exception twice (r16).
+     - low
+     - None. Without DPE_GRADE the constraints give 1.125 GHz and the sdc
+       check fails on the period, and the README states it.
+     - S12, S15, S19
+   * - Y4
+     - Hold at FF is +1.7 ps in the grade, on the lane 1 fusion SRAM's
+       write data, against the typical-only SRAM view's hold time.
+     - low
+     - None in this release, whose layouts are those of 1.2. It is positive
+       with OCV and an estimate, and the chip must time the block flat with
+       its own margin.
+     - S15, S19

@@ -65,3 +65,12 @@ Mutant                  Change
 ``mask_condition``      lane 1's mask tied off
 ``mask_field``          only the low byte of the range cleared
 ======================  =================================================
+
+The four faults of the abort cut and counts in ``tests/faults`` are RTL
+patches of 1.0. The release 1.1 and 1.2 configurations plant each on
+``rtl/`` of a copy of the project and rebuild the patched sources with
+``make sat-range-src``, so the change is applied on top of the fault, and
+the patched bench must catch it.
+
+From release 1.2.1 ``tb.patch`` is cut again whenever the 1.0 bench
+changes, so that it applies without fuzz. Its content is that of 1.1.
