@@ -13,8 +13,9 @@ own, and judged by ``signoff run --release`` in run S06 on the same
 build. CI (``make ci``) passed on a second clean checkout of the same
 commit. The hand-off views were built by ``make views`` on that build at
 commit 91f7266, whose changes touch only the views and the documents.
-Release 1.1, a functional change made on this layout, and release 1.2, the
-1.25 GHz grade with the same pins, each have a note of their own.
+Release 1.1, a functional change made on this layout, release 1.2, the
+1.25 GHz grade with the same pins, and release 1.2.1, a testbench update,
+each have a note of their own.
 
 1 Contents
 ==========

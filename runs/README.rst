@@ -48,10 +48,17 @@ area in um2. A dash marks a figure that the stage does not give.
    S15   c8503a4  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r17_release_1_2.rst
    S16   c8503a4  1.2 release     +66.4     0        +1.7   0         0      -       r17_release_1_2.rst
    R18   e89d25c  1.1 read cycle  -         -        -      -         -      -       r18_read_cycle.rst
+   R19   (c)      1.2.1 bench     -         -        -      -         -      -       r19_release_1_2_1.rst
+   S17   2ef8e52  sign-off        +93.6     0        +3.9   0         0      26,446  r19_release_1_2_1.rst
+   S18   2ef8e52  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r19_release_1_2_1.rst
+   S19   2ef8e52  1.2 release     +66.4     0        +1.7   0         0      26,638  r19_release_1_2_1.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
-read cycles of the 1.1 layout only (least read slack +245.5 ps at SS). From R07 on, slacks
+read cycles of the 1.1 layout only (least read slack +245.5 ps at SS). R19
+is the set of bench runs of release 1.2.1 on the RTL and on the netlists
+of S13 to S15, made while the bench was written, and S19 is the grade's
+sign-off with the release bars, run by ``make signoff``. From R07 on, slacks
 are with propagated clocks and extracted parasitics. S runs are whole runs of
 the sign-off command; their DRC column counts markers beyond the stock ones. Synthesis slacks are the
 tool's estimate before buffering, with wires estimated by fanout.
@@ -86,6 +93,8 @@ cells.
 and S12 on those committed up to f4975fa, before each was committed. The
 grade's final DEF of R16 (sha256 819c899885c2) was built again from the
 committed files and came out the same, as it did in S15.
+
+(c) R19 ran on the bench between commits 12dfed9 and e7eba57.
 
 R15 timed the final layout of 1.1 with the constraints of the 1.25 GHz
 grade, by path class (runs/grade_1250). R16 is the grade's layout from

@@ -21,18 +21,24 @@ of the 1.25 GHz grade, whose final DEF equals that of run S15 (sha256
 819c899885c2), is `doc/layout_1250.png`, drawn the same way with
 `RELEASE=1.2`.
 
-**Release 1.2, the 1.25 GHz grade, is signed off.** `make signoff` on
-commit c8503a4, from a clean checkout, printed SIGNOFF PASS for the 1.0
-configuration (S13), the 1.1 configuration (S14) and the grade
-(S15), and every one of the project's own checks passed on all three
-layouts. Run S16 (`signoff run --release` on the grade's configuration
-and the same build) printed SIGNOFF PASS with the release bars. `make ci`
-passed on another clean checkout of the same commit (25 steps, 16 min 14 s), and
-`make views RELEASE=1.2` built and checked every hand-off view of the
-grade, with its LEF and pins equal to those of 1.0 (run record r17).
-Releases 1.0 and 1.1 stay as they were: S13 rebuilt the 1.0 layout with
-the same final DEF (sha256 17373495c99d) and S14 the 1.1 layout with
-that of S10 (8ed19c5fc097).
+**Release 1.2.1, a testbench update, is signed off.** Its bench builds
+every scene from the run's seed, checks the exact beat at which an abort
+cuts the output and the counts of a pixel-reset abort, and applies each
+grade's minimum reset lengths (design review rows W1, W2 and Y1). The RTL,
+constraints, flow and layouts are those of release 1.2. `make signoff` on
+commit 2ef8e52, from a clean checkout, printed SIGNOFF PASS for the 1.0
+configuration (S17), the 1.1 configuration (S18) and the grade with the
+release bars (S19), rebuilt the three final DEFs of S13, S14 and S15
+(sha256 17373495c99d, 8ed19c5fc097 and 819c899885c2), and every one of the
+project's own checks passed on all three layouts (run record r19). `make
+ci` passed on another clean checkout of the same commit (26 steps, 21 min 53 s). The
+hand-off views were not built again, because no layout changed: they are
+those of run records r10 (1.0), r14 (1.1) and r17 (1.2). Run record r18
+traced the 24 ps between two timings of the SRAM read cycle (review row
+Y2).
+
+Release 1.2, the 1.25 GHz grade, was signed off on commit c8503a4 (S13 to
+S16, run record r17).
 
 Release 1.1 differs from 1.0 in one point: a pixel that is saturated for
 finalize leaves with range 0 as well as conf 0 (specification, Sections
@@ -49,8 +55,8 @@ period is written per grade, in the functional constraints. A chip at
 1.125 GHz should take release 1.1, which keeps 3.9 ps of hold at FF
 against the grade's 1.7 ps and draws 9 mW less; a chip at 1.25 GHz takes
 release 1.2, which was not signed off at 1.125 GHz. The release notes are
-`doc/release_notes.rst`, `doc/release_notes_1_1.rst` and
-`doc/release_notes_1_2.rst`.
+`doc/release_notes.rst`, `doc/release_notes_1_1.rst`,
+`doc/release_notes_1_2.rst` and `doc/release_notes_1_2_1.rst`.
 
 ## Targets
 
@@ -79,8 +85,10 @@ clock periods and their uncertainties.
 | Scan chains | 16 chains of at most 1,000 flops | 13 clk_core chains of 921 to 926 | unchanged, flush through all 16 passes | 13 clk_core chains of 921 to 926, flush through all 16 passes | closed |
 | scan_en in shift | setup at SS, hold at FF | +494.9 ps to scan_out, +2061.5 ps to the SE pins at SS, hold +3.9 ps at FF | the same | +464.7 ps at SS, hold +1.7 ps at FF | closed |
 | Throughput, burst_msps | at least 2000 | 2000 | 2000 | 2000, bench at 0.8 ns | closed |
-| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 | 100%, 30 of 30, 19 of 20, and both mutants of the change caught | 100%, 30 of 30, 19 of 20, both mutants of the 1.1 change caught | closed |
-| Gate simulation, power | every run on both netlists | all pass, 138.4 mW (estimate) | all pass (12 runs), 138.4 mW (estimate) | all pass (12 runs), 147.9 mW at 1.25 GHz (estimate) | closed |
+| Coverage and mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches, 30 of 30, 19 of 20 (2ef8e52, S17) | 100%, 30 of 30, 19 of 20 (2ef8e52, S18) | 100%, 30 of 30, 19 of 20 (2ef8e52, S19) | closed |
+| Faults of the project | each caught | 4 of 4: the abort cut one beat late and early, two counts (2ef8e52, S17) | 6 of 6: those 4 and both mutants of the 1.1 change (2ef8e52, S18) | 6 of 6 at 1.25 GHz (2ef8e52, S19) | closed |
+| Gate simulation, power | every run on both netlists | all pass with the seeded scenes (2ef8e52, S17), 138.4 mW (estimate) | all pass (12 runs, S18), 138.4 mW (estimate) | all pass (12 runs, S19), 147.9 mW at 1.25 GHz (estimate) | closed |
+| Bench time, twelve runs together | under 40 s | 33.5 s under a full sign-off's load (S17), 32.3 s idle | 36.4 s (S18), 43.1 s idle | 46.9 s (S19), 40.1 s idle | open: over 40 s in 1.1 idle and the grade under load; every configuration has patience 2 with its reason |
 | Change, against the 1.0 layout | 1.1 goals: at most 68 cells added, 136 nets rerouted, none moved, removed or resized | - | 34 added, 68 nets, 0 moved, removed or resized | - (new layout) | closed |
 | Hand-off views | LEF and pins of 1.1 and 1.2 equal to 1.0's; port groups no kinder than committed | - | equal; every group within 0.01 ps (R11 on 1.0, 5fbf471, make views RELEASE=1.1 on S10) | equal; every group within 0.01 ps (make views RELEASE=1.2 on S15) | closed |
 | Equivalence, crossings, DRC, LVS, frozen layout | pass | pass | pass | pass | closed |
@@ -118,13 +126,19 @@ clock periods and their uncertainties.
   SS and setup at FF may differ by up to 3.2 ps.
 - The block has no spare cells, so a later change needs a base-layer ECO as
   1.1 did.
-- The bench's scenes all get the seed 0 under the simulator that sign-off
-  uses, so the +seed arguments do not vary them; the bench was not changed,
-  because only the zone-order check may change in `tb/`.
-- The review of the 1.1 change (design review rows C1 to C7) found that no
-  run checks the exact beat at which an abort cuts the output stream, or
-  the exact counts of a pixel reset that aborts with clipped beats in
-  flight.
+- The bench cannot see when the core pops a beat, so its directed abort
+  cuts place every pair at least 6 clk_core cycles clear of the rule of
+  specification Section 7.5 and judge it from the send times. A cut that
+  is wrong by one clock cycle rather than one beat is not tested, and the
+  cut cases run at one zone and one read (run record r19).
+- The twelve bench runs take 46.9 s together under a full sign-off's load
+  in the grade's configuration (S19) and 43.1 s idle in 1.1's, over the
+  40 s that the sign-off command asks for, so each configuration doubles
+  the command's time-outs (patience 2) with the reason beside it; no run
+  was shortened, dropped or merged (run record r19).
+- The skew schedule's SRAM read figures are on the flow's parasitics. On
+  the sign-off command's own parasitics the grade's least read cycle is
+  +153.3 ps rather than +159.7 ps (run record r18).
 
 The RTL is frozen at commit c0c534c (specification, Section 13), and the
 outline at the figures of run R08 (specification, Section 10).
@@ -154,7 +168,7 @@ Verilator and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants of 1.0 and 1.1 with the mutants of the 1.1 change, the bench of the 1.25 GHz grade, the zone-order checks, synthesis through placement, equivalence and early sign-off of 1.0 and of the grade, floorplan, pin, scan and reset checks |
+| `make ci` | the test command: lock, bench, coverage and mutants of 1.0 and 1.1 with the faults of the 1.1 configuration, the scene-seed check, the bench of the 1.25 GHz grade, the zone-order checks, synthesis through placement, equivalence and early sign-off of 1.0 and of the grade, floorplan, pin, scan and reset checks |
 | `make synth` | synthesis to `build/swiftlet_dpe/synth/` |
 | `make place` | floorplan, power grid, scan insertion and placement |
 | `make final` | clock tree, routing, ECO, fill, final DEF and GDS |
@@ -163,6 +177,7 @@ Verilator and KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make final RELEASE=1.1` | the 1.1 layout change on the 1.0 final database |
 | `make final RELEASE=1.2` | the 1.25 GHz grade from synthesis to GDS, with the pins of the 1.0 floorplan |
 | `DPE_GRADE=1250 signoff run signoff/swiftlet_dpe_1250.toml` | the sign-off command on the grade; the constraints take the grade from the environment |
+| `make check-scene-seed` | one bench run at seeds 1 and 2 in the sign-off simulator, which must give two scene digests |
 | `make check-zone-order` | every bench run on the RTL with the zone-order checker bound into the fusion units (`RELEASE=1.1` for the patched bench) |
 | `make change-paths RELEASE=1.1` | worst setup and hold paths through the cells of the 1.1 change |
 | `make paths` | worst setup and hold paths and the SRAM read cycles of the last sign-off run |
