@@ -15,10 +15,17 @@
 # folder with the same flow scripts and constraints, which take the grade
 # from DPE_GRADE. Its design description is the 1.1 one with the grade's
 # clock periods.
+#
+# RELEASE=1.3 selects the layout with spare cells: the function of 1.1 (the
+# same patched copy), built from synthesis at 1.125 GHz in its own folder
+# with the pins of 1.0, spare-cell groups placed at the placement stage and
+# a hold repair margin that keeps 10 ps at FF in sign-off (specification,
+# Section 15). Its design description is the 1.1 one.
 RELEASE         ?= 1.0
 SAT_RANGE_BUILD := build/swiftlet_dpe_sat_range
 SAT_RANGE_SRC   := $(SAT_RANGE_BUILD)/src
 GRADE_BUILD     := build/swiftlet_dpe_1250
+SPARE_BUILD     := build/swiftlet_dpe_spare
 RELEASE_10_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ifeq ($(RELEASE),1.1)
@@ -44,8 +51,27 @@ RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
 DESIGN_JSON := $(GRADE_BUILD)/design.json
 SIGNOFF_CONFIG := signoff/swiftlet_dpe_1250.toml
 MATCH_RELEASE_10 := 1
+else ifeq ($(RELEASE),1.3)
+BUILD_DIR := $(SPARE_BUILD)
+ECO_DIR   := eco/spare
+
+# Its pins are those of the 1.0 floorplan, copied shape by shape.
+PIN_DEF := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
+RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
+DESIGN_JSON := $(SAT_RANGE_SRC)/design.json
+SIGNOFF_CONFIG := signoff/swiftlet_dpe_spare.toml
+MATCH_RELEASE_10 := 1
+
+# The flow's release variables (flow/config.mk). The hold repair margin is
+# the 10 ps that sign-off must read at FF plus the largest gap measured
+# between the flow's hold slack and sign-off's on the released layouts,
+# 3.4 ps in the grade, rounded up: 14 ps in every repair step of the CTS
+# and route stages, whose rounds run until that margin is met.
+export HOLD_MARGIN  := 14
+export HOLD_TARGET  := 14
+export SPARE_GROUPS := 64
 else ifneq ($(RELEASE),1.0)
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 
 include tools/tools.mk
@@ -101,6 +127,20 @@ define need_built
 endef
 
 # ------------------------------------------------------------
+# Release variables of the flow
+# ------------------------------------------------------------
+
+# The stages read these from the environment, so their values are an input
+# of each stage that reads them, written to a file whose content is stamped.
+FLOW_VARS := $(BUILD_DIR)/stamps/flow_vars.txt
+
+$(FLOW_VARS): FORCE
+	@mkdir -p $(@D)
+	@printf 'HOLD_MARGIN=%s\nHOLD_TARGET=%s\nSPARE_GROUPS=%s\n' '$(HOLD_MARGIN)' '$(HOLD_TARGET)' \
+	    '$(SPARE_GROUPS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------
 # Floorplan, scan swap and power grid
 # ------------------------------------------------------------
 
@@ -135,7 +175,8 @@ floorplan: $(PDN_DB)
 # Placement
 # ------------------------------------------------------------
 
-$(BUILD_DIR)/stamps/place.sha256: $(PDN_DB) $(FLOW_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl FORCE
+$(BUILD_DIR)/stamps/place.sha256: $(PDN_DB) $(FLOW_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl \
+        $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(PLACED_DB) $(PLACED_DEF) $(GLOBAL_DB) &: $(BUILD_DIR)/stamps/place.sha256
@@ -155,7 +196,7 @@ CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
 STAGE_TOOLS := tools/tools.mk flow/hooks.tcl $(PNR_HOOKS)
 
 $(BUILD_DIR)/stamps/cts.sha256: $(PLACED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/cts.tcl \
-        $(STAGE_TOOLS) FORCE
+        $(STAGE_TOOLS) $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(CTS_DB): $(BUILD_DIR)/stamps/cts.sha256
@@ -189,7 +230,7 @@ $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
 else
 
 $(BUILD_DIR)/stamps/route.sha256: $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/route.tcl \
-        $(STAGE_TOOLS) FORCE
+        $(STAGE_TOOLS) $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
@@ -936,7 +977,7 @@ $(SAT_RANGE_SRC)/design.json: $(SAT_RANGE_BUILD)/stamps/src.sha256
 .PHONY: sat-range-src
 sat-range-src: $(SAT_RANGE_SRC)/design.json
 
-ifneq ($(filter 1.1 1.2,$(RELEASE)),)
+ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
 $(RTL_FILES): $(SAT_RANGE_SRC)/design.json ;
 endif
 

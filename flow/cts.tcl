@@ -398,9 +398,10 @@ repair_timing -setup -setup_margin 10
 # strong driver of its own. Where the driver is logic or serves other
 # loads too, a buffer is put in for the SRAM pins first. The delay cell
 # is barred from repair with the other fractional drives and freed here.
+# The trunks keep 5 ps more than the release's hold margin (flow/config.mk).
 set hold_cell    HB2xp67_ASAP7_75t_L
 set trunk_driver BUFx8_ASAP7_75t_L
-set hold_margin  10.0
+set hold_margin  [expr {$::env(HOLD_MARGIN) + 5.0}]
 set hold_limit   6
 unset_dont_use $hold_cell
 
@@ -459,8 +460,8 @@ estimate_parasitics -placement
 # The repair names its cells hold<N>, which the hold-buffer check counts.
 # scan_en keeps its case in functional mode, where releasing it would
 # change the clock gates' arcs and hide functional misses. Shift mode
-# times it as a test input.
-repair_timing -hold -hold_margin 5 {*}[tool_args HOLD_ARGS]
+# times it as a test input. The margin is the release's (flow/config.mk).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[tool_args HOLD_ARGS]
 
 detailed_placement
 check_placement

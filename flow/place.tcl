@@ -124,6 +124,18 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Spare-cell groups of release 1.3 (flow/spares.tcl), placed from the legal
+# positions of the registers and fixed from here on. The chains were
+# stitched before, so no spare flop joins one.
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) > 0} {
+    source [file dirname [info script]]/spares.tcl
+    place_spare_groups
+}
+
+# ------------------------------------------------------------
 # Setup repair on the legal placement
 # ------------------------------------------------------------
 
