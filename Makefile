@@ -66,10 +66,15 @@ MATCH_RELEASE_10 := 1
 # the 10 ps that sign-off must read at FF plus the largest gap measured
 # between the flow's hold slack and sign-off's on the released layouts,
 # 3.4 ps in the grade, rounded up: 14 ps in every repair step of the CTS
-# and route stages, whose rounds run until that margin is met.
-export HOLD_MARGIN  := 14
-export HOLD_TARGET  := 14
-export SPARE_GROUPS := 64
+# and route stages, whose rounds run until that margin is met. Setup keeps
+# 55 ps at SS through every repair, hold repair included, for the 50 ps
+# that sign-off must read.
+export SETUP_MARGIN      := 55
+export SETUP_TARGET      := 55
+export HOLD_MARGIN       := 14
+export HOLD_TARGET       := 14
+export HOLD_SETUP_MARGIN := 55
+export SPARE_GROUPS      := 64
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
@@ -136,8 +141,8 @@ FLOW_VARS := $(BUILD_DIR)/stamps/flow_vars.txt
 
 $(FLOW_VARS): FORCE
 	@mkdir -p $(@D)
-	@printf 'HOLD_MARGIN=%s\nHOLD_TARGET=%s\nSPARE_GROUPS=%s\n' '$(HOLD_MARGIN)' '$(HOLD_TARGET)' \
-	    '$(SPARE_GROUPS)' > $@.new
+	@printf '%s\n' 'SETUP_MARGIN=$(SETUP_MARGIN)' 'SETUP_TARGET=$(SETUP_TARGET)' 'HOLD_MARGIN=$(HOLD_MARGIN)' \
+	    'HOLD_TARGET=$(HOLD_TARGET)' 'HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)' 'SPARE_GROUPS=$(SPARE_GROUPS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------

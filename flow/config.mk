@@ -20,13 +20,18 @@ export PLACE_DENSITY    ?= 0.60
 # Release variables
 # ------------------------------------------------------------
 
-# Hold repair margin of every repair step of the CTS and route stages, in
-# ps, and the hold slack at which the route stage's rounds of repair stop.
-# The SRAM input trunks at CTS keep 5 ps more than the margin. Releases 1.0
-# to 1.2 were built with 5 and 0; release 1.3 sets its own in the Makefile.
-export HOLD_MARGIN      ?= 5
-export HOLD_TARGET      ?= 0
+# Repair margins of the CTS and route stages, in ps, and the slacks at
+# which the route stage's rounds of repair stop. The CTS stage's setup
+# repair and the SRAM input trunks keep 5 ps more than the margins. A hold
+# repair keeps HOLD_SETUP_MARGIN of setup slack where it is set, else only
+# what is met. Releases 1.0 to 1.2 were built with these defaults; release
+# 1.3 sets its own in the Makefile.
+export SETUP_MARGIN      ?= 5
+export SETUP_TARGET      ?= 0
+export HOLD_MARGIN       ?= 5
+export HOLD_TARGET       ?= 0
+export HOLD_SETUP_MARGIN ?=
 
 # Spare-cell groups placed at the placement stage (flow/spares.tcl); none
 # but in release 1.3.
-export SPARE_GROUPS     ?= 0
+export SPARE_GROUPS      ?= 0

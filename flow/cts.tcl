@@ -386,7 +386,7 @@ report_worst_slack -min -digits 1
 # Setup repair at ss and ff
 # ------------------------------------------------------------
 
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + 5}]
 
 # ------------------------------------------------------------
 # Hold on the SRAM input trunks
@@ -460,8 +460,8 @@ estimate_parasitics -placement
 # The repair names its cells hold<N>, which the hold-buffer check counts.
 # scan_en keeps its case in functional mode, where releasing it would
 # change the clock gates' arcs and hide functional misses. Shift mode
-# times it as a test input. The margin is the release's (flow/config.mk).
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[tool_args HOLD_ARGS]
+# times it as a test input. The margins are the release's (flow/config.mk).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[tool_args HOLD_ARGS] {*}[hold_guard]
 
 detailed_placement
 check_placement

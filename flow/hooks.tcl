@@ -10,6 +10,13 @@ proc tool_args {name} {
     expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
 
+# Setup slack that a hold repair must keep, where the release asks for
+# more than none (flow/config.mk)
+proc hold_guard {} {
+    set margin [tool_args HOLD_SETUP_MARGIN]
+    expr {$margin eq "" ? {} : [list -setup_margin $margin]}
+}
+
 proc hook {name args} {
     if {![llength [info procs ::$name]]} {
         return ""

@@ -14,7 +14,7 @@ set report_dir $build_dir/route
 file mkdir $report_dir
 set hold_args [tool_args HOLD_ARGS]
 
-# Every hold repair works to the release's margin (flow/config.mk).
+# Every repair works to the release's margins (flow/config.mk).
 
 proc report_slack {label} {
     puts "$label:"
@@ -49,8 +49,8 @@ report_slack "after global route"
 
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args {*}[hold_guard]
 detailed_placement
 check_placement
 global_connect
@@ -96,7 +96,7 @@ hook route_repair $report_dir $rules
 
 # An end left under the margins gets a round of repair, placed and routed
 # incrementally, and the wires are extracted again. The rounds stop once
-# setup is met and hold reaches the release's target (flow/config.mk).
+# setup and hold reach the release's targets (flow/config.mk).
 for {set round 0} {$round < 2} {incr round} {
     extract_for_timing
     with_output_to_variable setup_text {report_worst_slack -max -digits 3}
@@ -104,11 +104,11 @@ for {set round 0} {$round < 2} {incr round} {
     regexp {([-0-9.]+)\s*$} $setup_text -> setup_slack
     regexp {([-0-9.]+)\s*$} $hold_text  -> hold_slack
     puts "route: worst setup slack $setup_slack ps, hold slack $hold_slack ps"
-    if {$setup_slack >= 0 && $hold_slack >= $::env(HOLD_TARGET)} break
+    if {$setup_slack >= $::env(SETUP_TARGET) && $hold_slack >= $::env(HOLD_TARGET)} break
 
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args {*}[hold_guard]
     detailed_placement
     global_connect
     global_route -end_incremental

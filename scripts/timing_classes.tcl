@@ -54,6 +54,7 @@ set classes {
     output_ports    {[string match zs_* $end] || [string match m_axis_* $end]}
     pixel_ports     {[string match pix_* $start]}
     scan            {[string match scan_* $start] || [string match scan_* $end]}
+    scan_stitch     {[string match */SI $end]}
     background      {[string match u_background* $end] || [string match u_background* $start]}
     cordic          {[string match u_cordic* $end]}
 }
