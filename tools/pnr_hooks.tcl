@@ -32,13 +32,13 @@ proc route_finish {report_dir} {
 
 # Rounds of repair, routing and extraction, each kept only if it gains.
 # Hold repair pads only the ends that miss the margin, which would
-# otherwise take thousands of cells. The hold margin is the release's
+# otherwise take thousands of cells. The margins are the release's
 # (flow/config.mk).
 proc route_repair {report_dir rules} {
     repair_routed_timing \
-        -setup_margin 5 \
+        -setup_margin $::env(SETUP_MARGIN) \
         -hold_margin  $::env(HOLD_MARGIN) \
-        -hold_args    {-hold_missed_only} \
+        -hold_args    [concat -hold_missed_only [hold_guard]] \
         -extract_args [list -ext_model_file $rules -exact] \
         -route_args   [list -output_drc $report_dir/violations.rpt]
 }
