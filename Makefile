@@ -501,12 +501,12 @@ CHECK_PLACED_DEF ?= $(PLACED_DEF)
 
 check-floorplan:
 	$(call need_built,$(CHECK_START_DEF) $(CHECK_PLACED_DEF))
-	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_GROUPS=$(SPARE_GROUPS) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # The cases hold the rows, SRAMs, ports and blockages of the planned
-# floorplan and no grid, so the items that need cells, nets or the grid
-# are skipped. Each case must fail on its one fault alone: an SRAM turned,
+# floorplan and no grid or spare cells, so the items that need cells, nets
+# or the grid are skipped, and no spares are expected. Each case must fail on its one fault alone: an SRAM turned,
 # a die one row pair larger, a clk_core chain of 1,001 flops, and a signal
 # wire on M8.
 CASE_DEF  := tests/cases/rotated_sram.def
@@ -531,7 +531,7 @@ test-check-floorplan:
 	        signal_on_mesh) def=$(CASE_DIR)/signal_on_mesh.def; skip="$(CASE_SKIP)"; \
 	                       expected='mesh_layers_signals  *1 signal shapes on M8 or M9' ;; \
 	    esac; \
-	    START_DEF=$$def PLACED_DEF=$$def CHECK_SKIP="$$skip" \
+	    START_DEF=$$def PLACED_DEF=$$def CHECK_SKIP="$$skip" SPARE_GROUPS=0 \
 	        openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(CASE_DIR)/$$case.log 2>&1; \
 	    exit_code=$$?; \
 	    grep '^FAIL' $(CASE_DIR)/$$case.log | sed "s/^/$$case: /"; \

@@ -391,6 +391,9 @@ set plain_flops 0
 set scan_flops {}
 set other_flops {}
 foreach cell $cells {
+    # A spare flop is on no chain by design, so it is left out here and
+    # judged by the spare items below (QN open, CLK, D, SE and SI tied low).
+    if {[string match spare_* [$cell getName]]} continue
     set master [[$cell getMaster] getName]
     if {[string match SDFH* $master]} {
         lappend scan_flops $cell
@@ -519,6 +522,337 @@ report_item $counts_ok chains_per_domain "$chain_counts (planned $chains_per_dom
 
 set unchained [expr {[llength $scan_flops] - [dict size $visited]}]
 report_item [expr {$unchained == 0}] chain_coverage "$unchained scan flops outside the chains"
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# SPARE_GROUPS is the number of spare-cell groups that the layout must
+# carry, 0 where it carries none. Group NN is the cells spare_gNN_SUFFIX
+# on the tie nets spare_gNN_low and spare_gNN_high.
+set spare_kinds {
+    tielo   TIELOx1_ASAP7_75t_L  tie
+    inv_0   INVx1_ASAP7_75t_L    low
+    inv_1   INVx2_ASAP7_75t_L    low
+    buf     BUFx2_ASAP7_75t_L    low
+    nor2_0  NOR2x1_ASAP7_75t_L   low
+    nor2_1  NOR2x1_ASAP7_75t_L   low
+    aoi21   AOI21x1_ASAP7_75t_L  low
+    flop    SDFHx1_ASAP7_75t_L   low
+    nand2_0 NAND2x1_ASAP7_75t_L  high
+    nand2_1 NAND2x1_ASAP7_75t_L  high
+    oai21   OAI21x1_ASAP7_75t_L  high
+    tiehi   TIEHIx1_ASAP7_75t_L  tie
+}
+set spare_tie_levels {tielo low tiehi high}
+set spare_reach_max  30.0
+
+set spare_plan [dict create]
+foreach {suffix cell tie} $spare_kinds {
+    dict set spare_plan $suffix [list $cell $tie]
+}
+
+# The first few problems of an item, for its line
+proc listed {problems} {
+    if {[llength $problems] == 0} {
+        return ""
+    }
+    set shown [lrange $problems 0 4]
+    if {[llength $problems] > 5} {
+        lappend shown "[expr {[llength $problems] - 5}] more"
+    }
+    return ", [join $shown {; }]"
+}
+
+# Area-weighted centre of a group's cells, the middle of an abutted row.
+# One cell moved away shifts it by that cell's share of the area only.
+proc group_centre {insts} {
+    set area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set cell_area [expr {double([$box getDX]) * [$box getDY]}]
+        set area  [expr {$area + $cell_area}]
+        set sum_x [expr {$sum_x + $cell_area * ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + $cell_area * ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$sum_x / $area}] [expr {$sum_y / $area}]
+}
+
+# Row slots that a box covers, counted from the core's south edge
+proc row_slots {box} {
+    global core row_height
+    set first [expr {([$box yMin] - [$core yMin]) / $row_height}]
+    set last  [expr {([$box yMax] - 1 - [$core yMin]) / $row_height}]
+    set slots {}
+    for {set slot $first} {$slot <= $last} {incr slot} {
+        lappend slots $slot
+    }
+    return $slots
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    }
+}
+
+set spare_groups [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
+if {![string is digit -strict $spare_groups]} {
+    report_item 0 spare_count "SPARE_GROUPS is '$spare_groups', not a number of groups"
+} elseif {$spare_groups == 0} {
+    report_item [expr {[llength $spares] == 0}] spare_absent \
+        "[llength $spares] instances named spare_* (no groups planned)"
+} else {
+    # Count and names
+    set groups [dict create]
+    set problems {}
+    foreach inst $spares {
+        if {[regexp {^spare_g([0-9]{2,})_(\w+)$} [$inst getName] -> number suffix]} {
+            dict set groups [scan $number %d] $suffix $inst
+        } else {
+            lappend problems "[$inst getName] named outside the plan"
+        }
+    }
+    set numbers [lsort -integer [dict keys $groups]]
+    for {set number 0} {$number < $spare_groups} {incr number} {
+        if {![dict exists $groups $number]} {
+            lappend problems [format "no spare_g%02d" $number]
+        }
+    }
+    foreach number $numbers {
+        if {$number >= $spare_groups} {
+            lappend problems [format "spare_g%02d beyond the plan" $number]
+        }
+    }
+    report_item [expr {[llength $problems] == 0}] spare_count \
+        [format "%d groups, %d cells (planned %d groups)%s" [llength $numbers] [llength $spares] \
+            $spare_groups [listed $problems]]
+
+    # Kinds and cells
+    set problems {}
+    foreach number $numbers {
+        set members [dict get $groups $number]
+        dict for {suffix plan} $spare_plan {
+            if {![dict exists $members $suffix]} {
+                lappend problems [format "spare_g%02d lacks %s" $number $suffix]
+            }
+        }
+        dict for {suffix inst} $members {
+            if {![dict exists $spare_plan $suffix]} {
+                lappend problems "[$inst getName] is not a planned kind"
+                continue
+            }
+            set cell [lindex [dict get $spare_plan $suffix] 0]
+            if {[[$inst getMaster] getName] ne $cell} {
+                lappend problems "[$inst getName] is [[$inst getMaster] getName], planned $cell"
+            }
+        }
+    }
+    report_item [expr {[llength $problems] == 0}] spare_cells \
+        "[llength $numbers] groups of the [dict size $spare_plan] planned cells[listed $problems]"
+
+    # Each tie net holds its own group's tie cell output and the inputs of
+    # its own group's cells of that level, and nothing else.
+    set problems {}
+    foreach number $numbers {
+        set members [dict get $groups $number]
+        foreach level {low high} {
+            set wanted {}
+            dict for {suffix inst} $members {
+                if {![dict exists $spare_plan $suffix]} continue
+                set tie [lindex [dict get $spare_plan $suffix] 1]
+                foreach iterm [$inst getITerms] {
+                    if {($tie eq "tie" && [$iterm isOutputSignal] && [dict get $spare_tie_levels $suffix] eq $level)
+                        || ($tie eq $level && [$iterm isInputSignal])} {
+                        lappend wanted "[$inst getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+            }
+            set net_name [format spare_g%02d_%s $number $level]
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                lappend problems "no net $net_name"
+                continue
+            }
+            set found {}
+            foreach iterm [$net getITerms] {
+                lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            foreach bterm [$net getBTerms] {
+                lappend found "port [$bterm getName]"
+            }
+            foreach pin $wanted {
+                if {$pin ni $found} {
+                    lappend problems "$net_name lacks $pin"
+                }
+            }
+            foreach pin $found {
+                if {$pin ni $wanted} {
+                    lappend problems "$net_name also connects $pin"
+                }
+            }
+        }
+    }
+    report_item [expr {[llength $problems] == 0}] spare_ties \
+        "[expr {2 * [llength $numbers]}] tie nets, each with its own tie cell and group inputs alone[listed $problems]"
+
+    # Open outputs
+    set problems {}
+    set outputs 0
+    foreach inst $spares {
+        if {[regexp {_(tielo|tiehi)$} [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        }
+    }
+    report_item [expr {[llength $problems] == 0 && $outputs > 0}] spare_outputs \
+        "[llength $problems] of $outputs gate and flop outputs connected[listed $problems]"
+
+    # Fixed
+    set problems {}
+    foreach inst $spares {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend problems "[$inst getName] [$inst getPlacementStatus]"
+        }
+    }
+    report_item [expr {[llength $problems] == 0}] spare_fixed \
+        "[expr {[llength $spares] - [llength $problems]}] of [llength $spares] cells fixed[listed $problems]"
+
+    # Sites: on a row's sites in its orientation, clear of the placement
+    # blockages, the SRAM halos and every other cell
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows_at [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set cells_at [dict create]
+    foreach cell $cells {
+        set box [$cell getBBox]
+        foreach slot [row_slots $box] {
+            dict lappend cells_at $slot [list [$box xMin] [$box xMax] $cell]
+        }
+    }
+
+    set blocked {}
+    set near_sram {}
+    set off_row {}
+    set overlapping {}
+    foreach inst $spares {
+        set box [$inst getBBox]
+        set name [$inst getName]
+
+        foreach blockage [$block getBlockages] {
+            set keep [$blockage getBBox]
+            if {[$box xMin] < [$keep xMax] && [$box xMax] > [$keep xMin]
+                && [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
+                lappend blocked $name
+                break
+            }
+        }
+
+        foreach macro $macros {
+            set keep [$macro getBBox]
+            if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo
+                && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
+                lappend near_sram $name
+                break
+            }
+        }
+
+        set on_row 0
+        if {[dict exists $rows_at [$box yMin]] && [$box getDY] == $row_height} {
+            foreach row [dict get $rows_at [$box yMin]] {
+                lassign $row row_x0 row_x1 orientation site_width
+                if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1
+                    && ([$box xMin] - $row_x0) % $site_width == 0 && [$inst getOrient] eq $orientation} {
+                    set on_row 1
+                    break
+                }
+            }
+        }
+        if {!$on_row} {
+            lappend off_row $name
+        }
+
+        set overlap ""
+        foreach slot [row_slots $box] {
+            if {![dict exists $cells_at $slot]} continue
+            foreach other [dict get $cells_at $slot] {
+                lassign $other x0 x1 cell
+                if {$cell eq $inst || $x0 >= [$box xMax] || $x1 <= [$box xMin]} continue
+                set other_box [$cell getBBox]
+                if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+                    set overlap "$name on [$cell getName]"
+                    break
+                }
+            }
+            if {$overlap ne ""} break
+        }
+        if {$overlap ne ""} {
+            lappend overlapping $overlap
+        }
+    }
+    set problems [concat [lmap name $blocked {format "%s in a placement blockage" $name}] \
+        [lmap name $near_sram {format "%s within %.1f um of an SRAM" $name $macro_halo}] \
+        [lmap name $off_row {format "%s off the rows" $name}] \
+        $overlapping]
+    report_item [expr {[llength $problems] == 0 && [llength $spares] > 0}] spare_placement \
+        [format "%d cells: %d in placement blockages, %d in SRAM halos, %d off the rows, %d overlapping%s" \
+            [llength $spares] [llength $blocked] [llength $near_sram] [llength $off_row] \
+            [llength $overlapping] [listed $problems]]
+
+    # Reach from every logic register to its nearest group centre. Clock
+    # gates are not registers of the logic.
+    set centres {}
+    foreach number $numbers {
+        lappend centres [list $number {*}[group_centre [dict values [dict get $groups $number]]]]
+    }
+    set registers 0
+    set worst_distance -1.0
+    set worst_register ""
+    set worst_group ""
+    foreach cell $cells {
+        set master [$cell getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]
+            || [string match spare_* [$cell getName]]} {
+            continue
+        }
+        incr registers
+        set box [$cell getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest 1e18
+        foreach centre $centres {
+            lassign $centre number centre_x centre_y
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $number
+            }
+        }
+        if {$nearest > $worst_distance} {
+            set worst_distance $nearest
+            set worst_register [$cell getName]
+            set worst_group $nearest_group
+        }
+    }
+    if {$registers == 0 || [llength $centres] == 0} {
+        report_item 0 spare_reach "$registers logic registers and [llength $centres] groups, nothing to measure"
+    } else {
+        report_item [expr {[um $worst_distance] <= $spare_reach_max}] spare_reach \
+            [format "%.2f um (limit %.1f) from %s to spare_g%02d, the farthest of %d registers" \
+                [um $worst_distance] $spare_reach_max $worst_register $worst_group $registers]
+    }
+}
 
 # ------------------------------------------------------------
 # Verdict
