@@ -543,6 +543,52 @@ test-check-floorplan:
 	exit $$status
 
 # ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Bad copies of a placed DEF with spare cells, each of which must fail the
+# floorplan check on exactly its listed items: one spare cell in an SRAM
+# pin channel, in an SRAM halo and on a logic cell, one gate output on a
+# logic net, one tie-high input on the next group's net, one group without
+# a NOR2, one flop placed instead of fixed, and the group whose loss leaves
+# a register farthest from the others removed. The channel and halo cases
+# also fail the items that keep every cell out of those areas.
+SPARE_CASE_DEF   ?= $(PLACED_DEF)
+SPARE_CASE_START ?= $(FLOORPLAN_DEF)
+SPARE_CASE_JOBS  ?= 4
+SPARE_CASE_DIR   := $(BUILD_DIR)/tests/spares
+SPARE_CASES      := channel:channel_cells,spare_placement halo:halo,spare_placement overlap:spare_placement \
+                    output:spare_outputs tie:spare_ties missing:spare_cells unfixed:spare_fixed \
+                    far:spare_count,spare_reach
+
+.PHONY: test-check-spares
+test-check-spares:
+	$(call need_built,$(SPARE_CASE_DEF) $(SPARE_CASE_START))
+	@[ "$(SPARE_GROUPS)" -gt 0 ] || { echo "test-check-spares: release $(RELEASE) has no spare cells"; exit 1; }
+	@rm -rf $(SPARE_CASE_DIR)
+	@mkdir -p $(SPARE_CASE_DIR)
+	@for case in $(SPARE_CASES); do \
+	    python3 tests/cases/spare_case.py $${case%%:*} $(SPARE_CASE_DEF) $(SPARE_CASE_DIR)/$${case%%:*}.def || exit 1; \
+	done
+	@printf '%s\n' $(foreach case,$(SPARE_CASES),$(firstword $(subst :, ,$(case)))) | \
+	    xargs -P $(SPARE_CASE_JOBS) -I NAME sh -c 'START_DEF=$(SPARE_CASE_START) PLACED_DEF=$(SPARE_CASE_DIR)/NAME.def \
+	        SPARE_GROUPS=$(SPARE_GROUPS) timeout 600 openroad -threads 1 -exit scripts/check_floorplan.tcl \
+	        > $(SPARE_CASE_DIR)/NAME.log 2>&1; echo $$? > $(SPARE_CASE_DIR)/NAME.status'
+	@status=0; \
+	for case in $(SPARE_CASES); do \
+	    name=$${case%%:*}; \
+	    expected=$$(echo $${case#*:} | tr , '\n' | sort | paste -sd ' '); \
+	    failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(SPARE_CASE_DIR)/$$name.log | sort | paste -sd ' '); \
+	    grep '^FAIL' $(SPARE_CASE_DIR)/$$name.log | sed "s/^/$$name: /"; \
+	    if [ "$$(cat $(SPARE_CASE_DIR)/$$name.status)" = 0 ]; then \
+	        echo "$$name: the check passed a bad input"; status=1; \
+	    elif [ "$$failed" != "$$expected" ]; then \
+	        echo "$$name: failed on '$$failed', expected '$$expected'"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------
 # Early sign-off on the placed layout
 # ------------------------------------------------------------
 

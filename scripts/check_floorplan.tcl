@@ -561,7 +561,7 @@ proc listed {problems} {
     if {[llength $problems] > 5} {
         lappend shown "[expr {[llength $problems] - 5}] more"
     }
-    return ", [join $shown {; }]"
+    return ": [join $shown {; }]"
 }
 
 # Area-weighted centre of a group's cells, the middle of an abutted row.
@@ -652,7 +652,7 @@ if {![string is digit -strict $spare_groups]} {
         }
     }
     report_item [expr {[llength $problems] == 0}] spare_cells \
-        "[llength $numbers] groups of the [dict size $spare_plan] planned cells[listed $problems]"
+        "[llength $problems] cells missing or unplanned in [llength $numbers] groups[listed $problems]"
 
     # Each tie net holds its own group's tie cell output and the inputs of
     # its own group's cells of that level, and nothing else.
@@ -697,7 +697,7 @@ if {![string is digit -strict $spare_groups]} {
         }
     }
     report_item [expr {[llength $problems] == 0}] spare_ties \
-        "[expr {2 * [llength $numbers]}] tie nets, each with its own tie cell and group inputs alone[listed $problems]"
+        "[llength $problems] connections missing or foreign on [expr {2 * [llength $numbers]}] tie nets[listed $problems]"
 
     # Open outputs
     set problems {}
@@ -805,10 +805,9 @@ if {![string is digit -strict $spare_groups]} {
         [lmap name $near_sram {format "%s within %.1f um of an SRAM" $name $macro_halo}] \
         [lmap name $off_row {format "%s off the rows" $name}] \
         $overlapping]
+    set misplaced [lsort -unique [concat $blocked $near_sram $off_row [lmap pair $overlapping {lindex $pair 0}]]]
     report_item [expr {[llength $problems] == 0 && [llength $spares] > 0}] spare_placement \
-        [format "%d cells: %d in placement blockages, %d in SRAM halos, %d off the rows, %d overlapping%s" \
-            [llength $spares] [llength $blocked] [llength $near_sram] [llength $off_row] \
-            [llength $overlapping] [listed $problems]]
+        "[llength $misplaced] of [llength $spares] cells in a blockage or SRAM halo, off the rows or on a cell[listed $problems]"
 
     # Reach from every logic register to its nearest group centre. Clock
     # gates are not registers of the logic.
