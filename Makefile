@@ -588,6 +588,42 @@ test-check-spares:
 	done; \
 	exit $$status
 
+# The list of spare cells that the hand-off carries, from the final DEF
+SPARE_LIST := $(BUILD_DIR)/final/$(DESIGN).spares.txt
+
+.PHONY: spare-list
+spare-list:
+	$(call need_built,$(FINAL_DEF))
+	python3 scripts/spare_list.py $(FINAL_DEF) --output $(SPARE_LIST)
+
+# The list must fail on a DEF without spares, on one with a spare placed
+# instead of fixed and on one with a spare's line cut, and pass the DEF
+# that these were made from.
+SPARE_LIST_TESTS := $(BUILD_DIR)/tests/spare_list
+
+.PHONY: test-spare-list
+test-spare-list:
+	$(call need_built,$(SPARE_CASE_DEF))
+	@rm -rf $(SPARE_LIST_TESTS)
+	@mkdir -p $(SPARE_LIST_TESTS)
+	@python3 tests/cases/spare_case.py unfixed $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/unfixed.def
+	@sed '0,/^\( *- spare_\S* \S* .*(.*\) ) \(\S*\) ;$$/s//\1 \2 ;/' $(SPARE_CASE_DEF) > $(SPARE_LIST_TESTS)/cut.def
+	@! cmp -s $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/cut.def || { echo "test-spare-list: the cut did not apply"; exit 1; }
+	@status=0; \
+	python3 scripts/spare_list.py $(SPARE_CASE_DEF) --output $(SPARE_LIST_TESTS)/good.txt || status=1; \
+	for case in "$(CASE_DEF)|no spare cells" "$(SPARE_LIST_TESTS)/unfixed.def|is PLACED, not FIXED" \
+	            "$(SPARE_LIST_TESTS)/cut.def|unparsed COMPONENTS line"; do \
+	    def=$${case%%|*}; expected=$${case#*|}; \
+	    if python3 scripts/spare_list.py $$def --output $(SPARE_LIST_TESTS)/bad.txt 2> $(SPARE_LIST_TESTS)/error.txt; then \
+	        echo "the list passed $$def"; status=1; \
+	    elif ! grep -qF "$$expected" $(SPARE_LIST_TESTS)/error.txt; then \
+	        echo "$$def: not the expected failure"; cat $(SPARE_LIST_TESTS)/error.txt; status=1; \
+	    else \
+	        cat $(SPARE_LIST_TESTS)/error.txt; \
+	    fi; \
+	done; \
+	exit $$status
+
 # ------------------------------------------------------------
 # Early sign-off on the placed layout
 # ------------------------------------------------------------
@@ -802,6 +838,11 @@ VIEW_FILES   := $(VIEW_COPIES) $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR
 VIEW_CHECKS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/hand_off_$(mode)_$(corner).result)) \
                 $(VIEWS_WORK)/models.pass $(VIEWS_WORK)/gds.pass
 
+# A layout with spare cells (release 1.3) also hands off their list.
+ifneq ($(SPARE_GROUPS),0)
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).spares.txt
+endif
+
 # Timing sessions run one thread each, VIEW_JOBS at a time.
 VIEW_JOBS    ?= 2
 VIEW_TIMEOUT ?= 900
@@ -843,6 +884,10 @@ view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 $(VIEW_COPIES): $(VIEWS_DIR)/%:
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$* $@
+
+$(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(FINAL_DEF) --output $@
 
 # One timing session on the hand-off netlist and SPEF at one corner
 define view_timing
