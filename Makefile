@@ -637,17 +637,21 @@ early:
 # Layout picture
 # ------------------------------------------------------------
 
+# Spare cells are drawn as highlights, which only a session with the GUI
+# draws, so a layout that has them is drawn in one.
+picture_session = openroad $$(grep -q -m 1 '^ *- spare_' $(1) && echo -gui) -threads $(THREADS) -exit
+
 .PHONY: picture
 picture:
 	$(call need_built,$(PLACED_DEF))
 	DEF=$(PLACED_DEF) PICTURE=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
+	    timeout 600 $(call picture_session,$(PLACED_DEF)) scripts/layout_picture.tcl
 
 .PHONY: picture-final
 picture-final:
 	$(call need_built,$(FINAL_DEF))
 	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
+	    timeout 600 $(call picture_session,$(FINAL_DEF)) scripts/layout_picture.tcl
 
 # The floorplan picture carries labels, which only a session with the GUI
 # draws, so the session runs offscreen with -gui.

@@ -12,7 +12,55 @@ read_def $::env(DEF)
 
 # The supply straps cover the cells at this scale, so they are left out.
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
-save_image -resolution $resolution \
+set options [list -resolution $resolution \
     -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(PICTURE)
+    -display_option {Nets/Ground false}]
+
+# ------------------------------------------------------------
+# Spare-cell groups
+# ------------------------------------------------------------
+
+# Spare cells are highlighted in cyan (highlight group 2) and each group
+# centre carries a cyan square, because a group is one pixel tall at this
+# scale. Only a session with the GUI draws highlights and labels, and it
+# writes no image without an area, so the area is the one that a session
+# without the GUI frames: the die with a margin of 2.5% of its width.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+        dict lappend groups $group $inst
+    }
+}
+
+if {[dict size $groups] > 0} {
+    if {![gui::enabled]} {
+        error "layout_picture: the layout has spare cells, which only a session with -gui draws"
+    }
+    dict for {group insts} $groups {
+        set x0 1e18
+        set y0 1e18
+        set x1 -1e18
+        set y1 -1e18
+        foreach inst $insts {
+            gui::highlight_inst [$inst getName] 2
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        add_label -position [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -anchor center -color cyan -size 10 "\u25a0"
+    }
+
+    set die [$block getDieArea]
+    set margin [expr {0.025 * max([$die dx], [$die dy]) / $dbu}]
+    lappend options -area [list [expr {[$die xMin] / double($dbu) - $margin}] \
+        [expr {[$die yMin] / double($dbu) - $margin}] [expr {[$die xMax] / double($dbu) + $margin}] \
+        [expr {[$die yMax] / double($dbu) + $margin}]]
+    puts "layout_picture: [dict size $groups] spare-cell groups drawn"
+}
+
+save_image {*}$options $::env(PICTURE)
