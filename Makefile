@@ -637,8 +637,8 @@ early:
 # Layout picture
 # ------------------------------------------------------------
 
-# Spare cells are drawn as highlights, which only a session with the GUI
-# draws, so a layout that has them is drawn in one.
+# Spare-cell groups are marked with labels, which only a session with the
+# GUI draws, so a layout that has them is drawn in one.
 picture_session = openroad $$(grep -q -m 1 '^ *- spare_' $(1) && echo -gui) -threads $(THREADS) -exit
 
 .PHONY: picture

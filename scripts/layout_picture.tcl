@@ -20,9 +20,9 @@ set options [list -resolution $resolution \
 # Spare-cell groups
 # ------------------------------------------------------------
 
-# Spare cells are highlighted in cyan (highlight group 2) and each group
-# centre carries a cyan square, because a group is one pixel tall at this
-# scale. Only a session with the GUI draws highlights and labels, and it
+# Each spare-cell group is marked by a white square with a black rim on
+# its centre, because a group is one pixel tall at this scale and no layer
+# is drawn in white. Only a session with the GUI draws labels, and it
 # writes no image without an area, so the area is the one that a session
 # without the GUI frames: the die with a margin of 2.5% of its width.
 set block [ord::get_db_block]
@@ -44,15 +44,15 @@ if {[dict size $groups] > 0} {
         set x1 -1e18
         set y1 -1e18
         foreach inst $insts {
-            gui::highlight_inst [$inst getName] 2
             set box [$inst getBBox]
             set x0 [expr {min($x0, [$box xMin])}]
             set y0 [expr {min($y0, [$box yMin])}]
             set x1 [expr {max($x1, [$box xMax])}]
             set y1 [expr {max($y1, [$box yMax])}]
         }
-        add_label -position [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-            -anchor center -color cyan -size 10 "\u25a0"
+        set centre [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        add_label -position $centre -anchor center -color black -size 14 "\u25a0"
+        add_label -position $centre -anchor center -color white -size 10 "\u25a0"
     }
 
     set die [$block getDieArea]
