@@ -506,12 +506,12 @@ CHECK_PLACED_DEF ?= $(PLACED_DEF)
 
 check-floorplan:
 	$(call need_built,$(CHECK_START_DEF) $(CHECK_PLACED_DEF))
-	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_GROUPS=$(SPARE_GROUPS) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # The cases hold the rows, SRAMs, ports and blockages of the planned
-# floorplan and no grid, so the items that need cells, nets or the grid
-# are skipped. Each case must fail on its one fault alone: an SRAM turned,
+# floorplan and no grid or spare cells, so the items that need cells, nets
+# or the grid are skipped, and no spares are expected. Each case must fail on its one fault alone: an SRAM turned,
 # a die one row pair larger, a clk_core chain of 1,001 flops, and a signal
 # wire on M8.
 CASE_DEF  := tests/cases/rotated_sram.def
@@ -536,7 +536,7 @@ test-check-floorplan:
 	        signal_on_mesh) def=$(CASE_DIR)/signal_on_mesh.def; skip="$(CASE_SKIP)"; \
 	                       expected='mesh_layers_signals  *1 signal shapes on M8 or M9' ;; \
 	    esac; \
-	    START_DEF=$$def PLACED_DEF=$$def CHECK_SKIP="$$skip" \
+	    START_DEF=$$def PLACED_DEF=$$def CHECK_SKIP="$$skip" SPARE_GROUPS=0 \
 	        openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(CASE_DIR)/$$case.log 2>&1; \
 	    exit_code=$$?; \
 	    grep '^FAIL' $(CASE_DIR)/$$case.log | sed "s/^/$$case: /"; \
@@ -544,6 +544,88 @@ test-check-floorplan:
 	    elif [ $$(grep -c '^FAIL' $(CASE_DIR)/$$case.log) -ne 1 ] || \
 	         ! grep -q "^FAIL  *$$expected" $(CASE_DIR)/$$case.log; then \
 	        echo "$$case: not the one expected failure"; status=1; fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Bad copies of a placed DEF with spare cells, each of which must fail the
+# floorplan check on exactly its listed items: one spare cell in an SRAM
+# pin channel, in an SRAM halo and on a logic cell, one gate output on a
+# logic net, one tie-high input on the next group's net, one group without
+# a NOR2, one flop placed instead of fixed, and the group whose loss leaves
+# a register farthest from the others removed. The channel and halo cases
+# also fail the items that keep every cell out of those areas.
+SPARE_CASE_DEF   ?= $(PLACED_DEF)
+SPARE_CASE_START ?= $(FLOORPLAN_DEF)
+SPARE_CASE_JOBS  ?= 4
+SPARE_CASE_DIR   := $(BUILD_DIR)/tests/spares
+SPARE_CASES      := channel:channel_cells,spare_placement halo:halo,spare_placement overlap:spare_placement \
+                    output:spare_outputs tie:spare_ties missing:spare_cells unfixed:spare_fixed \
+                    far:spare_count,spare_reach
+
+.PHONY: test-check-spares
+test-check-spares:
+	$(call need_built,$(SPARE_CASE_DEF) $(SPARE_CASE_START))
+	@[ "$(SPARE_GROUPS)" -gt 0 ] || { echo "test-check-spares: release $(RELEASE) has no spare cells"; exit 1; }
+	@rm -rf $(SPARE_CASE_DIR)
+	@mkdir -p $(SPARE_CASE_DIR)
+	@for case in $(SPARE_CASES); do \
+	    python3 tests/cases/spare_case.py $${case%%:*} $(SPARE_CASE_DEF) $(SPARE_CASE_DIR)/$${case%%:*}.def || exit 1; \
+	done
+	@printf '%s\n' $(foreach case,$(SPARE_CASES),$(firstword $(subst :, ,$(case)))) | \
+	    xargs -P $(SPARE_CASE_JOBS) -I NAME sh -c 'START_DEF=$(SPARE_CASE_START) PLACED_DEF=$(SPARE_CASE_DIR)/NAME.def \
+	        SPARE_GROUPS=$(SPARE_GROUPS) timeout 600 openroad -threads 1 -exit scripts/check_floorplan.tcl \
+	        > $(SPARE_CASE_DIR)/NAME.log 2>&1; echo $$? > $(SPARE_CASE_DIR)/NAME.status'
+	@status=0; \
+	for case in $(SPARE_CASES); do \
+	    name=$${case%%:*}; \
+	    expected=$$(echo $${case#*:} | tr , '\n' | sort | paste -sd ' '); \
+	    failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(SPARE_CASE_DIR)/$$name.log | sort | paste -sd ' '); \
+	    grep '^FAIL' $(SPARE_CASE_DIR)/$$name.log | sed "s/^/$$name: /"; \
+	    if [ "$$(cat $(SPARE_CASE_DIR)/$$name.status)" = 0 ]; then \
+	        echo "$$name: the check passed a bad input"; status=1; \
+	    elif [ "$$failed" != "$$expected" ]; then \
+	        echo "$$name: failed on '$$failed', expected '$$expected'"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The list of spare cells that the hand-off carries, from the final DEF
+SPARE_LIST := $(BUILD_DIR)/final/$(DESIGN).spares.txt
+
+.PHONY: spare-list
+spare-list:
+	$(call need_built,$(FINAL_DEF))
+	python3 scripts/spare_list.py $(FINAL_DEF) --output $(SPARE_LIST)
+
+# The list must fail on a DEF without spares, on one with a spare placed
+# instead of fixed and on one with a spare's line cut, and pass the DEF
+# that these were made from.
+SPARE_LIST_TESTS := $(BUILD_DIR)/tests/spare_list
+
+.PHONY: test-spare-list
+test-spare-list:
+	$(call need_built,$(SPARE_CASE_DEF))
+	@rm -rf $(SPARE_LIST_TESTS)
+	@mkdir -p $(SPARE_LIST_TESTS)
+	@python3 tests/cases/spare_case.py unfixed $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/unfixed.def
+	@sed '0,/^\( *- spare_\S* \S* .*(.*\) ) \(\S*\) ;$$/s//\1 \2 ;/' $(SPARE_CASE_DEF) > $(SPARE_LIST_TESTS)/cut.def
+	@! cmp -s $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/cut.def || { echo "test-spare-list: the cut did not apply"; exit 1; }
+	@status=0; \
+	python3 scripts/spare_list.py $(SPARE_CASE_DEF) --output $(SPARE_LIST_TESTS)/good.txt || status=1; \
+	for case in "$(CASE_DEF)|no spare cells" "$(SPARE_LIST_TESTS)/unfixed.def|is PLACED, not FIXED" \
+	            "$(SPARE_LIST_TESTS)/cut.def|unparsed COMPONENTS line"; do \
+	    def=$${case%%|*}; expected=$${case#*|}; \
+	    if python3 scripts/spare_list.py $$def --output $(SPARE_LIST_TESTS)/bad.txt 2> $(SPARE_LIST_TESTS)/error.txt; then \
+	        echo "the list passed $$def"; status=1; \
+	    elif ! grep -qF "$$expected" $(SPARE_LIST_TESTS)/error.txt; then \
+	        echo "$$def: not the expected failure"; cat $(SPARE_LIST_TESTS)/error.txt; status=1; \
+	    else \
+	        cat $(SPARE_LIST_TESTS)/error.txt; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -560,17 +642,21 @@ early:
 # Layout picture
 # ------------------------------------------------------------
 
+# Spare-cell groups are marked with labels, which only a session with the
+# GUI draws, so a layout that has them is drawn in one.
+picture_session = openroad $$(grep -q -m 1 '^ *- spare_' $(1) && echo -gui) -threads $(THREADS) -exit
+
 .PHONY: picture
 picture:
 	$(call need_built,$(PLACED_DEF))
 	DEF=$(PLACED_DEF) PICTURE=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
+	    timeout 600 $(call picture_session,$(PLACED_DEF)) scripts/layout_picture.tcl
 
 .PHONY: picture-final
 picture-final:
 	$(call need_built,$(FINAL_DEF))
 	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-	    openroad -threads $(THREADS) -exit scripts/layout_picture.tcl
+	    timeout 600 $(call picture_session,$(FINAL_DEF)) scripts/layout_picture.tcl
 
 # The floorplan picture carries labels, which only a session with the GUI
 # draws, so the session runs offscreen with -gui.
@@ -761,6 +847,11 @@ VIEW_FILES   := $(VIEW_COPIES) $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR
 VIEW_CHECKS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/hand_off_$(mode)_$(corner).result)) \
                 $(VIEWS_WORK)/models.pass $(VIEWS_WORK)/gds.pass
 
+# A layout with spare cells (release 1.3) also hands off their list.
+ifneq ($(SPARE_GROUPS),0)
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).spares.txt
+endif
+
 # Timing sessions run one thread each, VIEW_JOBS at a time.
 VIEW_JOBS    ?= 2
 VIEW_TIMEOUT ?= 900
@@ -802,6 +893,10 @@ view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 $(VIEW_COPIES): $(VIEWS_DIR)/%:
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$* $@
+
+$(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(FINAL_DEF) --output $@
 
 # One timing session on the hand-off netlist and SPEF at one corner
 define view_timing
