@@ -7,9 +7,11 @@
 # layers alone. Each group is one row of twelve abutted cells in the main
 # (LVT) flavour: two inverters, a buffer, two NOR2, an AOI21, a scan flop,
 # two NAND2, an OAI21, and the group's tie-low and tie-high cells at its
-# two ends. Every spare input is on one of the group's two tie nets and
-# every output is open. The flop's clock, data, scan input and scan enable
-# are tied low, so it is no sink of a clock tree and on no scan chain.
+# two ends. Every spare input is on one of the group's two tie nets, at the
+# level that does not control its gate, so that a change can take a gate
+# with fewer inputs without moving a tie, and every output is open. The
+# flop's clock, data, scan input and scan enable are tied low, so it is no
+# sink of a clock tree and on no scan chain.
 #
 # The groups are placed on the first legal placement, after the scan chains
 # are stitched and before setup repair, the clock trees and routing, which
@@ -40,11 +42,11 @@ set spare_group {
     buf     BUFx2_ASAP7_75t_L    {A low}
     nor2_0  NOR2x1_ASAP7_75t_L   {A low B low}
     nor2_1  NOR2x1_ASAP7_75t_L   {A low B low}
-    aoi21   AOI21x1_ASAP7_75t_L  {A1 low A2 low B low}
+    aoi21   AOI21x1_ASAP7_75t_L  {A1 high A2 high B low}
     flop    SDFHx1_ASAP7_75t_L   {CLK low D low SE low SI low}
     nand2_0 NAND2x1_ASAP7_75t_L  {A high B high}
     nand2_1 NAND2x1_ASAP7_75t_L  {A high B high}
-    oai21   OAI21x1_ASAP7_75t_L  {A1 high A2 high B high}
+    oai21   OAI21x1_ASAP7_75t_L  {A1 low A2 low B high}
     tiehi   TIEHIx1_ASAP7_75t_L  {}
 }
 

@@ -531,20 +531,19 @@ report_item [expr {$unchained == 0}] chain_coverage "$unchained scan flops outsi
 # carry, 0 where it carries none. Group NN is the cells spare_gNN_SUFFIX
 # on the tie nets spare_gNN_low and spare_gNN_high.
 set spare_kinds {
-    tielo   TIELOx1_ASAP7_75t_L  tie
-    inv_0   INVx1_ASAP7_75t_L    low
-    inv_1   INVx2_ASAP7_75t_L    low
-    buf     BUFx2_ASAP7_75t_L    low
-    nor2_0  NOR2x1_ASAP7_75t_L   low
-    nor2_1  NOR2x1_ASAP7_75t_L   low
-    aoi21   AOI21x1_ASAP7_75t_L  low
-    flop    SDFHx1_ASAP7_75t_L   low
-    nand2_0 NAND2x1_ASAP7_75t_L  high
-    nand2_1 NAND2x1_ASAP7_75t_L  high
-    oai21   OAI21x1_ASAP7_75t_L  high
-    tiehi   TIEHIx1_ASAP7_75t_L  tie
+    tielo   TIELOx1_ASAP7_75t_L  {L low}
+    inv_0   INVx1_ASAP7_75t_L    {A low}
+    inv_1   INVx2_ASAP7_75t_L    {A low}
+    buf     BUFx2_ASAP7_75t_L    {A low}
+    nor2_0  NOR2x1_ASAP7_75t_L   {A low B low}
+    nor2_1  NOR2x1_ASAP7_75t_L   {A low B low}
+    aoi21   AOI21x1_ASAP7_75t_L  {A1 high A2 high B low}
+    flop    SDFHx1_ASAP7_75t_L   {CLK low D low SE low SI low}
+    nand2_0 NAND2x1_ASAP7_75t_L  {A high B high}
+    nand2_1 NAND2x1_ASAP7_75t_L  {A high B high}
+    oai21   OAI21x1_ASAP7_75t_L  {A1 low A2 low B high}
+    tiehi   TIEHIx1_ASAP7_75t_L  {H high}
 }
-set spare_tie_levels {tielo low tiehi high}
 set spare_reach_max  30.0
 
 set spare_plan [dict create]
@@ -654,8 +653,8 @@ if {![string is digit -strict $spare_groups]} {
     report_item [expr {[llength $problems] == 0}] spare_cells \
         "[llength $problems] cells missing or unplanned in [llength $numbers] groups[listed $problems]"
 
-    # Each tie net holds its own group's tie cell output and the inputs of
-    # its own group's cells of that level, and nothing else.
+    # Each tie net holds its own group's tie cell output and the pins of
+    # its own group's cells planned at that level, and nothing else.
     set problems {}
     foreach number $numbers {
         set members [dict get $groups $number]
@@ -663,11 +662,9 @@ if {![string is digit -strict $spare_groups]} {
             set wanted {}
             dict for {suffix inst} $members {
                 if {![dict exists $spare_plan $suffix]} continue
-                set tie [lindex [dict get $spare_plan $suffix] 1]
-                foreach iterm [$inst getITerms] {
-                    if {($tie eq "tie" && [$iterm isOutputSignal] && [dict get $spare_tie_levels $suffix] eq $level)
-                        || ($tie eq $level && [$iterm isInputSignal])} {
-                        lappend wanted "[$inst getName]/[[$iterm getMTerm] getName]"
+                foreach {pin pin_level} [lindex [dict get $spare_plan $suffix] 1] {
+                    if {$pin_level eq $level} {
+                        lappend wanted "[$inst getName]/$pin"
                     }
                 }
             }
