@@ -97,11 +97,13 @@ SIGNOFF  := $(or $(SIGNOFF_CONFIG),signoff/$(DESIGN).toml)
 
 # A stage reruns when the checksums of its inputs change, whatever their
 # dates. The stamp is rewritten only when the list of sums differs, so an
-# unchanged input leaves the stage alone.
+# unchanged input leaves the stage alone. The sums go to a file of the
+# shell's own, because make calls of several releases can stamp the same
+# shared sources at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Each stage logs to its own folder and adds its wall time to runtimes.txt.
@@ -142,8 +144,9 @@ FLOW_VARS := $(BUILD_DIR)/stamps/flow_vars.txt
 $(FLOW_VARS): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' 'SETUP_MARGIN=$(SETUP_MARGIN)' 'SETUP_TARGET=$(SETUP_TARGET)' 'HOLD_MARGIN=$(HOLD_MARGIN)' \
-	    'HOLD_TARGET=$(HOLD_TARGET)' 'HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)' 'SPARE_GROUPS=$(SPARE_GROUPS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	    'HOLD_TARGET=$(HOLD_TARGET)' 'HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)' 'SPARE_GROUPS=$(SPARE_GROUPS)' \
+	    > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # ------------------------------------------------------------
 # Floorplan, scan swap and power grid

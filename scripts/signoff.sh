@@ -5,64 +5,97 @@
 set -u
 
 threads=${THREADS:-8}
+signoff_jobs=${SIGNOFF_JOBS:-1}
 release_bars=${SIGNOFF_RELEASE_BARS:-}
-passed=0
-failed=0
-failures=()
+results=build/signoff_all
+releases="1.0 1.1 1.2 1.3"
 
+rm -rf $results
+mkdir -p $results
+
+# Steps that run side by side write to logs of their own, and every step
+# leaves one result line.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "=== $name"
     if "$@"; then
-        passed=$((passed + 1))
         echo "=== $name: pass in $((SECONDS - start)) s"
+        echo "pass $name" >> $results/$lane.results
     else
-        failed=$((failed + 1))
-        failures+=("$name")
         echo "=== $name: FAIL in $((SECONDS - start)) s"
+        echo "FAIL $name" >> $results/$lane.results
     fi
 }
 
+# The constraints take the speed grade from DPE_GRADE, which make sets for
+# its own targets and the sign-off command needs from here.
+release_config() {
+    grade=1125
+    case $1 in
+        1.0) config=signoff/swiftlet_dpe.toml;            build=build/swiftlet_dpe ;;
+        1.1) config=signoff/swiftlet_dpe_sat_range.toml;  build=build/swiftlet_dpe_sat_range ;;
+        1.2) config=signoff/swiftlet_dpe_1250.toml;       build=build/swiftlet_dpe_1250; grade=1250 ;;
+        1.3) config=signoff/swiftlet_dpe_spare.toml;      build=build/swiftlet_dpe_spare ;;
+    esac
+    tag=${1/./}
+    run="make --no-print-directory RELEASE=$1 THREADS=$threads"
+}
+
+# ------------------------------------------------------------
+# Scene seeds
+# ------------------------------------------------------------
+
 # Every scene of the bench follows the run's seed, checked in the
 # simulator that the sign-off command runs the bench in, with a bad input
+lane=seed
 step scene_seed           make --no-print-directory check-scene-seed THREADS=$threads
 step scene_seed_bad_input make --no-print-directory test-check-scene-seed THREADS=$threads
+
+# ------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------
 
 # Release 1.0 is built from the RTL to GDS. Release 1.1 is the layout
 # change of eco/sat_range on the 1.0 final database, with the patched
 # sources resynthesized for its equivalence checks. Release 1.2, the
-# 1.25 GHz grade, is the 1.1 function built anew from synthesis with the
-# pins of 1.0. Each is signed off in turn, one sign-off run at a time, and
-# checked by the project's scripts.
-for release in 1.0 1.1 1.2; do
-    # The constraints take the speed grade from DPE_GRADE, which make sets
-    # for its own targets and the sign-off command needs from here.
-    grade=1125
-    case $release in
-        1.0) config=signoff/swiftlet_dpe.toml;            build=build/swiftlet_dpe ;;
-        1.1) config=signoff/swiftlet_dpe_sat_range.toml;  build=build/swiftlet_dpe_sat_range ;;
-        1.2) config=signoff/swiftlet_dpe_1250.toml;       build=build/swiftlet_dpe_1250; grade=1250 ;;
-    esac
-    tag=${release/./}
-    run="make --no-print-directory RELEASE=$release THREADS=$threads"
-
-    # Layout, and for 1.1 the synthesis of the patched sources. The grade's
-    # design description gives sign-off its clocks.
+# 1.25 GHz grade, and release 1.3, with spare cells, are the 1.1 function
+# built anew from synthesis with the pins of 1.0. Once 1.0 is built the
+# other three build side by side, each with the same pinned thread count.
+build_release() {
+    release_config $1
     step build_$tag $run final
-    [ "$release" = 1.1 ] && step synthesis_$tag $run synth
-    [ "$release" = 1.2 ] && step design_$tag $run grade-design
+    [ "$1" = 1.1 ] && step synthesis_$tag $run synth
+    [ "$1" = 1.2 ] && step design_$tag $run grade-design
+    return 0
+}
 
-    # The sign-off command on the final layout, and the worst paths of its
-    # run. A release named in SIGNOFF_RELEASE_BARS is run with the release
-    # bars, so that one run serves both.
+lane=build_10
+build_release 1.0 > $results/build_10.log 2>&1
+for release in 1.1 1.2 1.3; do
+    (lane=build_${release/./}; build_release $release > $results/$lane.log 2>&1) &
+done
+wait
+
+# ------------------------------------------------------------
+# Sign-off and the project's checks
+# ------------------------------------------------------------
+
+# The sign-off command on the final layout, and the worst paths of its
+# run. A release named in SIGNOFF_RELEASE_BARS is run with the release
+# bars, so that one run serves both.
+signoff_release() {
+    release_config $1
     bars=
-    [[ " $release_bars " == *" $release "* ]] && bars=--release
+    [[ " $release_bars " == *" $1 "* ]] && bars=--release
     step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars -j $threads --out $build/signoff
-    step paths_$tag   $run paths SIGNOFF_DIR=$build/signoff
+}
 
-    # The project's own checks, each with its bad input
+# The project's own checks, each with its bad input
+check_release() {
+    release_config $1
+    step paths_$tag               $run paths SIGNOFF_DIR=$build/signoff
     step floorplan_$tag           $run check-floorplan
     step floorplan_bad_input_$tag $run test-check-floorplan
     step clock_tree_$tag          $run check-clock-tree
@@ -79,14 +112,55 @@ for release in 1.0 1.1 1.2; do
     step slvt_bad_input_$tag      $run test-check-slvt
 
     # Later releases keep the pins of 1.0, shape for shape
-    if [ "$release" != 1.0 ]; then
+    if [ "$1" != 1.0 ]; then
         step pins_$tag           $run pins-match
         step pins_bad_input_$tag $run test-pins-match
     fi
-done
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+    # Release 1.3's spare groups on the final layout, their list, and the
+    # bad inputs of both
+    if [ "$1" = 1.3 ]; then
+        step floorplan_final_$tag      $run check-floorplan CHECK_PLACED_DEF=$build/final/swiftlet_dpe.def
+        step spares_bad_input_$tag     $run test-check-spares
+        step spare_list_$tag           $run spare-list
+        step spare_list_bad_input_$tag $run test-spare-list
+    fi
+}
+
+# SIGNOFF_JOBS sign-off runs go side by side. The checks of a release run
+# once its sign-off has passed or failed, beside the next sign-off runs.
+set -- $releases
+while [ $# -gt 0 ]; do
+    batch=()
+    for ((slot = 0; slot < signoff_jobs && $# > 0; slot++)); do
+        batch+=("$1")
+        shift
+    done
+    for release in "${batch[@]}"; do
+        (lane=signoff_${release/./}; signoff_release $release > $results/$lane.log 2>&1) &
+        pids+=($!)
+    done
+    wait "${pids[@]}"
+    pids=()
+    for release in "${batch[@]}"; do
+        (lane=checks_${release/./}; check_release $release > $results/$lane.log 2>&1) &
+    done
 done
+wait
+
+# ------------------------------------------------------------
+# Results
+# ------------------------------------------------------------
+
+for log in seed build_10 build_11 build_12 build_13 \
+           signoff_10 checks_10 signoff_11 checks_11 signoff_12 checks_12 signoff_13 checks_13; do
+    [ -e $results/$log.log ] || continue
+    echo "------------------------------------------------------------ $log"
+    cat $results/$log.log
+done
+cat $results/*.results > $results/all.results
+passed=$(grep -c '^pass ' $results/all.results)
+failed=$(grep -c '^FAIL ' $results/all.results)
+grep '^FAIL ' $results/all.results | sed 's/^FAIL /failed: /'
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
