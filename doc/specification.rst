@@ -1096,6 +1096,10 @@ Release 1.2 is the 1.25 GHz speed grade of Section 14: the function of
 release 1.1, built anew from synthesis to GDS at the faster clock, with the
 outline and pins of release 1.0. Its RTL is that of release 1.1, unchanged.
 
+Release 1.3 is the function of release 1.1 built anew from synthesis at
+1.125 GHz, with the outline and pins of release 1.0, spare-cell groups for
+later metal-only changes and more hold margin at FF (Section 15).
+
 14 Speed grade 1.25 GHz (release 1.2)
 =====================================
 
@@ -1296,3 +1300,240 @@ run from a clean checkout (S15) gave +66.4 ps of setup at SS, +1.7 ps of
 hold at FF, 308.8 ps of clk_core insertion delay, 147.9 mW and 1.97% of
 static IR drop. The README's table of targets lists every figure with its
 run.
+
+15 Spare cells and hold margin (release 1.3)
+============================================
+
+15.1 What changes
+-----------------
+
+Release 1.3 is the function of release 1.1 (the 1.0 RTL with the
+saturated-range patch) built anew from synthesis to GDS at 1.125 GHz, in
+the 1.0 die with the 1.0 pins copied shape by shape, as the grade was built
+(Section 14). The RTL, the patch, the constraints, the testbench, the model
+and every limit are those of release 1.1. The layout differs in two ways.
+It carries groups of spare cells, so that a later change of the function
+can be made in the metal and via layers alone, and its hold repair keeps
+at least 10 ps at every timed endpoint in both modes and at SS, TT and FF,
+where releases 1.0 and 1.1 keep 3.9 ps at FF and the grade 1.7 ps, so that
+a metal change or the chip's flat timing has margin to spend.
+
+15.2 Spare-cell groups
+----------------------
+
+Each group is one row of twelve abutted cells of the main (LVT) flavour,
+listed west to east in Table 26. Every input sits on one of the group's two
+tie nets, driven by the group's own tie-low and tie-high cells at its ends,
+and every output is left open. Each gate input is tied to the level that
+does not control its gate (NAND2 and the AND inputs of AOI21 high, NOR2 and
+the OR inputs of OAI21 low, the OR input B of AOI21 low and the AND input B
+of OAI21 high), so that a change can use a gate with fewer inputs than it
+has and leave the unused ones where they are.
+
+.. table:: Table 26. Content of a spare group
+
+   ==========  ====================  ===================  ==============================
+   Instance    Cell                  Inputs tied          Used for
+   ==========  ====================  ===================  ==============================
+   tielo       TIELOx1_ASAP7_75t_L   -                    tie-low net of the group
+   inv_0       INVx1_ASAP7_75t_L     A low                polarity, complement of a term
+   inv_1       INVx2_ASAP7_75t_L     A low                polarity with more drive
+   buf         BUFx2_ASAP7_75t_L     A low                delay or drive on a long net
+   nor2_0, 1   NOR2x1_ASAP7_75t_L    A, B low             OR and NOR terms
+   aoi21       AOI21x1_ASAP7_75t_L   A1, A2 high, B low   AND-OR terms
+   flop        SDFHx1_ASAP7_75t_L    CLK, D, SE, SI low   one added register bit
+   nand2_0, 1  NAND2x1_ASAP7_75t_L   A, B high            AND and NAND terms
+   oai21       OAI21x1_ASAP7_75t_L   A1, A2 low, B high   OR-AND terms
+   tiehi       TIEHIx1_ASAP7_75t_L   -                    tie-high net of the group
+   ==========  ====================  ===================  ==============================
+
+One group covers the usual gate-level fixes of a control or datapath bit:
+an inverted condition, a term added to or removed from an enable, a gated
+or forced bit, a repaired polarity and a buffered long net. A 2:1 mux fits
+in one group (inv_0 on the select, nand2_0 and nand2_1, and oai21 used as a
+third NAND2 with A1 left low), and so do AND4 (a NOR2 of two NAND2), OR4 (a
+NAND2 of two NOR2) and XOR2 (an AOI21 whose B is a NOR2 of the same
+inputs). A wider function takes cells of a second group, which may stand
+further away than the reach of Section 15.3. The gates have x1 drive, so a
+term that drives a wide enable goes through buf or inv_1, or splits its
+load over two groups.
+
+Enables take one of two forms in the netlist. A register that is written
+as a whole has a clock gate, and a term for it goes on the gate's ENA pin,
+whose path is timed to the clock gate's clock pin ahead of the gated
+branch, with less time than a path to a flop. A register whose enable was
+merged into its D logic takes a term for one bit as a hold mux on D fed
+from the flop's own QN, which needs nor2_0, aoi21 and inv_0 of one group.
+
+The spare flop's clock, data, scan input and scan enable are tied low, so
+it is no sink of any clock tree, adds no load to one and is on no scan
+chain. A change that uses it as a register bit must do the following:
+
+1. Clock it from a leaf net of the same clock and behind the same clock
+   gate as the registers that the bit joins, never from an SRAM clock tap,
+   and time again every sink of that leaf, whose delay and slew the added
+   pin and wire change. Skew and insertion delay are checked again.
+2. Take the bit from QN, which is the complement of D, and reset it where
+   the register needs a reset by an AND with the domain's srst_n net
+   (Section 2.2), because the cell has none.
+3. Put it on a scan chain of its own clock domain. The spare's SI takes
+   the QN net of the flop before it in the chain and the next flop's SI
+   takes the spare's QN, and SE moves from the tie net to the nearest
+   scan_en buffer net. A QN net also feeds logic, so only its SI branch is
+   cut. The chain grows by one flop, and since each stitch inverts, the
+   polarity of every later bit of that chain flips, so the chain list and
+   the tester's patterns change with it.
+4. Check hold on the new path at FF in both modes. Where the release's
+   margin does not cover it, the group's buffer or inverter pair adds the
+   delay.
+
+Instances are named spare_gNN_SUFFIX, with SUFFIX the first column of
+Table 26 and NN the group's number, counted west to east by the group's
+lower-left corner and, at the same x, south to north. The tie nets are
+spare_gNN_low and spare_gNN_high, so that scripts and checks find them by
+name. The list of spares (instance, cell, location and orientation) is a
+hand-off view of release 1.3.
+
+15.3 Placement and reach
+------------------------
+
+The groups are placed in the placement stage, after the scan chains are
+stitched and after the first legalization, so that the registers they
+serve are at their legal places, and before setup repair, the clock trees
+and routing. They are fixed from then on. Repair and legalization keep
+off the gates and the tie nets, and fill places around them. The flops
+are not marked as kept, because the tree builder stops on a kept flop, but
+being fixed and unclocked no step moves or resizes them.
+
+A group may stand only on a standard-cell row, clear of taps, macros and
+other groups and outside placement blockages. Rows under the SRAMs and in
+their 2 um halos are cut at the floorplan, and each of the twelve SRAM pin
+channels carries a placement blockage of 6 by 42 um, so no group can stand
+under a macro, in a macro channel or in a keep-out.
+
+The reach rule is that every logic register (a flip-flop other than a
+spare) has a group within 30 um, measured in a straight line from the
+centre of the register cell to the group's centre (the area-weighted centre
+of its cells, the middle of its row), on the final layout. The places are
+chosen in three passes:
+
+1. Seeds on a grid of 36 um pitch whose first point lies half a pitch in
+   from the core's south-west corner. Each grid point with a logic register
+   within 30 um gets a group at the nearest legal spot within 18 um.
+2. Reach. While a logic register lies more than 26 um from every group, a
+   group goes to the legal spot nearest to the farthest one. This pass
+   enforces the rule, with 4 um in hand for the moves of later
+   legalization and repair.
+3. Density. Further groups are added until there are 64. Candidate points
+   lie 12 um apart, and each takes the registers within 15 um, divided
+   among the groups already within 15 um. Registers of the lanes, the
+   CORDIC, unwrap and confidence units (finalize), the fusion units and the
+   output count fully and all others a quarter. A candidate serves once,
+   and none closer than 12 um to any group is taken, so this pass places
+   none closer than that. Groups of the first two passes may stand closer.
+
+Table 27 gives the figures of release 1.3.
+
+.. table:: Table 27. Spare cells of release 1.3
+
+   ==============================================  ==============================
+   Figure                                          Release 1.3
+   ==============================================  ==============================
+   groups (grid, reach, density)                   @GROUPS@
+   spare cells                                     768, 12 in each group
+   synthesized cells, without the spares           @SYNTH@
+   share of the synthesized cells                  @SHARE@
+   largest distance, register to group centre      @REACH@
+   area of the groups                              77.4 um2, 0.17% of the core
+   ==============================================  ==============================
+
+The synthesized cell count, which set CORDIC_ITERATIONS to 14 (Section 12)
+and is judged against the ceiling of 100,000 cells, does not include the
+spares, which are added in the layout. Counted with them, 13 iterations
+would lie nearer 50,000. The RTL is frozen, so CORDIC_ITERATIONS stays 14,
+and the spares are reported as a count of their own beside the synthesized
+count. They count in the SLVT share of the routed netlist, the utilization
+and the leakage power. The floorplan check finds every group, its cells,
+its ties and its open outputs in the placed and the final layout.
+
+15.4 Metal-only changes
+-----------------------
+
+A later change may add, move and remove signal wiring and vias on the
+signal layers M1 to M7 and the vias V1 to V6 between them. The router
+routes signals on M2 to M7, and M1 carries the cells' own pins and the
+supply followpins. Every shape that belongs to a cell stays as released,
+on every layer, which includes the M1 pins of the gates and the M2 and V1
+shapes inside the scan flops. Every supply shape stays as well: the
+followpins on M1 and M2, the straps on M5 and M6, the mesh on M8 and M9 and
+every via of the supply. Nothing below M1 changes, so the base-layer masks
+are reused, and taps and fill stay in place. Ports, pins and outline stay
+those of release 1.0.
+
+The spares hold no antenna diode, so a new long net meets the antenna
+rules by its layers alone, with a jump to a higher layer near the gate
+where needed. A change is signed off as a release of its own: equivalence
+of the changed netlist with the changed RTL, timing in both modes at every
+corner, DRC, LVS and antennas, IR drop, the scan shift simulation and the
+four-state reset check where a chain or a control register changed, and a
+comparison of the base layers with release 1.3. The flow for such a change
+is not part of release 1.3.
+
+15.5 Hold margin
+----------------
+
+Sign-off reads hold below the flow's route-stage timing, because its
+extraction and timing differ from the flow's (run R21). On the released
+layouts the worst hold at FF went from +5.1 ps in the flow to +3.9 ps in
+sign-off in release 1.0 (1.2 ps) and from +5.1 ps to +1.7 ps in the grade
+(3.4 ps). Every hold repair of the CTS and route stages of release 1.3
+works to 10 ps plus the larger of the two, rounded up to 14 ps, in both
+modes at SS and FF, and the route stage's rounds of repair, two at most,
+stop once hold reaches 14 ps. Run R22 compares the flow's and sign-off's
+hold endpoint by endpoint and gives the largest gap among the endpoints
+near 14 ps. The SRAM input trunks at CTS keep 5 ps above the margin, 19 ps,
+as in release 1.0, where they keep 10 ps against the 5 ps margin, because
+their delay cells stand ahead of the trunk's fan-out to five macros, whose
+branches differ. Releases 1.0 to 1.2 keep their margins, so they rebuild
+to their released layouts. An endpoint that sign-off still reads under
+10 ps is repaired by a change file of the ECO stage on the routed
+database.
+
+Hold delay is bought with setup slack on any path whose endpoint also ends
+a long path. In the first 1.3 build the setup repair at global route had
+nothing to do, because setup was +25.5 ps against its margin of 5 ps, and
+the hold repair to 14 ps that followed took it to +5.2 ps, at a fusion
+adder whose capture clock arrives 53 ps early at SS and 27 ps late at FF.
+Release 1.3 therefore keeps 55 ps of setup at SS, for the 50 ps that its
+sign-off configuration sets as a goal, through every repair: setup repair
+works to 55 ps at global and detailed route and to 60 ps at CTS, and every
+hold repair keeps 55 ps of setup. Where an endpoint cannot have both,
+setup wins and its hold is left short for the route stage's rounds and,
+failing those, for the ECO stage.
+
+The hold buffers are the cells whose names begin with hold, which the
+hold repair and the SRAM trunk step give them. Their area is judged
+against the standard-cell area of the final layout, spares included and
+taps and fillers left out, and must stay under 10%. Release 1.0 has
+4.76%. Release 1.3 has @HOLDPCT@, because the 14 ps margin pads many of the
+scan stitches (QN into the next SI), which hold at FF with little more than
+a flop's clock-to-output delay.
+
+15.6 Sign-off of release 1.3
+----------------------------
+
+The sign-off configuration of release 1.3 includes the limits of release
+1.0, judges the ports, pin shapes, pin order and outline against the 1.0
+final layout, and sets two goals of its own: hold slack of at least 10 ps
+and setup slack at SS in functional mode of at least 50 ps. The spares
+need no allowance in the structure check, because tied inputs and open
+outputs are none of its findings, and equivalence sees the spares as cells
+that drive nothing. The spare flops have a constant clock and so are no
+timed registers. Where the sign-off command cannot treat a spare flop
+correctly, the item is listed as pending with a reason that begins with
+'tool:' and the lines that show it, and the groups keep their flops.
+
+15.7 Result
+-----------
+
+@RESULT@
