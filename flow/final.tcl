@@ -61,8 +61,21 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $report_dir/$d
 
 # The timer reads the SPEF back once the scenes of both modes exist, so
 # that it reaches them all, and the port budgets follow its arrivals.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $report_dir/$design.spef
+#
+# With SPEF_EXTRACTOR=openroad the SPEF is OpenRCX's extraction of the final
+# DEF, the one that sign-off makes. The router's own extraction reads more
+# capacitance than the rules file gives for wires with metal both above and
+# below, about 9% in all on the released layouts.
+if {[info exists ::env(SPEF_EXTRACTOR)] && $::env(SPEF_EXTRACTOR) ni {router openroad}} {
+    error "final: SPEF_EXTRACTOR must be router or openroad, not $::env(SPEF_EXTRACTOR)"
+}
+if {[info exists ::env(SPEF_EXTRACTOR)] && $::env(SPEF_EXTRACTOR) eq "openroad"} {
+    exec env DEF=$report_dir/$design.def SPEF_OUT=$report_dir/$design.spef \
+        openroad -no_splash -no_init -exit [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $report_dir/$design.spef
+}
 
 set ::clock_tree_built 1
 read_modes $::env(SDC) $::env(SHIFT_SDC) [list read_spef $report_dir/$design.spef]

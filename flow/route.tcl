@@ -82,10 +82,26 @@ hook route_finish $report_dir
 set rules     $platform/rcx_patterns.rules
 set spef_file $report_dir/$design.spef
 
+# With SPEF_EXTRACTOR=openroad each extraction here is OpenRCX's, made by
+# openroad from a DEF of the layout, so that the rounds below repair on the
+# capacitance that sign-off reads. The router's own extraction reads more,
+# which makes short paths slower and hold look better than it is. The
+# repair hook still prices its rounds on the router's extraction.
+if {[info exists ::env(SPEF_EXTRACTOR)] && $::env(SPEF_EXTRACTOR) ni {router openroad}} {
+    error "route: SPEF_EXTRACTOR must be router or openroad, not $::env(SPEF_EXTRACTOR)"
+}
+set flow_dir [file dirname [info script]]
+
 proc extract_for_timing {} {
-    global rules spef_file
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef_file
+    global rules spef_file flow_dir report_dir design
+    if {[info exists ::env(SPEF_EXTRACTOR)] && $::env(SPEF_EXTRACTOR) eq "openroad"} {
+        write_def $report_dir/$design.extract.def
+        exec env DEF=$report_dir/$design.extract.def SPEF_OUT=$spef_file \
+            openroad -no_splash -no_init -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+    } else {
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef_file
+    }
     read_spef $spef_file
 }
 
