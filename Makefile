@@ -1139,3 +1139,62 @@ test-check-scene-seed:
 	cat $(SEED_TEST_DIR)/run.log; \
 	if [ $$status -eq 0 ]; then echo "check-scene-seed passed the bad bench"; exit 1; fi; \
 	grep -q ', 1 distinct digests' $(SEED_TEST_DIR)/run.log || { echo "test-check-scene-seed: failed for another reason"; exit 1; }
+
+# ------------------------------------------------------------
+# Parasitics comparison
+# ------------------------------------------------------------
+
+# Two SPEF files of one layout: totals, classes, the layers of the DEF and
+# the spread of the per-net ratio. The defaults are the final stage's SPEF
+# and sign-off's extraction of the same layout. Any missing, truncated or
+# unreadable file, and any loaded net that one file lacks, fails.
+SPEF_A        ?= $(FINAL_SPEF)
+SPEF_B        ?= $(BUILD_DIR)/signoff/parasitics/SS.spef
+SPEF_DEF      ?= $(FINAL_DEF)
+SPEF_LABELS   ?= flow sign-off
+SPEF_COMPARE  ?= $(BUILD_DIR)/parasitics
+
+.PHONY: spef-compare
+spef-compare:
+	@mkdir -p $(SPEF_COMPARE)
+	@python3 scripts/spef_compare.py $(SPEF_A) $(SPEF_B) --label-a $(word 1,$(SPEF_LABELS)) \
+	    --label-b $(word 2,$(SPEF_LABELS)) $(if $(SPEF_DEF),--def $(SPEF_DEF)) --nets $(SPEF_COMPARE)/nets.tsv \
+	    > $(SPEF_COMPARE)/compare.rpt; status=$$?; cat $(SPEF_COMPARE)/compare.rpt; exit $$status
+
+# Each bad input is SPEF_A cut down or altered: the file ends inside a net,
+# the net of clk_core is left out, or the first net's total no longer
+# matches its capacitors. Each must fail for its own reason.
+SPEF_TEST_DIR := $(BUILD_DIR)/tests/spef_compare
+
+.PHONY: test-spef-compare
+test-spef-compare:
+	@rm -rf $(SPEF_TEST_DIR)
+	@mkdir -p $(SPEF_TEST_DIR)
+	@awk '/^\*CAP/ {caps++} caps == 1000 {exit} {print}' $(SPEF_A) > $(SPEF_TEST_DIR)/truncated.spef
+	@awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "clk_core" && id == "" {id = $$1} \
+	    $$1 == "*D_NET" && ($$2 == id || $$2 == "clk_core") {skip = 1; removed++} \
+	    !skip {print} skip && $$1 == "*END" {skip = 0} END {exit removed != 1}' \
+	    $(SPEF_A) > $(SPEF_TEST_DIR)/missing.spef \
+	    || { echo "test-spef-compare: the net of clk_core was not found once"; exit 1; }
+	@awk '$$1 == "*D_NET" && !done {$$3 = $$3 * 2; done = 1} {print}' $(SPEF_A) > $(SPEF_TEST_DIR)/altered.spef
+	@status=0; \
+	for case in truncated:'ends inside net' missing:'nets missing: clk_core' altered:'its capacitors'; do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    python3 scripts/spef_compare.py $(SPEF_TEST_DIR)/$$name.spef $(SPEF_B) > $(SPEF_TEST_DIR)/$$name.log 2>&1 \
+	        && { echo "$$name: spef_compare passed a bad input"; status=1; continue; }; \
+	    grep -q "$$reason" $(SPEF_TEST_DIR)/$$name.log \
+	        || { echo "$$name: failed for another reason"; status=1; }; \
+	    echo "$$name: $$(grep -m 1 FAIL $(SPEF_TEST_DIR)/$$name.log)"; \
+	done; \
+	exit $$status
+
+# One wire on each layer, alone and among neighbours and planes, extracted
+# by the router and by OpenRCX and set against the rules file's tables
+# (run record r21).
+CASES_DIR ?= $(BUILD_DIR)/parasitics/cases
+
+.PHONY: parasitics-cases
+parasitics-cases:
+	@python3 scripts/parasitics_cases.py --rules $(PLATFORM_DIR)/rcx_patterns.rules --out $(CASES_DIR) \
+	    --tool router=$(PNR_TOOL) --tool openrcx=openroad --jobs $(or $(THREADS),4) | tee $(CASES_DIR).rpt; \
+	exit $${PIPESTATUS[0]}
