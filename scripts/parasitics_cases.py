@@ -18,9 +18,12 @@ ORDER = list(LAYERS)
 
 LENGTH = 10000
 CENTRE = 20000
-CASES = ["alone", "neighbours", "below", "above", "below_above", "neighbours_below_above", "below_2", "above_2"]
+CASES = ["alone", "neighbours", "below", "above", "below_above", "neighbours_below_above",
+         "below_2", "above_2", "below_3", "above_3"]
+STEPS = {"below": -1, "above": 1, "below_2": -2, "above_2": 2, "below_3": -3, "above_3": 3}
 PLANES = {"below": ["below"], "above": ["above"], "below_above": ["below", "above"],
-          "neighbours_below_above": ["below", "above"], "below_2": ["below_2"], "above_2": ["above_2"]}
+          "neighbours_below_above": ["below", "above"], "below_2": ["below_2"], "above_2": ["above_2"],
+          "below_3": ["below_3"], "above_3": ["above_3"]}
 
 EXTRACT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "parasitics_extract.tcl")
 
@@ -30,8 +33,7 @@ EXTRACT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "paras
 # ------------------------------------------------------------
 
 def other_layer(layer, case):
-    steps = {"below": -1, "above": 1, "below_2": -2, "above_2": 2}
-    index = ORDER.index(layer) + steps[case]
+    index = ORDER.index(layer) + STEPS[case]
     return ORDER[index] if 0 <= index < len(ORDER) else None
 
 
@@ -53,7 +55,7 @@ def layout(layer, case):
         if part == "neighbours":
             wire("n_low", layer, track - pitch, CENTRE, LENGTH)
             wire("n_high", layer, track + pitch, CENTRE, LENGTH)
-        elif part in ("below", "above", "below_2", "above_2"):
+        elif part in STEPS:
             plane = other_layer(layer, part)
             plane_pitch, _, plane_upright = LAYERS[plane]
             if plane_upright != upright:
@@ -123,9 +125,9 @@ def rules_value(tables, layer, case):
         title, spacing = f"Metal {number} OVER 0", None
     elif case == "neighbours":
         title, spacing = f"Metal {number} OVER 0", (pitch - width) / 1000
-    elif case in ("below", "below_2"):
+    elif case.startswith("below") and case in STEPS:
         title, spacing = f"Metal {number} OVER {ORDER.index(other_layer(layer, case)) + 1}", None
-    elif case in ("above", "above_2"):
+    elif case.startswith("above") and case in STEPS:
         title, spacing = f"Metal {number} UNDER {ORDER.index(other_layer(layer, case)) + 1}", None
     else:
         title = f"Metal {number} OVER {ORDER.index(below) + 1} UNDER {ORDER.index(above) + 1}"
