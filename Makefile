@@ -1234,3 +1234,115 @@ test-check-scene-seed:
 	cat $(SEED_TEST_DIR)/run.log; \
 	if [ $$status -eq 0 ]; then echo "check-scene-seed passed the bad bench"; exit 1; fi; \
 	grep -q ', 1 distinct digests' $(SEED_TEST_DIR)/run.log || { echo "test-check-scene-seed: failed for another reason"; exit 1; }
+
+# ------------------------------------------------------------
+# Hold gap between the flow and sign-off
+# ------------------------------------------------------------
+
+# The flow's hold slack of every endpoint within HOLD_GAP_WINDOW ps, read as
+# the ECO stage's timing reads it (one mode and corner, the flow's SPEF),
+# is joined with sign-off's rows of the same mode and corner. The gap is
+# given over the endpoints within HOLD_GAP_NEAR ps in sign-off. The grade's
+# constraints take DPE_GRADE, which RELEASE=1.2 exports.
+HOLD_GAP_MODE    ?= func
+HOLD_GAP_CORNER  ?= ff
+HOLD_GAP_CORNERS ?= ff ss
+HOLD_GAP_LAYOUT  ?= $(FINAL_DB)
+HOLD_GAP_SPEF    ?= $(FINAL_SPEF)
+HOLD_GAP_TIMING  ?= $(SIGNOFF_DIR)/timing
+HOLD_GAP_DIR     ?= $(BUILD_DIR)/hold_gap
+HOLD_GAP_WINDOW  ?= 40
+HOLD_GAP_NEAR    ?= 20
+HOLD_GAP_TARGET  ?= 10
+HOLD_GAP_TIMEOUT ?= 900
+hold_gap_tag      = $(subst ff,FF,$(subst ss,SS,$(subst tt,TT,$(1))))
+HOLD_GAP_FLOW    ?= $(HOLD_GAP_DIR)/flow_$(HOLD_GAP_MODE)_$(HOLD_GAP_CORNER).tsv
+HOLD_GAP_SIGNOFF ?= $(HOLD_GAP_TIMING)/$(HOLD_GAP_MODE)/$(call hold_gap_tag,$(HOLD_GAP_CORNER))/sta.tsv
+
+.PHONY: hold-endpoints
+hold-endpoints:
+	@[ -e $(HOLD_GAP_LAYOUT) ] && [ -e $(HOLD_GAP_SPEF) ] \
+	    || { echo "hold-endpoints: $(HOLD_GAP_LAYOUT) or $(HOLD_GAP_SPEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(HOLD_GAP_FLOW))
+	@rm -f $(HOLD_GAP_FLOW)
+	@start=$$(date +%s); \
+	MODE=$(HOLD_GAP_MODE) CORNER=$(HOLD_GAP_CORNER) LAYOUT=$(HOLD_GAP_LAYOUT) SPEF=$(HOLD_GAP_SPEF) \
+	    SDC=constraints/$(DESIGN).$(HOLD_GAP_MODE).sdc WINDOW=$(HOLD_GAP_WINDOW) REPORT=$(HOLD_GAP_FLOW) \
+	    timeout $(HOLD_GAP_TIMEOUT) $(PNR_TOOL) -exit scripts/hold_endpoints.tcl \
+	    > $(basename $(HOLD_GAP_FLOW)).log 2>&1 \
+	    || { tail -n 5 $(basename $(HOLD_GAP_FLOW)).log; echo "hold-endpoints: the session failed"; exit 1; }; \
+	tail -n 1 $(basename $(HOLD_GAP_FLOW)).log; \
+	echo "hold-endpoints $(HOLD_GAP_MODE) $(HOLD_GAP_CORNER) $$(( $$(date +%s) - start )) s"
+
+.PHONY: hold-gap
+hold-gap:
+	@set -o pipefail; python3 scripts/hold_gap.py $(HOLD_GAP_FLOW) $(HOLD_GAP_SIGNOFF) \
+	    --near $(HOLD_GAP_NEAR) --target $(HOLD_GAP_TARGET) | tee $(basename $(HOLD_GAP_FLOW)).gap.txt
+
+# Both steps for each mode and every corner of HOLD_GAP_CORNERS
+.PHONY: hold-gaps
+hold-gaps:
+	@mkdir -p $(HOLD_GAP_DIR)
+	@for mode in func shift; do for corner in $(HOLD_GAP_CORNERS); do \
+	    $(MAKE) --no-print-directory hold-endpoints hold-gap HOLD_GAP_MODE=$$mode HOLD_GAP_CORNER=$$corner \
+	        HOLD_GAP_FLOW=$(HOLD_GAP_DIR)/flow_$${mode}_$$corner.tsv \
+	        HOLD_GAP_SIGNOFF=$(HOLD_GAP_TIMING)/$$mode/$$(echo $$corner | tr a-z A-Z)/sta.tsv \
+	        > $(HOLD_GAP_DIR)/$${mode}_$$corner.out 2>&1 \
+	        || { cat $(HOLD_GAP_DIR)/$${mode}_$$corner.out; exit 1; }; \
+	    grep -E '^(hold-endpoints|near endpoints +[0-9]|repair margin)' $(HOLD_GAP_DIR)/$${mode}_$$corner.out \
+	        | sed "s/^/$$mode $$corner: /"; \
+	done; done
+
+# Each case must stop the join with its own message: a flow file cut short,
+# a sign-off file cut short, an unparsed line on either side, no endpoint
+# in common, a near endpoint that the flow's file lacks, a worst row that
+# no hold row bears out, files of two modes and a missing file. The
+# session must fail on a file that is no layout, and leave no report.
+HOLD_GAP_CASES := tests/cases/hold_gap
+HOLD_GAP_TESTS := $(BUILD_DIR)/tests/hold_gap
+
+define hold_gap_case
+	@if python3 scripts/hold_gap.py $(2) $(3) > $(HOLD_GAP_TESTS)/$(1).log 2>&1; then \
+	    echo "$(1): the join passed a bad input"; exit 1; fi; \
+	grep -q '^hold_gap: .*$(4)' $(HOLD_GAP_TESTS)/$(1).log \
+	    || { cat $(HOLD_GAP_TESTS)/$(1).log; echo "$(1): failed for another reason"; exit 1; }; \
+	echo "$(1): $$(grep '^hold_gap: ' $(HOLD_GAP_TESTS)/$(1).log)"
+endef
+
+.PHONY: test-hold-gap
+test-hold-gap:
+	@rm -rf $(HOLD_GAP_TESTS)
+	@mkdir -p $(HOLD_GAP_TESTS)
+	@python3 scripts/hold_gap.py $(HOLD_GAP_CASES)/flow.tsv $(HOLD_GAP_CASES)/signoff.tsv \
+	    > $(HOLD_GAP_TESTS)/good.log 2>&1 || { cat $(HOLD_GAP_TESTS)/good.log; echo "good: the join failed"; exit 1; }
+	@grep -qE '^near endpoints +5 +\+3\.000 ' $(HOLD_GAP_TESTS)/good.log \
+	    || { cat $(HOLD_GAP_TESTS)/good.log; echo "good: not the case's largest gap of 3.000 ps"; exit 1; }
+	@echo "good: $$(grep -E '^near endpoints +[0-9]' $(HOLD_GAP_TESTS)/good.log)"
+	@head -n 5 $(HOLD_GAP_CASES)/flow.tsv > $(HOLD_GAP_TESTS)/flow_cut.tsv
+	@head -c -20 $(HOLD_GAP_CASES)/signoff.tsv > $(HOLD_GAP_TESTS)/signoff_cut.tsv
+	@sed '4s/^14\.310/14.31 ps/' $(HOLD_GAP_CASES)/flow.tsv > $(HOLD_GAP_TESTS)/flow_unparsed.tsv
+	@sed '/divide4_range_base/s/\t0\.011300\t/\t0.011300/' $(HOLD_GAP_CASES)/signoff.tsv \
+	    > $(HOLD_GAP_TESTS)/signoff_unparsed.tsv
+	@sed 's/^\([^#][^\t]*\t[^\t]*\t\)u_/\1x_/; s/^\([^#][^\t]*\t[^\t]*\t\)m_/\1x_/' $(HOLD_GAP_CASES)/flow.tsv \
+	    > $(HOLD_GAP_TESTS)/flow_renamed.tsv
+	@sed -e '/u_cordic0_f1.quadrant_x/d' -e 's/^# end\t6 /# end\t5 /' $(HOLD_GAP_CASES)/flow.tsv \
+	    > $(HOLD_GAP_TESTS)/flow_missing_near.tsv
+	@sed '/^slack\tmin\thold\t0\t0\.011300\t/d' $(HOLD_GAP_CASES)/signoff.tsv > $(HOLD_GAP_TESTS)/signoff_no_worst.tsv
+	$(call hold_gap_case,flow_cut,$(HOLD_GAP_TESTS)/flow_cut.tsv,$(HOLD_GAP_CASES)/signoff.tsv,cut short)
+	$(call hold_gap_case,signoff_cut,$(HOLD_GAP_CASES)/flow.tsv,$(HOLD_GAP_TESTS)/signoff_cut.tsv,cut short)
+	$(call hold_gap_case,flow_unparsed,$(HOLD_GAP_TESTS)/flow_unparsed.tsv,$(HOLD_GAP_CASES)/signoff.tsv,not a number)
+	$(call hold_gap_case,signoff_unparsed,$(HOLD_GAP_CASES)/flow.tsv,$(HOLD_GAP_TESTS)/signoff_unparsed.tsv,unparsed hold row)
+	$(call hold_gap_case,no_match,$(HOLD_GAP_TESTS)/flow_renamed.tsv,$(HOLD_GAP_CASES)/signoff.tsv,no endpoint of the flow)
+	$(call hold_gap_case,missing_near,$(HOLD_GAP_TESTS)/flow_missing_near.tsv,$(HOLD_GAP_CASES)/signoff.tsv,have no flow row)
+	$(call hold_gap_case,no_worst,$(HOLD_GAP_CASES)/flow.tsv,$(HOLD_GAP_TESTS)/signoff_no_worst.tsv,the least hold row)
+	@mkdir -p $(HOLD_GAP_TESTS)/timing/shift/FF
+	@cp $(HOLD_GAP_CASES)/signoff.tsv $(HOLD_GAP_TESTS)/timing/shift/FF/sta.tsv
+	$(call hold_gap_case,other_mode,$(HOLD_GAP_CASES)/flow.tsv,$(HOLD_GAP_TESTS)/timing/shift/FF/sta.tsv,of shift FF)
+	$(call hold_gap_case,missing_file,$(HOLD_GAP_TESTS)/none.tsv,$(HOLD_GAP_CASES)/signoff.tsv,no such file)
+	@$(MAKE) --no-print-directory hold-endpoints HOLD_GAP_LAYOUT=$(HOLD_GAP_CASES)/signoff.tsv \
+	    HOLD_GAP_SPEF=$(HOLD_GAP_CASES)/signoff.tsv HOLD_GAP_FLOW=$(HOLD_GAP_TESTS)/session.tsv \
+	    > $(HOLD_GAP_TESTS)/session.out 2>&1 && { echo "session: passed a layout that is no layout"; exit 1; }; \
+	grep -q '^hold-endpoints: the session failed' $(HOLD_GAP_TESTS)/session.out \
+	    || { cat $(HOLD_GAP_TESTS)/session.out; echo "session: failed for another reason"; exit 1; }; \
+	[ ! -e $(HOLD_GAP_TESTS)/session.tsv ] || { echo "session: a failed session left $(HOLD_GAP_TESTS)/session.tsv"; exit 1; }; \
+	echo "session: $$(grep -m 1 -E '^(Error|\[ERROR)' $(HOLD_GAP_TESTS)/session.out)"
