@@ -1274,10 +1274,17 @@ hold-endpoints:
 	tail -n 1 $(basename $(HOLD_GAP_FLOW)).log; \
 	echo "hold-endpoints $(HOLD_GAP_MODE) $(HOLD_GAP_CORNER) $$(( $$(date +%s) - start )) s"
 
+# The report is kept only when the join succeeds, so a failed run leaves
+# no partial report beside the flow's file.
+HOLD_GAP_REPORT ?= $(basename $(HOLD_GAP_FLOW)).gap.txt
+
 .PHONY: hold-gap
 hold-gap:
-	@set -o pipefail; python3 scripts/hold_gap.py $(HOLD_GAP_FLOW) $(HOLD_GAP_SIGNOFF) \
-	    --near $(HOLD_GAP_NEAR) --target $(HOLD_GAP_TARGET) | tee $(basename $(HOLD_GAP_FLOW)).gap.txt
+	@rm -f $(HOLD_GAP_REPORT)
+	@python3 scripts/hold_gap.py $(HOLD_GAP_FLOW) $(HOLD_GAP_SIGNOFF) --near $(HOLD_GAP_NEAR) \
+	    --target $(HOLD_GAP_TARGET) > $(HOLD_GAP_REPORT).part || { rm -f $(HOLD_GAP_REPORT).part; exit 1; }
+	@mv $(HOLD_GAP_REPORT).part $(HOLD_GAP_REPORT)
+	@cat $(HOLD_GAP_REPORT)
 
 # Both steps for each mode and every corner of HOLD_GAP_CORNERS
 .PHONY: hold-gaps
@@ -1297,7 +1304,8 @@ hold-gaps:
 # a sign-off file cut short, an unparsed line on either side, no endpoint
 # in common, a near endpoint that the flow's file lacks, a worst row that
 # no hold row bears out, files of two modes and a missing file. The
-# session must fail on a file that is no layout, and leave no report.
+# session must fail on a file that is no layout, and leave no report, and
+# a failed join must leave no report either.
 HOLD_GAP_CASES := tests/cases/hold_gap
 HOLD_GAP_TESTS := $(BUILD_DIR)/tests/hold_gap
 
@@ -1346,3 +1354,10 @@ test-hold-gap:
 	    || { cat $(HOLD_GAP_TESTS)/session.out; echo "session: failed for another reason"; exit 1; }; \
 	[ ! -e $(HOLD_GAP_TESTS)/session.tsv ] || { echo "session: a failed session left $(HOLD_GAP_TESTS)/session.tsv"; exit 1; }; \
 	echo "session: $$(grep -m 1 -E '^(Error|\[ERROR)' $(HOLD_GAP_TESTS)/session.out)"
+	@touch $(HOLD_GAP_TESTS)/flow_cut.gap.txt
+	@$(MAKE) --no-print-directory hold-gap HOLD_GAP_FLOW=$(HOLD_GAP_TESTS)/flow_cut.tsv \
+	    HOLD_GAP_SIGNOFF=$(HOLD_GAP_CASES)/signoff.tsv > $(HOLD_GAP_TESTS)/report.out 2>&1 \
+	    && { echo "report: make hold-gap passed a file cut short"; exit 1; }; \
+	[ ! -e $(HOLD_GAP_TESTS)/flow_cut.gap.txt ] && [ ! -e $(HOLD_GAP_TESTS)/flow_cut.gap.txt.part ] \
+	    || { echo "report: a failed join left a report"; exit 1; }; \
+	echo "report: a failed join left no report"
