@@ -239,7 +239,7 @@ def main():
         print(f"  near, sign-off only: {row['slack']:+8.3f} ps  {row['role']}  {endpoint}")
 
     print()
-    flow_worst, flow_row = worst_of(flow_rows)
+    flow_worst = worst_of(flow_rows)[0]
     signoff_worst, signoff_row = worst_of(signoff_rows)
     print(f"worst flow      {flow['worst']:+8.3f} ps  {flow_worst}")
     print(f"worst sign-off  {signoff['worst']:+8.3f} ps  {signoff_worst}")
