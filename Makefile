@@ -75,6 +75,11 @@ export HOLD_MARGIN       := 14
 export HOLD_TARGET       := 14
 export HOLD_SETUP_MARGIN := 55
 export SPARE_GROUPS      := 64
+
+# The route and final stages extract with OpenRCX, as sign-off does, so
+# that the repair rounds and the hand-off SPEF see sign-off's capacitance
+# (run R21).
+export SPEF_EXTRACTOR    := openroad
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
@@ -145,7 +150,7 @@ $(FLOW_VARS): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' 'SETUP_MARGIN=$(SETUP_MARGIN)' 'SETUP_TARGET=$(SETUP_TARGET)' 'HOLD_MARGIN=$(HOLD_MARGIN)' \
 	    'HOLD_TARGET=$(HOLD_TARGET)' 'HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)' 'SPARE_GROUPS=$(SPARE_GROUPS)' \
-	    > $@.$$$$.new; \
+	    'SPEF_EXTRACTOR=$(SPEF_EXTRACTOR)' > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # ------------------------------------------------------------
@@ -238,7 +243,7 @@ $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
 else
 
 $(BUILD_DIR)/stamps/route.sha256: $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/route.tcl \
-        $(STAGE_TOOLS) $(FLOW_VARS) FORCE
+        flow/extract.tcl $(STAGE_TOOLS) $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
@@ -331,7 +336,7 @@ GDS_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 $(BUILD_DIR)/stamps/final.sha256: $(ECO_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/final.tcl \
-        flow/merge_gds.py $(STAGE_TOOLS) FORCE
+        flow/extract.tcl flow/merge_gds.py $(STAGE_TOOLS) $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 # The kit has no layout of fakeram_256x64, so its cell holds the outline alone.

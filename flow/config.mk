@@ -35,3 +35,7 @@ export HOLD_SETUP_MARGIN ?=
 # Spare-cell groups placed at the placement stage (flow/spares.tcl); none
 # but in release 1.3.
 export SPARE_GROUPS      ?= 0
+
+# Extraction of the route and final stages: the router's own, or OpenRCX
+# run by openroad on a DEF of the layout (flow/extract.tcl).
+export SPEF_EXTRACTOR    ?= router
