@@ -17,8 +17,13 @@ grade (specification, Section 14), made against the requirements, the
 specification with that section, the interface and the reports of release
 1.1, including run R15. Rows W and Y come from a review of release 1.2
 (runs S13 to S16) and of its testbench, read from the released
-repository. Release 1.2.1 and run R18 answer W1, W2, Y1 and Y2. Unless a
-row says otherwise, its cases use
+repository. Release 1.2.1 and run R18 answer W1, W2, Y1 and Y2. Rows H
+come from a review of the plan of release 1.3 (spare cells and hold
+margin), and rows Z from a review of release 1.2.1. Rows P come from a
+review of specification Section 15, made against the requirements and the
+plan alone by a reviewer who had not worked on the design, which worked
+concrete changes, placements and margins through the section and the
+placed 1.3 layout. Unless a row says otherwise, its cases use
 BLEND_WINDOW = 0x0400, CORDIC_ITERATIONS = 14 and RANGE_SCALE = 0x3333.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
@@ -560,3 +565,191 @@ check in CI is scripts/check_floorplan.tcl.
        with OCV and an estimate, and the chip must time the block flat with
        its own margin.
      - S15, S19
+   * - H1
+     - The plan allowed spare cells in the structure check by name, but tied
+       inputs and open outputs are none of its findings (ports on constant
+       nets, unread input ports, undriven pins, contending drivers, latches,
+       loops), and an allowance that matches nothing fails, so every 1.3
+       sign-off would have failed structure.
+     - medium
+     - No allowance for spares. The 1.3 configuration says why in a comment.
+     - structure check of S20 and S21 (7 of 7 passed, no spare entry)
+   * - H2
+     - The plan set +10 ps at FF but let a class fall below it, while the
+       goal bounds the worst endpoint. A 10 ps repair margin would have
+       landed near +6.6 ps, and the route stage's loop and hook stopped at
+       0 and 5 ps.
+     - medium
+     - Goal hold_slack_ns of at least 0.010 and no class set aside. The
+       margin, the route loop's target and the hook's margin are release
+       variables, 14 ps in 1.3 and 5 ps, 0 ps and 5 ps as before in 1.0 to
+       1.2, and release 1.3 extracts with OpenRCX as sign-off does, which
+       takes the per-endpoint gap from 8.7 ps to 0.35 ps (R21, R22).
+     - goals and hold of S21 and S25; the three released final DEF
+       checksums in S22 to S24
+   * - H3
+     - The plan counted the spares in the cell count, which is the
+       synthesized netlist's and never holds them. Counted by hand they
+       would move the CORDIC sizing figure off its nearest-50,000 choice.
+     - low
+     - The spares are a count of their own beside the synthesized count,
+       which stays the sizing figure (specification, Section 15.3).
+     - README targets table (1.3 column), specification Table 27
+   * - Z1
+     - The flow's SPEF carries 9.3% more capacitance than sign-off's
+       extraction of the same DEF, untraced, and the hand-off SPEF is the
+       flow's.
+     - medium
+     - Traced in R21: the router's engine reads 6.6% more than OpenRCX with
+       every coupling kept, and sign-off's OpenRCX loses 2.5% by grounding
+       small couplings on one net only. Release 1.3 extracts with OpenRCX
+       in its route and final stages, so its hand-off SPEF is sign-off's
+       extraction. Releases 1.0 to 1.2 keep theirs, and the integration
+       notes give the difference per corner.
+     - R21, make spef-compare, make views RELEASE=1.3
+   * - Z2
+     - Hold at FF was set by the route stage's 5 ps margin, with scan
+       stitches (QN straight into the next SI) among the worst endpoints,
+       so a chip or a later metal change had nothing to spend.
+     - medium
+     - Release 1.3 repairs hold to 14 ps with 55 ps of setup kept through
+       every repair (specification, Section 15.5).
+     - S21 and S25 hold at FF, run record R22 (classes before and after)
+   * - Z3
+     - The block had no spare cells, so any later change needed new cells
+       in the base layers, as 1.1 did.
+     - medium
+     - 64 fixed groups of twelve cells in release 1.3, placed by
+       flow/spares.tcl, with a check of their number, kinds, ties, open
+       outputs, places and reach.
+     - make check-floorplan RELEASE=1.3 (CI on the placed layout, make
+       signoff on the final one), make test-check-spares, run record R20
+   * - P1
+     - A spare flop clocked from "the nearest clock leaf" can take the wrong
+       domain or gate: beside group 2 a clk_pix and a clk_core register of
+       the FIFO stand within 1 um, and the fusion unit's held_data bits sit
+       behind their own clock gate. The added pin also changes every sink
+       of that leaf.
+     - high
+     - Section 15.2 requires a leaf of the same clock behind the same gate,
+       never an SRAM tap, and timing of every sink of that leaf again.
+     - specification, Section 15.2
+   * - P2
+     - An added flop left off the chains breaks full scan. The text forgot
+       SE, a QN net also feeds logic, and one more flop flips the polarity
+       of the rest of its chain.
+     - high
+     - Section 15.2 gives the stitch steps, SE on a scan_en buffer net, and
+       the chain list and patterns that change with the polarity.
+     - specification, Section 15.2
+   * - P3
+     - An added register bit had no rule for its QN-only output, its
+       synchronous reset (the cell has none) or hold on the new path.
+     - medium
+     - Section 15.2 covers the polarity, an AND with srst_n and the hold
+       check at FF in both modes.
+     - specification, Section 15.2
+   * - P4
+     - A 2:1 mux, AND4, OR4 and XOR2 fit in one group, against the text's
+       two groups, and 369 registers of the placed layout have no second
+       group within 30 um.
+     - medium
+     - Section 15.2 gives the one-group forms and says that a second group
+       may stand further than the reach.
+     - specification, Section 15.2
+   * - P5
+     - The tie levels put the AND inputs of AOI21 and the OR inputs of
+       OAI21 at their controlling values, so any use with fewer inputs had
+       to move a tie.
+     - low
+     - Every input is tied at its non-controlling level (AOI21 A1 and A2
+       high, OAI21 A1 and A2 low), and the check judges the ties pin by
+       pin.
+     - make check-floorplan RELEASE=1.3 (spare_ties), make
+       test-check-spares (tie case)
+   * - P6
+     - An enable term could not be added from the text: enables are either
+       a clock gate's ENA or merged into D logic.
+     - medium
+     - Section 15.2 gives both forms with their cells and the timing to
+       repeat.
+     - specification, Section 15.2
+   * - P7
+     - The reach rule had no distance measure, reference points or stage,
+       and its figure was left open.
+     - medium
+     - Straight-line distance from the register cell's centre to the
+       group's area-weighted centre, on the final layout, with the placed
+       figure beside it.
+     - make check-floorplan RELEASE=1.3 on the final DEF (spare_reach),
+       specification Table 27
+   * - P8
+     - The grid pass guarantees nothing (a 36 um grid and an 18 um snap
+       reach 43.5 um), six group pairs stand closer than the stated 12 um,
+       and the grid origin was missing.
+     - low
+     - Section 15.3 says that the reach pass enforces the rule, gives the
+       origin, and limits the 12 um spacing to the density pass.
+     - specification, Section 15.3
+   * - P9
+     - Section 11.3 lists M1 as a signal layer while 15.4 allowed M2 to M7
+       only, and the scan flop's D, SE and SI pins lie on M2 and V1, not M1.
+     - medium
+     - Section 15.4 allows the signal layers M1 to M7 and keeps every shape
+       of a cell, the flop's M2 and V1 included.
+     - specification, Section 15.4
+   * - P10
+     - The text kept only the M8 and M9 mesh, while followpins, the M5 and
+       M6 straps and the supply vias lie in the layers a change may alter,
+       and no spare is an antenna diode.
+     - medium
+     - Every supply shape stays. Antenna rules are met by layers alone.
+     - specification, Section 15.4
+   * - P11
+     - No list of the checks that a metal change must pass, and the plan's
+       sign-off rules for 1.3 were left out.
+     - medium
+     - Section 15.4 lists the checks of a change and Section 15.6 the
+       sign-off rules of 1.3. The change flow is not part of 1.3.
+     - specification, Sections 15.4 and 15.6
+   * - P12
+     - The 14 ps margin rested on two worst slacks of two layouts, which can
+       sit on different endpoints, and the text asked for 10 ps at every
+       corner with readings at FF only.
+     - high
+     - R22 measured the gap endpoint by endpoint (up to 8.7 ps with the
+       router's extraction, 0.35 ps with sign-off's), and release 1.3
+       extracts as sign-off does. An endpoint under 10 ps is mended by a
+       change file of the ECO stage.
+     - R22, S21 and S25 hold at SS, TT and FF in both modes
+   * - P13
+     - The 55 ps setup floor was not explained: the first 1.3 build read
+       +25.5 ps before hold repair, and the text did not say which margin
+       wins or bound the route rounds.
+     - medium
+     - Section 15.5 explains the +25.5 ps (above the 5 ps setup margin, so
+       nothing was repaired), names each stage's setup target, lets setup
+       win and bounds the rounds at two.
+     - specification, Section 15.5; R22
+   * - P14
+     - The hold-buffer share had no defined numerator or denominator.
+     - medium
+     - Section 15.5 defines both, as scripts/check_hold_buffers.tcl counts
+       them.
+     - make check-hold-buffers RELEASE=1.3 in make signoff
+   * - P15
+     - The 1.3 synthesized count, the ceiling and the fate of
+       CORDIC_ITERATIONS were not given, and nothing checked that the
+       spares survive into the final layout.
+     - low
+     - Section 15.3 gives them, and the floorplan check runs on the final
+       DEF as well.
+     - specification Table 27, make check-floorplan on the final DEF in
+       make signoff
+   * - P16
+     - The group numbering was undefined, the trunks' extra 5 ps
+       unexplained, and wide enables had no drive rule.
+     - low
+     - Section 15.2 defines the numbering (west to east, then south to
+       north) and the drive, and Section 15.5 the trunks' 5 ps.
+     - specification, Sections 15.2 and 15.5

@@ -1482,22 +1482,36 @@ is not part of release 1.3.
 15.5 Hold margin
 ----------------
 
-Sign-off reads hold below the flow's route-stage timing, because its
-extraction and timing differ from the flow's (run R21). On the released
-layouts the worst hold at FF went from +5.1 ps in the flow to +3.9 ps in
-sign-off in release 1.0 (1.2 ps) and from +5.1 ps to +1.7 ps in the grade
-(3.4 ps). Every hold repair of the CTS and route stages of release 1.3
-works to 10 ps plus the larger of the two, rounded up to 14 ps, in both
-modes at SS and FF, and the route stage's rounds of repair, two at most,
-stop once hold reaches 14 ps. Run R22 compares the flow's and sign-off's
-hold endpoint by endpoint and gives the largest gap among the endpoints
-near 14 ps. The SRAM input trunks at CTS keep 5 ps above the margin, 19 ps,
-as in release 1.0, where they keep 10 ps against the 5 ps margin, because
-their delay cells stand ahead of the trunk's fan-out to five macros, whose
-branches differ. Releases 1.0 to 1.2 keep their margins, so they rebuild
-to their released layouts. An endpoint that sign-off still reads under
-10 ps is repaired by a change file of the ECO stage on the routed
-database.
+On the released layouts sign-off reads hold below the flow's route-stage
+timing. The worst hold at FF went from +5.1 ps in the flow to +3.9 ps in
+sign-off in release 1.0 and from +5.1 ps to +1.7 ps in the grade. The
+cause is the extraction (run R21): the router's own engine reads 6.6% more
+capacitance than OpenRCX, which sign-off runs, up to 49% more than the
+rules' tables on wires with metal both below and above, so short paths run
+slower in the flow and hold looks better there. Endpoint by endpoint, among
+the endpoints within 20 ps of sign-off's hold limit, the flow read up to
+7.3 ps more than sign-off in release 1.0 and 8.7 ps in the grade, mostly
+at SRAM write-data and address pins (run R22). A margin set from that gap
+would be 19 ps.
+
+Release 1.3 instead extracts with OpenRCX in its route and final stages,
+as sign-off does, so that its final SPEF equals sign-off's extraction. With
+sign-off's parasitics the flow reads at most 0.35 ps more hold than sign-off
+at any endpoint within 20 ps (R22), and its two-mode session reads shift
+hold up to 0.7 ps above a shift-only session (R21). The margin that these
+call for is 10 ps plus 1.05 ps. Release 1.3 keeps the 14 ps that the plan
+derived, about 3 ps above that, because the route stage's repair hook
+still prices its own rounds on the router's extraction before the OpenRCX
+rounds check them, and because the hold-buffer area that it costs (given
+below) stays within its limit. Every hold repair of the CTS and route stages works to
+14 ps in both modes at SS and FF, and the route stage's rounds of repair,
+two at most, stop once hold reaches 14 ps. The SRAM input trunks at CTS
+keep 5 ps above the margin, 19 ps, as in release 1.0, where they keep
+10 ps against the 5 ps margin, because their delay cells stand ahead of
+the trunk's fan-out to five macros, whose branches differ. Releases 1.0 to
+1.2 keep their margins and the router's extraction, so they rebuild to
+their released layouts. An endpoint that sign-off still reads under 10 ps
+is repaired by a change file of the ECO stage on the routed database.
 
 Hold delay is bought with setup slack on any path whose endpoint also ends
 a long path. In the first 1.3 build the setup repair at global route had
