@@ -79,10 +79,15 @@ if {[optional SPEF] ne ""} {
     set missing 0
     foreach line [split $annotation "\n"] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
-        set driver [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
-        set net [get_nets -quiet -of_objects $driver]
+        # The timer takes no port in get_nets -of_objects, and a port's net
+        # carries the port's name.
+        if {[string first / $name] >= 0} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } else {
+            set net [get_nets -quiet $name]
+        }
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            + [llength [get_ports -quiet -of_objects $net]] > 0} {
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
             puts "no parasitics on loaded net [get_full_name $net] of $name"
             incr missing
         }
