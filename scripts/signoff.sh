@@ -8,7 +8,6 @@ threads=${THREADS:-8}
 signoff_jobs=${SIGNOFF_JOBS:-1}
 release_bars=${SIGNOFF_RELEASE_BARS:-}
 results=build/signoff_all
-releases="1.0 1.1 1.2 1.3"
 
 rm -rf $results
 mkdir -p $results
@@ -71,8 +70,11 @@ build_release() {
     return 0
 }
 
+# The patched sources, which 1.1, 1.2 and 1.3 share, are made before the
+# three start, so that no two of them write the copy at once.
 lane=build_10
 build_release 1.0 > $results/build_10.log 2>&1
+step sources make --no-print-directory sat-range-src >> $results/build_10.log 2>&1
 for release in 1.1 1.2 1.3; do
     (lane=build_${release/./}; build_release $release > $results/$lane.log 2>&1) &
 done
@@ -127,9 +129,10 @@ check_release() {
     fi
 }
 
-# SIGNOFF_JOBS sign-off runs go side by side. The checks of a release run
-# once its sign-off has passed or failed, beside the next sign-off runs.
-set -- $releases
+# SIGNOFF_JOBS sign-off runs go side by side, the newest release first. The
+# checks of a release run once its sign-off has passed or failed, beside
+# the next sign-off runs.
+set -- 1.3 1.0 1.1 1.2
 while [ $# -gt 0 ]; do
     batch=()
     for ((slot = 0; slot < signoff_jobs && $# > 0; slot++)); do
@@ -153,7 +156,7 @@ wait
 # ------------------------------------------------------------
 
 for log in seed build_10 build_11 build_12 build_13 \
-           signoff_10 checks_10 signoff_11 checks_11 signoff_12 checks_12 signoff_13 checks_13; do
+           signoff_13 checks_13 signoff_10 checks_10 signoff_11 checks_11 signoff_12 checks_12; do
     [ -e $results/$log.log ] || continue
     echo "------------------------------------------------------------ $log"
     cat $results/$log.log
