@@ -41,3 +41,17 @@ swiftlet_dpe_sat_range,setup_slack_ns,0.093585
 swiftlet_dpe_sat_range,synth_cells,50340
 swiftlet_dpe_sat_range,timed_endpoints,70824
 swiftlet_dpe_sat_range,wire_length_um,426167
+swiftlet_dpe_spare,bench_burst_msps,2000
+swiftlet_dpe_spare,cell_area_um2,10009.6
+swiftlet_dpe_spare,core_area_um2,45072
+swiftlet_dpe_spare,die_area_um2,47703.4
+swiftlet_dpe_spare,excepted_endpoints,326
+swiftlet_dpe_spare,exceptions,17
+swiftlet_dpe_spare,hold_slack_ns,0.01405
+swiftlet_dpe_spare,max_delays_ns,0.888889
+swiftlet_dpe_spare,period_ns,0.888889
+swiftlet_dpe_spare,power_mw,138.801
+swiftlet_dpe_spare,setup_slack_ns,0.073224
+swiftlet_dpe_spare,synth_cells,50340
+swiftlet_dpe_spare,timed_endpoints,70824
+swiftlet_dpe_spare,wire_length_um,425186
