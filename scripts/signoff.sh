@@ -5,6 +5,7 @@
 set -u
 
 threads=${THREADS:-8}
+cores=${SIGNOFF_CORES:-$threads}
 signoff_jobs=${SIGNOFF_JOBS:-1}
 release_bars=${SIGNOFF_RELEASE_BARS:-}
 results=build/signoff_all
@@ -86,12 +87,13 @@ wait
 
 # The sign-off command on the final layout, and the worst paths of its
 # run. A release named in SIGNOFF_RELEASE_BARS is run with the release
-# bars, so that one run serves both.
+# bars, so that one run serves both. The flow's thread count stays pinned,
+# while SIGNOFF_CORES may give the sign-off command more cores.
 signoff_release() {
     release_config $1
     bars=
     [[ " $release_bars " == *" $1 "* ]] && bars=--release
-    step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars -j $threads --out $build/signoff
+    step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars -j $cores --out $build/signoff
 }
 
 # The project's own checks, each with its bad input
