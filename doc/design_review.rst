@@ -585,8 +585,8 @@ check in CI is scripts/check_floorplan.tcl.
        variables, 14 ps in 1.3 and 5 ps, 0 ps and 5 ps as before in 1.0 to
        1.2, and release 1.3 extracts with OpenRCX as sign-off does, which
        takes the per-endpoint gap from 8.7 ps to 0.35 ps (R21, R22).
-     - goals and hold of S21 and S25; the three released final DEF
-       checksums in S22 to S24
+     - goals and hold of S21 and S22; the three released final DEF
+       checksums in S23 to S25
    * - H3
      - The plan counted the spares in the cell count, which is the
        synthesized netlist's and never holds them. Counted by hand they
@@ -614,7 +614,7 @@ check in CI is scripts/check_floorplan.tcl.
      - medium
      - Release 1.3 repairs hold to 14 ps with 55 ps of setup kept through
        every repair (specification, Section 15.5).
-     - S21 and S25 hold at FF, run record R22 (classes before and after)
+     - S21 and S22 hold at FF, run record R22 (classes before and after)
    * - Z3
      - The block had no spare cells, so any later change needed new cells
        in the base layers, as 1.1 did.
@@ -721,7 +721,7 @@ check in CI is scripts/check_floorplan.tcl.
        router's extraction, 0.35 ps with sign-off's), and release 1.3
        extracts as sign-off does. An endpoint under 10 ps is mended by a
        change file of the ECO stage.
-     - R22, S21 and S25 hold at SS, TT and FF in both modes
+     - R22, S21 and S22 hold at SS, TT and FF in both modes
    * - P13
      - The 55 ps setup floor was not explained: the first 1.3 build read
        +25.5 ps before hold repair, and the text did not say which margin

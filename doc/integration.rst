@@ -240,6 +240,7 @@ Table 6 lists the views that the block's Makefile builds for the chip.
    SPEF                    extracted parasitics of the routed block, one set for every corner
    SDC, per mode           stand-alone swiftlet_dpe.func.sdc and swiftlet_dpe.shift.sdc (Section 9)
    Skew schedule           each SRAM's clock arrival against its read register, read and write slack, offsets
+   Spare list              release 1.3 only: every spare cell with its cell, placement point and group
    ======================  ====================================================================
 
 The timing models carry the block's derates but not its clock uncertainty,
@@ -454,3 +455,75 @@ The grade is signed off at 1.25 GHz only. Its constraints at 1.125 GHz
 differ in periods, uncertainties and maximum delays alone, all of which are
 looser, but no sign-off run judged the grade at 1.125 GHz.
 
+12 Release 1.3, with spare cells
+================================
+
+Release 1.3 has the function, clocks, port budgets, pins and abstract of
+release 1.1 and is a new layout of the same die. ``make views RELEASE=1.3``
+fails unless its LEF, comment lines aside, and the pins of its DEF equal
+those of 1.0, so a chip placed and routed against 1.0 takes it unchanged,
+and the sign-off configuration checks ports, pins, pin order and outline
+against the 1.0 final DEF. The netlist, SPEF, GDS, timing models and
+stand-alone constraints must be replaced. Table 11 gives what changes for
+the chip, from the sign-off run S21 of the final layout (sha256
+d702e162ba62).
+
+.. table:: Table 11. The chip's side of release 1.3
+
+   ======================================  ======================  ======================
+   Item                                    Release 1.1             Release 1.3
+   ======================================  ======================  ======================
+   hold at FF inside the block             +3.9 ps                 +14.05 ps
+   setup at SS inside the block            +93.6 ps                +73.2 ps
+   insertion delay, clk_core, SS           296.6 ps                316.0 ps
+   clk_cfg against clk_core, SS / FF       +14.6 / +6.8 ps         -10.0 / -10.1 ps
+   power, workload at TT                   138.4 mW                138.8 mW
+   static IR drop                          1.85%                   1.85%
+   hand-off SPEF                           the router's            OpenRCX, as sign-off
+   spare cells                             none                    768 in 64 groups
+   ======================================  ======================  ======================
+
+The spare list (``swiftlet_dpe.spares.txt``) names every spare cell with
+its cell, its placement point in um, its orientation and its group. A
+later change of the function uses them as the specification, Section 15.4,
+allows: it may change signal wiring and vias on M1 to M7 and V1 to V6,
+never a cell's own shapes, a supply shape or a layer below M1. Ports, pins
+and outline stay. A chip that takes such a change replaces the netlist,
+SPEF and timing models again, and keeps the GDS's base layers.
+
+The SPEF of release 1.3 is OpenRCX's extraction of the final DEF with the
+kit's rules and cut resistances, the extraction that sign-off times, so
+the chip times the block on the parasitics it was signed off with. The
+SPEFs of releases 1.0 to 1.2 are the router's own extraction, which holds
+9.3% more capacitance than sign-off's on the 1.0 layout (65.96 against
+60.35 pF), 9.06% more on the grade and 9.31% more on the first 1.3 build,
+and one file serves SS, TT and FF in both cases, so the difference is the
+same at every corner. On the 1.0 layout its timing, one corner per
+session, differs from sign-off's as Table 12 gives (run R21).
+
+.. table:: Table 12. Release 1.0 timed with the router's SPEF and with sign-off's, functional mode, in ps
+
+   ======  ==================  ===================  ==================  ===================
+   Corner  Setup, router SPEF  Setup, sign-off's    Hold, router SPEF   Hold, sign-off's
+   ======  ==================  ===================  ==================  ===================
+   SS      +89.8               +93.6                +6.1                +6.3
+   TT      +209.5              +211.1               +5.9                +6.3
+   FF      +251.7              +252.6               +5.1                +3.9
+   ======  ==================  ===================  ==================  ===================
+
+The router's SPEF makes the older releases' hold look up to 7.3 ps better
+at an endpoint than sign-off reads it (8.7 ps in the grade, run R22),
+mostly at SRAM write-data and address pins, so a chip that times 1.0, 1.1
+or 1.2 from its hand-off SPEF must keep that much margin of its own, or
+extract the block itself with OpenRCX. Sign-off's OpenRCX also grounds a
+coupling capacitance under 0.1 fF on one of its two nets only, which
+loses 2.5% of the total. That moves the block's setup by 0.4 ps and its
+hold by under 0.01 ps on 1.0, and the hand-off SPEF of 1.3 keeps it, so
+that the chip sees what sign-off saw.
+
+``make views RELEASE=1.3`` on that layout matched the committed
+constraints in every port group of both modes within 0.01 ps, and the
+skew schedule needed no offset: the least SRAM read slack is 237.4 ps at
+SS, and the least write-data and address hold at FF 14.2 and 15.9 ps. The
+chip balances the block's clock pins to the 350 ps point from the
+insertion delay in release 1.3's own timing models.

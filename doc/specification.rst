@@ -1439,11 +1439,11 @@ Table 27 gives the figures of release 1.3.
    ==============================================  ==============================
    Figure                                          Release 1.3
    ==============================================  ==============================
-   groups (grid, reach, density)                   @GROUPS@
+   groups (grid, reach, density)                   64 (20, 23, 21)
    spare cells                                     768, 12 in each group
-   synthesized cells, without the spares           @SYNTH@
-   share of the synthesized cells                  @SHARE@
-   largest distance, register to group centre      @REACH@
+   synthesized cells, without the spares           50,340 (S21)
+   share of the synthesized cells                  1.53%
+   largest distance, register to group centre      24.07 um final, 24.23 placed
    area of the groups                              77.4 um2, 0.17% of the core
    ==============================================  ==============================
 
@@ -1529,7 +1529,7 @@ The hold buffers are the cells whose names begin with hold, which the
 hold repair and the SRAM trunk step give them. Their area is judged
 against the standard-cell area of the final layout, spares included and
 taps and fillers left out, and must stay under 10%. Release 1.0 has
-4.76%. Release 1.3 has @HOLDPCT@, because the 14 ps margin pads many of the
+4.76%. Release 1.3 has 8.78% (10,579 cells, 879.3 um2, run R22), because the 14 ps margin pads many of the
 scan stitches (QN into the next SI), which hold at FF with little more than
 a flop's clock-to-output delay.
 
@@ -1550,4 +1550,11 @@ correctly, the item is listed as pending with a reason that begins with
 15.7 Result
 -----------
 
-@RESULT@
+The first build of release 1.3 with every margin of Section 15.5 and
+OpenRCX extraction met every class without a second attempt or a change
+file. Its sign-off run (S21, final DEF sha256 d702e162ba62) gave +73.2 ps
+of setup at SS, +14.05 ps of hold at FF in both modes (+30.4 ps at SS,
++19.0 ps at TT), 316.0 ps of clk_core insertion delay at SS, 138.8 mW and
+1.85% of static IR drop, with 8.78% of the standard-cell area in hold
+buffers and every logic register within 24.07 um of a spare group. The
+README's table of targets lists every figure with its run.

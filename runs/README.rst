@@ -52,6 +52,11 @@ area in um2. A dash marks a figure that the stage does not give.
    S17   2ef8e52  sign-off        +93.6     0        +3.9   0         0      26,446  r19_release_1_2_1.rst
    S18   2ef8e52  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r19_release_1_2_1.rst
    S19   2ef8e52  1.2 release     +66.4     0        +1.7   0         0      26,638  r19_release_1_2_1.rst
+   R20   2698749  1.3 placement   +57.9     0        -14.6  -         -      25,906  r20_spare_placement.rst
+   R21   91f165e  parasitics      -         -        -      -         -      -       r21_parasitics.rst
+   S20   c9e6d4b  1.3 sign-off    +98.8     0        +11.3  0         0      -       r22_hold_margin.rst
+   R22   2698749  1.3 hold        +73.2     0        +14.1  -         0      26,955  r22_hold_margin.rst
+   S21   2698749  1.3 sign-off    +73.2     0        +14.1  0         0      26,955  r22_hold_margin.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
@@ -105,10 +110,20 @@ off 1.0, 1.1 and the grade in turn, and S16 the sign-off command with
 --release on the grade's configuration and the same build; runs/paths_1_2
 holds S15's worst paths.
 
+R20 placed the spare groups of release 1.3, R21 traced the flow's extra
+capacitance against sign-off's extraction, and R22 set 1.3's hold margin
+from the gap between the flow and sign-off, endpoint by endpoint, with the
+hold paths by class before and after. S20 is the sign-off command on the
+first 1.3 layout (router's extraction), which failed only its record
+check, since the configuration had no row yet, and S21 the run with
+--record on the final 1.3 layout (OpenRCX extraction, final DEF sha256
+d702e162ba62), which printed SIGNOFF PASS.
+
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and
 exceptions groups; the other figures were last written by S02 and stayed
 within their tolerance. Its rows for swiftlet_dpe_sat_range were written by
 S08, and those for swiftlet_dpe_1250 by S12, with its exceptions figures
 written again by a partial run once the grade came from the environment.
+Its rows for swiftlet_dpe_spare were written by S21.
 Later runs are compared with it.
