@@ -12,7 +12,12 @@ cells for later metal-only changes and +10 ps of hold at every endpoint
 (specification, Section 15). The RTL, the 1.1 patches, the constraints,
 the testbench, the model and both limits files are those of release
 1.2.1. ``make final RELEASE=1.3`` builds it and ``make views RELEASE=1.3``
-writes its views. @SIGNOFF@
+writes its views. It was signed off from a clean checkout of
+commit 97e7d67 by ``SIGNOFF_RELEASE_BARS=1.3 make signoff``, which built
+1.3's final DEF (sha256 d702e162ba62) as in S21, whose figures the run
+table holds, and printed SIGNOFF PASS for release 1.3 with the release
+bars (S22), with every check of the project's own passing on it (run
+record r23).
 
 1 What changes
 ==============

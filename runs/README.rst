@@ -57,6 +57,11 @@ area in um2. A dash marks a figure that the stage does not give.
    S20   c9e6d4b  1.3 sign-off    +98.8     0        +11.3  0         0      -       r22_hold_margin.rst
    R22   2698749  1.3 hold        +73.2     0        +14.1  -         0      26,955  r22_hold_margin.rst
    S21   2698749  1.3 sign-off    +73.2     0        +14.1  0         0      26,955  r22_hold_margin.rst
+   S22   97e7d67  1.3 release     +73.2     0        +14.1  0         0      26,955  r23_release_1_3.rst
+   S23   97e7d67  sign-off        +93.6     0        +3.9   0         0      26,446  r23_release_1_3.rst
+   S24   97e7d67  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r23_release_1_3.rst
+   S25   97e7d67  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r23_release_1_3.rst
+   S26   97e7d67  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r23_release_1_3.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
@@ -117,7 +122,11 @@ hold paths by class before and after. S20 is the sign-off command on the
 first 1.3 layout (router's extraction), which failed only its record
 check, since the configuration had no row yet, and S21 the run with
 --record on the final 1.3 layout (OpenRCX extraction, final DEF sha256
-d702e162ba62), which printed SIGNOFF PASS.
+d702e162ba62), which printed SIGNOFF PASS. S22 to S25 are ``make
+signoff`` from a clean checkout of commit 97e7d67, which built all four
+layouts and signed off 1.3 with the release bars, 1.0, 1.1 and the grade
+in turn. S25, the grade's, failed its faults check when the disk filled,
+and S26 is the same command run again on the same build.
 
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and
