@@ -21,11 +21,19 @@
 # with the pins of 1.0, spare-cell groups placed at the placement stage and
 # a hold repair margin that keeps 10 ps at FF in sign-off (specification,
 # Section 15). Its design description is the 1.1 one.
+#
+# RELEASE=1.4 selects the metal-only change on the 1.3 layout: the function
+# of 1.1 with the two changes of eco/sat_amp (a saturated pixel leaves with
+# amplitude 255, ID reads 0x44504532), made on the 1.3 final database with
+# its spare cells alone and routed on the signal layers, in its own folder
+# (specification, Section 16).
 RELEASE         ?= 1.0
 SAT_RANGE_BUILD := build/swiftlet_dpe_sat_range
 SAT_RANGE_SRC   := $(SAT_RANGE_BUILD)/src
 GRADE_BUILD     := build/swiftlet_dpe_1250
 SPARE_BUILD     := build/swiftlet_dpe_spare
+SAT_AMP_BUILD   := build/swiftlet_dpe_sat_amp
+SAT_AMP_SRC     := $(SAT_AMP_BUILD)/src
 RELEASE_10_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ifeq ($(RELEASE),1.1)
@@ -80,8 +88,26 @@ export SPARE_GROUPS      := 64
 # that the repair rounds and the hand-off SPEF see sign-off's capacitance
 # (run R21).
 export SPEF_EXTRACTOR    := openroad
+else ifeq ($(RELEASE),1.4)
+BUILD_DIR := $(SAT_AMP_BUILD)
+ECO_DIR   := eco/sat_amp
+
+# The change starts from the final database of 1.3, which takes the place
+# of the routed stage, and its stage changes connections and wiring alone.
+ECO_START         := $(SPARE_BUILD)/final
+ECO_START_RELEASE := 1.3
+ECO_SCRIPT        := flow/metal_eco.tcl
+RTL_FILES := $(addprefix $(SAT_AMP_SRC)/,$(RELEASE_10_FILES))
+DESIGN_JSON := $(SAT_AMP_SRC)/design.json
+SIGNOFF_CONFIG := signoff/swiftlet_dpe_sat_amp.toml
+MATCH_RELEASE_10 := 1
+
+# The spare groups of 1.3, judged again by the floorplan check, and the
+# extraction of 1.3 for the hand-off SPEF.
+export SPARE_GROUPS      := 64
+export SPEF_EXTRACTOR    := openroad
 else ifneq ($(RELEASE),1.0)
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 
 include tools/tools.mk
@@ -231,7 +257,7 @@ ifdef ECO_START
 START_FILES := $(addprefix $(ECO_START)/$(DESIGN).,odb def v spef)
 
 $(START_FILES):
-	$(MAKE) --no-print-directory final RELEASE=1.0
+	$(MAKE) --no-print-directory final RELEASE=$(or $(ECO_START_RELEASE),1.0)
 
 $(BUILD_DIR)/stamps/route.sha256: $(START_FILES) FORCE
 	$(content_stamp)
@@ -262,6 +288,7 @@ route: $(ROUTED_DB)
 # the routed views pass through unchanged. Each mode is then timed at SS
 # and FF, one corner to a session.
 ECO_DIR     ?= eco
+ECO_SCRIPT  ?= flow/eco.tcl
 ECO_CHANGES := $(sort $(wildcard $(ECO_DIR)/*.tcl))
 ECO_DB      := $(BUILD_DIR)/eco/$(DESIGN).odb
 ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
@@ -269,11 +296,11 @@ ECO_SPEF    := $(BUILD_DIR)/eco/$(DESIGN).spef
 ECO_TIMING  := $(BUILD_DIR)/eco/timing.rpt
 
 $(BUILD_DIR)/stamps/eco.sha256: $(ROUTED_DB) $(ECO_CHANGES) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
-        flow/eco.tcl flow/eco_timing.tcl $(STAGE_TOOLS) FORCE
+        $(ECO_SCRIPT) $(ECO_EXTRA) flow/eco_timing.tcl $(STAGE_TOOLS) FORCE
 	$(content_stamp)
 
 $(ECO_DB) $(ECO_NETLIST) $(ECO_SPEF) &: $(BUILD_DIR)/stamps/eco.sha256
-	$(call run_stage,eco,ECO_DIR=$(ECO_DIR) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/eco.tcl)
+	$(call run_stage,eco,ECO_DIR=$(ECO_DIR) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit $(ECO_SCRIPT))
 	@rm -f $(ECO_TIMING)
 	@start=$$(date +%s); \
 	for mode in func shift; do for corner in ss ff; do \
@@ -1087,6 +1114,41 @@ sat-range-src: $(SAT_RANGE_SRC)/design.json
 
 ifneq ($(filter 1.1 1.2 1.3,$(RELEASE)),)
 $(RTL_FILES): $(SAT_RANGE_SRC)/design.json ;
+endif
+
+# ------------------------------------------------------------
+# Release 1.4: patched copy of the sources
+# ------------------------------------------------------------
+
+# The 1.0 sources with the 1.1 patches and then those of eco/sat_amp, in
+# a copy of their own. SAT_RANGE_MUTANT goes on top of the 1.1 patches and
+# SAT_AMP_MUTANT on top of all, for the mutants of either change.
+SAT_AMP_PATCHES := eco/sat_amp/rtl.patch eco/sat_amp/model.patch eco/sat_amp/tb.patch
+SAT_AMP_MUTANT  ?=
+
+$(SAT_AMP_BUILD)/stamps/src.sha256: $(SAT_RANGE_SOURCES) $(SAT_RANGE_PATCHES) $(SAT_RANGE_MUTANT) \
+        $(SAT_AMP_PATCHES) $(SAT_AMP_MUTANT) FORCE
+	$(content_stamp)
+
+$(SAT_AMP_SRC)/design.json: $(SAT_AMP_BUILD)/stamps/src.sha256
+	@rm -rf $(SAT_AMP_SRC)
+	@mkdir -p $(SAT_AMP_SRC)
+	@cp -r rtl model tb design.json $(SAT_AMP_SRC)/
+	@for patch in $(SAT_RANGE_PATCHES) $(SAT_RANGE_MUTANT) $(SAT_AMP_PATCHES) $(SAT_AMP_MUTANT); do \
+	    echo "sat-amp-src: $$patch"; \
+	    patch -d $(SAT_AMP_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 -c 'import json, sys; \
+	    prefix = sys.argv[1] + "/"; d = json.load(open(prefix + "design.json")); \
+	    d["files"] = [prefix + f for f in d["files"]]; \
+	    d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(prefix + "design.json", "w"), indent=2)' $(SAT_AMP_SRC)
+
+.PHONY: sat-amp-src
+sat-amp-src: $(SAT_AMP_SRC)/design.json
+
+ifeq ($(RELEASE),1.4)
+$(RTL_FILES): $(SAT_AMP_SRC)/design.json ;
 endif
 
 # ------------------------------------------------------------
