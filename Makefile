@@ -295,12 +295,35 @@ ECO_NETLIST := $(BUILD_DIR)/eco/$(DESIGN).v
 ECO_SPEF    := $(BUILD_DIR)/eco/$(DESIGN).spef
 ECO_TIMING  := $(BUILD_DIR)/eco/timing.rpt
 
+# A metal-only change (ECO_SCRIPT=flow/metal_eco.tcl) runs in four steps:
+# the edit, a route of the touched nets alone in a session from the
+# patched DEF, the splice of their wiring into that DEF, and the checks
+# and views of the result.
+ifeq ($(ECO_SCRIPT),flow/metal_eco.tcl)
+ECO_EXTRA := flow/metal_route.tcl flow/splice_def.py flow/metal_load.tcl flow/extract.tcl
+
+define eco_commands
+	$(call run_stage,eco,ECO_DIR=$(ECO_DIR) $(PNR_TOOL) -exit flow/metal_eco.tcl)
+	$(call run_stage,eco_route,$(PNR_TOOL) -exit flow/metal_route.tcl)
+	$(call run_stage,eco_splice,python3 flow/splice_def.py --patched $(BUILD_DIR)/eco/patched.def \
+	    --routed $(BUILD_DIR)/eco/routed.def --touched $(BUILD_DIR)/eco/touched.txt \
+	    --out $(BUILD_DIR)/eco/spliced.def)
+	$(call run_stage,eco_load,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/metal_load.tcl)
+endef
+else
+ECO_EXTRA :=
+
+define eco_commands
+	$(call run_stage,eco,ECO_DIR=$(ECO_DIR) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit $(ECO_SCRIPT))
+endef
+endif
+
 $(BUILD_DIR)/stamps/eco.sha256: $(ROUTED_DB) $(ECO_CHANGES) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
         $(ECO_SCRIPT) $(ECO_EXTRA) flow/eco_timing.tcl $(STAGE_TOOLS) FORCE
 	$(content_stamp)
 
 $(ECO_DB) $(ECO_NETLIST) $(ECO_SPEF) &: $(BUILD_DIR)/stamps/eco.sha256
-	$(call run_stage,eco,ECO_DIR=$(ECO_DIR) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit $(ECO_SCRIPT))
+	$(eco_commands)
 	@rm -f $(ECO_TIMING)
 	@start=$$(date +%s); \
 	for mode in func shift; do for corner in ss ff; do \
@@ -375,6 +398,28 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS) &: $(BUILD_DIR)/stamps/final
 
 .PHONY: final
 final: $(FINAL_GDS)
+
+# Release 1.4's final netlist must be proved equal to the patched RTL before
+# the build counts as done (design review K2). The mark is written only
+# when the proof passes.
+ifeq ($(RELEASE),1.4)
+EQUIV_FINAL_DIR := $(BUILD_DIR)/equiv_final
+
+$(EQUIV_FINAL_DIR)/passed: $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv RELEASE=1.4 EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v EQUIV_DIR=$(EQUIV_FINAL_DIR)
+	touch $@
+
+final: $(EQUIV_FINAL_DIR)/passed
+
+# The 1.3 final netlist, which lacks the change, must fail the same proof.
+.PHONY: test-equiv-final
+test-equiv-final:
+	@if $(MAKE) --no-print-directory equiv RELEASE=1.4 EQUIV_NETLIST=$(SPARE_BUILD)/final/$(DESIGN).v \
+	        EQUIV_DIR=$(BUILD_DIR)/tests/equiv_unchanged > $(BUILD_DIR)/tests/equiv_unchanged.log 2>&1; then \
+	    echo "test-equiv-final: the 1.3 netlist passed as the 1.4 function"; exit 1; \
+	fi; \
+	tail -n 3 $(BUILD_DIR)/tests/equiv_unchanged/equiv.log
+endif
 
 # ------------------------------------------------------------
 # Clock tree and hold-buffer targets
