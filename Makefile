@@ -102,6 +102,10 @@ DESIGN_JSON := $(SAT_AMP_SRC)/design.json
 SIGNOFF_CONFIG := signoff/swiftlet_dpe_sat_amp.toml
 MATCH_RELEASE_10 := 1
 
+# The endpoints that the change reaches, timed before and after it
+CHANGE_ENDPOINTS := u_confidence0.out_amp*/D u_confidence1.out_amp*/D u_csr.s_axil_rdata?0??_SDFFE*/D \
+                    u_csr.s_axil_rdata?1??_SDFFE*/D
+
 # The spare groups of 1.3, judged again by the floorplan check, and the
 # extraction of 1.3 for the hand-off SPEF.
 export SPARE_GROUPS      := 64
@@ -547,18 +551,22 @@ paths:
 	@ls -l $(PATHS_FILES)
 
 # Worst setup and hold paths through the cells that a layout change added,
-# in each mode at SS and FF, one corner to a session
+# or to the endpoints that it changed (CHANGE_ENDPOINTS), in each mode at SS
+# and FF, one corner to a session. Release 1.4 times its changed endpoints
+# on its own layout and, with CHANGE_DEF and CHANGE_SPEF, on that of 1.3.
 CHANGE_CELLS ?= range_mask* range_keep*
-CHANGE_DIR   := $(BUILD_DIR)/change_paths
+CHANGE_DIR   ?= $(BUILD_DIR)/change_paths
+CHANGE_DEF   ?= $(FINAL_DEF)
+CHANGE_SPEF  ?= $(FINAL_SPEF)
 
 .PHONY: change-paths
 change-paths:
-	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
+	$(call need_built,$(CHANGE_DEF) $(CHANGE_SPEF))
 	@rm -rf $(CHANGE_DIR)
 	@mkdir -p $(CHANGE_DIR)
 	@for mode in func shift; do for corner in ss ff; do \
-	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner \
-	        CELLS="$(CHANGE_CELLS)" REPORT=$(CHANGE_DIR)/$${mode}_$$corner.rpt \
+	    DEF=$(CHANGE_DEF) SPEF=$(CHANGE_SPEF) SDC=constraints/$(DESIGN).$$mode.sdc CORNER=$$corner \
+	        CELLS="$(CHANGE_CELLS)" ENDPOINTS="$(CHANGE_ENDPOINTS)" REPORT=$(CHANGE_DIR)/$${mode}_$$corner.rpt \
 	        openroad -threads $(THREADS) -exit scripts/change_paths.tcl > $(CHANGE_DIR)/$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 5 $(CHANGE_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	    grep -E '^(PASS|FAIL) ' $(CHANGE_DIR)/$${mode}_$$corner.log; \

@@ -6,7 +6,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set corner   $::env(CORNER)
 set tag      [string toupper $corner]
-set cells    $::env(CELLS)
 set report   $::env(REPORT)
 
 # ------------------------------------------------------------
@@ -36,22 +35,31 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------
-# Paths through the new cells
+# Paths through the new cells, or to named endpoints
 # ------------------------------------------------------------
 
-# Every output pin of the named cells is a through point. A pattern that
-# names no cell fails the run rather than reporting nothing.
-set pins [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
+# Every output pin of the cells in CELLS is a through point, or every pin
+# in ENDPOINTS an end point, which also times the layout before a change.
+# A pattern that names nothing fails the run rather than reporting nothing.
+if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
+    set pins [get_pins $::env(ENDPOINTS)]
+    set what "endpoints $::env(ENDPOINTS)"
+    set point -to
+} else {
+    set pins [get_pins -of_objects [get_cells $::env(CELLS)] -filter "direction == output"]
+    set what "output pins of $::env(CELLS)"
+    set point -through
+}
 if {![llength $pins]} {
-    puts "FAIL  change_paths  no output pin of a cell named $cells"
+    puts "FAIL  change_paths  no pin among the $what"
     exit 1
 }
 
 set handle [open $report w]
-puts $handle "[llength $pins] output pins of $cells, corner $tag, $::env(SDC)"
+puts $handle "[llength $pins] $what, corner $tag, $::env(SDC)"
 close $handle
 foreach kind {max min} {
-    report_checks -path_delay $kind -through $pins -group_path_count 3 -fields {slew cap fanout} \
+    report_checks -path_delay $kind $point $pins -group_path_count 3 -fields {slew cap fanout} \
         -digits 1 >> $report
 }
 puts "PASS  change_paths  [llength $pins] pins, report $report"
