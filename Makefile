@@ -912,6 +912,65 @@ signoff:
 	scripts/signoff.sh
 
 # ------------------------------------------------------------
+# Released layouts
+# ------------------------------------------------------------
+
+# The final DEF of every released layout must rebuild byte for byte. Each
+# entry gives the release, its build folder and the first 12 digits of the
+# DEF's sha256 as the release runs of 1.3 recorded it (Table 1).
+# RELEASED_ROOT stands in for build/ to check the DEFs of another build.
+RELEASED_DEFS := 1.0:swiftlet_dpe:17373495c99d \
+                 1.1:swiftlet_dpe_sat_range:8ed19c5fc097 \
+                 1.2:swiftlet_dpe_1250:819c899885c2 \
+                 1.3:swiftlet_dpe_spare:d702e162ba62
+RELEASED_ROOT ?= build
+
+.PHONY: check-released-defs
+check-released-defs:
+	@status=0; \
+	for entry in $(RELEASED_DEFS); do \
+	    IFS=: read -r release folder expected <<< "$$entry"; \
+	    def=$(RELEASED_ROOT)/$$folder/final/$(DESIGN).def; \
+	    if [ ! -f $$def ]; then echo "FAIL  $$release  $$def is missing"; status=1; continue; fi; \
+	    sum=$$(sha256sum < $$def | cut -d ' ' -f 1); \
+	    if [ $${#sum} -ne 64 ]; then echo "FAIL  $$release  $$def could not be read"; status=1; \
+	    elif [ "$${sum:0:12}" = "$$expected" ]; then echo "PASS  $$release  $$def sha256 $${sum:0:12}"; \
+	    else echo "FAIL  $$release  $$def sha256 $${sum:0:12}, expected $$expected"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The bad input is a folder of links to the DEFs under RELEASED_ROOT, in
+# which the second release's DEF is missing and the last release's slot
+# holds the first release's DEF. The check must fail on exactly those two.
+released_field    = $(word $(2),$(subst :, ,$(word $(1),$(RELEASED_DEFS))))
+RELEASED_LAST     := $(words $(RELEASED_DEFS))
+RELEASED_TEST_DIR := $(BUILD_DIR)/tests/released_defs
+
+.PHONY: test-check-released-defs
+test-check-released-defs:
+	@rm -rf $(RELEASED_TEST_DIR)
+	@for entry in $(RELEASED_DEFS); do \
+	    IFS=: read -r release folder expected <<< "$$entry"; \
+	    mkdir -p $(RELEASED_TEST_DIR)/root/$$folder/final; \
+	    source=$$folder; \
+	    [ $$release = $(call released_field,$(RELEASED_LAST),1) ] && source=$(call released_field,1,2); \
+	    [ $$release = $(call released_field,2,1) ] && continue; \
+	    ln -s $(abspath $(RELEASED_ROOT))/$$source/final/$(DESIGN).def $(RELEASED_TEST_DIR)/root/$$folder/final/; \
+	done
+	@$(MAKE) --no-print-directory check-released-defs RELEASED_ROOT=$(RELEASED_TEST_DIR)/root \
+	    > $(RELEASED_TEST_DIR)/run.log 2>&1; \
+	status=$$?; \
+	cat $(RELEASED_TEST_DIR)/run.log; \
+	if [ $$status -eq 0 ]; then echo "check-released-defs passed a missing and a swapped DEF"; exit 1; fi; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(RELEASED_TEST_DIR)/run.log | paste -sd ' '); \
+	expected="$(call released_field,2,1) $(call released_field,$(RELEASED_LAST),1)"; \
+	[ "$$failed" = "$$expected" ] || { echo "test-check-released-defs: failed on '$$failed', expected '$$expected'"; exit 1; }; \
+	grep -q '^FAIL  $(call released_field,2,1)  .* is missing$$' $(RELEASED_TEST_DIR)/run.log && \
+	    grep -q '^FAIL  $(call released_field,$(RELEASED_LAST),1)  .* sha256 $(call released_field,1,3), expected $(call released_field,$(RELEASED_LAST),3)$$' \
+	        $(RELEASED_TEST_DIR)/run.log \
+	    || { echo "test-check-released-defs: not the expected reasons"; exit 1; }
+
+# ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
 
