@@ -10,8 +10,88 @@ signoff_jobs=${SIGNOFF_JOBS:-1}
 release_bars=${SIGNOFF_RELEASE_BARS:-}
 results=build/signoff_all
 
+# ------------------------------------------------------------
+# Free space
+# ------------------------------------------------------------
+
+# Space needed on the file system of build/, in GB: five builds of at most
+# 3 GB each (1.5 to 2.1 GB with their checks' outputs in the 1.3 release
+# run, 1.7 GB for a 1.4 build); 8 GB for each sign-off run at a time, whose
+# folder peaks at 4.0 to 4.8 GB and whose faults copy the project beside it
+# (about 2 GB, since the 1.3 release run rose about 20 GB above its builds
+# and its four sign-off folders held 18 GB); and 1 GB for what each
+# finished sign-off folder keeps (0.85 to 0.90 GB). That is 28 GB with one
+# sign-off run at a time.
+need_gb=${SIGNOFF_DISK_GB:-$((5 * 3 + signoff_jobs * 8 + 5 * 1))}
+
+# Used and free MB of the file system of build/
+disk_use() {
+    df -P -B1M build/. 2> /dev/null | awk 'NR == 2 && $3 ~ /^[0-9]+$/ && $4 ~ /^[0-9]+$/ { print $3, $4 }'
+}
+
+gigabytes() {
+    awk -v megabytes=$1 'BEGIN { printf "%.1f", megabytes / 1024 }'
+}
+
+mkdir -p build
+read -r start_used start_free < <(disk_use)
+if [ -z "${start_free:-}" ]; then
+    echo "signoff: the free space of build/ could not be read"
+    exit 1
+fi
+if [ $start_free -lt $((need_gb * 1024)) ]; then
+    echo "signoff: $(gigabytes $start_free) GB free on the file system of build/, $need_gb GB needed"
+    exit 1
+fi
+echo "signoff: $(gigabytes $start_free) GB free on the file system of build/, $need_gb GB needed"
+
 rm -rf $results
 mkdir -p $results
+
+# ------------------------------------------------------------
+# Disk use
+# ------------------------------------------------------------
+
+# The file system is sampled every 30 s until the run ends, and disk.txt
+# holds the figures so far after every sample. df counts every user of the
+# file system, so work outside this run adds to the figures.
+sample_disk() {
+    local start=$(date +%s) peak_used=$start_used peak_at=0 least_free=$start_free samples=0 unread=0
+    local used free sleeper=
+    trap '[ -n "$sleeper" ] && kill $sleeper 2> /dev/null; exit 0' TERM
+    while kill -0 $$ 2> /dev/null; do
+        used=
+        free=
+        read -r used free < <(disk_use)
+        if [ -n "$free" ]; then
+            samples=$((samples + 1))
+            if [ $used -gt $peak_used ]; then
+                peak_used=$used
+                peak_at=$(($(date +%s) - start))
+            fi
+            [ $free -lt $least_free ] && least_free=$free
+        else
+            unread=$((unread + 1))
+        fi
+        {
+            printf '%-14s %s\n' "file system" "of build/, sampled by df every 30 s"
+            printf '%-14s %s GB\n' "used, start" $(gigabytes $start_used)
+            printf '%-14s %s GB\n' "free, start" $(gigabytes $start_free)
+            printf '%-14s %s GB at %d s\n' "used, peak" $(gigabytes $peak_used) $peak_at
+            printf '%-14s %s GB above the start\n' "peak rise" $(gigabytes $((peak_used - start_used)))
+            printf '%-14s %s GB\n' "free, least" $(gigabytes $least_free)
+            printf '%-14s %s GB\n' "needed" $need_gb
+            printf '%-14s %d, %d unread\n' "samples" $samples $unread
+        } > $results/disk.txt.new && mv $results/disk.txt.new $results/disk.txt
+        sleep 30 &
+        sleeper=$!
+        wait $sleeper
+    done
+}
+
+sample_disk &
+sampler=$!
+trap 'kill $sampler 2> /dev/null' EXIT
 
 # Steps that run side by side write to logs of their own, and every step
 # leaves one result line.
@@ -50,8 +130,10 @@ release_config() {
 # Every scene of the bench follows the run's seed, checked in the
 # simulator that the sign-off command runs the bench in, with a bad input
 lane=seed
-step scene_seed           make --no-print-directory check-scene-seed THREADS=$threads
-step scene_seed_bad_input make --no-print-directory test-check-scene-seed THREADS=$threads
+{
+    step scene_seed           make --no-print-directory check-scene-seed THREADS=$threads
+    step scene_seed_bad_input make --no-print-directory test-check-scene-seed THREADS=$threads
+} > $results/seed.log 2>&1
 
 # ------------------------------------------------------------
 # Layouts
@@ -76,10 +158,12 @@ build_release() {
 lane=build_10
 build_release 1.0 > $results/build_10.log 2>&1
 step sources make --no-print-directory sat-range-src >> $results/build_10.log 2>&1
+build_pids=()
 for release in 1.1 1.2 1.3; do
     (lane=build_${release/./}; build_release $release > $results/$lane.log 2>&1) &
+    build_pids+=($!)
 done
-wait
+wait "${build_pids[@]}"
 
 # ------------------------------------------------------------
 # Sign-off and the project's checks
@@ -135,6 +219,7 @@ check_release() {
 # checks of a release run once its sign-off has passed or failed, beside
 # the next sign-off runs.
 set -- 1.3 1.0 1.1 1.2
+check_pids=()
 while [ $# -gt 0 ]; do
     batch=()
     for ((slot = 0; slot < signoff_jobs && $# > 0; slot++)); do
@@ -149,23 +234,32 @@ while [ $# -gt 0 ]; do
     pids=()
     for release in "${batch[@]}"; do
         (lane=checks_${release/./}; check_release $release > $results/$lane.log 2>&1) &
+        check_pids+=($!)
     done
 done
-wait
+wait "${check_pids[@]}"
 
 # ------------------------------------------------------------
 # Results
 # ------------------------------------------------------------
 
+kill $sampler 2> /dev/null
+wait $sampler 2> /dev/null
+
+lane=disk
+step disk_use grep -q '^samples  *[1-9][0-9]*, 0 unread$' $results/disk.txt > $results/disk.log 2>&1
+
 for log in seed build_10 build_11 build_12 build_13 \
-           signoff_13 checks_13 signoff_10 checks_10 signoff_11 checks_11 signoff_12 checks_12; do
+           signoff_13 checks_13 signoff_10 checks_10 signoff_11 checks_11 signoff_12 checks_12 disk; do
     [ -e $results/$log.log ] || continue
     echo "------------------------------------------------------------ $log"
     cat $results/$log.log
 done
+echo "------------------------------------------------------------ disk use"
+cat $results/disk.txt 2> /dev/null || echo "no disk figures were written"
 cat $results/*.results > $results/all.results
 passed=$(grep -c '^pass ' $results/all.results)
 failed=$(grep -c '^FAIL ' $results/all.results)
 grep '^FAIL ' $results/all.results | sed 's/^FAIL /failed: /'
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, peak disk use $(sed -n 's/^peak rise *//p' $results/disk.txt 2> /dev/null)"
 [ "$failed" -eq 0 ]
