@@ -180,6 +180,23 @@ signoff_release() {
     step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars -j $cores --out $build/signoff
 }
 
+# A finished sign-off folder keeps its report, every log and script, the
+# timing reports (make paths, make hold-gaps), the extracted parasitics
+# (make spef-compare) and the tables of figures. It drops the fault runs'
+# copies of the layout, every compiled bench, the DRC windows' GDS and its
+# own copies of the final and start DEFs, which no later step reads: the
+# views, pictures and checks read the build's final/ and synth/ folders,
+# which stay as they are. A run without report.json is left whole.
+drop_scratch() {
+    local folder=$1
+    [ -e $folder/report.json ] || { echo "$folder/report.json is missing, nothing removed"; return 1; }
+    local before=$(du -sm $folder | cut -f 1)
+    rm -f $folder/faults/*/run/layout/final.*
+    find $folder -type d -name obj -prune -exec rm -rf {} + || return 1
+    rm -f $folder/drc/*.gds $folder/layout/final.odb $folder/layout/final.def $folder/frozen/*.def
+    echo "$folder: $before MB, $(du -sm $folder | cut -f 1) MB kept"
+}
+
 # The project's own checks, each with its bad input
 check_release() {
     release_config $1
@@ -215,9 +232,10 @@ check_release() {
     fi
 }
 
-# SIGNOFF_JOBS sign-off runs go side by side, the newest release first. The
-# checks of a release run once its sign-off has passed or failed, beside
-# the next sign-off runs.
+# SIGNOFF_JOBS sign-off runs go side by side, the newest release first.
+# The scratch of a finished run is dropped before the next runs start, so
+# that nothing is removed while a faults check copies the project. The
+# checks of a release then run beside the next sign-off runs.
 set -- 1.3 1.0 1.1 1.2
 check_pids=()
 while [ $# -gt 0 ]; do
@@ -226,13 +244,16 @@ while [ $# -gt 0 ]; do
         batch+=("$1")
         shift
     done
+    signoff_pids=()
     for release in "${batch[@]}"; do
         (lane=signoff_${release/./}; signoff_release $release > $results/$lane.log 2>&1) &
-        pids+=($!)
+        signoff_pids+=($!)
     done
-    wait "${pids[@]}"
-    pids=()
+    wait "${signoff_pids[@]}"
     for release in "${batch[@]}"; do
+        lane=signoff_${release/./}
+        release_config $release
+        step scratch_$tag drop_scratch $build/signoff >> $results/$lane.log 2>&1
         (lane=checks_${release/./}; check_release $release > $results/$lane.log 2>&1) &
         check_pids+=($!)
     done
