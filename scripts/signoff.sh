@@ -8,6 +8,7 @@ threads=${THREADS:-8}
 cores=${SIGNOFF_CORES:-$threads}
 signoff_jobs=${SIGNOFF_JOBS:-1}
 release_bars=${SIGNOFF_RELEASE_BARS:-}
+record_releases=${SIGNOFF_RECORD:-}
 results=build/signoff_all
 
 # ------------------------------------------------------------
@@ -118,6 +119,7 @@ release_config() {
         1.1) config=signoff/swiftlet_dpe_sat_range.toml;  build=build/swiftlet_dpe_sat_range ;;
         1.2) config=signoff/swiftlet_dpe_1250.toml;       build=build/swiftlet_dpe_1250; grade=1250 ;;
         1.3) config=signoff/swiftlet_dpe_spare.toml;      build=build/swiftlet_dpe_spare ;;
+        1.4) config=signoff/swiftlet_dpe_sat_amp.toml;    build=build/swiftlet_dpe_sat_amp ;;
     esac
     tag=${1/./}
     run="make --no-print-directory RELEASE=$1 THREADS=$threads"
@@ -143,8 +145,11 @@ lane=seed
 # change of eco/sat_range on the 1.0 final database, with the patched
 # sources resynthesized for its equivalence checks. Release 1.2, the
 # 1.25 GHz grade, and release 1.3, with spare cells, are the 1.1 function
-# built anew from synthesis with the pins of 1.0. Once 1.0 is built the
-# other three build side by side, each with the same pinned thread count.
+# built anew from synthesis with the pins of 1.0. Release 1.4 is the
+# metal-only change of eco/sat_amp on the 1.3 final database, and its
+# make final also proves the final netlist against its patched sources.
+# Once 1.0 is built, 1.1, 1.2 and 1.3 build side by side, each with the
+# same pinned thread count, and 1.4 follows 1.3.
 build_release() {
     release_config $1
     step build_$tag $run final
@@ -153,17 +158,40 @@ build_release() {
     return 0
 }
 
-# The patched sources, which 1.1, 1.2 and 1.3 share, are made before the
-# three start, so that no two of them write the copy at once.
+# Both patched copies of the sources are made before the builds that read
+# them start, so that no two builds write a copy at once.
 lane=build_10
-build_release 1.0 > $results/build_10.log 2>&1
-step sources make --no-print-directory sat-range-src >> $results/build_10.log 2>&1
+{
+    build_release 1.0
+    step sources    make --no-print-directory sat-range-src
+    step sources_14 make --no-print-directory sat-amp-src
+} > $results/build_10.log 2>&1
+
 build_pids=()
-for release in 1.1 1.2 1.3; do
+for release in 1.1 1.2; do
     (lane=build_${release/./}; build_release $release > $results/$lane.log 2>&1) &
     build_pids+=($!)
 done
+(
+    lane=build_13
+    build_release 1.3 > $results/build_13.log 2>&1
+    lane=build_14
+    if grep -q '^FAIL ' $results/build_13.results; then
+        echo "=== build_14: not started, because release 1.3 did not build" > $results/build_14.log
+        echo "FAIL build_14" >> $results/build_14.results
+    else
+        build_release 1.4 > $results/build_14.log 2>&1
+    fi
+) &
+build_pids+=($!)
 wait "${build_pids[@]}"
+
+# The released layouts must come out of this checkout byte for byte.
+lane=released
+{
+    step released_defs           make --no-print-directory check-released-defs
+    step released_defs_bad_input make --no-print-directory test-check-released-defs
+} > $results/released.log 2>&1
 
 # ------------------------------------------------------------
 # Sign-off and the project's checks
@@ -171,13 +199,16 @@ wait "${build_pids[@]}"
 
 # The sign-off command on the final layout, and the worst paths of its
 # run. A release named in SIGNOFF_RELEASE_BARS is run with the release
-# bars, so that one run serves both. The flow's thread count stays pinned,
-# while SIGNOFF_CORES may give the sign-off command more cores.
+# bars, so that one run serves both, and one named in SIGNOFF_RECORD also
+# records its figures. The flow's thread count stays pinned, while
+# SIGNOFF_CORES may give the sign-off command more cores.
 signoff_release() {
     release_config $1
     bars=
+    record=
     [[ " $release_bars " == *" $1 "* ]] && bars=--release
-    step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars -j $cores --out $build/signoff
+    [[ " $record_releases " == *" $1 "* ]] && record=--record
+    step signoff_$tag env DPE_GRADE=$grade signoff run $config $bars $record -j $cores --out $build/signoff
 }
 
 # A finished sign-off folder keeps its report, every log and script, the
@@ -197,24 +228,47 @@ drop_scratch() {
     echo "$folder: $before MB, $(du -sm $folder | cut -f 1) MB kept"
 }
 
+# make final marks the proof of a final netlist once it has passed
+proof_marked() {
+    [ -e $1/final/swiftlet_dpe.v ] && [ $1/equiv_final/passed -nt $1/final/swiftlet_dpe.v ] \
+        || { echo "$1/equiv_final/passed is missing or older than the final netlist"; return 1; }
+    echo "$1/equiv_final/passed: the final netlist was proved"
+}
+
 # The project's own checks, each with its bad input
 check_release() {
     release_config $1
-    step paths_$tag               $run paths SIGNOFF_DIR=$build/signoff
-    step floorplan_$tag           $run check-floorplan
-    step floorplan_bad_input_$tag $run test-check-floorplan
-    step clock_tree_$tag          $run check-clock-tree
-    step clock_bad_input_$tag     $run test-check-clock-tree
-    step hold_buffers_$tag        $run check-hold-buffers
-    step hold_bad_input_$tag      $run test-check-hold-buffers
-    step scan_$tag                $run check-scan SCAN_NETLIST=$build/final/swiftlet_dpe.v
-    step scan_bad_input_$tag      $run test-check-scan SCAN_NETLIST=$build/final/swiftlet_dpe.v
-    step reset_$tag               $run check-reset RESET_NETLISTS="$build/synth/swiftlet_dpe.synth.v $build/final/swiftlet_dpe.v"
-    step reset_bad_input_$tag     $run test-check-reset
-    step eco_equivalence_$tag     $run equiv-eco
-    step eco_bad_input_$tag       $run test-check-eco
-    step slvt_share_$tag          $run check-slvt SLVT_NETLIST=$build/final/swiftlet_dpe.v
-    step slvt_bad_input_$tag      $run test-check-slvt
+    step paths_$tag $run paths SIGNOFF_DIR=$build/signoff
+
+    # Release 1.4 has no floorplan or placement of its own, so its
+    # floorplan check reads the final layout with the spare checks below.
+    if [ "$1" != 1.4 ]; then
+        step floorplan_$tag           $run check-floorplan
+        step floorplan_bad_input_$tag $run test-check-floorplan
+    fi
+
+    step clock_tree_$tag      $run check-clock-tree
+    step clock_bad_input_$tag $run test-check-clock-tree
+    step hold_buffers_$tag    $run check-hold-buffers
+    step hold_bad_input_$tag  $run test-check-hold-buffers
+    step scan_$tag            $run check-scan SCAN_NETLIST=$build/final/swiftlet_dpe.v
+    step scan_bad_input_$tag  $run test-check-scan SCAN_NETLIST=$build/final/swiftlet_dpe.v
+    step reset_$tag           $run check-reset RESET_NETLISTS="$build/synth/swiftlet_dpe.synth.v $build/final/swiftlet_dpe.v"
+    step reset_bad_input_$tag $run test-check-reset
+
+    # Release 1.4's change is proved on its final netlist by make final,
+    # which marks the proof only when it passes, so the equivalence of the
+    # change stage and the bad changes of that stage do not apply to it.
+    if [ "$1" = 1.4 ]; then
+        step final_equivalence_$tag proof_marked $build
+        step final_equivalence_bad_input_$tag $run test-equiv-final
+    else
+        step eco_equivalence_$tag $run equiv-eco
+        step eco_bad_input_$tag   $run test-check-eco
+    fi
+
+    step slvt_share_$tag     $run check-slvt SLVT_NETLIST=$build/final/swiftlet_dpe.v
+    step slvt_bad_input_$tag $run test-check-slvt
 
     # Later releases keep the pins of 1.0, shape for shape
     if [ "$1" != 1.0 ]; then
@@ -230,13 +284,22 @@ check_release() {
         step spare_list_$tag           $run spare-list
         step spare_list_bad_input_$tag $run test-spare-list
     fi
+
+    # Release 1.4's spare groups after its change, the spares that the
+    # change used, and the spare list, each with its bad input
+    if [ "$1" = 1.4 ]; then
+        step floorplan_final_$tag          $run check-floorplan CHECK_PLACED_DEF=$build/final/swiftlet_dpe.def
+        step used_spares_bad_input_$tag    $run test-check-used-spares
+        step spare_list_$tag               $run spare-list
+        step spare_list_bad_input_$tag     $run test-spare-list
+    fi
 }
 
 # SIGNOFF_JOBS sign-off runs go side by side, the newest release first.
 # The scratch of a finished run is dropped before the next runs start, so
 # that nothing is removed while a faults check copies the project. The
 # checks of a release then run beside the next sign-off runs.
-set -- 1.3 1.0 1.1 1.2
+set -- 1.4 1.3 1.0 1.1 1.2
 check_pids=()
 while [ $# -gt 0 ]; do
     batch=()
@@ -270,14 +333,16 @@ wait $sampler 2> /dev/null
 lane=disk
 step disk_use grep -q '^samples  *[1-9][0-9]*, 0 unread$' $results/disk.txt > $results/disk.log 2>&1
 
-for log in seed build_10 build_11 build_12 build_13 \
-           signoff_13 checks_13 signoff_10 checks_10 signoff_11 checks_11 signoff_12 checks_12 disk; do
+for log in seed build_10 build_11 build_12 build_13 build_14 released \
+           signoff_14 checks_14 signoff_13 checks_13 signoff_10 checks_10 \
+           signoff_11 checks_11 signoff_12 checks_12 disk; do
     [ -e $results/$log.log ] || continue
     echo "------------------------------------------------------------ $log"
     cat $results/$log.log
 done
 echo "------------------------------------------------------------ disk use"
 cat $results/disk.txt 2> /dev/null || echo "no disk figures were written"
+
 cat $results/*.results > $results/all.results
 passed=$(grep -c '^pass ' $results/all.results)
 failed=$(grep -c '^FAIL ' $results/all.results)
