@@ -37,8 +37,9 @@ step() {
 # The later releases read the patched sources and the 1.0 floorplan's
 # pins, so both are made before the lanes start.
 lane=shared
-step lock      signoff lock
-step sources   make --no-print-directory sat-range-src
+step lock       signoff lock
+step sources    make --no-print-directory sat-range-src
+step sources_14 make --no-print-directory sat-amp-src
 step floorplan_10_pins make --no-print-directory floorplan THREADS=$threads
 
 # ------------------------------------------------------------
@@ -67,9 +68,12 @@ lane_10() {
 }
 
 # Release 1.1: the patched bench, coverage and mutants on the patched RTL,
-# the mutants of the change itself, and the zone order
+# and the zone order. Its two mutants and the four abort faults run again
+# in the 1.4 lane, on top of the 1.4 patches and with the newest bench, so
+# they are left out here to keep CI near 20 minutes. make signoff still
+# runs them on the 1.1 bench.
 lane_11() {
-    step function_11 signoff run signoff/swiftlet_dpe_sat_range.toml --only lock,design,bench,coverage,mutants,faults \
+    step function_11 signoff run signoff/swiftlet_dpe_sat_range.toml --only lock,design,bench,coverage,mutants \
         --out build/swiftlet_dpe_sat_range/ci_function
     step zone_order_11 make check-zone-order RELEASE=1.1
 }
@@ -100,7 +104,17 @@ lane_13() {
     step spare_list_bad_input make test-spare-list RELEASE=1.3
 }
 
-for name in 10 11 12 13; do
+# Release 1.4, the metal-only change on the 1.3 layout: the patched bench,
+# coverage and mutants on its patched RTL, the mutants of both changes and
+# the abort faults, and the zone order. Its layout starts from the 1.3 final
+# database, which CI does not build, so it has no flow steps here.
+lane_14() {
+    step function_14 signoff run signoff/swiftlet_dpe_sat_amp.toml --only lock,design,bench,coverage,mutants,faults \
+        --out build/swiftlet_dpe_sat_amp/ci_function
+    step zone_order_14 make check-zone-order RELEASE=1.4
+}
+
+for name in 10 11 12 13 14; do
     (lane=$name; lane_$name > $results/$name.log 2>&1) &
 done
 wait
@@ -116,7 +130,7 @@ step pins_13 make pins-match RELEASE=1.3 MATCH_DEF=$build/place/swiftlet_dpe.def
 # Results
 # ------------------------------------------------------------
 
-for name in 10 11 12 13; do
+for name in 10 11 12 13 14; do
     echo "------------------------------------------------------------ lane $name"
     cat $results/$name.log
 done
