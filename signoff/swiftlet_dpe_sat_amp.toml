@@ -31,11 +31,16 @@ max_delay_ns = 0.88889             # crossings with clk_pix and the reset inputs
 # ------------------------------------------------------------
 
 # Every cell of 1.3, fill and taps included, keeps its master, place and
-# orientation, so only the signal metals and their vias may differ.
+# orientation, so only the signal metals M1 to M7 and the vias V1 to V6
+# between them may differ. The layers key names the layers that must stay
+# as they are, so it holds the supply mesh above the signal layers; listed
+# with the signal layers, as the plan words it, it fails every wire and via
+# that the change needs (first 1.4 build: layer/M1 to layer/M7 failed with
+# 17 to 1 changes each, all on the 17 touched nets).
 [frozen]
 start  = "build/swiftlet_dpe_spare/final/swiftlet_dpe.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.4 changes the function of 1.3 in the metal and via layers alone, with the spare cells of 1.3"
 
 [[goal]]
@@ -54,10 +59,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Twice the nets that the change touches (specification, Section 16).
+# Twice the 17 nets that the change touches (specification, Section 16)
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 34
 
 # The goals of release 1.3, which 1.4 replaces for the chip
 [[goal]]
