@@ -423,7 +423,7 @@ stages beside them::
 
 A saturated pixel gets conf = 0 and adds 1 to SAT_COUNT (16 bits, saturating).
 From release 1.1 it also gets range = 0, and its amplitude is computed as
-usual. The unwrap unit's range is replaced by 0 wherever the flag is set, as
+usual until release 1.4, which gives it amp = 255 (Section 16.1). The unwrap unit's range is replaced by 0 wherever the flag is set, as
 it enters the confidence unit, so fusion receives and holds the pixel with
 range 0 and conf 0, and the latency is unchanged. The flag alone decides, so a
 saturated pixel gets range 0 also while SAT_COUNT stands at 65535. A pixel
@@ -782,7 +782,7 @@ gives every field, reset value and access rule.
    ==============  ============  =========  ====================================
    Address         Name          Access     Content
    ==============  ============  =========  ====================================
-   0x000           ID            RO         0x44504531
+   0x000           ID            RO         0x44504532, 0x44504531 before 1.4
    0x004           CTRL          RW         ENABLE
    0x008           COMMIT        W1S, RO    copy request, pending
    0x00C           ZONES         RW, S      zones per frame
@@ -1099,6 +1099,10 @@ outline and pins of release 1.0. Its RTL is that of release 1.1, unchanged.
 Release 1.3 is the function of release 1.1 built anew from synthesis at
 1.125 GHz, with the outline and pins of release 1.0, spare-cell groups for
 later metal-only changes and more hold margin at FF (Section 15).
+
+Release 1.4 is the function of release 1.3 with two changes, amplitude 255
+for a saturated pixel and ID 0x44504532. It is made in the metal and via
+layers of the 1.3 layout alone, with its spare cells (Section 16).
 
 14 Speed grade 1.25 GHz (release 1.2)
 =====================================
