@@ -1562,3 +1562,305 @@ of setup at SS, +14.05 ps of hold at FF in both modes (+30.4 ps at SS,
 1.85% of static IR drop, with 8.78% of the standard-cell area in hold
 buffers and every logic register within 24.07 um of a spare group. The
 README's table of targets lists every figure with its run.
+
+16 Metal-only change (release 1.4)
+==================================
+
+16.1 What changes
+-----------------
+
+Release 1.4 changes the function of release 1.3 in two points and is made
+in the metal and via layers of the 1.3 final layout alone, with the spare
+cells of Section 15. Every cell of 1.3 keeps its master, place and
+orientation, and the taps, fill, supply, pins and outline stay as they
+are, so a chip that has taped out release 1.3 can take release 1.4 with
+new masks for M1 to M7 and V1 to V6 only (Section 16.4).
+
+The first change concerns saturated pixels. A pixel that finalize finds
+saturated (Section 4.3) leaves with amp = 255, as well as with range 0 and
+conf 0 as since release 1.1. Its sums were clipped, so its computed
+amplitude means nothing, and 255 is the value that an amplitude above the
+field already takes, so a consumer's exposure control reads a saturated
+pixel as full scale. A pixel that is not saturated keeps its amplitude, a
+clamped 255 included, so amplitude 255 does not mark saturation alone. On
+a shared row fusion chooses the pixel that leaves exactly as in release
+1.1, and the amplitude follows the chosen pixel. Table 10 therefore holds
+for release 1.4 with 255 as the amplitude of every saturated side. A
+saturated pixel is never blended (Section 4.7), so 255 never enters a
+blended amplitude.
+
+The second change is the ID register, which reads 0x44504532 instead of
+0x44504531 (DPE2 and DPE1 in ASCII). Releases 1.0 to 1.3, the 1.25 GHz
+grade included, keep 0x44504531. Software can therefore tell release 1.4
+from every earlier release, but it cannot tell the earlier releases apart
+(Swiftlet-DPE interface, Section 6).
+
+Latency, throughput, every other register and field, SAT_COUNT, the
+ports, the constraints, the clock trees, the scan chains and every limit
+are those of release 1.3. The RTL, the 1.1 patches, the constraints, the
+testbench, the model and both limits files are not edited. The change is
+a set of patches (RTL, model and testbench) that the build applies to a
+copy of the sources after those of release 1.1, together with a change
+script on the 1.3 final database, all in eco/sat_amp. ``make final
+RELEASE=1.4`` builds it in build/swiftlet_dpe_sat_amp. Releases 1.0 to
+1.3 keep their function, ID and builds.
+
+16.2 Where the change is made
+-----------------------------
+
+The confidence unit (dpe_confidence, instances u_confidence0 and
+u_confidence1) has two register stages. Stage 1 holds the average
+magnitude, the background term and the pixel's saturation flag
+(stage1_sat). Stage 2 shifts, subtracts and clamps them and registers the
+results in out_amp and out_conf. The amplitude clamp gives 255 when its
+overflow term, amp_shifted[18:8] != 0, is true. The change ORs stage1_sat
+into that term, ahead of the out_amp register, where stage1_sat and the
+magnitudes belong to the same pixel. It is made in the module, so both
+instances take it, and no register is added.
+
+The OR cannot go after the out_amp register. Pixels of a lane arrive in
+back-to-back cycles along a row, so while out_amp holds one pixel,
+stage1_sat already holds the bit of the next. With pixels A, B and C in a
+row and only B saturated, an OR on out_amp would give A amplitude 255 and
+leave B with its clipped amplitude. An RTL patch written for that point
+would carry the same shift, so equivalence could not find it (design
+review, row K1). The mutant mark_late is that patch, and the bench must
+catch it.
+
+Had the path through the overflow term missed its setup goal, the
+fallback was to apply stage1_sat at the eight D inputs of out_amp, still
+ahead of the register, where stage1_sat arrives early from its own flop.
+The RTL patch and the equivalence reference would then have followed that
+point. The overflow term met its goal (Section 16.5), so the fallback was
+not needed.
+
+In the register slave (dpe_csr) BLOCK_ID becomes 32'h4450_4532. The ID
+word reaches the next state of the read-data register (s_axil_rdata)
+through the read multiplexer, so bit 0 of that next state loses the ID
+select and bit 1 gains it. These are the only bits in which the two IDs
+differ, and no register is added.
+
+16.3 Gate-level change
+----------------------
+
+The gate-level change is made on the final netlist of release 1.3,
+because only that netlist holds the repair and hold buffers that ship. On
+the placed netlist a query can resolve to another driver (a hold buffer
+on a read-data D input in the final netlist, the case logic in the placed
+one), and a proof there would cover a netlist that does not ship (design
+review, row K2). The change script (eco/sat_amp/01_sat_amp.tcl) finds
+every pin by query, starting from register names, and stops when a query
+returns more or fewer objects than it expects. Each new gate is a named
+spare, and the inputs that it uses leave their tie nets.
+
+In each confidence unit the overflow term is the one net that feeds the
+gate in front of every out_amp D input. It is u_confidence0._0290_,
+driven by AO21x1 u_confidence0._0992_ and reaching 9 pins on 8 gates, and
+u_confidence1._0360_, driven by OA33x2 u_confidence1._1065_ and reaching
+8 pins on 8 gates. The stage1_sat register is a scan flop with a QN
+output only, so the new term, overflow OR stage1_sat, is built as a NAND2
+of the inverted overflow term and the QN net (u_confidence0._0112_ and
+u_confidence1._0112_). The NAND2 output takes over every load pin of the
+old term, and the inverter's input joins the old term.
+
+In the register slave the ID select is the net in the read-data fan-in of
+every bit that 0x44504531 sets and of no other bit. It is u_csr._0639_,
+driven by AND3x1 u_csr._1551_ and true when the read address selects word
+0. Bit 0 loses it at pin E of OR5x1 u_csr._1605_ in bit 0's read-value
+tree, which moves to spare_g08_low, the tie-low net of group 08. Bit 1
+gains it at AO32x1 u_csr._1831_ in front of the D input of
+s_axil_rdata[1], whose A2 and A3 carry the load enable and B1 and B2 the
+hold term. The read value on its A1 (u_csr._0903_, driven by
+u_csr._1815_) is replaced by that value OR the select, built from a NOR2
+and an inverter of group 08.
+
+Table 28 lists the seven spare cells of the change (cells of Table 26),
+the pins that each cuts and reconnects, and the distance from each spare
+to the cells it joins, centre to centre, as the change script reported
+them in the first 1.4 build.
+
+.. table:: Table 28. Gate-level change of release 1.4
+
+   =================  =====  =======  ========================  ==========================================  ========================
+   Spare              Group  Cell     New gate                  Pins cut and reconnected                    Distance (um)
+   =================  =====  =======  ========================  ==========================================  ========================
+   spare_g31_inv_0    31     INVx1    overflow term inverted,   A joins u_confidence0._0290_, Y drives the  4.1 to the driver
+                                      u_confidence0             new net u_confidence0_sat_amp_overflow_n    u_confidence0._0992_
+   spare_g31_nand2_0  31     NAND2x1  overflow term OR          A on u_confidence0_sat_amp_overflow_n, B    11.7 to stage1_sat, 4.4
+                                      stage1_sat,               joins u_confidence0._0112_, Y drives the    to 5.9 to the eight
+                                      u_confidence0             new net u_confidence0_sat_amp_overflow,     gates
+                                                                which takes the 9 load pins of
+                                                                u_confidence0._0290_
+   spare_g17_inv_0    17     INVx1    overflow term inverted,   A joins u_confidence1._0360_, Y drives the  9.3 to the driver
+                                      u_confidence1             new net u_confidence1_sat_amp_overflow_n    u_confidence1._1065_
+   spare_g17_nand2_0  17     NAND2x1  overflow term OR          A on u_confidence1_sat_amp_overflow_n, B    6.8 to stage1_sat, 6.6
+                                      stage1_sat,               joins u_confidence1._0112_, Y drives the    to 7.9 to the eight
+                                      u_confidence1             new net u_confidence1_sat_amp_overflow,     gates
+                                                                which takes the 8 load pins of
+                                                                u_confidence1._0360_
+   spare_g08_tielo    08     TIELOx1  low level in place of     pin E of u_csr._1605_ leaves u_csr._0639_   9.2 to u_csr._1605_
+                                      the ID select in bit 0    for spare_g08_low
+   spare_g08_nor2_0   08     NOR2x1   bit 1 read value NOR ID   A joins u_csr._0903_, B joins               6.7 to the read value's
+                                      select                    u_csr._0639_, Y drives the new net          driver u_csr._1815_,
+                                                                u_csr_id_word1_n                            10.2 to the select's
+                                                                                                            driver u_csr._1551_
+   spare_g08_inv_0    08     INVx1    bit 1 read value OR ID    A on u_csr_id_word1_n, Y drives the new     27.8 to u_csr._1831_
+                                      select                    net u_csr_id_word1, which takes pin A1 of
+                                                                u_csr._1831_ from u_csr._0903_
+   =================  =====  =======  ========================  ==========================================  ========================
+
+Every spare stands within 12 um of the cells it joins except
+spare_g08_inv_0, which lies 27.8 um from the AO32. The register of bit 1
+sits north of group 08, and its path ends in clk_cfg (1.78 ns), so the
+longer wire costs none of the setup goal. No spare flop, AOI21 or OAI21
+is used, so the clock trees and scan chains are those of release 1.3.
+
+16.4 Layers and nets
+--------------------
+
+A metal-only change may add, move and remove signal wiring and vias on
+M1 to M7 and V1 to V6, and nothing that belongs to a cell or to the
+supply (Section 15.4). Release 1.4 touches 17 nets. Six of them are new:
+
+* u_confidence0_sat_amp_overflow and u_confidence0_sat_amp_overflow_n
+* u_confidence1_sat_amp_overflow and u_confidence1_sat_amp_overflow_n
+* u_csr_id_word1 and u_csr_id_word1_n
+
+The other eleven keep their names and change their pins. They are the
+two overflow terms (u_confidence0._0290_, u_confidence1._0360_), the two
+stage1_sat QN nets (u_confidence0._0112_, u_confidence1._0112_), the ID
+select u_csr._0639_, the read value u_csr._0903_ and the tie nets
+spare_g08_low, spare_g17_low, spare_g17_high, spare_g31_low and
+spare_g31_high. The tie nets lose the inputs of the used spares, and
+spare_g08_low also gains pin E of u_csr._1605_.
+
+The change stage applies the change script to the 1.3 final database and
+checks that every cell keeps its master, place, orientation and status.
+The touched nets lose their wire, and the stage writes the patched DEF. A
+second session reads that DEF and turns every other routed net into a
+special net, with its shapes as special wires, because the router
+otherwise moves wiring already in the design to make way. It then routes
+the 17 nets globally and in detail on M2 to M7 (M4 to M7 for clocks, of
+which none is touched) and cures antennas by metal bridges alone, because
+the spares have no diode. The routed nets are spliced into the patched
+DEF, and a third session checks placement, the router's DRC, wiring and
+antennas, writes the database and extracts it with OpenRCX. In the first
+1.4 build the route took 6 s and the checks found 0 DRC markers, 0 wiring
+faults and 0 antenna nets. The final stage then adds no filler, since
+none fits, and the build proves its final netlist equal to the patched
+RTL's synthesis with the equivalence checker.
+
+After the change the 17 nets are wired on M2 to M5 alone (33.8, 56.2,
+38.1 and 45.7 um) with 94 V1, 86 V2, 40 V3 and 10 V4 cuts. Before it, the
+eleven nets that existed were wired on M2 to M7 (17.8, 15.4, 11.5, 18.8,
+0.4 and 8.6 um) with cuts on V1 to V6. A V1 cut onto a cell pin brings a
+small M1 shape over the pin, so the masks that change are M1 to M7 and V1
+to V6, where M6, M7, V5 and V6 only lose shapes. The COMPONENTS,
+SPECIALNETS, PINS, ROWS, TRACKS, VIAS, BLOCKAGES and DIEAREA sections of
+the final DEF equal those of release 1.3 byte for byte (scripts/net_diff.py
+on the first 1.4 build), so the base layers, the supply, the pins and the
+outline are unchanged.
+
+The sign-off goal on rerouted nets is twice the touched count, 34 nets.
+The route holds every other net, so the count is expected to be 17, and
+the goal still fails a route that moves wiring around the change.
+
+16.5 Timing of the changed paths
+--------------------------------
+
+The limits of release 1.0 hold, and so do the goals of release 1.3,
+because release 1.4 replaces 1.3 for the chip. Hold slack must be at least
+10 ps at every endpoint in both modes, and setup slack at SS in
+functional mode at least 50 ps. No repair step runs in the change, so a
+path that needed delay or drive would take a spare buffer or inverter
+pair.
+
+In each confidence unit the overflow term now reaches out_amp through two
+more gates, and the stage1_sat flop drives one more pin. In the register
+slave the read value of bit 1 passes a NOR2, an inverter and the 27.8 um
+wire to the AO32, and input E of bit 0's OR5 becomes constant.
+
+With OpenRCX parasitics the flow's worst figures over the block in the
+first 1.4 build are +68.7 ps of setup at SS in functional mode and
++14.1 ps of hold at FF in both modes, the same as the flow's figures for
+release 1.3. The out_amp D inputs keep about +223 ps of setup at SS.
+Table 29 gives the changed endpoints before and after the change, as
+``make change-paths RELEASE=1.4`` reports them on the 1.4 layout and,
+with CHANGE_DEF and CHANGE_SPEF, on that of release 1.3
+(run @@CHANGE_TIMING_RUN@@).
+
+.. table:: Table 29. Changed endpoints before and after the change, functional mode, in ps
+
+   ============================  =============  =============  =============  =============
+   Endpoints                     Setup at SS    Setup at SS    Hold at FF     Hold at FF
+                                 1.3            1.4            1.3            1.4
+   ============================  =============  =============  =============  =============
+   u_confidence0.out_amp[7:0]    @@SS13_AMP0@@  @@SS14_AMP0@@  @@FF13_AMP0@@  @@FF14_AMP0@@
+   u_confidence1.out_amp[7:0]    @@SS13_AMP1@@  @@SS14_AMP1@@  @@FF13_AMP1@@  @@FF14_AMP1@@
+   u_csr.s_axil_rdata[0]         @@SS13_RD0@@   @@SS14_RD0@@   @@FF13_RD0@@   @@FF14_RD0@@
+   u_csr.s_axil_rdata[1]         @@SS13_RD1@@   @@SS14_RD1@@   @@FF13_RD1@@   @@FF14_RD1@@
+   ============================  =============  =============  =============  =============
+
+In shift mode the same endpoints keep @@CHANGE_SHIFT_HOLD_FF@@ of hold at
+FF on the 1.4 layout.
+
+16.6 Sign-off of release 1.4
+----------------------------
+
+The sign-off configuration of release 1.4 includes the limits of release
+1.0. Its design is the patched description (the sources with the patches
+of releases 1.1 and 1.4), and its synthesized netlist is the patched
+RTL's synthesis, against which equivalence proves the final netlist. Its
+frozen table starts from the final DEF of release 1.3 and keeps the base
+layers, the clock trees, the ports, the pins, the pin order and the
+outline, with M1 to M7 and V1 to V6 as the layers that may change.
+Table 30 lists its goals.
+
+.. table:: Table 30. Goals of the release 1.4 sign-off
+
+   ========================  ==============  ================================================
+   Figure                    Bound           Reason
+   ========================  ==============  ================================================
+   cells_added               at most 0       every cell of 1.3 stays
+   cells_removed             at most 0       every cell of 1.3 stays
+   cells_moved               at most 0       every cell keeps its place and orientation
+   cells_resized             at most 0       every cell keeps its master
+   nets_rerouted             at most 34      twice the 17 nets that the change touches
+   hold_slack_ns             at least 0.010  the hold goal of release 1.3
+   setup_slack_func_SS_ns    at least 0.050  the setup goal of release 1.3
+   ========================  ==============  ================================================
+
+The spare cells need no allowance in the structure check, used or not,
+for the reason given in Section 15.6. Table 31 lists the faults of the
+configuration. Each is a patch on the sources, and the patched bench must
+fail on every one.
+
+.. table:: Table 31. Faults that the release 1.4 bench must catch
+
+   ====================  ============  ==============================================================
+   Fault                 Group         Effect
+   ====================  ============  ==============================================================
+   mark_late             1.4 change    stage1_sat ORed in after the out_amp register, so the pixel
+                                       before a saturated one gets 255 and the saturated one keeps
+                                       its amplitude
+   one_lane              1.4 change    lane 1 keeps the clipped amplitude of a saturated pixel
+   id_bit0               1.4 change    bit 0 of ID keeps its select, so ID reads 0x44504533
+   mask_condition        1.1 change    lane 1 keeps the computed range of a saturated pixel
+   mask_field            1.1 change    the mask clears only the low byte of the range
+   cut_one_beat_late     abort cut     the abort cut takes effect one beat late
+   cut_one_beat_early    abort cut     the abort cut takes effect one beat early
+   count_faulty_beat     counts        the faulty beat of a tag fault is counted in CLIP_COUNT
+   count_after_abort     counts        SAT_COUNT misses the pixels finalized after an abort edge
+   ====================  ============  ==============================================================
+
+16.7 Result
+-----------
+
+In the first build of release 1.4 every check of the change stage passed
+(Section 16.4), and the proof of its final netlist against the patched
+RTL's synthesis gave @@EQUIV_14@@. Its sign-off run (@@RUN_14@@, final
+DEF sha256 @@DEF_SHA_14@@) gave @@SETUP_SS_14@@ of setup at SS,
+@@HOLD_FF_14@@ of hold at FF in both modes, @@NETS_REROUTED_14@@
+rerouted nets against the goal of 34, no cell added, removed, moved or
+resized, @@POWER_14@@ in the workload at TT and @@IR_14@@ of static IR
+drop. The README's table of targets lists every figure with its run.
