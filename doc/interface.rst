@@ -132,19 +132,25 @@ every row, and m_axis_tuser the first beat of every frame. A beat passes when
 m_axis_tvalid and m_axis_tready are both high at a clk_core edge. m_axis_tvalid
 and the data come from a register slice, and m_axis_tready drives only flops.
 
-From release 1.1 a pixel that finalize finds saturated (Swiftlet-DPE
-specification, Section 4.3) leaves with range 0 and confidence 0, and with its
-amplitude as before. Release 1.0 gives it confidence 0 and the range computed
-from its clipped sums. On an image row that two zones share (row 7z for z = 1
-to ZONES-1), a saturated pixel is never averaged into the other zone's pixel.
-When the other pixel has a confidence above 0, the word is exactly that pixel.
-When neither has, the earlier zone's pixel leaves, so the word has range 0
-when the earlier zone's pixel is saturated, and that pixel's computed range
-with confidence 0 when only the later zone's pixel is. The Swiftlet-DPE
-specification, Section 4.7, gives every case. A pixel that is not saturated
-keeps its computed range at any confidence, as in release 1.0, so confidence 0
-with a non-zero range still occurs. Latency, SAT_COUNT and every other field,
-register and port are those of release 1.0.
+A pixel that finalize finds saturated (Swiftlet-DPE specification,
+Section 4.3) leaves with confidence 0 in every release, and its range and
+amplitude depend on the release. Release 1.0 gives it the range and the
+amplitude computed from its clipped sums. Releases 1.1 to 1.3 give it
+range 0 and the computed amplitude. Release 1.4 gives it range 0 and
+amplitude 255. Table 5 (Section 6) gives the ID that goes with each. On
+an image row that two zones share (row 7z for z = 1 to ZONES-1), a
+saturated pixel is never averaged into the other zone's pixel. When the
+other pixel has a confidence above 0, the word is exactly that pixel.
+When neither has, the earlier zone's pixel leaves. From release 1.1 the
+word then has range 0 when the earlier zone's pixel is saturated (and
+amplitude 255 in release 1.4), and that pixel's computed range and
+amplitude with confidence 0 when only the later zone's pixel is. The
+Swiftlet-DPE specification, Section 4.7, gives every case. A pixel that
+is not saturated keeps its computed range and amplitude at any
+confidence, as in release 1.0, so confidence 0 with a non-zero range
+still occurs, and so does amplitude 255 from a bright pixel. Latency,
+SAT_COUNT and every other field, register and port are those of release
+1.0, apart from ID in release 1.4.
 
 Range 0 does not mark saturation alone. A pixel that is not saturated also
 has range 0 when its distance is below one range unit (U * RANGE_SCALE below
@@ -227,7 +233,7 @@ the field to its reset value.
    =======  ============  =======  =====  ==============  ==========  ======================
    Address  Register      Access   Bits   Field           Reset       Reset by
    =======  ============  =======  =====  ==============  ==========  ======================
-   0x000    ID            RO       31:0   ID              0x44504531  constant
+   0x000    ID            RO       31:0   ID              Table 5     constant
    0x004    CTRL          RW       0      ENABLE          0           rst_cfg_n
    0x008    COMMIT        W1S, RO  0      PENDING         0           rst_cfg_n
    0x00C    ZONES         RW, S    6:0    ZONES           68          rst_cfg_n
@@ -265,6 +271,7 @@ the field to its reset value.
 
 The fields mean the following.
 
+* ID reads a constant that identifies the release, as Table 5 gives.
 * CTRL.ENABLE allows frame starts. It is read only at a frame start, so
   clearing it lets the frame in progress complete.
 * Writing 1 to COMMIT bit 0 requests a copy of every shadowed register at the
@@ -297,15 +304,37 @@ The fields mean the following.
 Software writes the shadowed registers and then COMMIT, and writes no
 shadowed register while COMMIT reads 1.
 
+Table 5 gives the ID of each release with what a saturated pixel carries
+on m_axis (Section 4).
+
+.. table:: Table 5. ID by release
+
+   =======  =====================  ==========  =========  ==========  ==========
+   Release  Description            ID          Range      Amplitude   Confidence
+                                               saturated  saturated   saturated
+   =======  =====================  ==========  =========  ==========  ==========
+   1.0      first release          0x44504531  computed   computed    0
+   1.1      saturated range        0x44504531  0          computed    0
+   1.2      1.25 GHz grade         0x44504531  0          computed    0
+   1.3      spare cells            0x44504531  0          computed    0
+   1.4      saturated amplitude    0x44504532  0          255         0
+   =======  =====================  ==========  =========  ==========  ==========
+
+Software can tell release 1.4 from every earlier release by ID, and it
+cannot tell releases 1.0 to 1.3 apart. In particular it cannot tell from
+the register whether a saturated pixel leaves with its computed range
+(1.0) or with range 0 (1.1 to 1.3), nor which clock grade it runs at.
+Software that must know takes the release from the chip's own records.
+
 7 Requests that meet
 ====================
 
-Table 5 gives the outcome wherever two requests meet on one register or
+Table 6 gives the outcome wherever two requests meet on one register or
 resource. Times refer to the clk_core edge of a frame start and to the clk_cfg
 edge at which an AXI4-Lite transfer takes place. Where the table says that the
 order is free, either outcome is correct.
 
-.. table:: Table 5. Requests that meet
+.. table:: Table 6. Requests that meet
 
    ==================================================  =================================================================
    Requests                                            Outcome
@@ -341,10 +370,10 @@ three clk_cfg cycles.
 A reset ends when its synchronized reset rises, which is 5 edges of the
 domain's clock after the reset port rises, or 6 when the release falls inside
 the first stage's recovery window. The minimum lengths are given in the
-Swiftlet-DPE specification, Section 2.4. Table 6 gives the ports in and after
+Swiftlet-DPE specification, Section 2.4. Table 7 gives the ports in and after
 each reset. No port accepts a transfer while the logic behind it is in reset.
 
-.. table:: Table 6. Ports in and after each reset
+.. table:: Table 7. Ports in and after each reset
 
    ================  ===============================================  ================================================
    Reset             During the reset                                 First access after it
