@@ -16,13 +16,13 @@ release. Release 1.2 is the 1.25 GHz speed grade, with the pins of 1.0.
 
 .. table:: Table 1. Clock pins
 
-   ========  ==========================  ==========  ==========  ======================================================
-   Pin       Edge                        1.0, 1.1    1.2         Source
-   ========  ==========================  ==========  ==========  ======================================================
-   clk_core  south, west end             1.125 GHz   1.25 GHz    chip PLL
-   clk_cfg   south, beside clk_core      562.5 MHz   625 MHz     same PLL, divided by 2, phase-aligned with clk_core
-   clk_pix   west, beside the pixel bus  500 MHz     500 MHz     sensor receiver, asynchronous to the PLL clocks
-   ========  ==========================  ==========  ==========  ======================================================
+   ========  ==========================  ==================  ==========  ======================================================
+   Pin       Edge                        1.0, 1.1, 1.3, 1.4  1.2         Source
+   ========  ==========================  ==================  ==========  ======================================================
+   clk_core  south, west end             1.125 GHz           1.25 GHz    chip PLL
+   clk_cfg   south, beside clk_core      562.5 MHz           625 MHz     same PLL, divided by 2, phase-aligned with clk_core
+   clk_pix   west, beside the pixel bus  500 MHz             500 MHz     sensor receiver, asynchronous to the PLL clocks
+   ========  ==========================  ==================  ==========  ======================================================
 
 clk_core and clk_cfg must arrive at their pins with rising edges together,
 because paths between them are timed as synchronous paths in both directions.
@@ -240,7 +240,8 @@ Table 6 lists the views that the block's Makefile builds for the chip.
    SPEF                    extracted parasitics of the routed block, one set for every corner
    SDC, per mode           stand-alone swiftlet_dpe.func.sdc and swiftlet_dpe.shift.sdc (Section 9)
    Skew schedule           each SRAM's clock arrival against its read register, read and write slack, offsets
-   Spare list              release 1.3 only: every spare cell with its cell, placement point and group
+   Spare list              releases 1.3 and 1.4: every spare cell with its cell, placement point
+                           and group, with the cells that release 1.4 uses marked
    ======================  ====================================================================
 
 The timing models carry the block's derates but not its clock uncertainty,
@@ -527,3 +528,97 @@ skew schedule needed no offset: the least SRAM read slack is 237.4 ps at
 SS, and the least write-data and address hold at FF 14.2 and 15.9 ps. The
 chip balances the block's clock pins to the 350 ps point from the
 insertion delay in release 1.3's own timing models.
+
+13 Release 1.4, a metal-only change
+===================================
+
+Release 1.4 is release 1.3 with two changes of function, made in the
+metal and via layers of the 1.3 layout with its spare cells
+(specification, Section 16). A saturated pixel leaves with amplitude 255
+as well as with range 0 and confidence 0, and ID reads 0x44504532
+(interface, Sections 4 and 6). Every cell, tap, fill cell and supply
+shape of 1.3 stays where it is, so a chip that has taped out release 1.3
+takes release 1.4 with new masks for M1 to M7 and V1 to V6 and keeps
+every base-layer mask. The pins, the abstract, the outline, the supply,
+the clocks and the port budgets are those of release 1.3.
+``make views RELEASE=1.4`` fails unless its LEF, comment lines aside, and
+the pins of its DEF equal those of 1.0, so the LEF of release 1.0 serves
+release 1.4 as well. The netlist, SPEF, GDS and timing models must be
+replaced. Table 13 gives what changes for the chip, from the sign-off
+run @@RUN_14@@ of the final layout (sha256 @@DEF_SHA_14@@).
+
+.. table:: Table 13. The chip's side of release 1.4
+
+   ========================================  ======================  ======================
+   Item                                      Release 1.3             Release 1.4
+   ========================================  ======================  ======================
+   saturated pixel on m_axis                 range 0, amplitude      range 0, amplitude
+                                             computed, confidence 0  255, confidence 0
+   ID                                        0x44504531              0x44504532
+   new masks against release 1.3             -                       M1 to M7, V1 to V6
+   hold at FF inside the block               +14.05 ps               @@HOLD_FF_14@@
+   setup at SS inside the block              +73.2 ps                @@SETUP_SS_14@@
+   insertion delay, clk_core, SS             316.0 ps                @@INSERTION_SS_14@@
+   power, workload at TT                     138.8 mW                @@POWER_14@@
+   static IR drop                            1.85%                   @@IR_14@@
+   free spare cells                          768 in 64 groups        761 in 64 groups
+   ========================================  ======================  ======================
+
+Releases 1.0 to 1.3, the 1.25 GHz grade included, all read ID
+0x44504531, and release 1.4 reads 0x44504532 (interface, Table 5).
+Software can therefore tell release 1.4 from the others, but it cannot
+tell release 1.0 from 1.1, 1.2 or 1.3 by register, although release 1.0
+gives a saturated pixel its computed range and the later ones give it
+range 0. A chip whose software must know which of these it drives keeps
+the block's release in its own identification.
+
+Release 1.4 uses seven of the 768 spare cells of release 1.3. Table 14
+lists them with their placement points from the spare list of release
+1.3 (final DEF sha256 d702e162ba62). The group content is given in the
+specification, Table 26, and the change that uses the cells in its
+Section 16.3.
+
+.. table:: Table 14. Spare cells used by release 1.4
+
+   ==================  ====================  ==================  =====  ============================================
+   Instance            Cell                  Placement (um)      Group  Use
+   ==================  ====================  ==================  =====  ============================================
+   spare_g31_inv_0     INVx1_ASAP7_75t_L     152.226, 79.920     31     u_confidence0, overflow term inverted
+   spare_g31_nand2_0   NAND2x1_ASAP7_75t_L   155.304, 79.920     31     u_confidence0, overflow term OR stage1_sat
+                                                                        to the eight out_amp gates
+   spare_g17_inv_0     INVx1_ASAP7_75t_L     92.232, 68.040      17     u_confidence1, overflow term inverted
+   spare_g17_nand2_0   NAND2x1_ASAP7_75t_L   95.310, 68.040      17     u_confidence1, overflow term OR stage1_sat
+                                                                        to the eight out_amp gates
+   spare_g08_nor2_0    NOR2x1_ASAP7_75t_L    56.916, 92.070      08     u_csr, read value of bit 1 NOR the ID select
+   spare_g08_inv_0     INVx1_ASAP7_75t_L     56.268, 92.070      08     u_csr, bit 1 read value OR the ID select, to
+                                                                        the AO32 of s_axil_rdata[1]
+   spare_g08_tielo     TIELOx1_ASAP7_75t_L   56.106, 92.070      08     u_csr, low level on input E of bit 0's OR5,
+                                                                        in place of the ID select
+   ==================  ====================  ==================  =====  ============================================
+
+761 spare cells remain free for a later change. The 61 groups that
+release 1.4 does not use keep all twelve cells, and Table 15 gives what
+remains in the other three. A later change starts from the final
+database of release 1.4 under the rules of Section 12. spare_g08_tielo
+now also holds input E of bit 0's OR5 low through spare_g08_low, so that
+cell must stay the driver of that net and the net must keep that pin.
+The spare inputs on spare_g08_low may still leave it.
+
+.. table:: Table 15. Free spare cells of the groups that release 1.4 uses
+
+   ======  =======  ==================================================================
+   Group   Free     Cells
+   ======  =======  ==================================================================
+   08      9        inv_1, buf, nor2_1, aoi21, flop, nand2_0, nand2_1, oai21, tiehi
+   17      10       tielo, inv_1, buf, nor2_0, nor2_1, aoi21, flop, nand2_1, oai21,
+                    tiehi
+   31      10       tielo, inv_1, buf, nor2_0, nor2_1, aoi21, flop, nand2_1, oai21,
+                    tiehi
+   others  12       all twelve, in each of the other 61 groups
+   ======  =======  ==================================================================
+
+The hand-off views of release 1.4 are those of release 1.3 (Table 6),
+written by ``make views RELEASE=1.4`` from the final layout of 1.4. The
+SPEF is OpenRCX's extraction, as in release 1.3, and the spare list marks
+the seven cells of Table 14 as used. On the release build,
+``make views RELEASE=1.4`` @@VIEWS_14_RESULT@@.
