@@ -12,10 +12,10 @@ its spare cells (specification, Section 16). A pixel that finalize finds
 saturated leaves with amplitude 255 as well as with range 0 and
 confidence 0, and ID reads 0x44504532. Every cell, tap, fill cell and
 supply shape of release 1.3 stays, so a chip that has taped out 1.3
-needs new masks for M1 to M7 and V1 to V6 only. ``make final
-RELEASE=1.4`` builds it on the 1.3 final database and proves its final
-netlist against the patched RTL, and ``make views RELEASE=1.4`` writes
-its views. It was signed off from a clean checkout of commit
+needs new masks for M1 to M7 and V1 to V6 only.
+``make final RELEASE=1.4`` builds it on the 1.3 final database and
+proves its final netlist against the patched RTL, and
+``make views RELEASE=1.4`` writes its views. It was signed off from a clean checkout of commit
 @@COMMIT_14@@ by @@SIGNOFF_COMMAND_14@@, which built the 1.4 final DEF
 (sha256 @@DEF_SHA_14@@) and printed SIGNOFF PASS for release 1.4 with
 the release bars (@@RUN_14@@), with every check of the project's own

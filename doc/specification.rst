@@ -1601,9 +1601,9 @@ are those of release 1.3. The RTL, the 1.1 patches, the constraints, the
 testbench, the model and both limits files are not edited. The change is
 a set of patches (RTL, model and testbench) that the build applies to a
 copy of the sources after those of release 1.1, together with a change
-script on the 1.3 final database, all in eco/sat_amp. ``make final
-RELEASE=1.4`` builds it in build/swiftlet_dpe_sat_amp. Releases 1.0 to
-1.3 keep their function, ID and builds.
+script on the 1.3 final database, all in eco/sat_amp.
+``make final RELEASE=1.4`` builds it in build/swiftlet_dpe_sat_amp.
+Releases 1.0 to 1.3 keep their function, ID and builds.
 
 16.2 Where the change is made
 -----------------------------
