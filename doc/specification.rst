@@ -1583,7 +1583,7 @@ amplitude means nothing, and 255 is the value that an amplitude above the
 field already takes, so a consumer's exposure control reads a saturated
 pixel as full scale. A pixel that is not saturated keeps its amplitude, a
 clamped 255 included, so amplitude 255 does not mark saturation alone. On
-a shared row fusion chooses the pixel that leaves exactly as in release
+a shared row, fusion chooses the pixel that leaves exactly as in release
 1.1, and the amplitude follows the chosen pixel. Table 10 therefore holds
 for release 1.4 with 255 as the amplitude of every saturated side. A
 saturated pixel is never blended (Section 4.7), so 255 never enters a
