@@ -81,6 +81,7 @@ equiv:
 	    -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 	python3 scripts/remove_port.py $(EQUIV_NETLIST) $(DESIGN) scan_out $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/inputs/stages
+	python3 tools/fit_hints.py $(EQUIV_DIR)/inputs/stages/ladder.txt $(EQUIV_DIR)/inputs/netlist.v
 	sed -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CELL_LIBS)))|' -e 's|@TOP@|$(DESIGN)|g' \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd -P $(EQUIV_DIR) && start=$$(date +%s); \
