@@ -415,14 +415,18 @@ $(EQUIV_FINAL_DIR)/passed: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 final: $(EQUIV_FINAL_DIR)/passed
 
-# The 1.3 final netlist, which lacks the change, must fail the same proof.
+# The 1.3 final netlist, which lacks the change, must fail the same proof
+# with a difference found (exit 1), not with no answer or a crash.
 .PHONY: test-equiv-final
 test-equiv-final:
+	@mkdir -p $(BUILD_DIR)/tests
 	@if $(MAKE) --no-print-directory equiv RELEASE=1.4 EQUIV_NETLIST=$(SPARE_BUILD)/final/$(DESIGN).v \
 	        EQUIV_DIR=$(BUILD_DIR)/tests/equiv_unchanged > $(BUILD_DIR)/tests/equiv_unchanged.log 2>&1; then \
 	    echo "test-equiv-final: the 1.3 netlist passed as the 1.4 function"; exit 1; \
 	fi; \
-	tail -n 3 $(BUILD_DIR)/tests/equiv_unchanged/equiv.log
+	tail -n 3 $(BUILD_DIR)/tests/equiv_unchanged/equiv.log; \
+	grep -q '^exit 1 after' $(BUILD_DIR)/tests/equiv_unchanged/equiv.log \
+	    || { echo "test-equiv-final: the proof did not end with a difference found"; exit 1; }
 endif
 
 # ------------------------------------------------------------
