@@ -415,6 +415,25 @@ $(EQUIV_FINAL_DIR)/passed: $(FINAL_GDS) $(SYNTH_NETLIST)
 
 final: $(EQUIV_FINAL_DIR)/passed
 
+# The changed endpoints and the stage-1 saturation flops' fan-out (their
+# QN nets were rerouted and also carry a scan stitch), timed on the 1.3 and
+# the 1.4 final layouts with their OpenRCX parasitics, and the table of both
+CHANGE_TIMING     := $(BUILD_DIR)/change_timing
+CHANGE_SATURATION := from:u_confidence?.stage1_sat*/CLK
+
+.PHONY: change-timing
+change-timing:
+	$(call need_built,$(FINAL_DEF) $(FINAL_SPEF))
+	@for layout in before after; do \
+	    if [ $$layout = before ]; then def=$(SPARE_BUILD)/final/$(DESIGN).def; spef=$(SPARE_BUILD)/final/$(DESIGN).spef; \
+	    else def=$(FINAL_DEF); spef=$(FINAL_SPEF); fi; \
+	    $(MAKE) --no-print-directory change-paths RELEASE=1.4 CHANGE_DIR=$(CHANGE_TIMING)/$$layout \
+	        CHANGE_DEF=$$def CHANGE_SPEF=$$spef \
+	        CHANGE_ENDPOINTS="$(CHANGE_ENDPOINTS) $(CHANGE_SATURATION)" || exit 1; \
+	done
+	python3 scripts/change_table.py --before $(CHANGE_TIMING)/before --after $(CHANGE_TIMING)/after \
+	    | tee $(CHANGE_TIMING)/table.txt
+
 # The 1.3 final netlist, which lacks the change, must fail the same proof
 # with a difference found (exit 1), not with no answer or a crash.
 .PHONY: test-equiv-final

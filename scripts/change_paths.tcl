@@ -38,28 +38,48 @@ set_propagated_clock [all_clocks]
 # Paths through the new cells, or to named endpoints
 # ------------------------------------------------------------
 
-# Every output pin of the cells in CELLS is a through point, or every pin
-# in ENDPOINTS an end point, which also times the layout before a change.
-# A pattern that names nothing fails the run rather than reporting nothing.
+# Every output pin of the cells in CELLS is a through point, or each
+# pattern in ENDPOINTS a group of end points (start points with from:),
+# timed on its own, which also times the layout before a change. A pattern that names nothing fails the
+# run rather than reporting nothing.
+set handle [open $report w]
+puts $handle "corner $tag, $::env(SDC)"
+close $handle
+
 if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
-    set pins [get_pins $::env(ENDPOINTS)]
-    set what "endpoints $::env(ENDPOINTS)"
-    set point -to
-} else {
-    set pins [get_pins -of_objects [get_cells $::env(CELLS)] -filter "direction == output"]
-    set what "output pins of $::env(CELLS)"
-    set point -through
-}
-if {![llength $pins]} {
-    puts "FAIL  change_paths  no pin among the $what"
-    exit 1
+    foreach pattern $::env(ENDPOINTS) {
+        set point -to
+        if {[string match from:* $pattern]} {
+            set point -from
+            set pattern [string range $pattern 5 end]
+        }
+        set pins [get_pins $pattern]
+        if {![llength $pins]} {
+            puts "FAIL  change_paths  no pin matches $pattern"
+            exit 1
+        }
+        set handle [open $report a]
+        puts $handle "group $pattern: [llength $pins] endpoints"
+        close $handle
+        foreach kind {max min} {
+            report_checks -path_delay $kind $point $pins -group_path_count 1 -fields {slew cap fanout} \
+                -digits 1 >> $report
+        }
+    }
+    puts "PASS  change_paths  [llength $::env(ENDPOINTS)] endpoint groups, report $report"
+    exit 0
 }
 
-set handle [open $report w]
-puts $handle "[llength $pins] $what, corner $tag, $::env(SDC)"
+set pins [get_pins -of_objects [get_cells $::env(CELLS)] -filter "direction == output"]
+if {![llength $pins]} {
+    puts "FAIL  change_paths  no output pin of a cell named $::env(CELLS)"
+    exit 1
+}
+set handle [open $report a]
+puts $handle "[llength $pins] output pins of $::env(CELLS)"
 close $handle
 foreach kind {max min} {
-    report_checks -path_delay $kind $point $pins -group_path_count 3 -fields {slew cap fanout} \
+    report_checks -path_delay $kind -through $pins -group_path_count 3 -fields {slew cap fanout} \
         -digits 1 >> $report
 }
 puts "PASS  change_paths  [llength $pins] pins, report $report"

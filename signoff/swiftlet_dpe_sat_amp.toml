@@ -33,14 +33,15 @@ max_delay_ns = 0.88889             # crossings with clk_pix and the reset inputs
 # Every cell of 1.3, fill and taps included, keeps its master, place and
 # orientation, so only the signal metals M1 to M7 and the vias V1 to V6
 # between them may differ. The layers key names the layers that must stay
-# as they are, so it holds the supply mesh above the signal layers; listed
-# with the signal layers, as the plan words it, it fails every wire and via
-# that the change needs (first 1.4 build: layer/M1 to layer/M7 failed with
-# 17 to 1 changes each, all on the 17 touched nets).
+# as they are, so it holds the supply mesh and every layer above the signal
+# layers (the block draws nothing on V9 and Pad). Listed with the signal
+# layers, as the plan words it, it fails every wire and via that the change
+# needs (first 1.4 build: layer/M1 to layer/M7 failed with 17 to 1 changes
+# each, all on the 17 touched nets).
 [frozen]
 start  = "build/swiftlet_dpe_spare/final/swiftlet_dpe.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.4 changes the function of 1.3 in the metal and via layers alone, with the spare cells of 1.3"
 
 [[goal]]
@@ -220,6 +221,11 @@ fails = "bench"
 [[fault]]
 name  = "id_bit0"
 build = "make sat-amp-src SAT_AMP_MUTANT=eco/sat_amp/mutants/id_bit0.patch"
+fails = "bench"
+
+[[fault]]
+name  = "id_bit1"
+build = "make sat-amp-src SAT_AMP_MUTANT=eco/sat_amp/mutants/id_bit1.patch"
 fails = "bench"
 
 # ------------------------------------------------------------
