@@ -23,7 +23,14 @@ margin), and rows Z from a review of release 1.2.1. Rows P come from a
 review of specification Section 15, made against the requirements and the
 plan alone by a reviewer who had not worked on the design, which worked
 concrete changes, placements and margins through the section and the
-placed 1.3 layout. Unless a row says otherwise, its cases use
+placed 1.3 layout. Rows Q come from a review of release 1.3 (runs S20 to
+S26) read from the released repository, and rows K from a review of the
+plan of release 1.4 (a metal-only change on the 1.3 layout). Rows V come
+from a review of specification Section 16, made against the requirements,
+the plan and that section alone by a reviewer who had not worked on the
+change, which worked saturated runs, alternating and shared pixels, an
+abort, the first ID read after reset, scan, timing and antennas through the
+section, the RTL patch and the change script. Unless a row says otherwise, its cases use
 BLEND_WINDOW = 0x0400, CORDIC_ITERATIONS = 14 and RANGE_SCALE = 0x3333.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
@@ -753,3 +760,165 @@ check in CI is scripts/check_floorplan.tcl.
      - Section 15.2 defines the numbering (west to east, then south to
        north) and the drive, and Section 15.5 the trunks' 5 ps.
      - specification, Sections 15.2 and 15.5
+   * - Q1
+     - Hold buffers take 8.78% of the cell area against the 10% budget, and
+       5,172 of the 10,579 sit on scan stitches, because chains are stitched
+       at placement, before the clock tree, so consecutive flops of a chain
+       often hang on different leaves.
+     - medium
+     - None on 1.3 and its metal changes, whose base layers are frozen. The
+       next layout from synthesis stitches or orders chains by clock leaf
+       and reports the hold buffers by class.
+     - the next layout's hold-buffer classes; 1.4 keeps 8.78% (no cell
+       changed)
+   * - Q2
+     - The 1.3 release run ended with one failed step: the disk filled during
+       the grade's sign-off (S25). make signoff neither checked free space
+       first nor dropped what later steps no longer read, and the next run
+       signs off five layouts.
+     - low
+     - make signoff checks free space first and fails with the figure,
+       samples the file system every 30 s and prints the peak, and drops a
+       finished sign-off run's scratch (fault copies, compiled benches, DRC
+       windows, DEF copies) before the next run.
+     - the 1.4 release run (run record r26)
+   * - Q3
+     - The README was 18.5 kB, with two layout pictures and a release-by-
+       release account ahead of the targets table.
+     - low
+     - The README opens with the design, one picture of the release to
+       take and the targets table of the releases offered (1.4, 1.3 and the
+       grade); history is in the release notes.
+     - the 1.4 README
+   * - Q4
+     - ID reads 0x44504531 in every release, although 1.1 changed what
+       leaves for a saturated pixel, so software cannot tell the 1.0
+       function from the 1.1 function by register.
+     - medium
+     - The released layouts keep their ID. Release 1.4 reads 0x44504532,
+       and the integration notes give each release's ID and what it cannot
+       distinguish.
+     - the 1.4 bench (every run reads ID, also after each reset); mutants
+       id_bit0 and id_bit1
+   * - Q5
+     - The route stage's repair hook still prices its rounds on the router's
+       extraction in 1.3, so its repairs overshoot and the OpenRCX rounds
+       after it check them.
+     - low
+     - None now: listed in the README. A later layout from synthesis
+       extracts with OpenRCX in the hook too. Release 1.4 runs no repair.
+     - -
+   * - K1
+     - The plan let the saturation OR go after the stage-2 register if that
+       left more slack. There stage1_sat already holds the next pixel's
+       bit: with A, B, C in a lane and only B saturated, A leaves with 255
+       and B with its clipped amplitude, and an RTL patch written for that
+       point has the same shift, so equivalence cannot see it.
+     - high
+     - The OR is the clamp's overflow term ahead of out_amp in both
+       confidence units, in the RTL patch and at the gate level. Its setup
+       at SS went from +254.3 to +223.2 ps (unit 0), so no fallback was
+       needed.
+     - test=sat_range frame 0 (alternating saturated and clean pixels at
+       AMP_SHIFT 9); mutant mark_late
+   * - K2
+     - The plan proved the gate change on the placed 1.3 database, whose
+       netlist lacks the final repair and hold buffers, so a pin query
+       could resolve to another driver and the proof would cover a netlist
+       that does not ship.
+     - medium
+     - The change runs on the 1.3 final database only, and the 1.4 build
+       proves its final netlist equal to the patched RTL (equiv_final) and
+       fails otherwise. The equivalence checker needed its hints' register
+       names fitted to the netlist, whose amplitude and confidence flops
+       come from the 1.3 synthesis (tools/fit_hints.py).
+     - make final RELEASE=1.4 (equiv_final), make test-equiv-final (the 1.3
+       netlist fails with a difference found), sign-off's equiv
+   * - V1
+     - Section 16.3 said the bit-1 read path ends in clk_cfg with 1.78 ns to
+       spare, but its read value also gathers counters launched on
+       clk_core, which are timed at one core period.
+     - medium
+     - Section 16 gives the worst setup path to s_axil_rdata[1] with its
+       start (u_zone_seq.frame_count[1], clk_core): +495.2 ps before and
+       +450.9 ps after the change at SS.
+     - make change-timing RELEASE=1.4 (run record r25)
+   * - V2
+     - At the reset value of AMP_SHIFT (4) a saturated pixel's amplitude
+       already clamps to 255, so the change shows only at AMP_SHIFT 7 or
+       more, and a bench at the default settings cannot catch a missing or
+       misplaced mark.
+     - medium
+     - Section 16.1 states the range. test=sat_range runs frame 0 at
+       AMP_SHIFT 9, where no amplitude reaches 255 before the mark.
+     - mutants one_lane and mark_late, caught in test=sat_range
+   * - V3
+     - Table 29 and Section 16.7 held no figures, and the hold of the one new
+       short path (stage1_sat through the NAND2 to out_amp D) was not
+       given.
+     - medium
+     - Filled from S27 and the change-timing run. The path holds +39.9 ps at
+       FF in both modes.
+     - S27, run record r25
+   * - V4
+     - The scan chains are those of 1.3, but the capture responses of the
+       amplitude registers and read-data bits 0 and 1 change, so 1.3 test
+       patterns would fail good 1.4 parts.
+     - medium
+     - The integration notes say that capture patterns must be generated
+       from the 1.4 netlist.
+     - integration notes, release 1.4 section
+   * - V5
+     - stage1_sat's QN nets, rerouted by the change, also feed the scan
+       stitch to the next flop through hold buffers, which the changed
+       endpoints did not cover.
+     - low
+     - The change-timing run reports every path from the two stage1_sat
+       flops in both modes: hold at FF went from +17.8 to +25.6 ps.
+     - make change-timing RELEASE=1.4
+   * - V6
+     - "A saturated pixel is never blended" is not what fusion does: a
+       saturated side enters the blend with weight 0 (or 256), so the
+       other pixel leaves exactly.
+     - low
+     - Section 16.1 is worded that way.
+     - test=sat_range shared-row cases in both lanes
+   * - V7
+     - The bit-1 gate change is right only if the synchronous reset sits in
+       the AO32's load enable (A2, A3) and not in the read value (A1),
+       because the ID select is 1 for the whole reset (read_word resets
+       to 0).
+     - low
+     - Section 16.3 says so. The proofs cover the reset of every register
+       (sign-off's equiv: 13,388 registers' resets and sets).
+     - equiv_final, sign-off's equiv, test=resets ID reads
+   * - V8
+     - Section 16.6 called M1 to M7 and V1 to V6 the layers that may change,
+       which invites the plan's failing configuration, since the frozen
+       check's layers key names layers that must stay; V9 and Pad were not
+       held.
+     - low
+     - Section 16.6 says what the key holds. It holds V7, M8, V8, M9, V9
+       and Pad. The other sections of the DEF are compared with 1.3 by
+       scripts/net_diff.py in the change's run record.
+     - S27 frozen check, run record r24
+   * - V9
+     - What counts as a rerouted net was not defined.
+     - low
+     - The sign-off figure counts the 17 touched nets, the six new ones
+       included (S27); run record r24 lists them by name.
+     - S27 goals
+   * - V10
+     - The K1 wording ("back to back along a row") holds within a pair of a
+       lane only; between pairs the crossing FIFO can leave gaps.
+     - low
+     - Section 16.2 words the rule per pair.
+     - mark_late, caught in six runs
+   * - V11
+     - The antenna sentence presented the lack of diodes as a trait of the
+       spares, while the kit has no antenna rules at all, so no antenna
+       check can find anything.
+     - low
+     - Section 16.4 says so and gives the exposure instead: the new wiring
+       lies on M2 to M5, 173.6 um in all, the longest net 34.6 um.
+     - sign-off's antenna check (N/A: the kit has no antenna rules)

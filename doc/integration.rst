@@ -572,6 +572,14 @@ gives a saturated pixel its computed range and the later ones give it
 range 0. A chip whose software must know which of these it drives keeps
 the block's release in its own identification.
 
+The scan chains, their order and their length are those of release 1.3,
+and no D, SI or SE pin changed, so shift patterns carry over. Capture
+responses do not: the eight out_amp registers of each confidence unit
+capture 0xFF where stage1_sat is 1 (at AMP_SHIFT 7 and above this differs
+from 1.3), and with read_word at 0 a read loads 0 into s_axil_rdata[0] and
+1 into s_axil_rdata[1]. Capture patterns must therefore be generated from
+the 1.4 netlist, and the new gates and nets need coverage of their own.
+
 Release 1.4 uses seven of the 768 spare cells of release 1.3. Table 14
 lists them with their placement points from the spare list of release
 1.3 (final DEF sha256 d702e162ba62). The group content is given in the

@@ -1582,12 +1582,18 @@ conf 0 as since release 1.1. Its sums were clipped, so its computed
 amplitude means nothing, and 255 is the value that an amplitude above the
 field already takes, so a consumer's exposure control reads a saturated
 pixel as full scale. A pixel that is not saturated keeps its amplitude, a
-clamped 255 included, so amplitude 255 does not mark saturation alone. On
+clamped 255 included, so amplitude 255 does not mark saturation alone. The
+change shows only where a clipped pixel's amplitude stays below 255. A
+clipped field reads 32767 or the invalid code, so the average magnitude
+of a saturated pixel is at least 16,383, whose amplitude already clamps to
+255 at AMP_SHIFT 6 or less (the reset value is 4). At AMP_SHIFT 7 and
+above the mark sets it. On
 a shared row, fusion chooses the pixel that leaves exactly as in release
 1.1, and the amplitude follows the chosen pixel. Table 10 therefore holds
 for release 1.4 with 255 as the amplitude of every saturated side. A
-saturated pixel is never blended (Section 4.7), so 255 never enters a
-blended amplitude.
+saturated side has confidence 0, so it enters a blend with weight 0 (or
+256 for the other side, Section 4.7), and the other pixel leaves exactly.
+255 therefore never enters a blended amplitude.
 
 The second change is the ID register, which reads 0x44504532 instead of
 0x44504531 (DPE2 and DPE1 in ASCII). Releases 1.0 to 1.3, the 1.25 GHz
@@ -1618,11 +1624,13 @@ into that term, ahead of the out_amp register, where stage1_sat and the
 magnitudes belong to the same pixel. It is made in the module, so both
 instances take it, and no register is added.
 
-The OR cannot go after the out_amp register. Pixels of a lane arrive in
-back-to-back cycles along a row, so while out_amp holds one pixel,
-stage1_sat already holds the bit of the next. With pixels A, B and C in a
-row and only B saturated, an OR on out_amp would give A amplitude 255 and
-leave B with its clipped amplitude. An RTL patch written for that point
+The OR cannot go after the out_amp register. The even and odd pixels of
+a pair arrive in back-to-back cycles in a lane, and pairs follow each
+other without a gap while the crossing FIFO holds beats, so while out_amp
+holds one pixel, stage1_sat already holds the bit of the next. With
+pixels A, B and C of a lane in that order and only B saturated, an OR on
+out_amp would give A amplitude 255 and leave B with its clipped amplitude,
+and a gap after B would hide the fault for B alone. An RTL patch written for that point
 would carry the same shift, so equivalence could not find it (design
 review, row K1). The mutant mark_late is that patch, and the bench must
 catch it.
@@ -1631,8 +1639,8 @@ Had the path through the overflow term missed its setup goal, the
 fallback was to apply stage1_sat at the eight D inputs of out_amp, still
 ahead of the register, where stage1_sat arrives early from its own flop.
 The RTL patch and the equivalence reference would then have followed that
-point. The overflow term met its goal (Section 16.5), so the fallback was
-not needed.
+point. The overflow term met its goal (+223.2 ps at SS, Section 16.5), so the
+fallback was not needed.
 
 In the register slave (dpe_csr) BLOCK_ID becomes 32'h4450_4532. The ID
 word reaches the next state of the read-data register (s_axil_rdata)
@@ -1665,12 +1673,14 @@ old term, and the inverter's input joins the old term.
 
 In the register slave the ID select is the net in the read-data fan-in of
 every bit that 0x44504531 sets and of no other bit. It is u_csr._0639_,
-driven by AND3x1 u_csr._1551_ and true when the read address selects word
-0. Bit 0 loses it at pin E of OR5x1 u_csr._1605_ in bit 0's read-value
+driven by AND3x1 u_csr._1551_ and true when the registered read address
+(read_word) selects word 0. Bit 0 loses it at pin E of OR5x1 u_csr._1605_ in bit 0's read-value
 tree, which moves to spare_g08_low, the tie-low net of group 08. Bit 1
 gains it at AO32x1 u_csr._1831_ in front of the D input of
-s_axil_rdata[1], whose A2 and A3 carry the load enable and B1 and B2 the
-hold term. The read value on its A1 (u_csr._0903_, driven by
+s_axil_rdata[1], whose A2 and A3 carry the load enable, reset included,
+and B1 and B2 the hold term. The reset must not lie in the read value,
+because read_word resets to 0 and the ID select is true for the whole
+reset; the proofs of the final netlist cover every register's reset. The read value on its A1 (u_csr._0903_, driven by
 u_csr._1815_) is replaced by that value OR the select, built from a NOR2
 and an inverter of group 08.
 
@@ -1711,8 +1721,10 @@ them in the first 1.4 build.
 
 Every spare stands within 12 um of the cells it joins except
 spare_g08_inv_0, which lies 27.8 um from the AO32. The register of bit 1
-sits north of group 08, and its path ends in clk_cfg (1.78 ns), so the
-longer wire costs none of the setup goal. No spare flop, AOI21 or OAI21
+sits north of group 08. Its read value also gathers status and counter
+bits launched on clk_core, which are timed at one core period, and the
+worst of them (u_zone_seq.frame_count[1]) keeps +450.9 ps of setup at SS
+after the change (Table 29). No spare flop, AOI21 or OAI21
 is used, so the clock trees and scan chains are those of release 1.3.
 
 16.4 Layers and nets
@@ -1741,8 +1753,11 @@ second session reads that DEF and turns every other routed net into a
 special net, with its shapes as special wires, because the router
 otherwise moves wiring already in the design to make way. It then routes
 the 17 nets globally and in detail on M2 to M7 (M4 to M7 for clocks, of
-which none is touched) and cures antennas by metal bridges alone, because
-the spares have no diode. The routed nets are spliced into the patched
+which none is touched), and any antenna cure is by metal bridges alone,
+since the change may add no cell. The kit has no antenna rules and no
+diode cells, so no antenna check can find anything here. The exposure is
+small: the new wiring lies on M2 to M5, 173.6 um in all, and the longest
+net (u_csr._0639_) carries 34.6 um. The routed nets are spliced into the patched
 DEF, and a third session checks placement, the router's DRC, wiring and
 antennas, writes the database and extracts it with OpenRCX. In the first
 1.4 build the route took 6 s and the checks found 0 DRC markers, 0 wiring
@@ -1762,8 +1777,10 @@ on the first 1.4 build), so the base layers, the supply, the pins and the
 outline are unchanged.
 
 The sign-off goal on rerouted nets is twice the touched count, 34 nets.
-The route holds every other net, so the count is expected to be 17, and
-the goal still fails a route that moves wiring around the change.
+The sign-off command counts every net whose wiring differs from the start,
+new nets included. The route holds every other net, so the count is
+expected to be 17, and the goal still fails a route that moves wiring
+around the change.
 
 16.5 Timing of the changed paths
 --------------------------------
@@ -1783,26 +1800,35 @@ wire to the AO32, and input E of bit 0's OR5 becomes constant.
 With OpenRCX parasitics the flow's worst figures over the block in the
 first 1.4 build are +68.7 ps of setup at SS in functional mode and
 +14.1 ps of hold at FF in both modes, the same as the flow's figures for
-release 1.3. The out_amp D inputs keep about +223 ps of setup at SS.
-Table 29 gives the changed endpoints before and after the change, as
-``make change-paths RELEASE=1.4`` reports them on the 1.4 layout and,
-with CHANGE_DEF and CHANGE_SPEF, on that of release 1.3
-(run @@CHANGE_TIMING_RUN@@).
+release 1.3. Table 29 gives the worst path of each group of changed
+endpoints, and of every path that starts at the two stage1_sat flops
+(whose QN nets the change rerouted, and which also feed the next scan
+flop through hold buffers), on the layouts of releases 1.3 and 1.4 with
+their OpenRCX parasitics (``make change-timing RELEASE=1.4``, final DEF
+e13d9824ff91, run record r25).
 
-.. table:: Table 29. Changed endpoints before and after the change, functional mode, in ps
+.. table:: Table 29. Changed paths before and after the change, functional mode, in ps
 
-   ============================  =============  =============  =============  =============
-   Endpoints                     Setup at SS    Setup at SS    Hold at FF     Hold at FF
-                                 1.3            1.4            1.3            1.4
-   ============================  =============  =============  =============  =============
-   u_confidence0.out_amp[7:0]    @@SS13_AMP0@@  @@SS14_AMP0@@  @@FF13_AMP0@@  @@FF14_AMP0@@
-   u_confidence1.out_amp[7:0]    @@SS13_AMP1@@  @@SS14_AMP1@@  @@FF13_AMP1@@  @@FF14_AMP1@@
-   u_csr.s_axil_rdata[0]         @@SS13_RD0@@   @@SS14_RD0@@   @@FF13_RD0@@   @@FF14_RD0@@
-   u_csr.s_axil_rdata[1]         @@SS13_RD1@@   @@SS14_RD1@@   @@FF13_RD1@@   @@FF14_RD1@@
-   ============================  =============  =============  =============  =============
+   ==================================  ===========  ===========  ==========  ==========
+   Endpoints or start points           Setup at SS  Setup at SS  Hold at FF  Hold at FF
+                                       1.3          1.4          1.3         1.4
+   ==================================  ===========  ===========  ==========  ==========
+   u_confidence0.out_amp[7:0]          +254.3       +223.2       +50.7       +39.9
+   u_confidence1.out_amp[7:0]          +349.5       +305.7       +51.0       +40.7
+   u_csr.s_axil_rdata[0]               +475.2       +475.1       +32.2       +32.3
+   u_csr.s_axil_rdata[1]               +495.2       +450.9       +26.7       +26.7
+   paths from both stage1_sat flops    +622.5       +600.2       +17.8       +25.6
+   ==================================  ===========  ===========  ==========  ==========
 
-In shift mode the same endpoints keep @@CHANGE_SHIFT_HOLD_FF@@ of hold at
-FF on the 1.4 layout.
+The worst setup paths to out_amp start at the AMP_SHIFT register
+(u_zone_seq.sh_amp_shift[0]) and pass through the overflow term, and the
+worst hold paths to out_amp are the new ones from stage1_sat through the
+NAND2. The worst setup path to s_axil_rdata[1] starts at a clk_core
+counter (u_zone_seq.frame_count[1]). In shift mode the hold figures at FF
+are the same, but for s_axil_rdata[0] and [1] (+31.8 and +26.3 ps, the
+same before and after). Every changed path keeps its setup goal by over
+170 ps and its hold goal by over 15 ps, so neither the fallback point nor
+a spare buffer was needed.
 
 16.6 Sign-off of release 1.4
 ----------------------------
@@ -1813,8 +1839,11 @@ of releases 1.1 and 1.4), and its synthesized netlist is the patched
 RTL's synthesis, against which equivalence proves the final netlist. Its
 frozen table starts from the final DEF of release 1.3 and keeps the base
 layers, the clock trees, the ports, the pins, the pin order and the
-outline, with M1 to M7 and V1 to V6 as the layers that may change.
-Table 30 lists its goals.
+outline. Its layers key names the layers that must stay as they are, so
+it holds the supply mesh and every layer above the signal layers (V7, M8,
+V8, M9, V9 and Pad). The signal layers M1 to M7 and the vias V1 to V6
+between them are left out of it, because the change needs them. Table 30
+lists its goals.
 
 .. table:: Table 30. Goals of the release 1.4 sign-off
 
@@ -1845,6 +1874,7 @@ fail on every one.
                                        its amplitude
    one_lane              1.4 change    lane 1 keeps the clipped amplitude of a saturated pixel
    id_bit0               1.4 change    bit 0 of ID keeps its select, so ID reads 0x44504533
+   id_bit1               1.4 change    bit 1 of ID misses its select, so ID reads 0x44504530
    mask_condition        1.1 change    lane 1 keeps the computed range of a saturated pixel
    mask_field            1.1 change    the mask clears only the low byte of the range
    cut_one_beat_late     abort cut     the abort cut takes effect one beat late

@@ -81,7 +81,9 @@ Each file in ``mutants/`` is applied on top of the patched copy by
 ``make sat-amp-src SAT_AMP_MUTANT=eco/sat_amp/mutants/NAME.patch``, and the
 faults check of the release 1.4 sign-off requires the bench to fail on it.
 The following table lists the runs that failed on each mutant in
-``make sim-all RELEASE=1.4`` with the same variable.
+``make sim-all RELEASE=1.4`` with the same variable. ``id_bit1`` was added
+after that measurement and is judged by the sign-off command's faults
+check alone; the bench compares every ID read with 0x44504532.
 
 =============  ======================================  ======================
 Mutant         Change                                  Runs that fail
@@ -91,6 +93,7 @@ Mutant         Change                                  Runs that fail
                                                        fusion, sat_range
 ``one_lane``   lane 1 keeps the unmarked amplitude     sat_range
 ``id_bit0``    ID reads 0x44504533                     all twelve
+``id_bit1``    ID reads 0x44504530                     all twelve
 =============  ======================================  ======================
 
 In test=sat_range ``mark_late`` leaves every saturated pixel of lit row 2
@@ -117,3 +120,51 @@ Mutant or fault          Runs that fail
 ``count_faulty_beat``    outstall
 ``count_after_abort``    rowlen, outstall, resets, sat_range
 =======================  ==============================================
+
+3 Layout change
+===============
+
+``01_sat_amp.tcl`` is sourced by the change stage (``flow/metal_eco.tcl``)
+on the final database of release 1.3 and on nothing else. It finds every
+pin by query and stops when a query finds no object or more than one. The
+overflow term of each confidence unit is the one net that reaches the gate
+in front of all eight out_amp D inputs, and every one of its loads must be
+one of those gates. The ID select is the one net in the read-data fan-in of
+every bit that 0x44504531 sets and of no other bit. The stage then checks
+that no cell was added, removed, moved or resized, removes the wiring of
+the 17 nets whose pins changed, routes them alone with every other net
+held as special wiring (``flow/metal_route.tcl``), splices their wiring
+into the patched DEF (``flow/splice_def.py``) and checks the result
+(``flow/metal_load.tcl``).
+
+``spares.txt`` lists the spare cells that the change uses. The following
+table gives the reason for each choice. Distances run from cell centre to
+cell centre in the final layout, as the change stage prints them.
+
+=====================  ===============================================
+Spare                  Reason
+=====================  ===============================================
+``spare_g31_inv_0``    group 31 is the nearest to u_confidence0's eight
+                       out_amp gates (5 um from their centre); the
+                       inverter sits 4.1 um from the overflow term's
+                       driver
+``spare_g31_nand2_0``  the same group, 4.4 to 5.9 um from the eight gates
+                       it drives and 11.7 um from stage1_sat
+``spare_g17_inv_0``    group 17 is the nearest to u_confidence1's gates
+                       (8 um); group 19, 9 um away, is the next
+``spare_g17_nand2_0``  the same group, 6.6 to 7.9 um from the eight gates
+                       and 6.8 um from stage1_sat
+``spare_g08_nor2_0``   group 08 is the nearest to the read-data logic of
+                       bits 0 and 1 (12 um from the four cells the change
+                       joins); 6.7 um from the read-value driver
+``spare_g08_inv_0``    the same group, 27.8 um from the AO32 of
+                       s_axil_rdata[1], on a clk_cfg path with over
+                       400 ps of setup slack at SS
+``spare_g08_tielo``    the group's tie-low cell, 9.2 um from the OR5 whose
+                       input E leaves the ID select
+=====================  ===============================================
+
+Each group keeps its second NOR2 and NAND2, its second inverter, buffer,
+AOI21, OAI21, flop and tie-high cell, so a later change near these units
+still finds gates. spare_g08_tielo now drives a functional pin as well as
+its group's tied inputs, and a later change must keep it.
