@@ -106,6 +106,15 @@ MATCH_RELEASE_10 := 1
 # extraction of 1.3 for the hand-off SPEF.
 export SPARE_GROUPS      := 64
 export SPEF_EXTRACTOR    := openroad
+
+# The floorplan check and its spare cases read the final layout against
+# the 1.3 floorplan, with the spares that the change uses judged against
+# their list.
+CHECK_START_DEF  := $(SPARE_BUILD)/floorplan/swiftlet_dpe.def
+CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
+SPARE_CASE_START := $(CHECK_START_DEF)
+SPARE_CASE_DEF   := $(CHECK_PLACED_DEF)
+SPARE_USED       := eco/sat_amp/spares.txt
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
@@ -586,7 +595,7 @@ CHECK_PLACED_DEF ?= $(PLACED_DEF)
 
 check-floorplan:
 	$(call need_built,$(CHECK_START_DEF) $(CHECK_PLACED_DEF))
-	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_GROUPS=$(SPARE_GROUPS) \
+	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(SPARE_USED) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # The cases hold the rows, SRAMs, ports and blockages of the planned
@@ -646,6 +655,24 @@ SPARE_CASES      := channel:channel_cells,spare_placement halo:halo,spare_placem
                     output:spare_outputs tie:spare_ties missing:spare_cells unfixed:spare_fixed \
                     far:spare_count,spare_reach
 
+# $(call judge_cases,DIR,CASES) compares the items that each case's log
+# failed with those that its NAME:ITEM,ITEM entry expects.
+define judge_cases
+	@status=0; \
+	for case in $(2); do \
+	    name=$${case%%:*}; \
+	    expected=$$(echo $${case#*:} | tr , '\n' | sort | paste -sd ' '); \
+	    failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(1)/$$name.log | sort | paste -sd ' '); \
+	    grep '^FAIL' $(1)/$$name.log | sed "s/^/$$name: /"; \
+	    if [ "$$(cat $(1)/$$name.status)" = 0 ]; then \
+	        echo "$$name: the check passed a bad input"; status=1; \
+	    elif [ "$$failed" != "$$expected" ]; then \
+	        echo "$$name: failed on '$$failed', expected '$$expected'"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
 .PHONY: test-check-spares
 test-check-spares:
 	$(call need_built,$(SPARE_CASE_DEF) $(SPARE_CASE_START))
@@ -657,21 +684,31 @@ test-check-spares:
 	done
 	@printf '%s\n' $(foreach case,$(SPARE_CASES),$(firstword $(subst :, ,$(case)))) | \
 	    xargs -P $(SPARE_CASE_JOBS) -I NAME sh -c 'START_DEF=$(SPARE_CASE_START) PLACED_DEF=$(SPARE_CASE_DIR)/NAME.def \
-	        SPARE_GROUPS=$(SPARE_GROUPS) timeout 600 openroad -threads 1 -exit scripts/check_floorplan.tcl \
-	        > $(SPARE_CASE_DIR)/NAME.log 2>&1; echo $$? > $(SPARE_CASE_DIR)/NAME.status'
-	@status=0; \
-	for case in $(SPARE_CASES); do \
-	    name=$${case%%:*}; \
-	    expected=$$(echo $${case#*:} | tr , '\n' | sort | paste -sd ' '); \
-	    failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(SPARE_CASE_DIR)/$$name.log | sort | paste -sd ' '); \
-	    grep '^FAIL' $(SPARE_CASE_DIR)/$$name.log | sed "s/^/$$name: /"; \
-	    if [ "$$(cat $(SPARE_CASE_DIR)/$$name.status)" = 0 ]; then \
-	        echo "$$name: the check passed a bad input"; status=1; \
-	    elif [ "$$failed" != "$$expected" ]; then \
-	        echo "$$name: failed on '$$failed', expected '$$expected'"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
+	        SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(SPARE_USED) timeout 600 openroad -threads 1 -exit \
+	        scripts/check_floorplan.tcl > $(SPARE_CASE_DIR)/NAME.log 2>&1; echo $$? > $(SPARE_CASE_DIR)/NAME.status'
+	$(call judge_cases,$(SPARE_CASE_DIR),$(SPARE_CASES))
+
+# Bad lists of the spares in use, made from SPARE_USED, each of which must
+# fail the floorplan check of the final layout on exactly its listed
+# items: an unused spare added to the list, a spare that the layout lacks
+# added, a used gate left out and a used tie cell left out.
+USED_CASE_DIR := $(BUILD_DIR)/tests/used_spares
+USED_CASES    := unused:spare_used absent:spare_used gate:spare_outputs,spare_ties tie:spare_ties
+
+.PHONY: test-check-used-spares
+test-check-used-spares:
+	$(call need_built,$(CHECK_PLACED_DEF) $(CHECK_START_DEF))
+	@[ -n "$(SPARE_USED)" ] || { echo "test-check-used-spares: release $(RELEASE) has no list of used spares"; exit 1; }
+	@rm -rf $(USED_CASE_DIR)
+	@mkdir -p $(USED_CASE_DIR)
+	@for case in $(USED_CASES); do \
+	    python3 tests/cases/used_spare_case.py $${case%%:*} $(SPARE_USED) $(USED_CASE_DIR)/$${case%%:*}.txt || exit 1; \
+	done
+	@printf '%s\n' $(foreach case,$(USED_CASES),$(firstword $(subst :, ,$(case)))) | \
+	    xargs -P $(SPARE_CASE_JOBS) -I NAME sh -c 'START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+	        SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(USED_CASE_DIR)/NAME.txt timeout 600 openroad -threads 1 -exit \
+	        scripts/check_floorplan.tcl > $(USED_CASE_DIR)/NAME.log 2>&1; echo $$? > $(USED_CASE_DIR)/NAME.status'
+	$(call judge_cases,$(USED_CASE_DIR),$(USED_CASES))
 
 # The list of spare cells that the hand-off carries, from the final DEF
 SPARE_LIST := $(BUILD_DIR)/final/$(DESIGN).spares.txt

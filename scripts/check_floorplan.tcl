@@ -598,12 +598,48 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE_USED names the list of spares that a metal-only change took into
+# use (instance, cell, group and use, one spare a line). The listed spares
+# are judged against the list by spare_used, and every other spare by the
+# items below as on a layout whose spares are all unused.
+set used_list [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used [dict create]
+set used_problems {}
+if {$used_list ne ""} {
+    if {[catch {open $used_list} list_file]} {
+        lappend used_problems "cannot read $used_list"
+    } else {
+        set line_number 0
+        foreach line [split [read $list_file] "\n"] {
+            incr line_number
+            if {[regexp {^\s*(#.*)?$} $line]} continue
+            if {![regexp {^(spare_g([0-9]{2,})_\w+)\s+(\S+)\s+([0-9]{2,})\s+\S} $line \
+                    -> name name_group cell group]} {
+                lappend used_problems "$used_list:$line_number unparsed: [string trim $line]"
+            } elseif {[dict exists $used $name]} {
+                lappend used_problems "$name listed twice"
+            } elseif {[scan $name_group %d] != [scan $group %d]} {
+                lappend used_problems "$name listed in group $group"
+            } else {
+                dict set used $name $cell
+            }
+        }
+        close $list_file
+        if {[dict size $used] == 0 && [llength $used_problems] == 0} {
+            lappend used_problems "$used_list lists no spares"
+        }
+    }
+}
+
 set spare_groups [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
 if {![string is digit -strict $spare_groups]} {
     report_item 0 spare_count "SPARE_GROUPS is '$spare_groups', not a number of groups"
 } elseif {$spare_groups == 0} {
     report_item [expr {[llength $spares] == 0}] spare_absent \
         "[llength $spares] instances named spare_* (no groups planned)"
+    if {$used_list ne ""} {
+        report_item 0 spare_used "$used_list given for a layout without spare groups"
+    }
 } else {
     # Count and names
     set groups [dict create]
@@ -654,16 +690,28 @@ if {![string is digit -strict $spare_groups]} {
         "[llength $problems] cells missing or unplanned in [llength $numbers] groups[listed $problems]"
 
     # Each tie net holds its own group's tie cell output and the pins of
-    # its own group's cells planned at that level, and nothing else.
+    # its own group's cells planned at that level, and nothing else. A
+    # listed gate may keep a pin on its tie, and a listed tie cell may
+    # drive pins outside its group.
     set problems {}
     foreach number $numbers {
         set members [dict get $groups $number]
+        set prefix [format spare_g%02d_ $number]
         foreach level {low high} {
             set wanted {}
+            set allowed {}
+            set tie_used 0
             dict for {suffix inst} $members {
                 if {![dict exists $spare_plan $suffix]} continue
+                set is_tie [expr {$suffix in {tielo tiehi}}]
                 foreach {pin pin_level} [lindex [dict get $spare_plan $suffix] 1] {
-                    if {$pin_level eq $level} {
+                    if {$pin_level ne $level} continue
+                    if {$is_tie && [dict exists $used [$inst getName]]} {
+                        set tie_used 1
+                    }
+                    if {!$is_tie && [dict exists $used [$inst getName]]} {
+                        lappend allowed "[$inst getName]/$pin"
+                    } else {
                         lappend wanted "[$inst getName]/$pin"
                     }
                 }
@@ -675,11 +723,17 @@ if {![string is digit -strict $spare_groups]} {
                 continue
             }
             set found {}
+            set outside {}
             foreach iterm [$net getITerms] {
-                lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                lappend found $pin
+                if {![string match $prefix* [[$iterm getInst] getName]]} {
+                    lappend outside $pin
+                }
             }
             foreach bterm [$net getBTerms] {
                 lappend found "port [$bterm getName]"
+                lappend outside "port [$bterm getName]"
             }
             foreach pin $wanted {
                 if {$pin ni $found} {
@@ -687,7 +741,7 @@ if {![string is digit -strict $spare_groups]} {
                 }
             }
             foreach pin $found {
-                if {$pin ni $wanted} {
+                if {$pin ni $wanted && $pin ni $allowed && !($tie_used && $pin in $outside)} {
                     lappend problems "$net_name also connects $pin"
                 }
             }
@@ -700,7 +754,7 @@ if {![string is digit -strict $spare_groups]} {
     set problems {}
     set outputs 0
     foreach inst $spares {
-        if {[regexp {_(tielo|tiehi)$} [$inst getName]]} continue
+        if {[regexp {_(tielo|tiehi)$} [$inst getName]] || [dict exists $used [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             incr outputs
@@ -712,6 +766,63 @@ if {![string is digit -strict $spare_groups]} {
     }
     report_item [expr {[llength $problems] == 0 && $outputs > 0}] spare_outputs \
         "[llength $problems] of $outputs gate and flop outputs connected[listed $problems]"
+
+    # Listed spares in use: a gate with an input off its group's tie nets
+    # or its output connected, a tie cell driving a pin outside its group.
+    # An open input is never a use.
+    if {$used_list ne ""} {
+        set problems $used_problems
+        set in_use 0
+        dict for {name cell} $used {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![regexp {^spare_g([0-9]{2,})_(\w+)$} $name -> number suffix]
+                || ![dict exists $groups [scan $number %d] $suffix]} {
+                lappend problems "$name is no spare of the layout"
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $cell} {
+                lappend problems "$name is [[$inst getMaster] getName], listed $cell"
+                continue
+            }
+            set is_tie [expr {$suffix in {tielo tiehi}}]
+            set ties [list spare_g${number}_low spare_g${number}_high]
+            set open_inputs {}
+            set off_tie 0
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {$net eq "NULL"} {
+                        lappend open_inputs [[$iterm getMTerm] getName]
+                    } elseif {[$net getName] ni $ties} {
+                        incr off_tie
+                    }
+                    continue
+                }
+                if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+                incr loads [$net getBTermCount]
+                foreach other [$net getITerms] {
+                    set other_name [[$other getInst] getName]
+                    if {$is_tie && ![string match spare_g${number}_* $other_name]} {
+                        incr loads
+                    } elseif {!$is_tie && $other ne $iterm} {
+                        incr loads
+                    }
+                }
+            }
+            if {[llength $open_inputs]} {
+                lappend problems "$name has [join $open_inputs {, }] open"
+            } elseif {$is_tie && $loads == 0} {
+                lappend problems "$name drives no pin outside its group"
+            } elseif {!$is_tie && $off_tie == 0 && $loads == 0} {
+                lappend problems "$name has every input on its ties and its output open"
+            } else {
+                incr in_use
+            }
+        }
+        report_item [expr {[llength $problems] == 0}] spare_used \
+            "$in_use of [dict size $used] listed spares in use[listed $problems]"
+    }
 
     # Fixed
     set problems {}
