@@ -710,18 +710,30 @@ test-check-used-spares:
 	        scripts/check_floorplan.tcl > $(USED_CASE_DIR)/NAME.log 2>&1; echo $$? > $(USED_CASE_DIR)/NAME.status'
 	$(call judge_cases,$(USED_CASE_DIR),$(USED_CASES))
 
-# The list of spare cells that the hand-off carries, from the final DEF
+# The list of spare cells that the hand-off carries, from the final DEF,
+# with the spares in use marked where the release lists them. A spare in
+# use must be listed, and a listed spare must be in use.
 SPARE_LIST := $(BUILD_DIR)/final/$(DESIGN).spares.txt
+USED_LIST   = $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: spare-list
 spare-list:
 	$(call need_built,$(FINAL_DEF))
-	python3 scripts/spare_list.py $(FINAL_DEF) --output $(SPARE_LIST)
+	python3 scripts/spare_list.py $(FINAL_DEF) $(USED_LIST) --output $(SPARE_LIST)
 
 # The list must fail on a DEF without spares, on one with a spare placed
-# instead of fixed and on one with a spare's line cut, and pass the DEF
-# that these were made from.
+# instead of fixed, on one with a spare's line cut and on one with an
+# unlisted spare's output on a logic net, and pass the DEF that these were
+# made from. Where the release lists spares in use, it must also fail on
+# lists with an unused spare added, a used gate left out and a spare that
+# the layout lacks.
 SPARE_LIST_TESTS := $(BUILD_DIR)/tests/spare_list
+SPARE_LIST_CASES  = "$(CASE_DEF)|no spare cells" "$(SPARE_LIST_TESTS)/unfixed.def|is PLACED, not FIXED" \
+                    "$(SPARE_LIST_TESTS)/cut.def|unparsed COMPONENTS line" \
+                    "$(SPARE_LIST_TESTS)/output.def|spare_g00_inv_0 is in use but not listed" \
+                    $(if $(SPARE_USED),"$(SPARE_CASE_DEF)|$(SPARE_LIST_TESTS)/unused.txt|is not in use" \
+                        "$(SPARE_CASE_DEF)|$(SPARE_LIST_TESTS)/gate.txt|is in use but not listed" \
+                        "$(SPARE_CASE_DEF)|$(SPARE_LIST_TESTS)/absent.txt|is not found in the layout")
 
 .PHONY: test-spare-list
 test-spare-list:
@@ -729,17 +741,21 @@ test-spare-list:
 	@rm -rf $(SPARE_LIST_TESTS)
 	@mkdir -p $(SPARE_LIST_TESTS)
 	@python3 tests/cases/spare_case.py unfixed $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/unfixed.def
+	@python3 tests/cases/spare_case.py output $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/output.def
 	@sed '0,/^\( *- spare_\S* \S* .*(.*\) ) \(\S*\) ;$$/s//\1 \2 ;/' $(SPARE_CASE_DEF) > $(SPARE_LIST_TESTS)/cut.def
 	@! cmp -s $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/cut.def || { echo "test-spare-list: the cut did not apply"; exit 1; }
+	$(if $(SPARE_USED),@for case in unused gate absent; do \
+	    python3 tests/cases/used_spare_case.py $$case $(SPARE_USED) $(SPARE_LIST_TESTS)/$$case.txt || exit 1; \
+	done)
 	@status=0; \
-	python3 scripts/spare_list.py $(SPARE_CASE_DEF) --output $(SPARE_LIST_TESTS)/good.txt || status=1; \
-	for case in "$(CASE_DEF)|no spare cells" "$(SPARE_LIST_TESTS)/unfixed.def|is PLACED, not FIXED" \
-	            "$(SPARE_LIST_TESTS)/cut.def|unparsed COMPONENTS line"; do \
-	    def=$${case%%|*}; expected=$${case#*|}; \
-	    if python3 scripts/spare_list.py $$def --output $(SPARE_LIST_TESTS)/bad.txt 2> $(SPARE_LIST_TESTS)/error.txt; then \
-	        echo "the list passed $$def"; status=1; \
+	python3 scripts/spare_list.py $(SPARE_CASE_DEF) $(USED_LIST) --output $(SPARE_LIST_TESTS)/good.txt || status=1; \
+	for entry in $(SPARE_LIST_CASES); do \
+	    def=$${entry%%|*}; expected=$${entry##*|}; used="$(USED_LIST)"; \
+	    case $$entry in *'|'*'|'*) used="--used $$(echo "$$entry" | cut -d '|' -f 2)" ;; esac; \
+	    if python3 scripts/spare_list.py $$def $$used --output $(SPARE_LIST_TESTS)/bad.txt 2> $(SPARE_LIST_TESTS)/error.txt; then \
+	        echo "the list passed $$def $$used"; status=1; \
 	    elif ! grep -qF "$$expected" $(SPARE_LIST_TESTS)/error.txt; then \
-	        echo "$$def: not the expected failure"; cat $(SPARE_LIST_TESTS)/error.txt; status=1; \
+	        echo "$$def $$used: not the expected failure"; cat $(SPARE_LIST_TESTS)/error.txt; status=1; \
 	    else \
 	        cat $(SPARE_LIST_TESTS)/error.txt; \
 	    fi; \
@@ -1011,9 +1027,9 @@ $(VIEW_COPIES): $(VIEWS_DIR)/%:
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$* $@
 
-$(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py
+$(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py $(SPARE_USED)
 	@mkdir -p $(@D)
-	python3 scripts/spare_list.py $(FINAL_DEF) --output $@
+	python3 scripts/spare_list.py $(FINAL_DEF) $(USED_LIST) --output $@
 
 # One timing session on the hand-off netlist and SPEF at one corner
 define view_timing
