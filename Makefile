@@ -1278,7 +1278,9 @@ endif
 
 # The chip placed and routed against the 1.0 abstract, so a later layout
 # must give the same LEF, comment lines aside, and the same pins in its
-# DEF. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
+# DEF. The order of the LEF's PIN blocks carries no meaning, and a layout
+# read from a DEF (release 1.4) lists the supply pins first, so LEFs whose
+# PIN blocks differ only in their order are equal, which the line says. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
 # MATCH_KINDS=pins compares the DEF pins alone, before any views exist,
 # and MATCH_THIS names another DEF of this layout than the final one.
 MATCH_LEF   ?= build/swiftlet_dpe/views/$(DESIGN).lef
@@ -1286,6 +1288,9 @@ MATCH_DEF   ?= build/swiftlet_dpe/final/$(DESIGN).def
 MATCH_DIR   ?= $(BUILD_DIR)/views_match
 MATCH_KINDS ?= lef pins
 MATCH_THIS  ?= $(FINAL_DEF)
+LEF_BY_PIN  := python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+                   pin = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.M | re.S); \
+                   sys.stdout.write(pin.sub("", text) + "".join(sorted(m.group(0) for m in pin.finditer(text))))'
 
 .PHONY: views-match
 views-match:
@@ -1301,6 +1306,10 @@ views-match:
 	    [ -s $(MATCH_DIR)/this.$$kind ] || { echo "FAIL  $$kind  nothing read from this layout"; status=1; continue; }; \
 	    if cmp -s $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind; then \
 	        echo "PASS  $$kind  $$(wc -l < $(MATCH_DIR)/this.$$kind) lines equal to those of $$([ $$kind = lef ] && echo $(MATCH_LEF) || echo $(MATCH_DEF))"; \
+	    elif [ $$kind = lef ] && $(LEF_BY_PIN) $(MATCH_DIR)/start.lef > $(MATCH_DIR)/start.by_pin.lef && \
+	         $(LEF_BY_PIN) $(MATCH_DIR)/this.lef > $(MATCH_DIR)/this.by_pin.lef && \
+	         cmp -s $(MATCH_DIR)/start.by_pin.lef $(MATCH_DIR)/this.by_pin.lef; then \
+	        echo "PASS  lef  $$(wc -l < $(MATCH_DIR)/this.lef) lines equal to those of $(MATCH_LEF) with the PIN blocks in another order"; \
 	    else \
 	        diff $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind > $(MATCH_DIR)/$$kind.diff; \
 	        echo "FAIL  $$kind  $$(grep -c '^[<>]' $(MATCH_DIR)/$$kind.diff) lines differ, see $(MATCH_DIR)/$$kind.diff"; \
