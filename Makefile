@@ -115,6 +115,12 @@ CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
 SPARE_CASE_START := $(CHECK_START_DEF)
 SPARE_CASE_DEF   := $(CHECK_PLACED_DEF)
 SPARE_USED       := eco/sat_amp/spares.txt
+
+# The nets that the change routed again, traced in the pictures, and the
+# pictures of the release in the documents
+PICTURE_TOUCHED  := $(BUILD_DIR)/eco/touched.txt
+RELEASE_PICTURE  := doc/layout_1_4.png
+RELEASE_CLOSEUP  := doc/layout_1_4_change.png
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
@@ -785,11 +791,25 @@ picture:
 	DEF=$(PLACED_DEF) PICTURE=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    timeout 600 $(call picture_session,$(PLACED_DEF)) scripts/layout_picture.tcl
 
+# A layout with spares in use (release 1.4) marks their groups in orange
+# and traces the nets that the change routed again in yellow.
+FINAL_PICTURE ?= $(BUILD_DIR)/final/$(DESIGN).png
+
 .PHONY: picture-final
 picture-final:
-	$(call need_built,$(FINAL_DEF))
-	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	$(call need_built,$(FINAL_DEF) $(PICTURE_TOUCHED))
+	DEF=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) SPARE_USED=$(SPARE_USED) TOUCHED_NETS=$(PICTURE_TOUCHED) \
+	    CLOSEUP=$(CLOSEUP_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    timeout 600 $(call picture_session,$(FINAL_DEF)) scripts/layout_picture.tcl
+
+# The pictures of a release in the documents, at 0.5 um a pixel, with a
+# close-up of its change where it has one
+.PHONY: picture-release
+picture-release:
+	@[ -n "$(RELEASE_PICTURE)" ] || { echo "picture-release: release $(RELEASE) has no picture in the documents"; exit 1; }
+	@$(MAKE) --no-print-directory picture-final PICTURE_RESOLUTION=0.5 FINAL_PICTURE=$(RELEASE_PICTURE) \
+	    CLOSEUP_PICTURE=$(RELEASE_CLOSEUP)
+	@ls -l $(RELEASE_PICTURE) $(RELEASE_CLOSEUP)
 
 # The floorplan picture carries labels, which only a session with the GUI
 # draws, so the session runs offscreen with -gui.
