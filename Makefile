@@ -110,6 +110,21 @@ CHANGE_ENDPOINTS := u_confidence0.out_amp*/D u_confidence1.out_amp*/D u_csr.s_ax
 # extraction of 1.3 for the hand-off SPEF.
 export SPARE_GROUPS      := 64
 export SPEF_EXTRACTOR    := openroad
+
+# The floorplan check and its spare cases read the final layout against
+# the 1.3 floorplan, with the spares that the change uses judged against
+# their list.
+CHECK_START_DEF  := $(SPARE_BUILD)/floorplan/swiftlet_dpe.def
+CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
+SPARE_CASE_START := $(CHECK_START_DEF)
+SPARE_CASE_DEF   := $(CHECK_PLACED_DEF)
+SPARE_USED       := eco/sat_amp/spares.txt
+
+# The nets that the change routed again, traced in the pictures, and the
+# pictures of the release in the documents
+PICTURE_TOUCHED  := $(BUILD_DIR)/eco/touched.txt
+RELEASE_PICTURE  := doc/layout_1_4.png
+RELEASE_CLOSEUP  := doc/layout_1_4_change.png
 else ifneq ($(RELEASE),1.0)
 $(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
@@ -617,7 +632,7 @@ CHECK_PLACED_DEF ?= $(PLACED_DEF)
 
 check-floorplan:
 	$(call need_built,$(CHECK_START_DEF) $(CHECK_PLACED_DEF))
-	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_GROUPS=$(SPARE_GROUPS) \
+	START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(SPARE_USED) \
 	    openroad -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # The cases hold the rows, SRAMs, ports and blockages of the planned
@@ -677,6 +692,24 @@ SPARE_CASES      := channel:channel_cells,spare_placement halo:halo,spare_placem
                     output:spare_outputs tie:spare_ties missing:spare_cells unfixed:spare_fixed \
                     far:spare_count,spare_reach
 
+# $(call judge_cases,DIR,CASES) compares the items that each case's log
+# failed with those that its NAME:ITEM,ITEM entry expects.
+define judge_cases
+	@status=0; \
+	for case in $(2); do \
+	    name=$${case%%:*}; \
+	    expected=$$(echo $${case#*:} | tr , '\n' | sort | paste -sd ' '); \
+	    failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(1)/$$name.log | sort | paste -sd ' '); \
+	    grep '^FAIL' $(1)/$$name.log | sed "s/^/$$name: /"; \
+	    if [ "$$(cat $(1)/$$name.status)" = 0 ]; then \
+	        echo "$$name: the check passed a bad input"; status=1; \
+	    elif [ "$$failed" != "$$expected" ]; then \
+	        echo "$$name: failed on '$$failed', expected '$$expected'"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
 .PHONY: test-check-spares
 test-check-spares:
 	$(call need_built,$(SPARE_CASE_DEF) $(SPARE_CASE_START))
@@ -688,34 +721,56 @@ test-check-spares:
 	done
 	@printf '%s\n' $(foreach case,$(SPARE_CASES),$(firstword $(subst :, ,$(case)))) | \
 	    xargs -P $(SPARE_CASE_JOBS) -I NAME sh -c 'START_DEF=$(SPARE_CASE_START) PLACED_DEF=$(SPARE_CASE_DIR)/NAME.def \
-	        SPARE_GROUPS=$(SPARE_GROUPS) timeout 600 openroad -threads 1 -exit scripts/check_floorplan.tcl \
-	        > $(SPARE_CASE_DIR)/NAME.log 2>&1; echo $$? > $(SPARE_CASE_DIR)/NAME.status'
-	@status=0; \
-	for case in $(SPARE_CASES); do \
-	    name=$${case%%:*}; \
-	    expected=$$(echo $${case#*:} | tr , '\n' | sort | paste -sd ' '); \
-	    failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(SPARE_CASE_DIR)/$$name.log | sort | paste -sd ' '); \
-	    grep '^FAIL' $(SPARE_CASE_DIR)/$$name.log | sed "s/^/$$name: /"; \
-	    if [ "$$(cat $(SPARE_CASE_DIR)/$$name.status)" = 0 ]; then \
-	        echo "$$name: the check passed a bad input"; status=1; \
-	    elif [ "$$failed" != "$$expected" ]; then \
-	        echo "$$name: failed on '$$failed', expected '$$expected'"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
+	        SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(SPARE_USED) timeout 600 openroad -threads 1 -exit \
+	        scripts/check_floorplan.tcl > $(SPARE_CASE_DIR)/NAME.log 2>&1; echo $$? > $(SPARE_CASE_DIR)/NAME.status'
+	$(call judge_cases,$(SPARE_CASE_DIR),$(SPARE_CASES))
 
-# The list of spare cells that the hand-off carries, from the final DEF
+# Bad lists of the spares in use, made from SPARE_USED, each of which must
+# fail the floorplan check of the final layout on exactly its listed
+# items: an unused spare added to the list, a spare that the layout lacks
+# added, a used gate left out and a used tie cell left out.
+USED_CASE_DIR := $(BUILD_DIR)/tests/used_spares
+USED_CASES    := unused:spare_used absent:spare_used gate:spare_outputs,spare_ties tie:spare_ties
+
+.PHONY: test-check-used-spares
+test-check-used-spares:
+	$(call need_built,$(CHECK_PLACED_DEF) $(CHECK_START_DEF))
+	@[ -n "$(SPARE_USED)" ] || { echo "test-check-used-spares: release $(RELEASE) has no list of used spares"; exit 1; }
+	@rm -rf $(USED_CASE_DIR)
+	@mkdir -p $(USED_CASE_DIR)
+	@for case in $(USED_CASES); do \
+	    python3 tests/cases/used_spare_case.py $${case%%:*} $(SPARE_USED) $(USED_CASE_DIR)/$${case%%:*}.txt || exit 1; \
+	done
+	@printf '%s\n' $(foreach case,$(USED_CASES),$(firstword $(subst :, ,$(case)))) | \
+	    xargs -P $(SPARE_CASE_JOBS) -I NAME sh -c 'START_DEF=$(CHECK_START_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+	        SPARE_GROUPS=$(SPARE_GROUPS) SPARE_USED=$(USED_CASE_DIR)/NAME.txt timeout 600 openroad -threads 1 -exit \
+	        scripts/check_floorplan.tcl > $(USED_CASE_DIR)/NAME.log 2>&1; echo $$? > $(USED_CASE_DIR)/NAME.status'
+	$(call judge_cases,$(USED_CASE_DIR),$(USED_CASES))
+
+# The list of spare cells that the hand-off carries, from the final DEF,
+# with the spares in use marked where the release lists them. A spare in
+# use must be listed, and a listed spare must be in use.
 SPARE_LIST := $(BUILD_DIR)/final/$(DESIGN).spares.txt
+USED_LIST   = $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: spare-list
 spare-list:
 	$(call need_built,$(FINAL_DEF))
-	python3 scripts/spare_list.py $(FINAL_DEF) --output $(SPARE_LIST)
+	python3 scripts/spare_list.py $(FINAL_DEF) $(USED_LIST) --output $(SPARE_LIST)
 
 # The list must fail on a DEF without spares, on one with a spare placed
-# instead of fixed and on one with a spare's line cut, and pass the DEF
-# that these were made from.
+# instead of fixed, on one with a spare's line cut and on one with an
+# unlisted spare's output on a logic net, and pass the DEF that these were
+# made from. Where the release lists spares in use, it must also fail on
+# lists with an unused spare added, a used gate left out and a spare that
+# the layout lacks.
 SPARE_LIST_TESTS := $(BUILD_DIR)/tests/spare_list
+SPARE_LIST_CASES  = "$(CASE_DEF)|no spare cells" "$(SPARE_LIST_TESTS)/unfixed.def|is PLACED, not FIXED" \
+                    "$(SPARE_LIST_TESTS)/cut.def|unparsed COMPONENTS line" \
+                    "$(SPARE_LIST_TESTS)/output.def|spare_g00_inv_0 is in use but not listed" \
+                    $(if $(SPARE_USED),"$(SPARE_CASE_DEF)|$(SPARE_LIST_TESTS)/unused.txt|is not in use" \
+                        "$(SPARE_CASE_DEF)|$(SPARE_LIST_TESTS)/gate.txt|is in use but not listed" \
+                        "$(SPARE_CASE_DEF)|$(SPARE_LIST_TESTS)/absent.txt|is not found in the layout")
 
 .PHONY: test-spare-list
 test-spare-list:
@@ -723,17 +778,21 @@ test-spare-list:
 	@rm -rf $(SPARE_LIST_TESTS)
 	@mkdir -p $(SPARE_LIST_TESTS)
 	@python3 tests/cases/spare_case.py unfixed $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/unfixed.def
+	@python3 tests/cases/spare_case.py output $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/output.def
 	@sed '0,/^\( *- spare_\S* \S* .*(.*\) ) \(\S*\) ;$$/s//\1 \2 ;/' $(SPARE_CASE_DEF) > $(SPARE_LIST_TESTS)/cut.def
 	@! cmp -s $(SPARE_CASE_DEF) $(SPARE_LIST_TESTS)/cut.def || { echo "test-spare-list: the cut did not apply"; exit 1; }
+	$(if $(SPARE_USED),@for case in unused gate absent; do \
+	    python3 tests/cases/used_spare_case.py $$case $(SPARE_USED) $(SPARE_LIST_TESTS)/$$case.txt || exit 1; \
+	done)
 	@status=0; \
-	python3 scripts/spare_list.py $(SPARE_CASE_DEF) --output $(SPARE_LIST_TESTS)/good.txt || status=1; \
-	for case in "$(CASE_DEF)|no spare cells" "$(SPARE_LIST_TESTS)/unfixed.def|is PLACED, not FIXED" \
-	            "$(SPARE_LIST_TESTS)/cut.def|unparsed COMPONENTS line"; do \
-	    def=$${case%%|*}; expected=$${case#*|}; \
-	    if python3 scripts/spare_list.py $$def --output $(SPARE_LIST_TESTS)/bad.txt 2> $(SPARE_LIST_TESTS)/error.txt; then \
-	        echo "the list passed $$def"; status=1; \
+	python3 scripts/spare_list.py $(SPARE_CASE_DEF) $(USED_LIST) --output $(SPARE_LIST_TESTS)/good.txt || status=1; \
+	for entry in $(SPARE_LIST_CASES); do \
+	    def=$${entry%%|*}; expected=$${entry##*|}; used="$(USED_LIST)"; \
+	    case $$entry in *'|'*'|'*) used="--used $$(echo "$$entry" | cut -d '|' -f 2)" ;; esac; \
+	    if python3 scripts/spare_list.py $$def $$used --output $(SPARE_LIST_TESTS)/bad.txt 2> $(SPARE_LIST_TESTS)/error.txt; then \
+	        echo "the list passed $$def $$used"; status=1; \
 	    elif ! grep -qF "$$expected" $(SPARE_LIST_TESTS)/error.txt; then \
-	        echo "$$def: not the expected failure"; cat $(SPARE_LIST_TESTS)/error.txt; status=1; \
+	        echo "$$def $$used: not the expected failure"; cat $(SPARE_LIST_TESTS)/error.txt; status=1; \
 	    else \
 	        cat $(SPARE_LIST_TESTS)/error.txt; \
 	    fi; \
@@ -763,11 +822,25 @@ picture:
 	DEF=$(PLACED_DEF) PICTURE=$(BUILD_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    timeout 600 $(call picture_session,$(PLACED_DEF)) scripts/layout_picture.tcl
 
+# A layout with spares in use (release 1.4) marks their groups in orange
+# and traces the nets that the change routed again in yellow.
+FINAL_PICTURE ?= $(BUILD_DIR)/final/$(DESIGN).png
+
 .PHONY: picture-final
 picture-final:
-	$(call need_built,$(FINAL_DEF))
-	DEF=$(FINAL_DEF) PICTURE=$(BUILD_DIR)/final/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	$(call need_built,$(FINAL_DEF) $(PICTURE_TOUCHED))
+	DEF=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) SPARE_USED=$(SPARE_USED) TOUCHED_NETS=$(PICTURE_TOUCHED) \
+	    CLOSEUP=$(CLOSEUP_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    timeout 600 $(call picture_session,$(FINAL_DEF)) scripts/layout_picture.tcl
+
+# The pictures of a release in the documents, at 0.5 um a pixel, with a
+# close-up of its change where it has one
+.PHONY: picture-release
+picture-release:
+	@[ -n "$(RELEASE_PICTURE)" ] || { echo "picture-release: release $(RELEASE) has no picture in the documents"; exit 1; }
+	@$(MAKE) --no-print-directory picture-final PICTURE_RESOLUTION=0.5 FINAL_PICTURE=$(RELEASE_PICTURE) \
+	    CLOSEUP_PICTURE=$(RELEASE_CLOSEUP)
+	@ls -l $(RELEASE_PICTURE) $(RELEASE_CLOSEUP)
 
 # The floorplan picture carries labels, which only a session with the GUI
 # draws, so the session runs offscreen with -gui.
@@ -1064,9 +1137,9 @@ $(VIEW_COPIES): $(VIEWS_DIR)/%:
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$* $@
 
-$(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py
+$(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py $(SPARE_USED)
 	@mkdir -p $(@D)
-	python3 scripts/spare_list.py $(FINAL_DEF) --output $@
+	python3 scripts/spare_list.py $(FINAL_DEF) $(USED_LIST) --output $@
 
 # One timing session on the hand-off netlist and SPEF at one corner
 define view_timing
@@ -1315,7 +1388,9 @@ endif
 
 # The chip placed and routed against the 1.0 abstract, so a later layout
 # must give the same LEF, comment lines aside, and the same pins in its
-# DEF. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
+# DEF. The order of the LEF's PIN blocks carries no meaning, and a layout
+# read from a DEF (release 1.4) lists the supply pins first, so LEFs whose
+# PIN blocks differ only in their order are equal, which the line says. MATCH_LEF and MATCH_DEF name the 1.0 files, which a test replaces.
 # MATCH_KINDS=pins compares the DEF pins alone, before any views exist,
 # and MATCH_THIS names another DEF of this layout than the final one.
 MATCH_LEF   ?= build/swiftlet_dpe/views/$(DESIGN).lef
@@ -1323,6 +1398,9 @@ MATCH_DEF   ?= build/swiftlet_dpe/final/$(DESIGN).def
 MATCH_DIR   ?= $(BUILD_DIR)/views_match
 MATCH_KINDS ?= lef pins
 MATCH_THIS  ?= $(FINAL_DEF)
+LEF_BY_PIN  := python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+                   pin = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.M | re.S); \
+                   sys.stdout.write(pin.sub("", text) + "".join(sorted(m.group(0) for m in pin.finditer(text))))'
 
 .PHONY: views-match
 views-match:
@@ -1338,6 +1416,10 @@ views-match:
 	    [ -s $(MATCH_DIR)/this.$$kind ] || { echo "FAIL  $$kind  nothing read from this layout"; status=1; continue; }; \
 	    if cmp -s $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind; then \
 	        echo "PASS  $$kind  $$(wc -l < $(MATCH_DIR)/this.$$kind) lines equal to those of $$([ $$kind = lef ] && echo $(MATCH_LEF) || echo $(MATCH_DEF))"; \
+	    elif [ $$kind = lef ] && $(LEF_BY_PIN) $(MATCH_DIR)/start.lef > $(MATCH_DIR)/start.by_pin.lef && \
+	         $(LEF_BY_PIN) $(MATCH_DIR)/this.lef > $(MATCH_DIR)/this.by_pin.lef && \
+	         cmp -s $(MATCH_DIR)/start.by_pin.lef $(MATCH_DIR)/this.by_pin.lef; then \
+	        echo "PASS  lef  $$(wc -l < $(MATCH_DIR)/this.lef) lines equal to those of $(MATCH_LEF) with the PIN blocks in another order"; \
 	    else \
 	        diff $(MATCH_DIR)/start.$$kind $(MATCH_DIR)/this.$$kind > $(MATCH_DIR)/$$kind.diff; \
 	        echo "FAIL  $$kind  $$(grep -c '^[<>]' $(MATCH_DIR)/$$kind.diff) lines differ, see $(MATCH_DIR)/$$kind.diff"; \
