@@ -289,7 +289,9 @@ check_release() {
     # change used, and the spare list, each with its bad input
     if [ "$1" = 1.4 ]; then
         step floorplan_final_$tag          $run check-floorplan CHECK_PLACED_DEF=$build/final/swiftlet_dpe.def
+        step floorplan_bad_input_$tag      $run test-check-floorplan
         step used_spares_bad_input_$tag    $run test-check-used-spares
+        step spares_bad_input_$tag         $run test-check-spares
         step spare_list_$tag               $run spare-list
         step spare_list_bad_input_$tag     $run test-spare-list
     fi
