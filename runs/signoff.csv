@@ -27,6 +27,20 @@ swiftlet_dpe_1250,setup_slack_ns,0.066418
 swiftlet_dpe_1250,synth_cells,51546
 swiftlet_dpe_1250,timed_endpoints,70824
 swiftlet_dpe_1250,wire_length_um,442865
+swiftlet_dpe_sat_amp,bench_burst_msps,2000
+swiftlet_dpe_sat_amp,cell_area_um2,10009.6
+swiftlet_dpe_sat_amp,core_area_um2,45072
+swiftlet_dpe_sat_amp,die_area_um2,47703.4
+swiftlet_dpe_sat_amp,excepted_endpoints,326
+swiftlet_dpe_sat_amp,exceptions,17
+swiftlet_dpe_sat_amp,hold_slack_ns,0.01405
+swiftlet_dpe_sat_amp,max_delays_ns,0.888889
+swiftlet_dpe_sat_amp,period_ns,0.888889
+swiftlet_dpe_sat_amp,power_mw,138.801
+swiftlet_dpe_sat_amp,setup_slack_ns,0.073224
+swiftlet_dpe_sat_amp,synth_cells,50235
+swiftlet_dpe_sat_amp,timed_endpoints,70824
+swiftlet_dpe_sat_amp,wire_length_um,425287
 swiftlet_dpe_sat_range,bench_burst_msps,2000
 swiftlet_dpe_sat_range,cell_area_um2,9503.43
 swiftlet_dpe_sat_range,core_area_um2,45072
