@@ -545,7 +545,7 @@ the clocks and the port budgets are those of release 1.3.
 the pins of its DEF equal those of 1.0, so the LEF of release 1.0 serves
 release 1.4 as well. The netlist, SPEF, GDS and timing models must be
 replaced. Table 13 gives what changes for the chip, from the sign-off
-run @@RUN_14@@ of the final layout (sha256 @@DEF_SHA_14@@).
+runs S27 and S28 of the final layout (sha256 e13d9824ff91).
 
 .. table:: Table 13. The chip's side of release 1.4
 
@@ -556,11 +556,11 @@ run @@RUN_14@@ of the final layout (sha256 @@DEF_SHA_14@@).
                                              computed, confidence 0  255, confidence 0
    ID                                        0x44504531              0x44504532
    new masks against release 1.3             -                       M1 to M7, V1 to V6
-   hold at FF inside the block               +14.05 ps               @@HOLD_FF_14@@
-   setup at SS inside the block              +73.2 ps                @@SETUP_SS_14@@
+   hold at FF inside the block               +14.05 ps               +14.05 ps
+   setup at SS inside the block              +73.2 ps                +73.2 ps
    insertion delay, clk_core, SS             316.0 ps                @@INSERTION_SS_14@@
-   power, workload at TT                     138.8 mW                @@POWER_14@@
-   static IR drop                            1.85%                   @@IR_14@@
+   power, workload at TT                     138.8 mW                138.8 mW
+   static IR drop                            1.85%                   1.85%
    free spare cells                          768 in 64 groups        761 in 64 groups
    ========================================  ======================  ======================
 

@@ -16,10 +16,10 @@ needs new masks for M1 to M7 and V1 to V6 only.
 ``make final RELEASE=1.4`` builds it on the 1.3 final database and
 proves its final netlist against the patched RTL, and
 ``make views RELEASE=1.4`` writes its views. It was signed off from a clean checkout of commit
-@@COMMIT_14@@ by @@SIGNOFF_COMMAND_14@@, which built the 1.4 final DEF
-(sha256 @@DEF_SHA_14@@) and printed SIGNOFF PASS for release 1.4 with
-the release bars (@@RUN_14@@), with every check of the project's own
-passing on it (run record @@RECORD_14@@).
+9d19bde by ``SIGNOFF_RELEASE_BARS=1.4 SIGNOFF_CORES=14 make signoff THREADS=8``, which built the 1.4 final DEF
+(sha256 e13d9824ff91) and printed SIGNOFF PASS for release 1.4 with
+the release bars (S28), with every check of the project's own
+passing on it (run record r26).
 
 1 What changes
 ==============
@@ -42,15 +42,17 @@ design review that they answer.
                          1.3 kept
    Proof                 the final netlist, not the placed one, proved equal to the patched  K2
                          RTL's synthesis by the build and by sign-off
-   Release run           @@Q2_EFFECT@@                                                       Q2
-   README                @@Q3_EFFECT@@                                                       Q3
+   Release run           make signoff checks free disk space before it starts, prints the    Q2
+                         run's peak use and drops each finished sign-off run's scratch
+   README                opens with the design, the picture of 1.4 and the targets of 1.4,   Q3
+                         1.3 and the grade; history is in the release notes
    ====================  ==================================================================  =====
 
 The RTL, the 1.1 patches, the constraints, the testbench, the model and
 both limits files are not edited. The change is a set of patches and a
 change script in eco/sat_amp. Releases 1.0 to 1.3 keep their function
 and ID. Their released final DEFs (sha256 17373495c99d, 8ed19c5fc097,
-819c899885c2 and d702e162ba62) were rebuilt in @@REBUILD_RUNS_14@@.
+819c899885c2 and d702e162ba62) were rebuilt in the same run, whose sign-off of 1.3, 1.0, 1.1 and the grade (S29 to S32) printed SIGNOFF PASS.
 
 2 Figures
 =========
@@ -63,20 +65,20 @@ those of release 1.3.
 .. table:: Table 2. Release 1.3 and release 1.4
 
    ====================================  ==========================  ==============================
-   Figure                                Release 1.3 (S21)           Release 1.4 (@@RUN_14@@)
+   Figure                                Release 1.3 (S21)           Release 1.4 (S27, S28)
    ====================================  ==========================  ==============================
    Saturated pixel, amplitude            as computed                 255
    ID                                    0x44504531                  0x44504532
-   Setup at SS, functional mode          +73.2 ps                    @@SETUP_SS_14@@
-   Hold at FF, both modes                +14.05 ps                   @@HOLD_FF_14@@
-   Setup at SS, shift mode               +452.3 ps                   @@SETUP_SHIFT_SS_14@@
+   Setup at SS, functional mode          +73.2 ps                    +73.2 ps
+   Hold at FF, both modes                +14.05 ps                   +14.05 ps
+   Setup at SS, shift mode               +452.3 ps                   +452.3 ps
    Placed cells, no taps or fill         65,419, 768 of them spares  65,419, 7 spares used
    Free spare cells                      768 in 64 groups            761 in 64 groups
-   Nets rerouted                         -                           @@NETS_REROUTED_14@@ (goal 34)
+   Nets rerouted                         -                           17 (goal 34)
    Masks that change                     -                           M1 to M7, V1 to V6
    clk_core insertion delay, SS          316.0 ps                    @@INSERTION_SS_14@@
-   Power, workload at TT                 138.8 mW                    @@POWER_14@@
-   Static IR drop                        1.85%                       @@IR_14@@
+   Power, workload at TT                 138.8 mW                    138.8 mW
+   Static IR drop                        1.85%                       1.85%
    ====================================  ==========================  ==============================
 
 3 Which release to take

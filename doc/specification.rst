@@ -1886,11 +1886,15 @@ fail on every one.
 16.7 Result
 -----------
 
-In the first build of release 1.4 every check of the change stage passed
-(Section 16.4), and the proof of its final netlist against the patched
-RTL's synthesis gave @@EQUIV_14@@. Its sign-off run (@@RUN_14@@, final
-DEF sha256 @@DEF_SHA_14@@) gave @@SETUP_SS_14@@ of setup at SS,
-@@HOLD_FF_14@@ of hold at FF in both modes, @@NETS_REROUTED_14@@
-rerouted nets against the goal of 34, no cell added, removed, moved or
-resized, @@POWER_14@@ in the workload at TT and @@IR_14@@ of static IR
-drop. The README's table of targets lists every figure with its run.
+The first build of release 1.4 met every check of the change stage
+(Section 16.4), and its final netlist was proved equal to the patched RTL
+by the equivalence checker in 17 s, once the hints' register names were
+fitted to the netlist (run record r24). Its sign-off run S27 (final DEF
+sha256 e13d9824ff91) printed SIGNOFF PASS with +73.2 ps of setup at SS,
++14.05 ps of hold at FF in both modes (+30.4 ps at SS, +20.0 ps at TT),
+17 rerouted nets against the goal of 34, no cell added, removed, moved or
+resized, every frozen item kept, 10 of 10 faults caught, 138.8 mW in the
+workload at TT and 1.85% of static IR drop. These are 1.3's figures but
+for the hold at TT (+19.0 ps in 1.3), because no worst path of the block
+passes through the change. The README's table of targets lists every
+figure with its run.

@@ -62,7 +62,10 @@ area in um2. A dash marks a figure that the stage does not give.
    S24   97e7d67  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r23_release_1_3.rst
    S25   97e7d67  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r23_release_1_3.rst
    S26   97e7d67  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r23_release_1_3.rst
-   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
+   R24   7ac31a9  1.4 change      +68.7     0        +14.1  0         0      26,955  r24_metal_change.rst
+   R25   2dd8511  1.4 paths       +223.2    0        +25.6  -         -      -       r25_change_timing.rst
+   S27   9d19bde  1.4 sign-off    +73.2     0        +14.1  0         0      26,955  r24_metal_change.rst
+@@RELROWS@@   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
 read cycles of the 1.1 layout only (least read slack +245.5 ps at SS). R19
@@ -128,11 +131,20 @@ layouts and signed off 1.3 with the release bars, 1.0, 1.1 and the grade
 in turn. S25, the grade's, failed its faults check when the disk filled,
 and S26 is the same command run again on the same build.
 
+R24 made release 1.4's change on the 1.3 final database with seven spare
+cells, routed the 17 touched nets alone and proved the final netlist (its
+WNS and hold are the flow's over the whole block), and R25 timed the
+changed paths on the 1.3 and 1.4 layouts (its WNS is the worst changed
+setup path, its hold the worst changed hold path at FF). S27 is the
+sign-off command with --record on the 1.4 build of commit 9d19bde (final
+DEF sha256 e13d9824ff91), which printed SIGNOFF PASS. @@RELTEXT@@
+
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and
 exceptions groups; the other figures were last written by S02 and stayed
 within their tolerance. Its rows for swiftlet_dpe_sat_range were written by
 S08, and those for swiftlet_dpe_1250 by S12, with its exceptions figures
 written again by a partial run once the grade came from the environment.
-Its rows for swiftlet_dpe_spare were written by S21.
+Its rows for swiftlet_dpe_spare were written by S21, and those for
+swiftlet_dpe_sat_amp by S27.
 Later runs are compared with it.
