@@ -82,8 +82,9 @@ Each file in ``mutants/`` is applied on top of the patched copy by
 faults check of the release 1.4 sign-off requires the bench to fail on it.
 The following table lists the runs that failed on each mutant in
 ``make sim-all RELEASE=1.4`` with the same variable. ``id_bit1`` was added
-after that measurement and is judged by the sign-off command's faults
-check alone; the bench compares every ID read with 0x44504532.
+after that measurement. It was judged by the sign-off command's faults
+check alone, which S27 passed with the first ID read of test=workload
+(read 44504530); the bench compares every ID read with 0x44504532.
 
 =============  ======================================  ======================
 Mutant         Change                                  Runs that fail
