@@ -10,8 +10,8 @@
 SIM_THREADS ?= $(or $(THREADS),4)
 SIM_FLAGS    = --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-# $(call simulate,TOP,FILE LIST,LOG)
-simulate = $(SIM_TOOL) sim --top $(1) $(SIM_FLAGS) -f $(2) > $(3) 2>&1
+# $(call simulate,TOP,FILE LIST,LOG[,PLUSARGS])
+simulate = $(SIM_TOOL) sim --top $(1) $(SIM_FLAGS) -f $(2) $(4) > $(3) 2>&1
 
 # ------------------------------------------------------------
 # Cell models
@@ -103,7 +103,7 @@ check-reset: $(if $(RESET_NETLISTS),$(CELL_MODELS))
 	status=0; \
 	printf '%s\n' model/AND2x2_ASAP7_75t_L.sv $(OWN_MODELS) $(RESET_RTL) \
 	    tests/reset/reset_check_tb.sv > $(RESET_DIR)/rtl.f; \
-	$(call simulate,reset_check_tb,$(RESET_DIR)/rtl.f,$(RESET_DIR)/rtl.log) || status=1; \
+	$(call simulate,reset_check_tb,$(RESET_DIR)/rtl.f,$(RESET_DIR)/rtl.log,$(RESET_PLUSARGS)) || status=1; \
 	grep -q '^RESET PASS' $(RESET_DIR)/rtl.log || status=1; \
 	echo "RTL:"; \
 	grep -v '^ *Time:' $(RESET_DIR)/rtl.log; \
@@ -115,7 +115,7 @@ check-reset: $(if $(RESET_NETLISTS),$(CELL_MODELS))
 	        $(CELL_MODELS) $(OWN_MODELS) || status=1; \
 	    printf '%s\n' $(CELL_MODELS) $$run.stubs.v $(OWN_MODELS) $$netlist \
 	        tests/reset/reset_check_tb.sv > $$run.f; \
-	    $(call simulate,reset_check_tb,$$run.f,$$run.log) || status=1; \
+	    $(call simulate,reset_check_tb,$$run.f,$$run.log,$(RESET_PLUSARGS)) || status=1; \
 	    grep -q '^RESET PASS' $$run.log || status=1; \
 	    echo "$$netlist:"; \
 	    grep -v '^ *Time:' $$run.log; \
