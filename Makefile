@@ -102,6 +102,9 @@ DESIGN_JSON := $(SAT_AMP_SRC)/design.json
 SIGNOFF_CONFIG := signoff/swiftlet_dpe_sat_amp.toml
 MATCH_RELEASE_10 := 1
 
+# The four-state reset check reads ID, which the change sets
+RESET_PLUSARGS := +block_id=44504532
+
 # The endpoints that the change reaches, timed before and after it
 CHANGE_ENDPOINTS := u_confidence0.out_amp*/D u_confidence1.out_amp*/D u_csr.s_axil_rdata?0??_SDFFE*/D \
                     u_csr.s_axil_rdata?1??_SDFFE*/D

@@ -29,6 +29,14 @@ module reset_check_tb;
   // Zone timeout and quiet period, so that zone requests come quickly
   localparam logic [31:0] SHORT_TIMEOUT = 32'd32;
 
+  // ID of the release under test, 0x44504531 unless +block_id=HEX is given
+  logic [31:0] expected_id;
+
+  initial begin
+    if (!$value$plusargs("block_id=%h", expected_id))
+      expected_id = 32'h4450_4531;
+  end
+
   // ============================================================
   // Block ports
   // ============================================================
@@ -314,7 +322,7 @@ module reset_check_tb;
     wait_reset_end();
     armed = 1'b1;
 
-    register_read(REG_ID, 32'h4450_4531, "ID");
+    register_read(REG_ID, expected_id, "ID");
     register_write(REG_TIMEOUT, SHORT_TIMEOUT);
     register_write(REG_CTRL, 32'd1);
     expect_zone_request("the power-up reset");
