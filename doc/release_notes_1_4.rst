@@ -76,7 +76,7 @@ those of release 1.3.
    Free spare cells                      768 in 64 groups            761 in 64 groups
    Nets rerouted                         -                           17 (goal 34)
    Masks that change                     -                           M1 to M7, V1 to V6
-   clk_core insertion delay, SS          316.0 ps                    @@INSERTION_SS_14@@
+   clk_core insertion delay, SS          316.0 ps                    316.0 ps
    Power, workload at TT                 138.8 mW                    138.8 mW
    Static IR drop                        1.85%                       1.85%
    ====================================  ==========================  ==============================

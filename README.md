@@ -37,7 +37,7 @@ The history of each release is in its release note: `doc/release_notes.rst`
 `doc/release_notes_1_4.rst`.
 
 Release 1.4 is signed off. `SIGNOFF_RELEASE_BARS=1.4 make signoff` on a
-clean checkout of @@RELCOMMIT@@ with an empty build folder rebuilt the released
+clean checkout of 9d19bde with an empty build folder rebuilt the released
 final DEFs of 1.0, 1.1, the grade and 1.3 (sha256 17373495c99d,
 8ed19c5fc097, 819c899885c2 and d702e162ba62) and that of 1.4
 (e13d9824ff91, as in S27), and printed SIGNOFF PASS for 1.4 with the
@@ -65,8 +65,8 @@ periods and their uncertainties.
 | Outline, pins | die at most 47,710 um2, 2:1; pins of 1.0 | 1.3's (frozen check against 1.3) | 1.0's die, core and pins (frozen check against 1.0) | 1.0's die, core and pins | closed |
 | Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations; the change on M2 to M5 | as limited, 0 router violations | as limited, 0 router violations | closed |
 | Static IR drop | at most 2.5% per rail | 1.85% (estimate) | 1.85% (estimate) | 1.97% (estimate) | closed |
-| Insertion delay, every clock | at most 350 ps | @@INS14@@ | 316.0 ps clk_core at SS | 308.8 ps clk_core at SS | closed |
-| Skew per domain, clk_cfg against clk_core | 80 ps; within 30 ps | @@SKEW14@@ | 50.9 ps at SS, 26.0 at FF; -10.0 ps at SS | 36.8 ps at SS; +6.0 ps at SS | closed |
+| Insertion delay, every clock | at most 350 ps | 316.0 ps clk_core at SS (the trees of 1.3) | 316.0 ps clk_core at SS | 308.8 ps clk_core at SS | closed |
+| Skew per domain, clk_cfg against clk_core | 80 ps; within 30 ps | 50.8 ps at SS, 26.0 at FF; -10.0 ps at SS, -10.1 at FF | 50.9 ps at SS, 26.0 at FF; -10.0 ps at SS | 36.8 ps at SS; +6.0 ps at SS | closed |
 | Scheduled offsets | within 150 ps, listed | none needed, least SRAM read slack 237.4 ps at SS (make views RELEASE=1.4) | none needed, 237.4 ps | none needed, 159.7 ps | closed |
 | Hold-buffer area | under 10% of cell area | 8.78% (1.3's cells) | 8.78% | 4.84% | closed |
 | Scan chains | 16 chains of at most 1,000 flops | 1.3's chains, no D, SI or SE pin changed, flush through all 16 passes | 13 clk_core chains of 921 to 926, flush passes | 13 chains, flush passes | closed |
