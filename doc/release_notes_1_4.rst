@@ -15,11 +15,15 @@ supply shape of release 1.3 stays, so a chip that has taped out 1.3
 needs new masks for M1 to M7 and V1 to V6 only.
 ``make final RELEASE=1.4`` builds it on the 1.3 final database and
 proves its final netlist against the patched RTL, and
-``make views RELEASE=1.4`` writes its views. It was signed off from a clean checkout of commit
-9d19bde by ``SIGNOFF_RELEASE_BARS=1.4 SIGNOFF_CORES=14 make signoff THREADS=8``, which built the 1.4 final DEF
-(sha256 e13d9824ff91) and printed SIGNOFF PASS for release 1.4 with
-the release bars (S28), with every check of the project's own
-passing on it (run record r26).
+``make views RELEASE=1.4`` writes its views. It was signed off from a
+clean checkout of commit 9d19bde by
+``SIGNOFF_RELEASE_BARS=1.4 SIGNOFF_CORES=14 make signoff THREADS=8``,
+which built the 1.4 final DEF (sha256 e13d9824ff91) and printed SIGNOFF
+PASS for release 1.4 with the release bars (S28). Every check of the
+project's own passed on it but the four-state reset check, which failed
+on its ID read alone because its bench still expected 0x44504531; with
+the release's ID (commit 93a7b98) it passed on the same build (run record
+r26).
 
 1 What changes
 ==============

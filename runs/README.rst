@@ -65,7 +65,12 @@ area in um2. A dash marks a figure that the stage does not give.
    R24   7ac31a9  1.4 change      +68.7     0        +14.1  0         0      26,955  r24_metal_change.rst
    R25   2dd8511  1.4 paths       +223.2    0        +25.6  -         -      -       r25_change_timing.rst
    S27   9d19bde  1.4 sign-off    +73.2     0        +14.1  0         0      26,955  r24_metal_change.rst
-@@RELROWS@@   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
+   S28   9d19bde  1.4 release     +73.2     0        +14.1  0         0      26,955  r26_release_1_4.rst
+   S29   9d19bde  1.3 sign-off    +73.2     0        +14.1  0         0      26,955  r26_release_1_4.rst
+   S30   9d19bde  sign-off        +93.6     0        +3.9   0         0      26,446  r26_release_1_4.rst
+   S31   9d19bde  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r26_release_1_4.rst
+   S32   9d19bde  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r26_release_1_4.rst
+   ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
 read cycles of the 1.1 layout only (least read slack +245.5 ps at SS). R19
@@ -137,7 +142,10 @@ WNS and hold are the flow's over the whole block), and R25 timed the
 changed paths on the 1.3 and 1.4 layouts (its WNS is the worst changed
 setup path, its hold the worst changed hold path at FF). S27 is the
 sign-off command with --record on the 1.4 build of commit 9d19bde (final
-DEF sha256 e13d9824ff91), which printed SIGNOFF PASS. @@RELTEXT@@
+DEF sha256 e13d9824ff91), which printed SIGNOFF PASS. S28 to S32 are ``make
+signoff`` from a clean checkout of commit 9d19bde, which built all five
+layouts and signed off 1.4 with the release bars, 1.3, 1.0, 1.1 and the
+grade in turn.
 
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and

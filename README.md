@@ -42,8 +42,12 @@ final DEFs of 1.0, 1.1, the grade and 1.3 (sha256 17373495c99d,
 8ed19c5fc097, 819c899885c2 and d702e162ba62) and that of 1.4
 (e13d9824ff91, as in S27), and printed SIGNOFF PASS for 1.4 with the
 release bars (S28), 1.3 (S29), 1.0 (S30), 1.1 (S31) and the grade (S32),
-with every one of the project's own checks passing on all five layouts
-(run record r26). @@CI_SENTENCE@@
+in 221 min. Every one of the project's own checks passed on all five
+layouts but the four-state reset check of 1.4, which failed on its ID read
+alone, because its bench still expected 0x44504531; with the release's ID
+(commit 93a7b98) it passed on the same build (run record r26). `make ci`
+passed on a clean checkout of 9d19bde (37 steps, 23 min 8 s, beside the
+release run's builds).
 
 ## Targets
 
