@@ -46,8 +46,8 @@ in 221 min. Every one of the project's own checks passed on all five
 layouts but the four-state reset check of 1.4, which failed on its ID read
 alone, because its bench still expected 0x44504531; with the release's ID
 (commit 93a7b98) it passed on the same build (run record r26). `make ci`
-passed on a clean checkout of 9d19bde (37 steps, 23 min 8 s, beside the
-release run's builds).
+passed on a clean checkout of a2b7a19 (37 steps, 15 min 47 s); only this
+sentence changed after it.
 
 ## Targets
 
