@@ -1104,6 +1104,11 @@ Release 1.4 is the function of release 1.3 with two changes, amplitude 255
 for a saturated pixel and ID 0x44504532. It is made in the metal and via
 layers of the 1.3 layout alone, with its spare cells (Section 16).
 
+Release 1.5 is the function of release 1.4 built anew from synthesis at
+1.125 GHz, with the outline and pins of release 1.0, spare-cell groups as
+in release 1.3, scan chains ordered by clock leaf after the clock tree and
+SLVT cells swapped to LVT where timing allows (Section 17).
+
 14 Speed grade 1.25 GHz (release 1.2)
 =====================================
 
@@ -1898,3 +1903,357 @@ workload at TT and 1.85% of static IR drop. These are 1.3's figures but
 for the hold at TT (+19.0 ps in 1.3), because no worst path of the block
 passes through the change. The README's table of targets lists every
 figure with its run.
+
+17 Hold-buffer and leakage recovery (release 1.5)
+=================================================
+
+17.1 What changes
+-----------------
+
+Release 1.5 is the function of release 1.4 (the RTL with the patches of
+releases 1.1 and 1.4, ID 0x44504532) laid out anew from synthesis at
+1.125 GHz, in the 1.0 die with the 1.0 pins copied shape by shape, and with
+64 spare groups placed by the rules of Sections 15.2 and 15.3. What is seen
+at the ports and registers is that of release 1.4. The RTL, the patches,
+the constraints, the testbench, the model and both limits files are not
+edited, and releases 1.0 to 1.4 still rebuild to their released final
+DEFs. ``make final RELEASE=1.5`` builds it in build/swiftlet_dpe_recovery.
+
+The layout differs from that of release 1.3 in four ways:
+
+1. The scan chains are ordered again after the clock trees, by clock leaf
+   (Section 17.2).
+2. The repair rounds of the route stage are timed on OpenRCX extraction,
+   and the hold margin is derived again on the 1.5 layout (Section 17.3).
+3. Hold repair uses the cell that adds the most delay per area at FF
+   (Section 17.3).
+4. A recovery stage after routing swaps SLVT cells to their LVT twins
+   where timing allows (Section 17.4).
+
+The first three lower the hold-buffer area and the fourth the leakage.
+Table 32 gives the hold buffers of release 1.3 by what they drive, through
+chains of hold buffers, on the final layout of run S21 (run record r22).
+Release 1.4 has the same cells.
+
+.. table:: Table 32. Hold buffers of release 1.3 by what they drive
+
+   ==========================  ======  ==========
+   Sinks                       Cells   Area (um2)
+   ==========================  ======  ==========
+   scan stitches (SI)          5,172   400.1
+   register D pins             1,935   152.7
+   SI and D pins together      1,464   120.0
+   logic                       1,345   130.4
+   SRAM input trunks (CTS)     598     71.4
+   SRAM pins, at the pin       65      4.8
+   total                       10,579  879.3
+   ==========================  ======  ==========
+
+The hold buffers take 8.78% of the standard-cell area of 10,010 um2, and
+the scan stitches alone 4.0%. The chains of release 1.3 are stitched by
+location after global placement, before any clock tree exists, so
+consecutive flops of a chain often hang on different leaves. Where the
+capture flop's leaf is later at FF than the launch flop's, the stitch (QN
+into the next SI) holds at FF with the flop's clock-to-output delay less
+that difference, and the 14 ps margin of release 1.3 pads it with hold
+buffers.
+
+That margin was set about 3 ps above the 11.05 ps that the measured gap
+called for (Section 15.5), because the route stage's repair hook prices
+its rounds on the router's extraction. The router reads 9.3% more
+capacitance than sign-off's OpenRCX on the 1.0 layout and 9.31% more on the
+first 1.3 build (run R21), so the hook sizes its fixes on wires that are
+slower than sign-off reads them, and the OpenRCX rounds after it have to
+check what it did.
+
+17.2 Scan reorder after the clock tree
+--------------------------------------
+
+The chains are made again once the clock trees, the SRAM clock taps and
+the clk_cfg delay are in, and before the repair that follows the tree, so
+that hold repair works on the chains that ship. A leaf is the clock
+net at a flop's CLK pin, which a tree buffer or a clock gate drives. The
+reorder keeps these rules:
+
+1. Each domain keeps the chain count and ports of Table 19, and each scan
+   port serves the domain that it serves in release 1.4.
+2. A chain holds at most 1,000 flops, and the chains of one domain differ
+   in length by at most 2 flops.
+3. The two stages of a synchronizer are one unit on the first stage's leaf.
+   The first stage is therefore followed at once by its second, and no
+   chain ends on a first stage, so that a first stage's output reaches no
+   flop but its second stage.
+4. Within a chain the flops of one leaf are consecutive. A leaf may be
+   split between two chains where a chain ends.
+5. Leaves follow one another by location, so that the stitch wire stays
+   near that of release 1.3. Where a chain passes from one leaf to the
+   next, it passes from the later to the earlier clock arrival at FF where
+   the route allows.
+6. The scan_out gates (AND2 of scan_en and the last flop's QN) move to the
+   new last flops. No other cell moves, and stitch nets left without a
+   load are removed.
+7. No spare flop joins a chain.
+
+The balance bound is 2 flops and not 1, because a synchronizer unit of two
+flops cannot be cut. A stitch that passes from a later leaf to an earlier
+one gains that difference in hold and loses it in setup. The shift cycle
+is 5 ns, and in functional mode, where a stitch is timed at one clk_core
+period, it loses at most the 80 ps of skew of its 862 ps and keeps about
+600 ps at SS.
+
+Because the chains of the placed database are no longer those that ship,
+the floorplan check of CI and a shift simulation of a placed netlist could
+pass a chain of more than 1,000 flops, a split synchronizer pair or a scan_out gate
+left on the old last flop. Equivalence holds scan_en at 0 and cannot see
+the chains either. ``make signoff`` therefore runs the chain checks of
+Table 33 and the shift simulation through all 16 chains (make check-scan)
+on the final netlist of release 1.5, which is the scan-inserted netlist of
+the hand-off. ``make check-chains`` prints one line for each item, and
+``make test-check-chains`` runs a bad input for each item, which must fail
+that item alone.
+
+.. table:: Table 33. Chain checks on the final netlist
+
+   ====================  ==================================================================
+   Item                  Rule
+   ====================  ==================================================================
+   chain                 scan_in[i] reaches scan_out[i] through SI and QN of scan flops,
+                         buffers and inverters
+   chain_domain          every flop of chain i is clocked from the domain of port i
+   chains_per_domain     13 chains on clk_core, 2 on clk_pix, 1 on clk_cfg
+   chain_length          at most 1,000 flops
+   chain_balance         within a domain, lengths differ by at most 2 flops
+   chain_sync            a synchronizer's first stage is followed at once by its second,
+                         and no chain ends on a first stage
+   chain_scan_out_gate   scan_out[i] is driven by an AND gate of scan_en and the QN of
+                         chain i's last flop
+   chain_spare           no spare flop on a chain
+   chain_coverage        each other scan flop on one chain and only one
+   ====================  ==================================================================
+
+The reorder writes, for each chain, its domain, flops and leaves, the leaf
+changes before and after, the changes from later to earlier and from
+earlier to later arrival at FF, and the stitch wire before and after (the
+half-perimeter of the stitch nets from QN to the next SI). The step fails
+when a rule of this section is broken after the reorder.
+
+17.3 Repair on sign-off's extraction
+------------------------------------
+
+All extractions of the route stage, the repair hook's rounds included, are
+OpenRCX's with the kit's rules, as in the final stage of release 1.3, so
+the route stage repairs on the capacitance that sign-off reads.
+The hold margin of the CTS and route repairs is 10 ps plus the largest gap
+between the flow's hold slack at FF and sign-off's, over the endpoints
+within 20 ps of sign-off's limit in both modes, measured by
+``make hold-gaps`` on the first 1.5 layout. The SRAM input trunks keep
+5 ps above the margin, and the repairs keep 55 ps of setup at SS (60 ps
+at CTS), as in release 1.3 (Section 15.5).
+
+Hold repair chooses its cell by the delay that it adds per um2 at FF,
+among the cells that the router reaches. Releases 1.0 to 1.4 leave the
+choice to the repair, which took BUFx2 and BUFx4 for 9,981 of the 10,579
+hold buffers of release 1.3 (final DEF d702e162ba62), and the other 598 are
+the trunk cells. The kit's hold
+buffers HB1xp67 to HB4xp67 are fractional drives, which the flow keeps out
+of repair for pin access and admits only on the SRAM trunks (HB2xp67).
+They are tried in hold repair alone, and kept only if detailed routing
+shows no access failure on them. Table 34 lists the candidates.
+
+.. table:: Table 34. Hold cell candidates, LVT
+
+   ====================  ==========  =========================
+   Cell                  Area (um2)  Delay per area at FF
+                                     (ps/um2)
+   ====================  ==========  =========================
+   BUFx2_ASAP7_75t_L     0.0729      @@dpa_bufx2@@
+   BUFx4_ASAP7_75t_L     0.1021      @@dpa_bufx4@@
+   HB1xp67_ASAP7_75t_L   0.0583      @@dpa_hb1@@
+   HB2xp67_ASAP7_75t_L   0.0729      @@dpa_hb2@@
+   HB3xp67_ASAP7_75t_L   0.0875      @@dpa_hb3@@
+   HB4xp67_ASAP7_75t_L   0.1021      @@dpa_hb4@@
+   ====================  ==========  =========================
+
+17.4 Leakage recovery
+---------------------
+
+After the route stage a recovery stage swaps SLVT cells to their LVT
+twins, which have the same footprint and pins, so the routing is
+unchanged. It reads both modes and the route stage's OpenRCX parasitics,
+and runs before the ECO stage. The rules are these:
+
+1. A candidate is a cell of the SLVT flavour whose LVT twin exists.
+   Cells on a clock path of either mode (tree buffers, clock gates, the
+   clock muxes) are left out, because their delay moves all the flops
+   behind them at FF, where hold repair leaves little more than 10 ps.
+2. Candidates are swapped one at a time, the one with the most slack
+   first, and timing is updated after each swap.
+3. A swap is kept only while every path through the cell and through its
+   input nets keeps setup slack of at least 65 ps at SS and hold slack of
+   at least 10 ps at FF, in both modes. Otherwise it is undone at once.
+4. After the last swap the stage times both modes at SS and FF and fails
+   on any miss of the goals of Section 17.5.
+
+Judged alone, each swap on a path at +66 ps through three candidates would
+be allowed, and the three together cost about 18 ps and end under the
+50 ps goal. Updating the timing after each swap makes the next one see the
+delay of those before. The input nets are included because an LVT input
+loads the net's driver differently, which moves the other paths that the
+driver feeds. The 65 ps bound lies 15 ps above the setup goal and 10 ps
+above the 55 ps that the repairs keep, so the recovery does not spend
+the setup that repair keeps for sign-off. The stage reports the swaps
+tried, kept and undone, the SLVT share before and after, the worst setup
+and hold of each mode and corner before and after, and the standard-cell
+leakage at TT before and after.
+
+17.5 Targets
+------------
+
+The limits of release 1.0 hold, and so do the goals of releases 1.3 and
+1.4, since release 1.5 replaces 1.4 for a new chip. Table 35 gives the
+targets of the release.
+
+.. table:: Table 35. Targets of release 1.5
+
+   ====================================  ====================  ===========================
+   Target                                Bound                 Release 1.4
+   ====================================  ====================  ===========================
+   setup at SS, functional mode          at least +50 ps       +73.2 ps (S27)
+   hold at FF, both modes, at each       at least +10 ps       +14.05 ps (S27)
+   endpoint
+   hold buffers, share of standard-cell  at most 6.0%          8.78%
+   area
+   SLVT share of cells                   at most 6.0%          9.47%
+   cell area (cell_area_um2)             at most 9,760 um2     10,009.6 um2 (S27)
+   power in the workload at TT           at most 138.8 mW      138.8 mW (S27)
+   (power_mw)
+   spare groups                          64, each logic        64, 24.07 um
+                                         register within
+                                         30 um, all free
+   insertion delay, each clock           at most 350 ps        316.0 ps
+   skew per domain                       at most 80 ps         50.8 ps
+   clk_cfg against clk_core              within 30 ps          -10.0 ps
+   ====================================  ====================  ===========================
+
+The hold-buffer share is measured by the project's hold-buffer check on the
+final layout, with the hold buffers by class, and the SLVT share by the
+project's count of the final netlist. The other bounds derive as follows.
+
+* A share of 6.0% needs at least 296.5 um2 of the 879.3 um2 of hold
+  buffers removed, because the standard-cell area falls with them. With x
+  removed the share is (879.3 - x) / (10,009.6 - x), which reaches 0.060
+  at x = 296.5 um2. That is three quarters of the 400.1 um2 on scan
+  stitches, or less where other classes give way.
+* The same 296.5 um2 taken from the cell area of release 1.4 leaves
+  9,713 um2. The goal of 9,760 um2, 249.6 um2 under release 1.4, leaves
+  47 um2 for a new synthesis and repair to differ.
+* 6.0% of the 65,419 cells of release 1.4 is 3,925 SLVT cells against its
+  6,193, so the recovery must swap at least 2,268 cells. The hold
+  buffers of release 1.3 are all LVT, so each 1,000 hold buffers fewer
+  lower that allowance by 60 cells.
+* The power goal is release 1.4's figure. S28 read 138.801 mW for 1.4,
+  over the bound by 0.001 mW, so release 1.5 must draw less than 1.4,
+  and the saving must come from the fewer hold buffers and the swaps.
+
+A target missed after three well-founded attempts is listed with its best
+figure and cause, and the release goes on.
+
+17.6 Sign-off of release 1.5
+----------------------------
+
+The sign-off configuration of release 1.5, swiftlet_dpe_recovery, includes
+the limits of release 1.0. Its design is the patched description of
+release 1.4, and its synthesized netlist is the 1.5 synthesis of it. Its
+frozen table starts from the final DEF of release 1.0 and keeps the ports,
+the pins, the pin order and the outline, as that of release 1.3 does.
+Table 36 lists its goals.
+
+.. table:: Table 36. Goals of the release 1.5 sign-off
+
+   ======================  ==============  ===========================================
+   Figure                  Bound           Reason
+   ======================  ==============  ===========================================
+   hold_slack_ns           at least 0.010  the hold goal of releases 1.3 and 1.4
+   setup_slack_func_SS_ns  at least 0.050  the setup goal of releases 1.3 and 1.4
+   cell_area_um2           at most 9,760   the hold-buffer recovery (Section 17.5)
+   power_mw                at most 138.8   no more than release 1.4
+   ======================  ==============  ===========================================
+
+The faults are those of release 1.4 (Table 31): the four mutants of the
+1.4 change, the two of the 1.1 change and the four abort and count
+faults. The spares need no allowance in the structure check, for the
+reason given in Section 15.6.
+
+``make signoff`` rebuilds all six releases from a clean checkout and signs
+off each, release 1.5 with the release bars, with all of the project's
+checks on each layout, and holds the final DEFs of releases 1.0 to
+1.4 to their released checksums (17373495c99d, 8ed19c5fc097,
+819c899885c2, d702e162ba62 and e13d9824ff91). A checksum covers no GDS
+merge, DRC, LVS, bench, mutant or project check, so each release is
+signed off again in each run, and a bench or script change reaches all
+releases that stay buildable. Two runs of the sign-off command may go side
+by side where the free-space check and memory allow. On release 1.5 the
+project's checks add the chain checks and the shift simulation on the
+final netlist (Section 17.2), the hold-buffer check by class at 6.0% and
+the SLVT share at 6.0%.
+
+17.7 Result
+-----------
+
+The first 1.5 layout (run @@run_first_layout@@) gave a largest gap of
+@@hold_gap@@ ps at FF between the flow's hold slack and sign-off's, so the
+hold margin of release 1.5 is @@hold_margin@@ ps against the 14 ps of
+release 1.3. Hold repair uses @@hold_cell@@, and detailed routing reported
+@@hb_access@@ access failures on the HB cells.
+
+The reorder changed the leaf @@leaf_changes_before@@ times along the
+chains before and @@leaf_changes_after@@ times after, @@later_to_earlier@@
+of them from a later to an earlier arrival at FF, with
+@@stitch_wire_before@@ um of stitch wire before and
+@@stitch_wire_after@@ um after. The recovery stage kept
+@@swaps_kept@@ of @@swaps_tried@@ swaps, which took the SLVT share from
+@@slvt_before@@ to @@slvt_after@@ and the standard-cell leakage at TT from
+@@leakage_before@@ to @@leakage_after@@.
+
+Table 37 gives the hold buffers by class, counted by the project's
+hold-buffer check on the final layouts of releases 1.3 and 1.5.
+
+.. table:: Table 37. Hold buffers by class, cells and area in um2
+
+   ==========================  ==================  ==================
+   Class                       Release 1.3         Release 1.5
+   ==========================  ==================  ==================
+   scan stitches               @@hold13_stitch@@   @@hold_stitch@@
+   register D pins             @@hold13_dpin@@     @@hold_dpin@@
+   SRAM pins and trunks        @@hold13_sram@@     @@hold_sram@@
+   logic                       @@hold13_logic@@    @@hold_logic@@
+   total                       10,579, 879.3       @@hold_buffers@@
+   share of cell area          8.78%               @@hold_share@@
+   ==========================  ==================  ==================
+
+Table 38 gives the sign-off figures of release 1.5 (run @@run_signoff@@,
+final DEF sha256 @@final_def_sha@@) against those of release 1.4.
+
+.. table:: Table 38. Release 1.4 and release 1.5
+
+   ====================================  ======================  ======================
+   Figure                                Release 1.4 (S27, S28)  Release 1.5
+   ====================================  ======================  ======================
+   verdict                               SIGNOFF PASS            @@signoff_verdict@@
+   setup at SS, functional mode          +73.2 ps                @@setup_ss@@
+   hold at FF, both modes                +14.05 ps               @@hold_ff@@
+   hold at SS and TT                     +30.4 ps, +20.0 ps      @@hold_ss@@, @@hold_tt@@
+   setup at SS, shift mode               +452.3 ps               @@setup_shift@@
+   synthesized cells                     50,235                  @@synth_cells@@
+   placed cells, no taps or fill         65,419                  @@placed_cells@@
+   cell area                             10,009.6 um2            @@cell_area@@
+   SLVT share                            9.47%                   @@slvt_after@@
+   chain lengths, clk_core               921 to 926              @@chain_core@@
+   largest register to spare distance    24.07 um                @@spare_reach@@
+   clk_core insertion delay, SS          316.0 ps                @@insertion_ss@@
+   skew per domain, SS and FF            50.8 ps, 26.0 ps        @@skew_ss@@, @@skew_ff@@
+   clk_cfg against clk_core, SS and FF   -10.0 ps, -10.1 ps      @@cfg_offset@@
+   power, workload at TT                 138.8 mW                @@power@@
+   static IR drop                        1.85%                   @@ir_drop@@
+   faults caught                         10 of 10                @@faults@@
+   ====================================  ======================  ======================
