@@ -240,7 +240,7 @@ Table 6 lists the views that the block's Makefile builds for the chip.
    SPEF                    extracted parasitics of the routed block, one set for every corner
    SDC, per mode           stand-alone swiftlet_dpe.func.sdc and swiftlet_dpe.shift.sdc (Section 9)
    Skew schedule           each SRAM's clock arrival against its read register, read and write slack, offsets
-   Spare list              releases 1.3 and 1.4: every spare cell with its cell, placement point
+   Spare list              releases 1.3 to 1.5: every spare cell with its cell, placement point
                            and group, with the cells that release 1.4 uses marked
    ======================  ====================================================================
 
@@ -635,3 +635,82 @@ passed its read-back. Its LEF lists the supply pins first, because the
 final database of 1.4 is read from DEF, so the abstract is compared with
 1.0's as a set of PIN blocks; the pins of its DEF equal 1.0's line for
 line.
+
+14 Release 1.5
+==============
+
+Release 1.5 has the function, ID, clocks, port budgets, pins and abstract
+of release 1.4 and is a new layout of the same die, built from synthesis
+with its scan chains ordered again after the clock tree and with SLVT cells
+swapped to LVT where timing allows (specification, Section 17). Every mask
+changes, the base layers included. ``make views RELEASE=1.5`` fails unless
+the PIN blocks of its LEF, taken as a set, and the pins of its DEF equal
+those of 1.0, and the sign-off configuration checks ports, pins, pin order
+and outline against the 1.0 final DEF, so a chip placed and routed against
+1.0 takes it unchanged. The netlist, SPEF, GDS, timing models and
+stand-alone constraints must be replaced. Table 16 gives what changes for
+the chip, from the sign-off run @@run_signoff@@ of the final layout (sha256
+@@final_def_sha@@).
+
+.. table:: Table 16. The chip's side of release 1.5
+
+   ========================================  ======================  ======================
+   Item                                      Release 1.4             Release 1.5
+   ========================================  ======================  ======================
+   masks that change against release 1.4     -                       all
+   ID                                        0x44504532              0x44504532
+   hold at FF inside the block               +14.05 ps               @@hold_ff@@
+   setup at SS inside the block              +73.2 ps                @@setup_ss@@
+   insertion delay, clk_core, SS             316.0 ps                @@insertion_ss@@
+   clk_cfg against clk_core, SS / FF         -10.0 / -10.1 ps        @@cfg_offset@@
+   power, workload at TT                     138.8 mW                @@power@@
+   static IR drop                            1.85%                   @@ir_drop@@
+   hand-off SPEF                             OpenRCX, as sign-off    OpenRCX, as sign-off
+   free spare cells                          761 in 64 groups        768 in 64 groups
+   ========================================  ======================  ======================
+
+What is seen at the ports and registers is that of release 1.4, so ID
+reads 0x44504532 in both, and software cannot tell release 1.4 from 1.5.
+A chip whose software or records must know which layout it carries keeps
+the block's release in its own identification. Every earlier release
+keeps its ID (interface, Table 5).
+
+The scan ports, the domain that each port serves and the number of chains
+in each domain are those of Section 4, and each chain holds at most 1,000
+flops. The order of the flops and the length of each chain are new,
+because the chains are ordered by clock leaf after the clock tree, and
+each stitch from QN to the next SI inverts, so the polarity of a bit along
+a chain changes with the order. Shift and capture patterns and the chain
+description must therefore be generated from the 1.5 netlist of the
+hand-off, which is the final netlist on which ``make signoff`` checks the
+chains and simulates the shift. Patterns of release 1.4 do not fit
+release 1.5. Table 17 gives the chains of that netlist, as
+``make scan-table RELEASE=1.5`` prints them. The tester's rules of
+Section 4 are unchanged.
+
+.. table:: Table 17. Scan chains of release 1.5
+
+   ========  ======  ==============  ===============  ===============  ===============
+   Domain    Chains  Input           Output           Flops per chain  Flops
+   ========  ======  ==============  ===============  ===============  ===============
+   clk_core  13      scan_in[12:0]   scan_out[12:0]   @@chain_core@@   @@flops_core@@
+   clk_pix   2       scan_in[14:13]  scan_out[14:13]  @@chain_pix@@    @@flops_pix@@
+   clk_cfg   1       scan_in[15]     scan_out[15]     @@chain_cfg@@    @@flops_cfg@@
+   ========  ======  ==============  ===============  ===============  ===============
+
+The spare list of release 1.5 names 768 spare cells in 64 groups, all
+free. A later metal-only change starts from the final database of release
+1.5 under the rules of the specification, Section 15.4. The hand-off views
+are those of Table 6, written by ``make views RELEASE=1.5`` from the final
+layout of 1.5, and the SPEF is OpenRCX's extraction, as for releases 1.3
+and 1.4. On the release build ``make views RELEASE=1.5``
+@@views_result@@, and the skew schedule gives the least SRAM read slack at
+SS as @@sram_read_slack@@ and the least write-data and address hold at FF
+as @@sram_hold@@. The chip balances the block's clock pins to
+the 350 ps point from the insertion delay in release 1.5's own timing
+models.
+
+A new chip at 1.125 GHz takes release 1.5. A chip that has taped out the
+base layers of release 1.3 takes release 1.4, which it can have with new
+masks for M1 to M7 and V1 to V6 alone, while release 1.5 would need every
+mask. A chip at 1.25 GHz takes release 1.2.
