@@ -136,21 +136,21 @@ A pixel that finalize finds saturated (Swiftlet-DPE specification,
 Section 4.3) leaves with confidence 0 in every release, and its range and
 amplitude depend on the release. Release 1.0 gives it the range and the
 amplitude computed from its clipped sums. Releases 1.1 to 1.3 give it
-range 0 and the computed amplitude. Release 1.4 gives it range 0 and
-amplitude 255. Table 5 (Section 6) gives the ID that goes with each. On
+range 0 and the computed amplitude. Releases 1.4 and 1.5 give it range 0
+and amplitude 255. Table 5 (Section 6) gives the ID that goes with each. On
 an image row that two zones share (row 7z for z = 1 to ZONES-1), a
 saturated pixel is never averaged into the other zone's pixel. When the
 other pixel has a confidence above 0, the word is exactly that pixel.
 When neither has, the earlier zone's pixel leaves. From release 1.1 the
 word then has range 0 when the earlier zone's pixel is saturated (and
-amplitude 255 in release 1.4), and that pixel's computed range and
+amplitude 255 in releases 1.4 and 1.5), and that pixel's computed range and
 amplitude with confidence 0 when only the later zone's pixel is. The
 Swiftlet-DPE specification, Section 4.7, gives every case. A pixel that
 is not saturated keeps its computed range and amplitude at any
 confidence, as in release 1.0, so confidence 0 with a non-zero range
 still occurs, and so does amplitude 255 from a bright pixel. Latency,
 SAT_COUNT and every other field, register and port are those of release
-1.0, apart from ID in release 1.4.
+1.0, apart from ID in releases 1.4 and 1.5.
 
 Range 0 does not mark saturation alone. A pixel that is not saturated also
 has range 0 when its distance is below one range unit (U * RANGE_SCALE below
@@ -318,10 +318,12 @@ on m_axis (Section 4).
    1.2      1.25 GHz grade         0x44504531  0          computed    0
    1.3      spare cells            0x44504531  0          computed    0
    1.4      saturated amplitude    0x44504532  0          255         0
+   1.5      hold-buffer recovery   0x44504532  0          255         0
    =======  =====================  ==========  =========  ==========  ==========
 
-Software can tell release 1.4 from every earlier release by ID, and it
-cannot tell releases 1.0 to 1.3 apart. In particular it cannot tell from
+Software can tell releases 1.4 and 1.5 from every earlier release by ID,
+and it cannot tell releases 1.0 to 1.3 apart, nor 1.4 from 1.5, which is a
+new layout of the same function. In particular it cannot tell from
 the register whether a saturated pixel leaves with its computed range
 (1.0) or with range 0 (1.1 to 1.3), nor which clock grade it runs at.
 Software that must know takes the release from the chip's own records.
