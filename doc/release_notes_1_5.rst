@@ -1,0 +1,123 @@
+.. ============================================================
+.. release_notes_1_5.rst    Swiftlet-DPE release 1.5
+.. ============================================================
+
+============================
+Swiftlet-DPE release 1.5
+============================
+
+Release 1.5 of swiftlet_dpe is the function of release 1.4 laid out anew
+from synthesis at 1.125 GHz in the 1.0 die with the 1.0 pins, with 64
+spare groups as in release 1.3, scan chains ordered by clock leaf after
+the clock tree, repair on sign-off's extraction in every round and SLVT
+cells swapped to LVT where timing allows (specification, Section 17).
+What is seen at the ports and registers is that of release 1.4, ID
+0x44504532 included. ``make final RELEASE=1.5`` builds it in
+build/swiftlet_dpe_recovery and ``make views RELEASE=1.5`` writes its
+views. The release is signed off by ``SIGNOFF_RELEASE_BARS=1.5 make
+signoff`` from a clean checkout with an empty build folder, which rebuilds
+and signs off all six releases, 1.5 with the release bars. The run from
+commit @@release_commit@@ gave @@release_verdict@@ for release 1.5
+(@@run_release@@) and passed @@release_steps@@ steps in
+@@release_time@@ min, peaking at @@release_peak_disk@@ GB of disk (run
+record @@record_release@@).
+
+1 What changes
+==============
+
+Table 1 lists the changes against release 1.4, with the rows of the
+design review that they answer.
+
+.. table:: Table 1. Changes of release 1.5
+
+   ====================  ==================================================================  ==========
+   Change                Effect                                                              Rows
+   ====================  ==================================================================  ==========
+   Scan reorder          chains made again after the clock tree, the flops of one leaf       Q1, E4
+                         consecutive, leaves in order of location and from later to
+                         earlier arrival at FF, a synchronizer's two stages one unit on the
+                         first stage's leaf, chain count and ports of each domain kept
+   Chain checks          ports and count per domain, length, balance, synchronizer order,    E2
+                         scan_out gate and spare flops checked on the final netlist, and
+                         the shift simulated through it, in make signoff, each with a bad
+                         input
+   Hold buffers          counted by class (scan stitches, register D pins, SRAM pins and     Q1
+                         trunks, logic), at most 6.0% of the standard-cell area
+   Extraction            OpenRCX in every repair round of the route stage, the hook's        Q5
+                         included, and a hold margin of @@hold_margin@@ ps from the gap
+                         measured on the 1.5 layout
+   Hold cell             chosen by delay per area at FF, @@hold_cell@@                        -
+   Leakage recovery      SLVT cells swapped to LVT one at a time in order of slack, each     E1
+                         kept only while its paths keep 65 ps of setup at SS and 10 ps of
+                         hold at FF in both modes, clock paths left out
+   Release run           make signoff signs off all six releases from a clean checkout, up   D1, D5,
+                         to two sign-off runs side by side                                   E3
+   Makefile              one make include for the variables of each release                  D4
+   README                keeps the commands that a user of the block runs                    D3
+   ====================  ==================================================================  ==========
+
+The RTL, the patches of releases 1.1 and 1.4, the constraints, the
+testbench, the model and both limits files are not edited. Releases 1.0
+to 1.4 keep their function, ID and layouts. The release run rebuilds
+their final DEFs (sha256 17373495c99d, 8ed19c5fc097, 819c899885c2,
+d702e162ba62 and e13d9824ff91), holds each to its released checksum and
+signs off each again (@@release_runs@@).
+
+2 Figures
+=========
+
+Table 2 gives the figures of release 1.5 against release 1.4, from the
+sign-off runs named in the table and the project's checks on the same
+builds.
+
+.. table:: Table 2. Release 1.4 and release 1.5
+
+   ====================================  ==========================  ==============================
+   Figure                                Release 1.4 (S27, S28)      Release 1.5 (@@run_signoff@@)
+   ====================================  ==========================  ==============================
+   Setup at SS, functional mode          +73.2 ps                    @@setup_ss@@
+   Hold at FF, both modes                +14.05 ps                   @@hold_ff@@
+   Setup at SS, shift mode               +452.3 ps                   @@setup_shift@@
+   Hold repair margin                    14 ps                       @@hold_margin@@ ps
+   Hold buffers, share of cell area      8.78%                       @@hold_share@@
+   Hold buffers on scan stitches         @@hold13_stitch@@           @@hold_stitch@@
+   SLVT share                            9.47%                       @@slvt_after@@
+   Cell area                             10,009.6 um2                @@cell_area@@
+   Placed cells, no taps or fill         65,419                      @@placed_cells@@
+   Free spare cells                      761 in 64 groups            768 in 64 groups
+   clk_core insertion delay, SS          316.0 ps                    @@insertion_ss@@
+   Power, workload at TT                 138.8 mW                    @@power@@
+   Static IR drop                        1.85%                       @@ir_drop@@
+   Masks that change from the release    M1 to M7, V1 to V6          all
+   before
+   ====================================  ==========================  ==============================
+
+The hold buffers of release 1.4 by class are counted by the project's
+hold-buffer check on the final layout of release 1.3, whose cells 1.4
+keeps.
+
+3 Which release to take
+=======================
+
+A new chip at 1.125 GHz should take release 1.5. It has the function,
+ID, pins and abstract of release 1.4, with @@hold_share@@ of its cell
+area in hold buffers against 8.78% and an SLVT share of @@slvt_after@@
+against 9.47%. Its scan patterns must be generated from its own netlist.
+A chip that has taped out release 1.3 takes release 1.4, with new masks
+for M1 to M7 and V1 to V6 only, since release 1.5 changes every mask.
+Software cannot tell release 1.4 from 1.5 by register. A chip whose
+software reads the computed amplitude of a saturated pixel stays on
+release 1.3. A chip at 1.25 GHz takes release 1.2, which keeps the
+function of release 1.1 and ID 0x44504531.
+
+4 Open
+======
+
+Of the targets of the specification, Section 17.5, release 1.5 misses
+@@targets_missed@@. The bench time is @@bench_time@@ s against the sign-off
+command's 40 s, with patience 2 in every configuration. The fusion
+read-select mutant is proved at the unit's ports, and the SRAM figures
+rest on a typical-only view. Releases 1.0 to 1.3 keep ID 0x44504531, so
+software still cannot tell them apart, and releases 1.4 and 1.5 share ID
+0x44504532. The kit has no antenna rules, so the antenna checks judge
+nothing.
