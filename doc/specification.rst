@@ -988,7 +988,8 @@ Every flop is a scan flop apart from the three asynchronous stages of each of
 the four reset synchronizers. The port list's 16 chains are kept, as Table 19
 lists. Chains stay within one clock domain, are balanced within it and hold
 at most 1,000 flops each. They are stitched by location after the first
-global placement. A register estimate had first set 800 flops a chain, but
+global placement, and in release 1.5 ordered again by clock leaf after the
+clock tree (Section 17.2). A register estimate had first set 800 flops a chain, but
 the frozen netlist has 13,376 scan flops, so the 13 clk_core chains hold 921
 to 926 flops (run S02). Two more chains would need two more scan port pairs,
 whereas the longer chains add only 0.6 us to a load, which takes about 4.6 us
@@ -2203,10 +2204,11 @@ the SLVT share at 6.0%.
 The first 1.5 layout (run @@run_first_layout@@) gave a largest gap of
 @@hold_gap@@ ps at FF between the flow's hold slack and sign-off's, so the
 hold margin of release 1.5 is @@hold_margin@@ ps against the 14 ps of
-release 1.3. Hold repair uses @@hold_cell@@, and detailed routing reported
-@@hb_access@@ access failures on the HB cells.
+release 1.3. Hold repair uses @@hold_cell@@, and in the trial of the HB
+cells detailed routing reported @@hb_access@@ access failures on them.
 
-The reorder changed the leaf @@leaf_changes_before@@ times along the
+In the build that run @@run_signoff@@ signs off (run record
+@@record_build@@), the reorder changed the leaf @@leaf_changes_before@@ times along the
 chains before and @@leaf_changes_after@@ times after, @@later_to_earlier@@
 of them from a later to an earlier arrival at FF, with
 @@stitch_wire_before@@ um of stitch wire before and
