@@ -2150,7 +2150,7 @@ project's count of the final netlist. The other bounds derive as follows.
   47 um2 for a new synthesis and repair to differ.
 * 6.0% of the 65,419 cells of release 1.4 is 3,925 SLVT cells against its
   6,193, so the recovery must swap at least 2,268 cells. The hold
-  buffers of release 1.3 are all LVT, so each 1,000 hold buffers fewer
+  buffers of release 1.3 are all LVT, so each 1,000 fewer hold buffers
   lower that allowance by 60 cells.
 * The power goal is release 1.4's figure. S28 read 138.801 mW for 1.4,
   over the bound by 0.001 mW, so release 1.5 must draw less than 1.4,
