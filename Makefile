@@ -6,27 +6,9 @@
 # Release
 # ------------------------------------------------------------
 
-# RELEASE=1.1 selects the saturated-range ECO: its own build folder, the
-# change files in eco/sat_range, the 1.0 final database as the start of
-# its layout, and the patched copy of the sources.
-#
-# RELEASE=1.2 selects the 1.25 GHz grade: the function of 1.1 (the same
-# patched copy of the sources), built from synthesis to GDS in its own
-# folder with the same flow scripts and constraints, which take the grade
-# from DPE_GRADE. Its design description is the 1.1 one with the grade's
-# clock periods.
-#
-# RELEASE=1.3 selects the layout with spare cells: the function of 1.1 (the
-# same patched copy), built from synthesis at 1.125 GHz in its own folder
-# with the pins of 1.0, spare-cell groups placed at the placement stage and
-# a hold repair margin that keeps 10 ps at FF in sign-off (specification,
-# Section 15). Its design description is the 1.1 one.
-#
-# RELEASE=1.4 selects the metal-only change on the 1.3 layout: the function
-# of 1.1 with the two changes of eco/sat_amp (a saturated pixel leaves with
-# amplitude 255, ID reads 0x44504532), made on the 1.3 final database with
-# its spare cells alone and routed on the signal layers, in its own folder
-# (specification, Section 16).
+# RELEASE selects its file in make/: the build folder, the sources, the
+# change files, the sign-off configuration and the flow's release variables.
+# The folders below are shared because later releases start from earlier ones.
 RELEASE         ?= 1.0
 SAT_RANGE_BUILD := build/swiftlet_dpe_sat_range
 SAT_RANGE_SRC   := $(SAT_RANGE_BUILD)/src
@@ -34,103 +16,14 @@ GRADE_BUILD     := build/swiftlet_dpe_1250
 SPARE_BUILD     := build/swiftlet_dpe_spare
 SAT_AMP_BUILD   := build/swiftlet_dpe_sat_amp
 SAT_AMP_SRC     := $(SAT_AMP_BUILD)/src
+RECOVERY_BUILD  := build/swiftlet_dpe_recovery
 RELEASE_10_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-ifeq ($(RELEASE),1.1)
-BUILD_DIR := $(SAT_RANGE_BUILD)
-ECO_DIR   := eco/sat_range
-ECO_START := build/swiftlet_dpe/final
-
-# Its floorplan check reads the final layout against the 1.0 floorplan.
-CHECK_START_DEF  := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
-CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
-RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
-DESIGN_JSON := $(SAT_RANGE_SRC)/design.json
-SIGNOFF_CONFIG := signoff/swiftlet_dpe_sat_range.toml
-MATCH_RELEASE_10 := 1
-else ifeq ($(RELEASE),1.2)
-BUILD_DIR := $(GRADE_BUILD)
-export DPE_GRADE := 1250
-ECO_DIR   := eco/grade_1250
-
-# Its pins are those of the 1.0 floorplan, copied shape by shape.
-PIN_DEF := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
-RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
-DESIGN_JSON := $(GRADE_BUILD)/design.json
-SIGNOFF_CONFIG := signoff/swiftlet_dpe_1250.toml
-MATCH_RELEASE_10 := 1
-else ifeq ($(RELEASE),1.3)
-BUILD_DIR := $(SPARE_BUILD)
-ECO_DIR   := eco/spare
-
-# Its pins are those of the 1.0 floorplan, copied shape by shape.
-PIN_DEF := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
-RTL_FILES := $(addprefix $(SAT_RANGE_SRC)/,$(RELEASE_10_FILES))
-DESIGN_JSON := $(SAT_RANGE_SRC)/design.json
-SIGNOFF_CONFIG := signoff/swiftlet_dpe_spare.toml
-MATCH_RELEASE_10 := 1
-
-# The flow's release variables (flow/config.mk). The hold repair margin is
-# the 10 ps that sign-off must read at FF plus the largest gap measured
-# between the flow's hold slack and sign-off's on the released layouts,
-# 3.4 ps in the grade, rounded up: 14 ps in every repair step of the CTS
-# and route stages, whose rounds run until that margin is met. Setup keeps
-# 55 ps at SS through every repair, hold repair included, for the 50 ps
-# that sign-off must read.
-export SETUP_MARGIN      := 55
-export SETUP_TARGET      := 55
-export HOLD_MARGIN       := 14
-export HOLD_TARGET       := 14
-export HOLD_SETUP_MARGIN := 55
-export SPARE_GROUPS      := 64
-
-# The route and final stages extract with OpenRCX, as sign-off does, so
-# that the repair rounds and the hand-off SPEF see sign-off's capacitance
-# (run R21).
-export SPEF_EXTRACTOR    := openroad
-else ifeq ($(RELEASE),1.4)
-BUILD_DIR := $(SAT_AMP_BUILD)
-ECO_DIR   := eco/sat_amp
-
-# The change starts from the final database of 1.3, which takes the place
-# of the routed stage, and its stage changes connections and wiring alone.
-ECO_START         := $(SPARE_BUILD)/final
-ECO_START_RELEASE := 1.3
-ECO_SCRIPT        := flow/metal_eco.tcl
-RTL_FILES := $(addprefix $(SAT_AMP_SRC)/,$(RELEASE_10_FILES))
-DESIGN_JSON := $(SAT_AMP_SRC)/design.json
-SIGNOFF_CONFIG := signoff/swiftlet_dpe_sat_amp.toml
-MATCH_RELEASE_10 := 1
-
-# The four-state reset check reads ID, which the change sets
-RESET_PLUSARGS := +block_id=44504532
-
-# The endpoints that the change reaches, timed before and after it
-CHANGE_ENDPOINTS := u_confidence0.out_amp*/D u_confidence1.out_amp*/D u_csr.s_axil_rdata?0??_SDFFE*/D \
-                    u_csr.s_axil_rdata?1??_SDFFE*/D
-
-# The spare groups of 1.3, judged again by the floorplan check, and the
-# extraction of 1.3 for the hand-off SPEF.
-export SPARE_GROUPS      := 64
-export SPEF_EXTRACTOR    := openroad
-
-# The floorplan check and its spare cases read the final layout against
-# the 1.3 floorplan, with the spares that the change uses judged against
-# their list.
-CHECK_START_DEF  := $(SPARE_BUILD)/floorplan/swiftlet_dpe.def
-CHECK_PLACED_DEF := $(BUILD_DIR)/final/swiftlet_dpe.def
-SPARE_CASE_START := $(CHECK_START_DEF)
-SPARE_CASE_DEF   := $(CHECK_PLACED_DEF)
-SPARE_USED       := eco/sat_amp/spares.txt
-
-# The nets that the change routed again, traced in the pictures, and the
-# pictures of the release in the documents
-PICTURE_TOUCHED  := $(BUILD_DIR)/eco/touched.txt
-RELEASE_PICTURE  := doc/layout_1_4.png
-RELEASE_CLOSEUP  := doc/layout_1_4_change.png
-else ifneq ($(RELEASE),1.0)
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+RELEASE_FILE := make/release-$(RELEASE).mk
+ifeq ($(wildcard $(RELEASE_FILE)),)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
+include $(RELEASE_FILE)
 
 include tools/tools.mk
 include tools/sim.mk
@@ -194,11 +87,25 @@ endef
 # of each stage that reads them, written to a file whose content is stamped.
 FLOW_VARS := $(BUILD_DIR)/stamps/flow_vars.txt
 
+# Placement reads the spare groups alone, so a margin leaves it be.
+PLACE_VARS := $(BUILD_DIR)/stamps/place_vars.txt
+
+$(PLACE_VARS): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' 'SPARE_GROUPS=$(SPARE_GROUPS)' > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+# Variables that only release 1.5 sets are written only where set, so that
+# the stamps of the earlier releases stay as they were.
+RELEASE_15_VARS := $(if $(filter-out 0,$(SCAN_REORDER)),'SCAN_REORDER=$(SCAN_REORDER)') \
+                   $(if $(filter-out router,$(ROUTE_HOOK_EXTRACTOR)),'ROUTE_HOOK_EXTRACTOR=$(ROUTE_HOOK_EXTRACTOR)') \
+                   $(if $(HOLD_CELL),'HOLD_CELL=$(HOLD_CELL)')
+
 $(FLOW_VARS): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' 'SETUP_MARGIN=$(SETUP_MARGIN)' 'SETUP_TARGET=$(SETUP_TARGET)' 'HOLD_MARGIN=$(HOLD_MARGIN)' \
 	    'HOLD_TARGET=$(HOLD_TARGET)' 'HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN)' 'SPARE_GROUPS=$(SPARE_GROUPS)' \
-	    'SPEF_EXTRACTOR=$(SPEF_EXTRACTOR)' > $@.$$$$.new; \
+	    'SPEF_EXTRACTOR=$(SPEF_EXTRACTOR)' $(RELEASE_15_VARS) > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # ------------------------------------------------------------
@@ -237,7 +144,7 @@ floorplan: $(PDN_DB)
 # ------------------------------------------------------------
 
 $(BUILD_DIR)/stamps/place.sha256: $(PDN_DB) $(FLOW_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl \
-        $(FLOW_VARS) FORCE
+        $(PLACE_VARS) FORCE
 	$(content_stamp)
 
 $(PLACED_DB) $(PLACED_DEF) $(GLOBAL_DB) &: $(BUILD_DIR)/stamps/place.sha256
@@ -421,17 +328,21 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_SPEF) $(FINAL_GDS) &: $(BUILD_DIR)/stamps/final
 .PHONY: final
 final: $(FINAL_GDS)
 
-# Release 1.4's final netlist must be proved equal to the patched RTL before
-# the build counts as done (design review K2). The mark is written only
-# when the proof passes.
-ifeq ($(RELEASE),1.4)
+# The final netlist of a release with PROVE_FINAL must be proved equal to
+# its RTL before the build counts as done (design review K2). The mark is
+# written only when the proof passes.
+ifdef PROVE_FINAL
 EQUIV_FINAL_DIR := $(BUILD_DIR)/equiv_final
 
 $(EQUIV_FINAL_DIR)/passed: $(FINAL_GDS) $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory equiv RELEASE=1.4 EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v EQUIV_DIR=$(EQUIV_FINAL_DIR)
+	$(MAKE) --no-print-directory equiv RELEASE=$(RELEASE) EQUIV_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
+	    EQUIV_DIR=$(EQUIV_FINAL_DIR)
 	touch $@
 
 final: $(EQUIV_FINAL_DIR)/passed
+endif
+
+ifeq ($(RELEASE),1.4)
 
 # The changed endpoints and the stage-1 saturation flops' fan-out (their
 # QN nets were rerouted and also carry a scan stitch), timed on the 1.3 and
@@ -452,14 +363,17 @@ change-timing:
 	python3 scripts/change_table.py --before $(CHANGE_TIMING)/before --after $(CHANGE_TIMING)/after \
 	    | tee $(CHANGE_TIMING)/table.txt
 
-# The 1.3 final netlist, which lacks the change, must fail the same proof
-# with a difference found (exit 1), not with no answer or a crash.
+endif
+
+# The 1.3 final netlist, which lacks the 1.4 change, must fail the same
+# proof with a difference found (exit 1), not with no answer or a crash.
+ifdef PROVE_FINAL
 .PHONY: test-equiv-final
 test-equiv-final:
 	@mkdir -p $(BUILD_DIR)/tests
-	@if $(MAKE) --no-print-directory equiv RELEASE=1.4 EQUIV_NETLIST=$(SPARE_BUILD)/final/$(DESIGN).v \
+	@if $(MAKE) --no-print-directory equiv RELEASE=$(RELEASE) EQUIV_NETLIST=$(SPARE_BUILD)/final/$(DESIGN).v \
 	        EQUIV_DIR=$(BUILD_DIR)/tests/equiv_unchanged > $(BUILD_DIR)/tests/equiv_unchanged.log 2>&1; then \
-	    echo "test-equiv-final: the 1.3 netlist passed as the 1.4 function"; exit 1; \
+	    echo "test-equiv-final: the 1.3 netlist passed as the $(RELEASE) function"; exit 1; \
 	fi; \
 	tail -n 3 $(BUILD_DIR)/tests/equiv_unchanged/equiv.log; \
 	grep -q '^exit 1 after' $(BUILD_DIR)/tests/equiv_unchanged/equiv.log \
@@ -1358,7 +1272,7 @@ $(SAT_AMP_SRC)/design.json: $(SAT_AMP_BUILD)/stamps/src.sha256
 .PHONY: sat-amp-src
 sat-amp-src: $(SAT_AMP_SRC)/design.json
 
-ifeq ($(RELEASE),1.4)
+ifneq ($(filter 1.4 1.5,$(RELEASE)),)
 $(RTL_FILES): $(SAT_AMP_SRC)/design.json ;
 endif
 

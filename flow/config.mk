@@ -25,7 +25,7 @@ export PLACE_DENSITY    ?= 0.60
 # repair and the SRAM input trunks keep 5 ps more than the margins. A hold
 # repair keeps HOLD_SETUP_MARGIN of setup slack where it is set, else only
 # what is met. Releases 1.0 to 1.2 were built with these defaults; release
-# 1.3 sets its own in the Makefile.
+# 1.3 and 1.5 set their own in make/.
 export SETUP_MARGIN      ?= 5
 export SETUP_TARGET      ?= 0
 export HOLD_MARGIN       ?= 5
@@ -39,3 +39,10 @@ export SPARE_GROUPS      ?= 0
 # Extraction of the route and final stages: the router's own, or OpenRCX
 # run by openroad on a DEF of the layout (flow/extract.tcl).
 export SPEF_EXTRACTOR    ?= router
+
+# Release 1.5 only: chains made again after the clock tree, the route
+# stage's repair hook priced on SPEF_EXTRACTOR's extraction (flow) instead
+# of the router's own (router), and one cell for every hold repair.
+export SCAN_REORDER         ?= 0
+export ROUTE_HOOK_EXTRACTOR ?= router
+export HOLD_CELL            ?=

@@ -461,7 +461,7 @@ estimate_parasitics -placement
 # scan_en keeps its case in functional mode, where releasing it would
 # change the clock gates' arcs and hide functional misses. Shift mode
 # times it as a test input. The margins are the release's (flow/config.mk).
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[tool_args HOLD_ARGS] {*}[hold_guard]
+repair_hold -hold_margin $::env(HOLD_MARGIN) {*}[tool_args HOLD_ARGS] {*}[hold_guard]
 
 detailed_placement
 check_placement

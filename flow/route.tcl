@@ -50,7 +50,7 @@ report_slack "after global route"
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args {*}[hold_guard]
+repair_hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args {*}[hold_guard]
 detailed_placement
 check_placement
 global_connect
@@ -85,8 +85,7 @@ set spef_file $report_dir/$design.spef
 # With SPEF_EXTRACTOR=openroad each extraction here is OpenRCX's, made by
 # openroad from a DEF of the layout, so that the rounds below repair on the
 # capacitance that sign-off reads. The router's own extraction reads more,
-# which makes short paths slower and hold look better than it is. The
-# repair hook still prices its rounds on the router's extraction.
+# which makes short paths slower and hold look better than it is.
 if {[info exists ::env(SPEF_EXTRACTOR)] && $::env(SPEF_EXTRACTOR) ni {router openroad}} {
     error "route: SPEF_EXTRACTOR must be router or openroad, not $::env(SPEF_EXTRACTOR)"
 }
@@ -108,7 +107,13 @@ proc extract_for_timing {} {
 extract_for_timing
 report_slack "after detailed route"
 
-hook route_repair $report_dir $rules
+# With ROUTE_HOOK_EXTRACTOR=flow the hook prices its rounds on the
+# extraction above rather than on the router's own.
+if {[tool_args ROUTE_HOOK_EXTRACTOR] eq "flow"} {
+    hook route_repair $report_dir $rules extract_for_timing
+} else {
+    hook route_repair $report_dir $rules
+}
 
 # An end left under the margins gets a round of repair, placed and routed
 # incrementally, and the wires are extracted again. The rounds stop once
@@ -124,7 +129,7 @@ for {set round 0} {$round < 2} {incr round} {
 
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args {*}[hold_guard]
+    repair_hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_args {*}[hold_guard]
     detailed_placement
     global_connect
     global_route -end_incremental

@@ -15,15 +15,14 @@ results=build/signoff_all
 # Free space
 # ------------------------------------------------------------
 
-# Space needed on the file system of build/, in GB: five builds of at most
+# Space needed on the file system of build/, in GB: six builds of at most
 # 3 GB each (1.5 to 2.1 GB with their checks' outputs in the 1.3 release
 # run, 1.7 GB for a 1.4 build); 8 GB for each sign-off run at a time, whose
-# folder peaks at 4.0 to 4.8 GB and whose faults copy the project beside it
-# (about 2 GB, since the 1.3 release run rose about 20 GB above its builds
-# and its four sign-off folders held 18 GB); and 1 GB for what each
-# finished sign-off folder keeps (0.85 to 0.90 GB). That is 28 GB with one
-# sign-off run at a time.
-need_gb=${SIGNOFF_DISK_GB:-$((5 * 3 + signoff_jobs * 8 + 5 * 1))}
+# folder peaks at 4.0 to 6.0 GB and whose faults copy the project beside it
+# (the 1.4 release run rose 23.9 GB above its start with one run at a
+# time); and 1 GB for what each finished sign-off folder keeps (0.85 to
+# 0.90 GB). That is 32 GB with one sign-off run at a time, 40 with two.
+need_gb=${SIGNOFF_DISK_GB:-$((6 * 3 + signoff_jobs * 8 + 6 * 1))}
 
 # Used and free MB of the file system of build/
 disk_use() {
@@ -120,6 +119,7 @@ release_config() {
         1.2) config=signoff/swiftlet_dpe_1250.toml;       build=build/swiftlet_dpe_1250; grade=1250 ;;
         1.3) config=signoff/swiftlet_dpe_spare.toml;      build=build/swiftlet_dpe_spare ;;
         1.4) config=signoff/swiftlet_dpe_sat_amp.toml;    build=build/swiftlet_dpe_sat_amp ;;
+        1.5) config=signoff/swiftlet_dpe_recovery.toml;   build=build/swiftlet_dpe_recovery ;;
     esac
     tag=${1/./}
     run="make --no-print-directory RELEASE=$1 THREADS=$threads"
@@ -146,10 +146,11 @@ lane=seed
 # sources resynthesized for its equivalence checks. Release 1.2, the
 # 1.25 GHz grade, and release 1.3, with spare cells, are the 1.1 function
 # built anew from synthesis with the pins of 1.0. Release 1.4 is the
-# metal-only change of eco/sat_amp on the 1.3 final database, and its
-# make final also proves the final netlist against its patched sources.
-# Once 1.0 is built, 1.1, 1.2 and 1.3 build side by side, each with the
-# same pinned thread count, and 1.4 follows 1.3.
+# metal-only change of eco/sat_amp on the 1.3 final database. Release 1.5
+# is the 1.4 function built anew from synthesis with the pins of 1.0. The
+# make final of 1.4 and 1.5 also proves the final netlist against their
+# patched sources. Once 1.0 is built, 1.1, 1.2, 1.3 and 1.5 build side by
+# side, each with the same pinned thread count, and 1.4 follows 1.3.
 build_release() {
     release_config $1
     step build_$tag $run final
@@ -168,7 +169,7 @@ lane=build_10
 } > $results/build_10.log 2>&1
 
 build_pids=()
-for release in 1.1 1.2; do
+for release in 1.1 1.2 1.5; do
     (lane=build_${release/./}; build_release $release > $results/$lane.log 2>&1) &
     build_pids+=($!)
 done
@@ -256,10 +257,10 @@ check_release() {
     step reset_$tag           $run check-reset RESET_NETLISTS="$build/synth/swiftlet_dpe.synth.v $build/final/swiftlet_dpe.v"
     step reset_bad_input_$tag $run test-check-reset
 
-    # Release 1.4's change is proved on its final netlist by make final,
-    # which marks the proof only when it passes, so the equivalence of the
-    # change stage and the bad changes of that stage do not apply to it.
-    if [ "$1" = 1.4 ]; then
+    # The final netlists of 1.4 and 1.5 are proved by make final, which
+    # marks the proof only when it passes, so the equivalence of the change
+    # stage and the bad changes of that stage do not apply to them.
+    if [ "$1" = 1.4 ] || [ "$1" = 1.5 ]; then
         step final_equivalence_$tag proof_marked $build
         step final_equivalence_bad_input_$tag $run test-equiv-final
     else
@@ -276,13 +277,20 @@ check_release() {
         step pins_bad_input_$tag $run test-pins-match
     fi
 
-    # Release 1.3's spare groups on the final layout, their list, and the
-    # bad inputs of both
-    if [ "$1" = 1.3 ]; then
+    # The spare groups of 1.3 and 1.5 on the final layout, their list, and
+    # the bad inputs of both
+    if [ "$1" = 1.3 ] || [ "$1" = 1.5 ]; then
         step floorplan_final_$tag      $run check-floorplan CHECK_PLACED_DEF=$build/final/swiftlet_dpe.def
         step spares_bad_input_$tag     $run test-check-spares
         step spare_list_$tag           $run spare-list
         step spare_list_bad_input_$tag $run test-spare-list
+    fi
+
+    # Release 1.5's chains are made after the clock tree, so those that ship
+    # are checked on its final netlist, which the scan flush above reads too
+    if [ "$1" = 1.5 ]; then
+        step chains_$tag           $run check-chains
+        step chains_bad_input_$tag $run test-check-chains
     fi
 
     # Release 1.4's spare groups after its change, the spares that the
@@ -301,7 +309,7 @@ check_release() {
 # The scratch of a finished run is dropped before the next runs start, so
 # that nothing is removed while a faults check copies the project. The
 # checks of a release then run beside the next sign-off runs.
-set -- 1.4 1.3 1.0 1.1 1.2
+set -- 1.5 1.4 1.3 1.0 1.1 1.2
 check_pids=()
 while [ $# -gt 0 ]; do
     batch=()
@@ -335,8 +343,8 @@ wait $sampler 2> /dev/null
 lane=disk
 step disk_use grep -q '^samples  *[1-9][0-9]*, 0 unread$' $results/disk.txt > $results/disk.log 2>&1
 
-for log in seed build_10 build_11 build_12 build_13 build_14 released \
-           signoff_14 checks_14 signoff_13 checks_13 signoff_10 checks_10 \
+for log in seed build_10 build_11 build_12 build_13 build_14 build_15 released \
+           signoff_15 checks_15 signoff_14 checks_14 signoff_13 checks_13 signoff_10 checks_10 \
            signoff_11 checks_11 signoff_12 checks_12 disk; do
     [ -e $results/$log.log ] || continue
     echo "------------------------------------------------------------ $log"

@@ -2,7 +2,7 @@
 # slvt_share.tcl    SLVT share of standard cells in a netlist
 # ============================================================
 
-set limit_pct 25.0
+set limit_pct [expr {[info exists ::env(SLVT_LIMIT_PCT)] ? $::env(SLVT_LIMIT_PCT) : 25.0}]
 
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh scripts/slvt_share.tcl NETLIST.v"
@@ -31,6 +31,6 @@ foreach flavor {L SL R SRAM} {
     puts [format "%-10s %8d" $flavor $count($flavor)]
 }
 puts [format "%-10s %8d" total $total]
-puts [format "SLVT share %.2f%% (limit %.0f%%)" $share $limit_pct]
+puts [format "SLVT share %.2f%% (limit %s%%)" $share [format %g $limit_pct]]
 
 exit [expr {$share > $limit_pct}]
