@@ -99,7 +99,7 @@ $(PLACE_VARS): FORCE
 # the stamps of the earlier releases stay as they were.
 RELEASE_15_VARS := $(if $(filter-out 0,$(SCAN_REORDER)),'SCAN_REORDER=$(SCAN_REORDER)') \
                    $(if $(filter-out router,$(ROUTE_HOOK_EXTRACTOR)),'ROUTE_HOOK_EXTRACTOR=$(ROUTE_HOOK_EXTRACTOR)') \
-                   $(if $(HOLD_CELL),'HOLD_CELL=$(HOLD_CELL)')
+                   $(if $(HOLD_CELLS),'HOLD_CELLS=$(HOLD_CELLS)')
 
 $(FLOW_VARS): FORCE
 	@mkdir -p $(@D)

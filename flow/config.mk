@@ -42,7 +42,7 @@ export SPEF_EXTRACTOR    ?= router
 
 # Release 1.5 only: chains made again after the clock tree, the route
 # stage's repair hook priced on SPEF_EXTRACTOR's extraction (flow) instead
-# of the router's own (router), and one cell for every hold repair.
+# of the router's own (router), and the cells of every hold repair.
 export SCAN_REORDER         ?= 0
 export ROUTE_HOOK_EXTRACTOR ?= router
-export HOLD_CELL            ?=
+export HOLD_CELLS           ?=

@@ -17,19 +17,19 @@ proc hold_guard {} {
     expr {$margin eq "" ? {} : [list -setup_margin $margin]}
 }
 
-# Hold repair with the release's hold cell alone, where it names one
+# Hold repair with the release's hold cells alone, where it names them
 # (flow/config.mk). The other buffers are barred for the call and freed
-# again after it, and the cell goes back under the setup's dont-use list.
+# again after it, and the cells go back under the setup's dont-use list.
 proc repair_hold {args} {
-    set cell [tool_args HOLD_CELL]
-    if {$cell eq ""} {
+    set cells [tool_args HOLD_CELLS]
+    if {$cells eq ""} {
         return [repair_timing -hold {*}$args]
     }
     set buffers {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
     set_dont_use $buffers
-    unset_dont_use $cell
+    unset_dont_use $cells
     set status [catch {repair_timing -hold {*}$args} result]
-    set_dont_use $cell
+    set_dont_use $cells
     unset_dont_use $buffers
     if {$status} {
         error $result

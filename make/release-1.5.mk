@@ -27,18 +27,23 @@ PROVE_FINAL := 1
 RESET_PLUSARGS := +block_id=44504532
 
 # The flow's release variables (flow/config.mk), as 1.3 but for the hold
-# margin, which is derived from the first 1.5 layout in the specification
-# (Section 17.4), the reorder, the hook's extraction and the hold cell.
+# margin, the reorder, the hook's extraction and the hold cells. The hold
+# margin is the 10 ps that sign-off must read at FF plus the largest gap
+# between the flow's and sign-off's FF hold slack on the first 1.5 layout,
+# 0.105 ps in both modes (make hold-gaps, run record r27), rounded up to
+# 10.5 ps. The kit's HB cells add the most delay per area at FF
+# (scripts/hold_cells.py), and hold repair picks among them.
 export SETUP_MARGIN         := 55
 export SETUP_TARGET         := 55
-export HOLD_MARGIN          := 14
-export HOLD_TARGET          := 14
+export HOLD_MARGIN          := 10.5
+export HOLD_TARGET          := 10.5
 export HOLD_SETUP_MARGIN    := 55
 export SPARE_GROUPS         := 64
 export SPEF_EXTRACTOR       := openroad
 export SCAN_REORDER         := 1
 export ROUTE_HOOK_EXTRACTOR := flow
-export HOLD_CELL            := HB4xp67_ASAP7_75t_L
+export HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                               HB4xp67_ASAP7_75t_L
 
 # Limits of the project's own checks that the release tightens
 export HOLD_LIMIT_PCT := 6.0
