@@ -58,10 +58,20 @@ def read_models(paths):
 # Netlist
 # ------------------------------------------------------------
 
-def tokens(text):
-    for match in TOKEN.finditer(COMMENT.sub("", text)):
+# In strict mode, text that is no token stops the read instead of being
+# passed over.
+def tokens(text, strict=False):
+    text = COMMENT.sub("", text)
+    position = 0
+    for match in TOKEN.finditer(text):
+        if strict and text[position:match.start()].strip():
+            line = text.count("\n", 0, match.start()) + 1
+            sys.exit(f"netlist: cannot read '{text[position:match.start()].strip()[:40]}' near line {line}")
+        position = match.end()
         kind = match.lastgroup
         yield kind, match.group(kind)
+    if strict and text[position:].strip():
+        sys.exit(f"netlist: cannot read '{text[position:].strip()[:40]}' at the end")
 
 
 # Nets of one connection, most significant first
@@ -88,12 +98,13 @@ def read_expression(stream, kind, value):
     return [], (kind, value)
 
 
-def read_netlist(path, top):
-    stream = tokens(open(path).read())
+def read_netlist(path, top, strict=False):
+    stream = tokens(open(path).read(), strict)
     ports = {}
     instances = []
     assigns = {}
     inside = False
+    ended = False
     for kind, value in stream:
         if not inside:
             if value == "module":
@@ -104,6 +115,7 @@ def read_netlist(path, top):
                         break
             continue
         if value == "endmodule":
+            ended = True
             break
         if value in ("input", "output", "inout", "wire"):
             direction = value
@@ -148,6 +160,8 @@ def read_netlist(path, top):
         instances.append(Instance(cell, name, pins))
     if not inside:
         sys.exit(f"netlist: module {top} not found in {path}")
+    if strict and not ended:
+        sys.exit(f"netlist: module {top} in {path} has no endmodule")
     return Netlist(ports, instances, assigns)
 
 
