@@ -1,5 +1,5 @@
 # ============================================================
-# chains.mk    Scan chain checks on the final netlist
+# chains.mk    Scan chain and hold-class checks on the final layout
 # ============================================================
 
 # ------------------------------------------------------------
@@ -54,3 +54,22 @@ test-check-chains: $(CELL_MODELS)
 	            --max-length $$limit > $(CHAINS_CASE_DIR)/NAME.log 2>&1; echo $$? > $(CHAINS_CASE_DIR)/NAME.status'
 	$(call judge_cases,$(CHAINS_CASE_DIR),$(CHAINS_CASES))
 
+# ------------------------------------------------------------
+# Hold buffers by class
+# ------------------------------------------------------------
+
+# The final DEF with one hold buffer's output left open must fail the
+# hold-buffer check on its classes alone.
+HOLD_CASE_DIR := $(BUILD_DIR)/tests/hold_classes
+HOLD_CASES    := open_output:hold_buffer_classes
+
+.PHONY: test-check-hold-classes
+test-check-hold-classes:
+	$(call need_built,$(FINAL_DEF))
+	@rm -rf $(HOLD_CASE_DIR)
+	@mkdir -p $(HOLD_CASE_DIR)
+	@python3 tests/cases/hold_case.py $(FINAL_DEF) $(HOLD_CASE_DIR)/open_output.def
+	@DEF=$(HOLD_CASE_DIR)/open_output.def timeout 600 openroad -threads $(THREADS) -exit scripts/check_hold_buffers.tcl \
+	    > $(HOLD_CASE_DIR)/open_output.log 2>&1; echo $$? > $(HOLD_CASE_DIR)/open_output.status
+	@rm -f $(HOLD_CASE_DIR)/open_output.def
+	$(call judge_cases,$(HOLD_CASE_DIR),$(HOLD_CASES))
