@@ -28,6 +28,7 @@ include $(RELEASE_FILE)
 include tools/tools.mk
 include tools/sim.mk
 include flow/config.mk
+include make/chains.mk
 
 SHELL := /bin/bash
 
