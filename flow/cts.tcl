@@ -351,6 +351,20 @@ foreach port {clk_core clk_cfg clk_pix} {
 }
 puts "cts: $ruled trunk and branch nets at double spacing"
 
+# ------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------
+
+# Off unless SCAN_REORDER is set, so that the releases stitched at
+# placement alone rebuild unchanged
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+    source [file dirname [info script]]/scan_reorder.tcl
+}
+
+# ------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------
+
 # scan_en is held by case analysis, and repair passes over such a net, so
 # it is released for the repair and its buffer tree kept to the limits.
 estimate_parasitics -placement
