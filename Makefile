@@ -266,6 +266,25 @@ $(CTS_DB): $(BUILD_DIR)/stamps/cts.sha256
 .PHONY: cts
 cts: $(CTS_DB)
 
+# Bad chains made on a tree database with spare cells after the scan
+# reorder: a synchronizer pair split, a leaf taken in two runs, a chain of
+# 1,002 flops, unbalanced chains, a clk_pix flop on a clk_core chain, a
+# spare flop on a chain and a scan_out gate left on the second-last flop.
+# The reorder's check must pass the good chains and find each fault.
+SCAN_REORDER_DB       ?= $(BUILD_DIR)/cts/$(DESIGN).tree.odb
+SCAN_REORDER_CASE_DIR := $(BUILD_DIR)/tests/scan_reorder
+
+.PHONY: test-check-scan-reorder
+test-check-scan-reorder:
+	$(call need_built,$(SCAN_REORDER_DB))
+	@[ "$(SPARE_GROUPS)" -gt 0 ] || { echo "test-check-scan-reorder: release $(RELEASE) has no spare flop"; exit 1; }
+	@mkdir -p $(SCAN_REORDER_CASE_DIR)
+	@TREE_DB=$(SCAN_REORDER_DB) SDC=$(FLOW_SDC) REPORT_DIR=$(SCAN_REORDER_CASE_DIR) \
+	    $(PNR_TOOL) -exit tests/cases/scan_reorder_case.tcl > $(SCAN_REORDER_CASE_DIR)/case.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(SCAN_REORDER_CASE_DIR)/case.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(SCAN_REORDER_CASE_DIR)/case.log; fi; \
+	exit $$status
+
 # ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------
