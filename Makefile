@@ -165,7 +165,7 @@ CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
 STAGE_TOOLS := tools/tools.mk flow/hooks.tcl $(PNR_HOOKS)
 
 $(BUILD_DIR)/stamps/cts.sha256: $(PLACED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/cts.tcl \
-        $(STAGE_TOOLS) $(FLOW_VARS) FORCE
+        flow/scan.tcl flow/scan_reorder.tcl $(STAGE_TOOLS) $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(CTS_DB): $(BUILD_DIR)/stamps/cts.sha256
