@@ -392,6 +392,42 @@ equiv-eco:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(BUILD_DIR)/equiv_eco
 
 # ------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------
+
+# Each case must stop the recovery stage (flow/recover.tcl) and leave no
+# database for the next stage: a setup goal that the routed database misses,
+# and a route stage without its SPEF. The leakage figure must fail on a
+# missing layout.
+RECOVER_TESTS := $(BUILD_DIR)/tests
+
+.PHONY: test-check-recover
+test-check-recover:
+	$(call need_built,$(ROUTED_DB))
+	@status=0; \
+	rm -rf $(RECOVER_TESTS)/recover_goal $(RECOVER_TESTS)/recover_spef; \
+	mkdir -p $(RECOVER_TESTS)/recover_goal $(RECOVER_TESTS)/recover_spef/route; \
+	ln -s ../../route $(RECOVER_TESTS)/recover_goal/route; \
+	for suffix in odb def v; do ln -s ../../../route/$(DESIGN).$$suffix $(RECOVER_TESTS)/recover_spef/route/; done; \
+	for case in recover_goal recover_spef; do \
+	    dir=$(RECOVER_TESTS)/$$case; \
+	    RECOVER_SETUP_GOAL=$$([ $$case = recover_goal ] && echo 1000) BUILD_DIR=$$dir SDC=$(FLOW_SDC) \
+	        SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/recover.tcl > $$dir/recover.log 2>&1 \
+	        && { echo "$$case: the stage passed a bad input"; status=1; }; \
+	    [ ! -e $$dir/recover/$(DESIGN).odb ] || { echo "$$case: a database was left for the next stage"; status=1; }; \
+	    grep -H -m 1 '^Error' $$dir/recover.log; \
+	done; \
+	grep -q '^Error: .*recover: FAIL setup [0-9.]* ps in ss, under 1000.00 ps' $(RECOVER_TESTS)/recover_goal/recover.log \
+	    || status=1; \
+	[ -e $(RECOVER_TESTS)/recover_goal/recover/recover.rpt ] || status=1; \
+	grep -q '^Error: .*recover: .*$(DESIGN).spef is missing' $(RECOVER_TESTS)/recover_spef/recover.log || status=1; \
+	LAYOUT=$(RECOVER_TESTS)/recover_spef/missing.odb $(PNR_TOOL) -exit flow/leakage_tt.tcl \
+	    > $(RECOVER_TESTS)/recover_spef/leakage.log 2>&1 \
+	    && { echo "leakage: a missing layout gave a figure"; status=1; }; \
+	grep -H -m 1 '^Error' $(RECOVER_TESTS)/recover_spef/leakage.log; \
+	exit $$status
+
+# ------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------
 
