@@ -217,12 +217,18 @@ $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
 
 else
 
+# With the hook on the flow's extraction (release 1.5), a second session
+# reads the modes on the extracted wires and repairs again.
+ROUTE_SESSION := $(if $(filter flow,$(ROUTE_HOOK_EXTRACTOR)),flow/route_session.tcl)
+
 $(BUILD_DIR)/stamps/route.sha256: $(CTS_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl flow/route.tcl \
-        flow/extract.tcl $(STAGE_TOOLS) $(FLOW_VARS) FORCE
+        flow/extract.tcl $(ROUTE_SESSION) $(STAGE_TOOLS) $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(ROUTED_DB): $(BUILD_DIR)/stamps/route.sha256
 	$(call run_stage,route,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/route.tcl)
+	$(if $(ROUTE_SESSION),$(call run_stage,route_session,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    $(PNR_TOOL) -exit $(ROUTE_SESSION)))
 
 endif
 
@@ -267,7 +273,29 @@ define eco_commands
 endef
 endif
 
-$(BUILD_DIR)/stamps/eco.sha256: $(ROUTED_DB) $(ECO_CHANGES) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
+# Leakage recovery, where a release sets RECOVER_STAGE: SLVT cells of the
+# routed database go to their LVT twins as slack allows, in a stage of its
+# own that the change stage then starts from.
+ifdef RECOVER_STAGE
+RECOVER_DB := $(BUILD_DIR)/recover/$(DESIGN).odb
+
+$(BUILD_DIR)/stamps/recover.sha256: $(ROUTED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
+        flow/recover.tcl flow/leakage_tt.tcl $(FLOW_VARS) FORCE
+	$(content_stamp)
+
+$(RECOVER_DB): $(BUILD_DIR)/stamps/recover.sha256
+	$(call run_stage,recover,SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/recover.tcl)
+
+.PHONY: recover
+recover: $(RECOVER_DB)
+
+ECO_INPUT_DB := $(RECOVER_DB)
+export ECO_FROM := recover
+else
+ECO_INPUT_DB := $(ROUTED_DB)
+endif
+
+$(BUILD_DIR)/stamps/eco.sha256: $(ECO_INPUT_DB) $(ECO_CHANGES) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
         $(ECO_SCRIPT) $(ECO_EXTRA) flow/eco_timing.tcl $(STAGE_TOOLS) FORCE
 	$(content_stamp)
 

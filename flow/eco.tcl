@@ -5,7 +5,10 @@
 set change_dir $::env(ECO_DIR)
 set changes [lsort [glob -nocomplain -types f -directory $change_dir *.tcl]]
 set build_dir $::env(BUILD_DIR)
-set route_dir $build_dir/route
+# Release 1.5 starts from its leakage recovery stage (ECO_FROM), the others
+# from the route stage.
+set from_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set route_dir  $build_dir/$from_stage
 set eco_dir   $build_dir/eco
 file mkdir $eco_dir
 foreach suffix {odb def v spef failed.odb} {
@@ -32,7 +35,7 @@ if {![llength $changes]} {
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/modes.tcl
 source [file dirname [info script]]/hooks.tcl
-load_stage route
+load_stage $from_stage
 
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules

@@ -11,9 +11,10 @@
 
 BUILD_DIR := $(RECOVERY_BUILD)
 
-# The change stage is the leakage recovery on the routed database.
-ECO_DIR    := eco/recovery
-ECO_SCRIPT := flow/recover.tcl
+# The change stage holds no changes and starts from the leakage recovery
+# stage, which follows the route stage.
+ECO_DIR       := eco/recovery
+RECOVER_STAGE := 1
 
 # Its pins are those of the 1.0 floorplan, copied shape by shape.
 PIN_DEF := build/swiftlet_dpe/floorplan/swiftlet_dpe.def
