@@ -73,6 +73,11 @@ proc scene_slacks {} {
     return $slacks
 }
 
+# A weaker twin can also break a slew or capacitance limit of the kit
+proc electrical_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 # As scripts/slvt_share.tcl counts, from the stage's netlist. It exits 1
 # above the design limit, which is for the SLVT check to judge, not this
 # stage.
@@ -103,6 +108,8 @@ proc leakage_tt {layout} {
 }
 
 set slacks_before  [scene_slacks]
+set limits_before  [electrical_violations]
+set slew_before    [sta::max_slew_check_slack]
 set share_before   [slvt_share $route_dir/$design.v]
 set leakage_before [leakage_tt $route_dir/$design.odb]
 
@@ -287,6 +294,8 @@ set tried         0
 set kept          0
 set undone_paths  0
 set undone_fanout 0
+set undone_limits 0
+set violations    $limits_before
 foreach entry $order {
     set inst   [lindex $entry 0]
     set name   [get_full_name $inst]
@@ -318,6 +327,10 @@ foreach entry $order {
         replace_cell $inst $master
         incr undone_fanout
         set result undone_fanout
+    } elseif {[electrical_violations] > $violations} {
+        replace_cell $inst $master
+        incr undone_limits
+        set result undone_limits
     } else {
         incr kept
         dict set swapped $name $twin
@@ -336,6 +349,8 @@ close $log
 # ------------------------------------------------------------
 
 set slacks_after [scene_slacks]
+set limits_after [electrical_violations]
+set slew_after   [sta::max_slew_check_slack]
 
 # A miss, or a step that fails once the views are written, leaves no
 # database for the next stage.
@@ -395,6 +410,9 @@ if {[catch {
 # ------------------------------------------------------------
 
 set misses {}
+if {$limits_after > 0} {
+    lappend misses "$limits_after slew or capacitance violations"
+}
 foreach scene $scenes {
     set setup [dict get $slacks_after $scene setup]
     set hold  [dict get $slacks_after $scene hold]
@@ -424,6 +442,7 @@ puts $report [format "%-44s %8d" "swaps tried" $tried]
 puts $report [format "%-44s %8d" "swaps kept" $kept]
 puts $report [format "%-44s %8d" "undone, a path through the cell" $undone_paths]
 puts $report [format "%-44s %8d" "undone, an endpoint in the fanout" $undone_fanout]
+puts $report [format "%-44s %8d" "undone, a slew or capacitance limit" $undone_limits]
 puts $report ""
 puts $report [format "%-10s %12s %12s %12s %12s" scene "setup (ps)" after "hold (ps)" after]
 foreach scene $scenes {
@@ -438,6 +457,8 @@ puts $report [format "%-34s %12d %12d" "cells" [lindex $share_before 1] [lindex 
 puts $report [format "%-34s %11.2f%% %11.2f%%" "SLVT share" [lindex $share_before 2] [lindex $share_after 2]]
 puts $report [format "%-34s %12.3f %12.3f" "standard-cell leakage at TT (uW)" \
     [lindex $leakage_before 1] [lindex $leakage_after 1]]
+puts $report [format "%-34s %12d %12d" "slew and capacitance violations" $limits_before $limits_after]
+puts $report [format "%-34s %12.2f %12.2f" "worst slew slack (ps)" $slew_before $slew_after]
 puts $report ""
 puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
 foreach miss $misses {
