@@ -396,9 +396,9 @@ equiv-eco:
 # ------------------------------------------------------------
 
 # Each case must stop the recovery stage (flow/recover.tcl) and leave no
-# database for the next stage: a setup goal that the routed database misses,
-# and a route stage without its SPEF. The leakage figure must fail on a
-# missing layout.
+# database for the next stage: a setup goal and a slew limit that the routed
+# database misses, and a route stage without its SPEF. The leakage figure
+# must fail on a missing layout.
 RECOVER_TESTS := $(BUILD_DIR)/tests
 
 .PHONY: test-check-recover
@@ -411,14 +411,15 @@ test-check-recover:
 	for suffix in odb def v; do ln -s ../../../route/$(DESIGN).$$suffix $(RECOVER_TESTS)/recover_spef/route/; done; \
 	for case in recover_goal recover_spef; do \
 	    dir=$(RECOVER_TESTS)/$$case; \
-	    RECOVER_SETUP_GOAL=$$([ $$case = recover_goal ] && echo 1000) BUILD_DIR=$$dir SDC=$(FLOW_SDC) \
+	    RECOVER_SETUP_GOAL=$$([ $$case = recover_goal ] && echo 1000) BUILD_DIR=$$dir \
+	        SDC=$$([ $$case = recover_goal ] && echo tests/cases/recover_slew.sdc || echo $(FLOW_SDC)) \
 	        SHIFT_SDC=$(SHIFT_SDC) $(PNR_TOOL) -exit flow/recover.tcl > $$dir/recover.log 2>&1 \
 	        && { echo "$$case: the stage passed a bad input"; status=1; }; \
 	    [ ! -e $$dir/recover/$(DESIGN).odb ] || { echo "$$case: a database was left for the next stage"; status=1; }; \
 	    grep -H -m 1 '^Error' $$dir/recover.log; \
 	done; \
-	grep -q '^Error: .*recover: FAIL setup [0-9.]* ps in ss, under 1000.00 ps' $(RECOVER_TESTS)/recover_goal/recover.log \
-	    || status=1; \
+	grep -q '^Error: .*recover: FAIL [1-9][0-9]* slew or capacitance violations; setup [0-9.]* ps in ss, under 1000.00 ps' \
+	    $(RECOVER_TESTS)/recover_goal/recover.log || status=1; \
 	[ -e $(RECOVER_TESTS)/recover_goal/recover/recover.rpt ] || status=1; \
 	grep -q '^Error: .*recover: .*$(DESIGN).spef is missing' $(RECOVER_TESTS)/recover_spef/recover.log || status=1; \
 	LAYOUT=$(RECOVER_TESTS)/recover_spef/missing.odb $(PNR_TOOL) -exit flow/leakage_tt.tcl \
