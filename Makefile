@@ -280,7 +280,7 @@ ifdef RECOVER_STAGE
 RECOVER_DB := $(BUILD_DIR)/recover/$(DESIGN).odb
 
 $(BUILD_DIR)/stamps/recover.sha256: $(ROUTED_DB) $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/modes.tcl \
-        flow/recover.tcl flow/leakage_tt.tcl $(FLOW_VARS) FORCE
+        flow/recover.tcl flow/leakage_tt.tcl scripts/slvt_share.tcl $(FLOW_VARS) FORCE
 	$(content_stamp)
 
 $(RECOVER_DB): $(BUILD_DIR)/stamps/recover.sha256
