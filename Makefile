@@ -1023,12 +1023,13 @@ signoff:
 
 # The final DEF of every released layout must rebuild byte for byte. Each
 # entry gives the release, its build folder and the first 12 digits of the
-# DEF's sha256 as the release runs of 1.3 recorded it (Table 1).
+# DEF's sha256 as the release runs of 1.3 and 1.4 recorded them.
 # RELEASED_ROOT stands in for build/ to check the DEFs of another build.
 RELEASED_DEFS := 1.0:swiftlet_dpe:17373495c99d \
                  1.1:swiftlet_dpe_sat_range:8ed19c5fc097 \
                  1.2:swiftlet_dpe_1250:819c899885c2 \
-                 1.3:swiftlet_dpe_spare:d702e162ba62
+                 1.3:swiftlet_dpe_spare:d702e162ba62 \
+                 1.4:swiftlet_dpe_sat_amp:e13d9824ff91
 RELEASED_ROOT ?= build
 
 .PHONY: check-released-defs

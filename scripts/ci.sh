@@ -8,6 +8,7 @@ config=signoff/swiftlet_dpe.toml
 build=build/swiftlet_dpe
 grade=build/swiftlet_dpe_1250
 spare=build/swiftlet_dpe_spare
+recovery=build/swiftlet_dpe_recovery
 results=build/ci
 threads=${THREADS:-4}
 
@@ -114,7 +115,22 @@ lane_14() {
     step zone_order_14 make check-zone-order RELEASE=1.4
 }
 
-for name in 10 11 12 13 14; do
+# Release 1.5, the 1.4 function laid out anew: the flow through the clock
+# tree, where the chains are made again, with the proof of that netlist,
+# the floorplan and the chain checks on it, the reorder's bad chains and a
+# flush of every chain. Its function is that of 1.4, whose lane runs it.
+lane_15() {
+    step flow_15                   make cts RELEASE=1.5 THREADS=$threads
+    step equiv_15                  make equiv RELEASE=1.5 EQUIV_NETLIST=$recovery/cts/swiftlet_dpe.v
+    step floorplan_15              make check-floorplan RELEASE=1.5 THREADS=$threads
+    step chains_15                 make check-chains RELEASE=1.5 CHAINS_NETLIST=$recovery/cts/swiftlet_dpe.v
+    step chains_bad_input_15       make test-check-chains RELEASE=1.5 CHAINS_NETLIST=$recovery/cts/swiftlet_dpe.v
+    step scan_reorder_bad_input_15 make test-check-scan-reorder RELEASE=1.5 THREADS=$threads
+    step scan_15                   make check-scan RELEASE=1.5 SCAN_NETLIST=$recovery/cts/swiftlet_dpe.v \
+                                       THREADS=$threads
+}
+
+for name in 10 11 12 13 14 15; do
     (lane=$name; lane_$name > $results/$name.log 2>&1) &
 done
 wait
@@ -130,7 +146,7 @@ step pins_13 make pins-match RELEASE=1.3 MATCH_DEF=$build/place/swiftlet_dpe.def
 # Results
 # ------------------------------------------------------------
 
-for name in 10 11 12 13 14; do
+for name in 10 11 12 13 14 15; do
     echo "------------------------------------------------------------ lane $name"
     cat $results/$name.log
 done

@@ -293,6 +293,15 @@ check_release() {
         step chains_bad_input_$tag $run test-check-chains
     fi
 
+    # Release 1.5's reorder, recovery stage and hold classes, each with its
+    # bad input, and the flow-to-sign-off hold gaps of its final layout
+    if [ "$1" = 1.5 ]; then
+        step scan_reorder_bad_input_$tag $run test-check-scan-reorder
+        step recover_bad_input_$tag      $run test-check-recover
+        step hold_classes_bad_input_$tag $run test-check-hold-classes
+        step hold_gaps_$tag              $run hold-gaps SIGNOFF_DIR=$build/signoff
+    fi
+
     # Release 1.4's spare groups after its change, the spares that the
     # change used, and the spare list, each with its bad input
     if [ "$1" = 1.4 ]; then
