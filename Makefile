@@ -1093,9 +1093,13 @@ VIEW_FILES   := $(VIEW_COPIES) $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEWS_DIR
 VIEW_CHECKS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEWS_WORK)/hand_off_$(mode)_$(corner).result)) \
                 $(VIEWS_WORK)/models.pass $(VIEWS_WORK)/gds.pass
 
-# A layout with spare cells (release 1.3) also hands off their list.
+# A layout with spare cells (release 1.3) also hands off their list, and
+# one whose chains are made after the tree (release 1.5) their order.
 ifneq ($(SPARE_GROUPS),0)
 VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).spares.txt
+endif
+ifneq ($(SCAN_REORDER),0)
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN).chains.txt
 endif
 
 # Timing sessions run one thread each, VIEW_JOBS at a time.
@@ -1139,6 +1143,11 @@ view-files: $(VIEW_FILES) $(VIEW_CHECKS)
 $(VIEW_COPIES): $(VIEWS_DIR)/%:
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/final/$* $@
+
+$(VIEWS_DIR)/$(DESIGN).chains.txt: scripts/check_chains.py $(CELL_MODELS)
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	python3 scripts/check_chains.py $(BUILD_DIR)/final/$(DESIGN).v $(CHAINS_MODELS) --balance $(CHAINS_BALANCE) \
+	    --describe $@ > $(VIEWS_WORK)/chains.log || { cat $(VIEWS_WORK)/chains.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN).spares.txt: scripts/spare_list.py $(SPARE_USED)
 	@mkdir -p $(@D)

@@ -364,6 +364,7 @@ def main():
     parser.add_argument("--top", default="swiftlet_dpe")
     parser.add_argument("--max-length", type=int, default=MAX_LENGTH)
     parser.add_argument("--balance", choices=("flops", "units"), default="flops")
+    parser.add_argument("--describe", help="write the chain description here once every item passes")
     arguments = parser.parse_args()
 
     try:
@@ -419,7 +420,25 @@ def main():
     check_scan_out_gate(design, chains)
     check_spare(chains, flops)
     check_coverage(chains, flops)
-    return 1 if failures else 0
+    if failures:
+        return 1
+    if arguments.describe:
+        describe(arguments.describe, arguments.netlist, chains)
+    return 0
+
+
+# Every chain from scan_in to scan_out, one flop a line. Each flop's SI
+# takes the inverted data of the flop before it, since SDFH has QN only.
+def describe(path, netlist, chains):
+    with open(path, "w") as output:
+        output.write(f"# Scan chains of {netlist}, written by scripts/check_chains.py\n")
+        output.write("# scan_en = 1 shifts one flop a clk_scan cycle from scan_in[N] to scan_out[N];\n")
+        output.write("# the chain inverts at every flop (SI <- QN of the flop before)\n")
+        for chain in chains:
+            output.write(f"\nchain {chain.index} scan_in[{chain.index}] scan_out[{chain.index}] "
+                         f"clock {chain.domain} flops {len(chain.flops)}\n")
+            for position, flop in enumerate(chain.flops):
+                output.write(f"  {position:4d} {flop.name}\n")
 
 
 if __name__ == "__main__":
