@@ -1924,12 +1924,14 @@ The layout differs from that of release 1.3 in four ways:
 
 1. The scan chains are ordered again after the clock trees, by clock leaf
    (Section 17.2).
-2. The repair rounds of the route stage are timed on OpenRCX extraction,
-   and the hold margin is derived again on the 1.5 layout (Section 17.3).
-3. Hold repair uses the cell that adds the most delay per area at FF
-   (Section 17.3).
-4. A recovery stage after routing swaps SLVT cells to their LVT twins
-   where timing allows (Section 17.4).
+2. Hold repair takes the kit's four hold buffers, HB1xp67 to HB4xp67, and
+   no other buffer (Section 17.3).
+3. Every repair round after detailed routing is priced on OpenRCX
+   extraction, a second session repairs the routed database again with the
+   modes read on the extracted wires, and the hold margin is derived again
+   on the first 1.5 layout (Section 17.3).
+4. A recovery stage between the route and change stages swaps SLVT cells
+   to their LVT twins where timing allows (Section 17.4).
 
 The first three lower the hold-buffer area and the fourth the leakage.
 Table 32 gives the hold buffers of release 1.3 by what they drive, through
@@ -1972,140 +1974,261 @@ check what it did.
 
 The chains are made again once the clock trees, the SRAM clock taps and
 the clk_cfg delay are in, and before the repair that follows the tree, so
-that hold repair works on the chains that ship. A leaf is the clock
-net at a flop's CLK pin, which a tree buffer or a clock gate drives. The
-reorder keeps these rules:
+that hold repair works on the chains that ship. The step is
+flow/scan_reorder.tcl, which the CTS stage runs where SCAN_REORDER is set.
+A leaf is the clock net at a flop's CLK pin, which a tree buffer or a clock
+gate drives. The reorder keeps these rules:
 
 1. Each domain keeps the chain count and ports of Table 19, and each scan
    port serves the domain that it serves in release 1.4.
 2. A chain holds at most 1,000 flops, and the chains of one domain differ
    in length by at most 2 flops.
-3. The two stages of a synchronizer are one unit on the first stage's leaf.
-   The first stage is therefore followed at once by its second, and no
-   chain ends on a first stage, so that a first stage's output reaches no
-   flop but its second stage.
-4. Within a chain the flops of one leaf are consecutive. A leaf may be
-   split between two chains where a chain ends.
-5. Leaves follow one another by location, so that the stitch wire stays
-   near that of release 1.3. Where a chain passes from one leaf to the
-   next, it passes from the later to the earlier clock arrival at FF where
-   the route allows.
-6. The scan_out gates (AND2 of scan_en and the last flop's QN) move to the
-   new last flops. No other cell moves, and stitch nets left without a
-   load are removed.
-7. No spare flop joins a chain.
+3. The two stages of a synchronizer are one unit. The first stage is
+   followed at once by its second, and no chain ends on a first stage, so
+   that a first stage's output reaches no flop but its second stage.
+4. Within a chain the flops of one leaf are consecutive. For this rule a
+   synchronizer's second stage counts on its first stage's leaf. A leaf
+   may be split between two chains where a chain ends.
+5. The scan_out gates (AND2 of scan_en and the last flop's QN) are placed
+   beside the new last flops. Buffers and inverters that drove only an old
+   stitch are removed with their nets.
+6. No spare flop joins a chain.
 
 The balance bound is 2 flops and not 1, because a synchronizer unit of two
-flops cannot be cut. A stitch that passes from a later leaf to an earlier
-one gains that difference in hold and loses it in setup. The shift cycle
-is 5 ns, and in functional mode, where a stitch is timed at one clk_core
-period, it loses at most the 80 ps of skew of its 862 ps and keeps about
-600 ps at SS.
+flops cannot be cut. Where a second stage's own clock pin hangs on another
+leaf than its first stage's, the stitch out of it is one more leaf change,
+and hold repair covers it as any other stitch.
+
+The flops of a domain are ordered in four steps:
+
+1. The leaves of the domain are sorted by the mean x of their flops and
+   cut into the domain's chains by flop count. Each chain takes a strip of
+   the core, the strips run from west to east in port order, and a leaf at
+   a cut is split by x.
+2. Within its strip a chain runs north through the western half of the
+   strip's flops and back south through the eastern half, so that both of
+   its ends lie near the south edge, where the scan ports are.
+3. Along that path the leaves are grouped in bands 40 um high by their
+   mean y. Within a band they are taken in falling late clock arrival at FF
+   at the leaf driver's output, so that most leaf changes pass from a later
+   clock to an earlier one.
+4. Within a leaf, each unit follows the one nearest (in Manhattan distance)
+   to where the chain last stood, starting from the end of the previous
+   leaf or from the scan_in driver.
+
+Every rule is then checked again by tracing each chain from its port in
+the database, and the step fails on any miss. The reorder moves no cell
+but the scan_out gates, and the legalization after the post-tree repair
+moves whatever it must to give them a site.
+
+A stitch that passes from a later leaf to an earlier one gains that
+difference in hold and loses it in setup. The shift cycle is 5 ns, and in
+functional mode, where a stitch is timed at one clk_core period, it loses
+at most the 80 ps of skew of its 862 ps and keeps about 600 ps at SS. A
+stitch within one leaf holds with the flop's clock-to-output delay and its
+wire alone. On the tree database of the first 1.5 layout (run R26), before
+repair, the hold slack at the scan inputs at FF peaks between 14 and
+18 ps, so at a 10.5 ps margin few stitches within a leaf need a cell.
+
+The arrivals that order the leaves are nominal late arrivals at FF,
+without the derates and the common-path credit that sign-off applies to a
+stitch, so a change counted as later to earlier can still need a cell.
+The order is not refined for this. What it leaves is measured instead, as
+the stitch class of the hold-buffer check (Table 37).
+
+The band height was chosen by a trial on the tree database of release 1.3
+(run R29, run record r28). Bands of 10 um gave 31.7 mm of stitch wire, 157
+changes from an earlier to a later arrival and 362 stitch hold cells,
+bands of 20 um gave 32.8 mm, 104 and 349, and bands of 40 um gave 33.9 mm,
+59 and 300. The 40 um bands need the fewest cells for 2.2 mm more wire
+than the 10 um bands.
 
 Because the chains of the placed database are no longer those that ship,
 the floorplan check of CI and a shift simulation of a placed netlist could
-pass a chain of more than 1,000 flops, a split synchronizer pair or a scan_out gate
-left on the old last flop. Equivalence holds scan_en at 0 and cannot see
-the chains either. ``make signoff`` therefore runs the chain checks of
-Table 33 and the shift simulation through all 16 chains (make check-scan)
-on the final netlist of release 1.5, which is the scan-inserted netlist of
-the hand-off. ``make check-chains`` prints one line for each item, and
-``make test-check-chains`` runs a bad input for each item, which must fail
-that item alone.
+pass a chain of more than 1,000 flops, a split synchronizer pair or a
+scan_out gate left on the old last flop. Equivalence holds scan_en at 0 and
+cannot see the chains either. ``make signoff`` therefore runs the chain
+checks of Table 33 and the shift simulation through all 16 chains
+(``make check-scan``) on the final netlist of release 1.5, which is the
+scan-inserted netlist of the hand-off. ``make check-chains`` prints one
+line for each item. ``make test-check-chains`` writes ten bad copies of the
+final netlist and runs the good one with a 100-flop limit, and each case
+must fail exactly the items listed for it. Some faults break more than one
+rule, so a case may list several: two clk_pix chains joined into one of
+1,065 flops also leave clk_pix a chain short, and a cut stitch leaves flops
+and a scan_out gate off the chains.
 
 .. table:: Table 33. Chain checks on the final netlist
 
    ====================  ==================================================================
    Item                  Rule
    ====================  ==================================================================
-   chain                 scan_in[i] reaches scan_out[i] through SI and QN of scan flops,
-                         buffers and inverters
+   chain                 scan_in[i] reaches scan_out[i] through the SI and QN pins of scan
+                         flops and the scan_out gate, with buffers and inverters anywhere
+                         on the way
    chain_domain          every flop of chain i is clocked from the domain of port i
    chains_per_domain     13 chains on clk_core, 2 on clk_pix, 1 on clk_cfg
    chain_length          at most 1,000 flops
-   chain_balance         within a domain, lengths differ by at most 2 flops
+   chain_balance         within a domain, lengths differ by at most 2 flops (releases up
+                         to 1.4, stitched in units, by at most 2 units)
    chain_sync            a synchronizer's first stage is followed at once by its second,
                          and no chain ends on a first stage
    chain_scan_out_gate   scan_out[i] is driven by an AND gate of scan_en and the QN of
-                         chain i's last flop
+                         chain i's last flop, with buffers and inverters allowed on each
+                         side of the gate
    chain_spare           no spare flop on a chain
    chain_coverage        each other scan flop on one chain and only one
    ====================  ==================================================================
 
-The reorder writes, for each chain, its domain, flops and leaves, the leaf
-changes before and after, the changes from later to earlier and from
-earlier to later arrival at FF, and the stitch wire before and after (the
-half-perimeter of the stitch nets from QN to the next SI). The step fails
-when a rule of this section is broken after the reorder.
+The reorder writes cts/scan_reorder.rpt. For each chain it gives the
+domain, the flops and leaves, the leaf changes before and after, the
+changes from later to earlier and from earlier to later arrival at FF, and
+the stitch wire before and after (the half-perimeter of each stitch from
+QN to the next SI, from the scan_in driver to the scan_out gate). It closes
+with the scan_out gates moved, the stitch buffers removed and the run time.
 
-17.3 Repair on sign-off's extraction
-------------------------------------
+17.3 Hold repair on sign-off's extraction
+-----------------------------------------
 
-All extractions of the route stage, the repair hook's rounds included, are
-OpenRCX's with the kit's rules, as in the final stage of release 1.3, so
-the route stage repairs on the capacitance that sign-off reads.
-The hold margin of the CTS and route repairs is 10 ps plus the largest gap
-between the flow's hold slack at FF and sign-off's, over the endpoints
-within 20 ps of sign-off's limit in both modes, measured by
-``make hold-gaps`` on the first 1.5 layout. The SRAM input trunks keep
-5 ps above the margin, and the repairs keep 55 ps of setup at SS (60 ps
-at CTS), as in release 1.3 (Section 15.5).
+Every repair round of the route stage after detailed routing is priced on
+OpenRCX extraction with the kit's rules, as the final stage of release 1.3
+already is. This holds for the repair hook's rounds, each of which is taken
+back unless the shortfall against the margins shrinks, and for the stage's
+own rounds after them. The repair on global routes comes before any wire
+exists and is priced on the router's estimate of those routes.
 
-Hold repair chooses its cell by the delay that it adds per um2 at FF,
-among the cells that the router reaches. Releases 1.0 to 1.4 leave the
-choice to the repair, which took BUFx2 and BUFx4 for 9,981 of the 10,579
-hold buffers of release 1.3 (final DEF d702e162ba62), and the other 598 are
-the trunk cells. The kit's hold
-buffers HB1xp67 to HB4xp67 are fractional drives, which the flow keeps out
-of repair for pin access and admits only on the SRAM trunks (HB2xp67).
-They are tried in hold repair alone, and kept only if detailed routing
-shows no access failure on them. Table 34 lists the candidates.
+A session reads the constraints of both modes once. The route stage reads
+them before routing, so its port budgets, which the constraints set from
+clock arrivals, rest on estimated wires for the whole stage, while sign-off
+sets them on extracted wires. A second session (flow/route_session.tcl)
+therefore reads both modes with the route stage's last extraction, as
+sign-off does, and runs the hook's rounds again. In the final build (run
+R32) the
+route stage ended at +89.1 ps of setup and +10.5 ps of hold, and the second
+session read +6.2 ps of hold in shift mode at FF (s_axil_arvalid into
+u_csr.s_axil_rdata[0]). One round put in 10 hold cells and ended at
++89.1 ps and +10.5 ps.
+
+The hold margin of the CTS and route repairs (HOLD_MARGIN), which is also
+the hold slack at which the route stage's rounds stop (HOLD_TARGET), is
+10 ps plus the largest gap between the flow's hold slack at FF and
+sign-off's, over the endpoints within 20 ps of sign-off's limit in both
+modes, and never less than 10 ps. ``make hold-gaps`` measured the gap on
+the first 1.5 layout (run R26), which was built with the 14 ps of release
+1.3, the hook on OpenRCX and HB4xp67 as its only hold cell. In functional
+mode it found 6,852 such endpoints at FF with a largest gap of +0.105 ps
+(median +0.020 ps), and in shift mode 6,865 with the same largest gap. No
+endpoint came within 20 ps at SS, where sign-off's worst was +27.4 ps.
+The sum of 10.105 ps is rounded up to 10.5 ps. The SRAM input trunks keep
+5 ps above the margin, and the repairs keep 55 ps of setup at SS (60 ps at
+CTS), as in release 1.3 (Section 15.5). ``make signoff`` runs
+``make hold-gaps`` again on the final layout of release 1.5 and prints the
+margin that its gap calls for.
+
+Hold repair chooses its cells by the delay that they add per um2 at FF.
+Releases 1.0 to 1.4 leave the choice to the repair, which took BUFx2 and
+BUFx4 for 9,981 of the 10,579 hold buffers of release 1.3 (final DEF
+d702e162ba62), and the other 598 are the trunk cells. Table 34 gives the
+delay per area of the kit's LVT buffers and hold buffers, read from its FF
+Liberty at an input slew of 10 ps and a load of 1 fF, on the slower edge
+(scripts/hold_cells.py).
 
 .. table:: Table 34. Hold cell candidates, LVT
 
-   ====================  ==========  =========================
-   Cell                  Area (um2)  Delay per area at FF
-                                     (ps/um2)
-   ====================  ==========  =========================
-   BUFx2_ASAP7_75t_L     0.0729      @@dpa_bufx2@@
-   BUFx4_ASAP7_75t_L     0.1021      @@dpa_bufx4@@
-   HB1xp67_ASAP7_75t_L   0.0583      @@dpa_hb1@@
-   HB2xp67_ASAP7_75t_L   0.0729      @@dpa_hb2@@
-   HB3xp67_ASAP7_75t_L   0.0875      @@dpa_hb3@@
-   HB4xp67_ASAP7_75t_L   0.1021      @@dpa_hb4@@
-   ====================  ==========  =========================
+   ====================  ==========  ==========  =========================
+   Cell                  Area (um2)  Delay at    Delay per area at FF
+                                     FF (ps)     (ps/um2)
+   ====================  ==========  ==========  =========================
+   HB4xp67_ASAP7_75t_L   0.10206     38.32       375.5
+   HB3xp67_ASAP7_75t_L   0.08748     29.12       332.9
+   HB2xp67_ASAP7_75t_L   0.07290     21.05       288.7
+   HB1xp67_ASAP7_75t_L   0.05832     13.86       237.6
+   BUFx2_ASAP7_75t_L     0.07290     12.06       165.4
+   BUFx4_ASAP7_75t_L     0.10206     15.83       155.1
+   BUFx3_ASAP7_75t_L     0.08748     11.19       128.0
+   BUFx5_ASAP7_75t_L     0.11664     13.82       118.5
+   BUFx4f_ASAP7_75t_L    0.11664     10.99       94.2
+   BUFx6f_ASAP7_75t_L    0.14580     10.36       71.0
+   ====================  ==========  ==========  =========================
+
+The four HB cells lead, but a cell that adds more delay than an endpoint
+lacks wastes area, so the choice was tried on the repair itself. Hold
+repair alone at an 11 ps margin on the tree database of run R26, with
+placement parasitics (run R27), met hold with 5,720 cells and 376.8 um2
+when it could take all four HB cells. HB1xp67 alone took 8,461 cells and
+493.6 um2. HB4xp67 alone took 5,659 cells and 577.5 um2 and left hold at
++1.9 ps, and the default buffers took 7,362 cells and 607.5 um2 and left
++2.5 ps. With the four cells the repair takes a small one for a small
+deficit and a large one for a large deficit.
+
+Release 1.5 therefore frees the four HB cells (HOLD_CELLS) for every hold
+repair of the CTS and route stages and bars the other buffers during it
+(flow/hooks.tcl). Outside hold repair the HB cells stay barred, and the
+trunk step at CTS keeps its own delay cell, HB2xp67. The HB cells had been
+kept out of repair since release 1.0 with the other fractional drives, for
+pin access, so they were kept only once detailed routing showed no access
+failure on them. Runs R26, R28 and R32 routed with 0 detailed-route
+violations, and the final stage's router checker read 0 markers on R32.
+The RVT cells stay barred, because the constraints use BUFx4 of that
+flavour only as the driver that they assume at each input port.
 
 17.4 Leakage recovery
 ---------------------
 
-After the route stage a recovery stage swaps SLVT cells to their LVT
-twins, which have the same footprint and pins, so the routing is
-unchanged. It reads both modes and the route stage's OpenRCX parasitics,
-and runs before the ECO stage. The rules are these:
+After the route stage and its second session, a recovery stage of its own
+(flow/recover.tcl, ``make recover``) swaps SLVT cells to their LVT twins,
+and the change stage starts from its database. The twins have the same
+footprint, pins and obstructions, so the routing is unchanged. The stage
+reads both modes on the route stage's OpenRCX parasitics, and keeps that
+SPEF with the cell names of the swapped instances brought up to date. The
+rules are these:
 
-1. A candidate is a cell of the SLVT flavour whose LVT twin exists.
-   Cells on a clock path of either mode (tree buffers, clock gates, the
-   clock muxes) are left out, because their delay moves all the flops
-   behind them at FF, where hold repair leaves little more than 10 ps.
-2. Candidates are swapped one at a time, the one with the most slack
-   first, and timing is updated after each swap.
-3. A swap is kept only while every path through the cell and through its
-   input nets keeps setup slack of at least 65 ps at SS and hold slack of
-   at least 10 ps at FF, in both modes. Otherwise it is undone at once.
-4. After the last swap the stage times both modes at SS and FF and fails
-   on any miss of the goals of Section 17.5.
+1. A candidate is an SLVT cell whose LVT twin has the same size, pin
+   shapes and routing obstructions, which is no clock gate, and none of
+   whose pins carries a clock of either mode. The cells on the clock
+   network are found by that query and reported. They include the tree
+   buffers, the clock gates and the registers, whose clock pin load moves
+   the arrival at every register on the same leaf.
+2. Candidates are ordered by the worst setup slack at their pins and at
+   the drivers of their input nets, read once before the first swap, most
+   slack first. They are swapped one at a time, and timing is updated after
+   each swap.
+3. A swap is undone if, in any of the four scenes (each mode at SS and FF),
+   a pin of the cell or of a driver of its input nets falls under 65 ps of
+   setup or under the release's hold target of 10.5 ps (HOLD_TARGET). It
+   is also undone if an endpoint in the fanout of its input nets has lost
+   slack and falls under either bound, or if a slew or capacitance
+   violation appears.
+4. The stage fails on setup under 50 ps in functional mode at SS or under
+   0 in the other scenes, on hold under the hold target in any scene, and
+   on any slew or capacitance violation. It then leaves no database for the
+   next stage.
 
-Judged alone, each swap on a path at +66 ps through three candidates would
-be allowed, and the three together cost about 18 ps and end under the
-50 ps goal. Updating the timing after each swap makes the next one see the
-delay of those before. The input nets are included because an LVT input
+The stage judges timing and the kit's electrical limits only. The SLVT
+share, the cell area and the power are judged by sign-off and the
+project's checks.
+
+Judged alone, each swap on a path at +70 ps through five candidates that
+add 5 ps each would keep the path at 65 ps, while the five together would
+take it to +45 ps, under the 50 ps goal. With the timing updated after each
+swap, the first swap leaves +65 ps and is kept, and the second would leave
++60 ps and is undone. The input nets are included because an LVT input
 loads the net's driver differently, which moves the other paths that the
-driver feeds. The 65 ps bound lies 15 ps above the setup goal and 10 ps
-above the 55 ps that the repairs keep, so the recovery does not spend
-the setup that repair keeps for sign-off. The stage reports the swaps
-tried, kept and undone, the SLVT share before and after, the worst setup
-and hold of each mode and corner before and after, and the standard-cell
-leakage at TT before and after.
+driver feeds. The fanout rule was found needed on the routed database of
+release 1.3, where a swapped buffer that drives side inputs of a path
+moved that path by 3.16 ps through the slew that it passes on. The 65 ps
+bound lies 15 ps above the setup goal and 10 ps above the 55 ps that the
+repairs keep, so the recovery does not spend the setup that repair keeps
+for sign-off. The hold bound is the release's hold target rather than
+sign-off's 10 ps goal, so that the recovery keeps the margin of
+Section 17.3.
+
+The stage writes recover/recover.rpt, with the cells on the clock network,
+the candidates, the swaps tried, kept and undone by reason, and before and
+after the recovery the worst setup and hold of each scene, the SLVT share,
+the standard-cell leakage at TT and the slew and capacitance violations.
+The leakage is read in a session of its own that loads only the typical
+libraries. recover/swaps.rpt gives one line for each candidate.
 
 17.5 Targets
 ------------
@@ -2147,14 +2270,22 @@ project's count of the final netlist. The other bounds derive as follows.
   stitches, or less where other classes give way.
 * The same 296.5 um2 taken from the cell area of release 1.4 leaves
   9,713 um2. The goal of 9,760 um2, 249.6 um2 under release 1.4, leaves
-  47 um2 for a new synthesis and repair to differ.
+  47 um2 for a new synthesis and repair to differ. The bound is judged on
+  sign-off's cell_area_um2.
 * 6.0% of the 65,419 cells of release 1.4 is 3,925 SLVT cells against its
   6,193, so the recovery must swap at least 2,268 cells. The hold
   buffers of release 1.3 are all LVT, so each 1,000 fewer hold buffers
-  lower that allowance by 60 cells.
+  lower that allowance by 60 cells. On the routed database of release 1.3
+  the recovery took the SLVT share from 9.03% to 1.78% (run R31, run
+  record r29), so the bound is within reach.
 * The power goal is release 1.4's figure. S28 read 138.801 mW for 1.4,
-  over the bound by 0.001 mW, so release 1.5 must draw less than 1.4,
-  and the saving must come from the fewer hold buffers and the swaps.
+  over the bound by 0.001 mW, so release 1.5 must draw less than 1.4 and
+  has no headroom of its own. The saving comes from two sources: the hold
+  buffers that the reorder and the HB cells remove, which switch with the
+  paths that they delay, and the standard-cell leakage that the recovery
+  removes. The macro leakage of the typical SRAM model, about 3.1 mW, does
+  not change. Whether the bound holds is read from sign-off's power_mw
+  alone.
 
 A target missed after three well-founded attempts is listed with its best
 figure and cause, and the release goes on.
@@ -2187,54 +2318,81 @@ reason given in Section 15.6.
 
 ``make signoff`` rebuilds all six releases from a clean checkout and signs
 off each, release 1.5 with the release bars, with all of the project's
-checks on each layout, and holds the final DEFs of releases 1.0 to
-1.4 to their released checksums (17373495c99d, 8ed19c5fc097,
-819c899885c2, d702e162ba62 and e13d9824ff91). A checksum covers no GDS
-merge, DRC, LVS, bench, mutant or project check, so each release is
-signed off again in each run, and a bench or script change reaches all
-releases that stay buildable. Two runs of the sign-off command may go side
-by side where the free-space check and memory allow. On release 1.5 the
-project's checks add the chain checks and the shift simulation on the
-final netlist (Section 17.2), the hold-buffer check by class at 6.0% and
-the SLVT share at 6.0%.
+checks on each layout. ``make check-released-defs`` holds the final DEFs
+of releases 1.0 to 1.4 to their released checksums (17373495c99d,
+8ed19c5fc097, 819c899885c2, d702e162ba62 and e13d9824ff91). A checksum
+covers no GDS merge, DRC, LVS, bench, mutant or project check, so each
+release is signed off again in each run, and a bench or script change
+reaches all releases that stay buildable. SIGNOFF_JOBS sets how many runs
+of the sign-off command go side by side, newest release first, and is 1
+unless given. Two may be run where the free-space check and memory allow.
+
+On release 1.5 the project's checks add the following, each with its bad
+input where it judges anything:
+
+* the chain checks of Table 33 on the final netlist (``make check-chains``
+  and ``make test-check-chains``) and the shift simulation through every
+  chain of that netlist (``make check-scan``)
+* the reorder's own check on seven bad chains of the tree database
+  (``make test-check-scan-reorder``)
+* the recovery stage on a setup goal and a slew limit that the routed
+  database misses and on a missing SPEF, and the leakage session on a
+  missing layout, each of which must fail (``make test-check-recover``)
+* the hold-buffer check by class at 6.0% (``make check-hold-buffers``
+  and ``make test-check-hold-classes``) and the SLVT share at 6.0% of the
+  final netlist (``make check-slvt``)
+* ``make hold-gaps`` against the timing of the sign-off run
+
+The proof of the final netlist against the patched RTL is made by
+``make final``, which marks it only when it passes, and ``make signoff``
+checks that mark.
 
 17.7 Result
 -----------
 
-The first 1.5 layout (run @@run_first_layout@@) gave a largest gap of
-@@hold_gap@@ ps at FF between the flow's hold slack and sign-off's, so the
-hold margin of release 1.5 is @@hold_margin@@ ps against the 14 ps of
-release 1.3. Hold repair uses @@hold_cell@@, and in the trial of the HB
-cells detailed routing reported @@hb_access@@ access failures on them.
+The first 1.5 layout (run R26) gave a largest gap of +0.105 ps at FF
+between the flow's hold slack and sign-off's, so the hold margin of release
+1.5 is 10.5 ps against the 14 ps of release 1.3. Hold repair takes the four
+HB cells HB1xp67 to HB4xp67, and detailed routing reported 0 access
+failures on them in runs R26, R28 and R32.
 
-In the build that run @@run_signoff@@ signs off (run record
-@@record_build@@), the reorder changed the leaf @@leaf_changes_before@@ times along the
-chains before and @@leaf_changes_after@@ times after, @@later_to_earlier@@
-of them from a later to an earlier arrival at FF, with
-@@stitch_wire_before@@ um of stitch wire before and
-@@stitch_wire_after@@ um after. The recovery stage kept
-@@swaps_kept@@ of @@swaps_tried@@ swaps, which took the SLVT share from
-@@slvt_before@@ to @@slvt_after@@ and the standard-cell leakage at TT from
-@@leakage_before@@ to @@leakage_after@@.
+In the build that run @@run_signoff@@ signs off (run R32, commit 455ac4f,
+run record r29), the reorder ordered 13,376 flops on 623 leaves. It changed
+the leaf 7,900 times along the chains before and 618 times after, 558 of
+them from a later to an earlier arrival at FF, with 39,698.9 um of stitch
+wire before and 34,349.1 um after. The recovery stage kept 5,348 of 6,263
+swaps, which took the SLVT share from 10.85% to 2.08% of the routed
+netlist's 61,013 cells (3,156 of them tap cells) and the standard-cell
+leakage at TT from 126.27 to 87.48 uW. The clk_core skew at SS is 77.9 ps,
+between the clock pins of two lane 0 SRAMs (u_even0 and u_odd1), 2.1 ps
+under the limit, against 50.8 ps in release 1.4.
 
 Table 37 gives the hold buffers by class, counted by the project's
-hold-buffer check on the final layouts of releases 1.3 and 1.5.
+hold-buffer check on the final layouts of releases 1.3 and 1.5. A hold
+buffer whose chain ends at scan inputs and at other pins takes the class of
+those other pins, and the check also counts such cells on their own.
 
 .. table:: Table 37. Hold buffers by class, cells and area in um2
 
-   ==========================  ==================  ==================
-   Class                       Release 1.3         Release 1.5
-   ==========================  ==================  ==================
-   scan stitches               @@hold13_stitch@@   @@hold_stitch@@
-   register D pins             @@hold13_dpin@@     @@hold_dpin@@
-   SRAM pins and trunks        @@hold13_sram@@     @@hold_sram@@
-   logic                       @@hold13_logic@@    @@hold_logic@@
-   total                       10,579, 879.3       @@hold_buffers@@
-   share of cell area          8.78%               @@hold_share@@
-   ==========================  ==================  ==================
+   ===============================  ==================  ==================
+   Class                            Release 1.3         Release 1.5
+   ===============================  ==================  ==================
+   scan stitches                    5,172, 400.1        279, 17.2
+   register D pins                  1,932, 152.3        1,331, 87.9
+   SRAM pins and trunks             663, 76.1           815, 87.9
+   logic                            2,812, 250.8        629, 54.7
+   total                            10,579, 879.3       3,054, 247.7
+   other classes, also reaching     1,464               4
+   scan inputs
+   share of cell area               8.78%               2.64%
+   ===============================  ==================  ==================
 
-Table 38 gives the sign-off figures of release 1.5 (run @@run_signoff@@,
-final DEF sha256 @@final_def_sha@@) against those of release 1.4.
+Table 38 gives the figures of release 1.5 against those of release 1.4,
+from the sign-off run @@run_signoff@@ and from the project's checks on
+the same final layout (DEF sha256 c5807d376968). The chain lengths come
+from ``make check-chains``, the clock figures from
+``make check-clock-tree`` with extracted parasitics, and the cell count and
+SLVT share from ``make check-slvt``.
 
 .. table:: Table 38. Release 1.4 and release 1.5
 
@@ -2246,16 +2404,23 @@ final DEF sha256 @@final_def_sha@@) against those of release 1.4.
    hold at FF, both modes                +14.05 ps               @@hold_ff@@
    hold at SS and TT                     +30.4 ps, +20.0 ps      @@hold_ss@@, @@hold_tt@@
    setup at SS, shift mode               +452.3 ps               @@setup_shift@@
-   synthesized cells                     50,235                  @@synth_cells@@
-   placed cells, no taps or fill         65,419                  @@placed_cells@@
+   synthesized cells                     50,235                  50,235
+   placed cells, no taps or fill         65,419                  57,857
    cell area                             10,009.6 um2            @@cell_area@@
-   SLVT share                            9.47%                   @@slvt_after@@
-   chain lengths, clk_core               921 to 926              @@chain_core@@
-   largest register to spare distance    24.07 um                @@spare_reach@@
-   clk_core insertion delay, SS          316.0 ps                @@insertion_ss@@
-   skew per domain, SS and FF            50.8 ps, 26.0 ps        @@skew_ss@@, @@skew_ff@@
-   clk_cfg against clk_core, SS and FF   -10.0 ps, -10.1 ps      @@cfg_offset@@
+   cell area, project's count            10,010 um2              9,399.4 um2
+   SLVT share                            9.47%                   2.20%
+   chain lengths, clk_core               921 to 926              922 to 923
+   largest register to spare distance    24.07 um                24.07 um
+   clk_core insertion delay, SS          316.0 ps                303.6 ps
+   skew per domain, SS and FF            50.8 ps, 26.0 ps        77.9 ps, 45.5 ps
+   clk_cfg against clk_core, SS and FF   -10.0 ps, -10.1 ps      +2.8 ps, -4.1 ps
    power, workload at TT                 138.8 mW                @@power@@
    static IR drop                        1.85%                   @@ir_drop@@
    faults caught                         10 of 10                @@faults@@
    ====================================  ======================  ======================
+
+The flow's own timing of the change stage, which starts from the recovery,
+read +65.0 ps of setup and +26.2 ps of hold at SS and +223.8 ps and
++10.5 ps at FF in functional mode, and +289.2 ps and +26.2 ps at SS and
++510.2 ps and +10.5 ps at FF in shift mode. The final netlist was proved
+equal to the patched RTL of release 1.4 in 13 s.
