@@ -30,7 +30,11 @@ from a review of specification Section 16, made against the requirements,
 the plan and that section alone by a reviewer who had not worked on the
 change, which worked saturated runs, alternating and shared pixels, an
 abort, the first ID read after reset, scan, timing and antennas through the
-section, the RTL patch and the change script. Unless a row says otherwise, its cases use
+section, the RTL patch and the change script. Rows D and E come from a
+review of release 1.4 read from the released repository and from a review
+of the plan of release 1.5. Rows F come from a review of specification
+Section 17 as first written, made against the requirements, the plan and
+that section alone by a reviewer who had not worked on the release. Unless a row says otherwise, its cases use
 BLEND_WINDOW = 0x0400, CORDIC_ITERATIONS = 14 and RANGE_SCALE = 0x3333.
 
 A high fault gives wrong output or a hang in normal use, or misses a target. A
@@ -766,11 +770,13 @@ check in CI is scripts/check_floorplan.tcl.
        at placement, before the clock tree, so consecutive flops of a chain
        often hang on different leaves.
      - medium
-     - None on 1.3 and its metal changes, whose base layers are frozen. The
-       next layout from synthesis stitches or orders chains by clock leaf
-       and reports the hold buffers by class.
-     - the next layout's hold-buffer classes; 1.4 keeps 8.78% (no cell
-       changed)
+     - None on 1.3 and its metal changes, whose base layers are frozen.
+       Release 1.5 orders the chains by clock leaf after the clock tree
+       (specification, Section 17.2), and the hold-buffer check reports the
+       hold buffers by class.
+     - make check-hold-buffers RELEASE=1.5 on the final layout of run R32:
+       2.64% of the cell area, 279 cells and 17.2 um2 on scan stitches;
+       1.4 keeps 8.78% (no cell changed)
    * - Q2
      - The 1.3 release run ended with one failed step: the disk filled during
        the grade's sign-off (S25). make signoff neither checked free space
@@ -805,9 +811,12 @@ check in CI is scripts/check_floorplan.tcl.
        extraction in 1.3, so its repairs overshoot and the OpenRCX rounds
        after it check them.
      - low
-     - None now: listed in the README. A later layout from synthesis
-       extracts with OpenRCX in the hook too. Release 1.4 runs no repair.
-     - -
+     - None on 1.3, and release 1.4 runs no repair. Release 1.5 prices the
+       hook's rounds on OpenRCX in the route stage and in a second session
+       that reads the modes on the extracted wires (specification, Section
+       17.3).
+     - route.log and route_session.log of run R32 (one kept round in each,
+       hold +10.5 ps at FF after both)
    * - K1
      - The plan let the saturation OR go after the stage-2 register if that
        left more slack. There stage1_sat already holds the next pixel's
@@ -922,3 +931,256 @@ check in CI is scripts/check_floorplan.tcl.
      - Section 16.4 says so and gives the exposure instead: the new wiring
        lies on M2 to M5, 173.6 um in all, the longest net 34.6 um.
      - sign-off's antenna check (N/A: the kit has no antenna rules)
+   * - D1
+     - The 1.4 release run passed 114 of 115 steps. The four-state reset
+       check of 1.4 still expected the old ID and failed. With the check
+       fixed it passed alone on the same build, but no single run has
+       passed every step on one commit since.
+     - medium
+     - The next release run repeats every check of every release from a
+       clean checkout with an empty build folder.
+     - the 1.5 release run (@@release_steps@@)
+   * - D2
+     - Plan Section 13 gave the frozen check's layers key as the signal
+       metals, while the key names the layers that must stay unchanged, so
+       every wire of the change failed it.
+     - low
+     - A fault of the plan. The 1.4 configuration holds V7, M8, V8, M9, V9
+       and Pad and says why.
+     - S27 and S28 frozen check (run record r24)
+   * - D3
+     - The README was 14.4 kB, with a command table of 20 rows beside the
+       targets of three releases, still longer than a short README (Q3 in
+       part).
+     - low
+     - The README keeps the commands that a user of the block runs (make
+       ci, make signoff, make final and make views with RELEASE), and the
+       rest is in the documents.
+     - the 1.5 README
+   * - D4
+     - The Makefile had grown to 1,712 lines, with every release's
+       selection in one conditional chain, so a change for one release had
+       to be read against all six.
+     - low
+     - One make include per release for its variables (make/release-1.0.mk
+       to release-1.5.mk). make -p prints the same variables for 1.0 to
+       1.4 as before the move, and the five released final DEFs rebuilt to
+       their checksums on a clean clone of commit 59bd699 (17 min for all
+       five).
+     - make check-released-defs and its bad input in make signoff
+   * - D5
+     - The release run took 221 min for five sign-offs run one after
+       another, and a sixth brings it past four hours.
+     - low
+     - Every release is still signed off by make signoff (E3). SIGNOFF_JOBS
+       sets how many sign-off runs go side by side, two where memory and
+       the free-space check allow.
+     - the 1.5 release run's time and peak disk
+   * - E1
+     - The plan swapped every SLVT cell whose paths kept the setup goal plus
+       15 ps, each judged alone. A path at +66 ps through three such cells
+       loses about 18 ps and ends under the +50 ps goal, and a swapped cell
+       in a clock gate or tree delays every flop behind it at FF, where hold
+       repair left about +10 ps.
+     - medium
+     - The recovery is a stage of its own before the change stage. Swaps go
+       one at a time, most setup slack first, with timing updated after
+       each. A swap is undone when a pin of the cell or of its input nets'
+       drivers falls under 65 ps of setup or the 10.5 ps hold target in any
+       of the four scenes, when an endpoint in the fanout of its input nets
+       falls under either having lost slack, or when a slew or capacitance
+       violation appears. Cells with a pin on a clock of either mode, and
+       clock gates, are left out. The stage fails on setup under 50 ps at
+       SS, hold under 10.5 ps or any electrical violation, and leaves no
+       database then (specification, Section 17.4).
+     - make test-check-recover; recover.rpt of run R32 (5,348 of 6,263
+       swaps kept, 357 SLVT cells on the clock network left out, setup
+       +65.0 ps at SS, hold +10.5 ps at FF); the 1.5 sign-off's setup and
+       hold goals
+   * - E2
+     - After the post-tree reorder the chains of the placed database are
+       no longer those that ship, so CI's placement check and a shift
+       simulation of a placed netlist pass a chain of 1,004 flops, a split
+       synchronizer pair or a scan_out gate left on the old last flop.
+       Equivalence holds scan_en at 0 and cannot see chains.
+     - medium
+     - The chain checks (ports and count per domain, at most 1,000 flops,
+       balance, synchronizer order, scan_out gate on the last flop, no
+       spare flop, coverage) and the shift simulation run on the 1.5 final
+       netlist in make signoff, each with a bad input. That netlist is the
+       hand-off's scan-inserted netlist, and each scan port serves the
+       domain that it serves in 1.4.
+     - make check-chains (nine items pass on the final netlist of run
+       R32), make test-check-chains and make check-scan on the final
+       netlist, in make signoff
+   * - E3
+     - The first draft let make signoff sign off only the releases that a
+       chip can take and hold 1.0, 1.1 and 1.3 to their DEF checksums. A
+       checksum covers no GDS merge, DRC, LVS, bench, mutants or project
+       script, so a bench or script change would reach those releases only
+       in an occasional full run.
+     - medium
+     - make signoff signs off all six releases, as before, and also holds
+       the five earlier final DEFs to their checksums. Runs may go two at
+       a time (D5).
+     - the 1.5 release run
+   * - E4
+     - A synchronizer's two stages must stay consecutive, while the reorder
+       keeps each leaf's flops consecutive. With four first stages on one
+       leaf and four second stages on another, no order meets both rules.
+     - low
+     - The two stages of a synchronizer count as one unit on the first
+       stage's leaf (specification, Section 17.2).
+     - chain_sync of make check-chains on the 1.5 final netlist (26 first
+       stages, each followed by its second); the reorder's own check
+   * - F1
+     - A synchronizer pair whose stages hang on two leaves breaks "the
+       flops of one leaf are consecutive" as worded, since the second stage
+       sits inside the run of its first stage's leaf.
+     - high
+     - Section 17.2 counts the second stage on its first stage's leaf for
+       that rule, as the reorder and its check read it. The stitch out of a
+       second stage on another leaf is one more leaf change, and hold repair
+       covers it.
+     - the reorder's own check and make test-check-scan-reorder (case
+       sync_split); chain_sync of make check-chains on the 1.5 final
+       netlist
+   * - F2
+     - The recovery stage was to fail on any miss of the goals of Section
+       17.5, which include the shares, the cell area and the power of the
+       workload. The stage cannot measure all of these, so it could never
+       pass.
+     - high
+     - The stage fails on timing, slew and capacitance misses alone. The
+       shares, the area and the power are judged by sign-off and the
+       project's checks.
+     - make test-check-recover (setup goal, slew limit, missing SPEF,
+       missing layout)
+   * - F3
+     - Leaves are ranked by nominal late arrival at FF, without the
+       derates and the common-path credit of sign-off, so a change counted
+       as later to earlier can still need hold cells.
+     - medium
+     - None in the ordering. What it leaves is measured, as 279 stitch
+       hold cells (17.2 um2) in the final build against 5,172 (400.1 um2)
+       in release 1.3.
+     - the hold-buffer classes of the final build (run R32)
+   * - F4
+     - "Where the route allows" had no measure, and the stitch wire had no
+       bound, so the text admitted any order.
+     - medium
+     - Section 17.2 states the algorithm (strips by x, a path north and
+       back south through each strip, 40 um bands, falling arrival at FF
+       within a band) and the band trial. The stitch wire fell from 39.7 to
+       34.3 mm.
+     - cts/scan_reorder.rpt of each 1.5 build
+   * - F5
+     - The power bound has no headroom: it is release 1.4's figure, which
+       S28 read as 138.801 mW.
+     - medium
+     - Section 17.5 names the sources of the saving (fewer hold buffers and
+       lower leakage), and the figure is sign-off's (@@power@@).
+     - the power_mw goal of the 1.5 sign-off
+   * - F6
+     - The hold slack of a stitch within one leaf was not derived, so it
+       was open how many such stitches still need a cell.
+     - medium
+     - On the tree database of run R26, before repair, the hold slack at
+       the scan inputs at FF peaks between 14 and 18 ps, so at 10.5 ps few
+       stitches within a leaf need a cell.
+     - the stitch class of the final build (279 cells)
+   * - F7
+     - chain and chain_scan_out_gate as worded fail a correct netlist,
+       which has output buffers, hold cells and scan_en buffers on the way.
+     - medium
+     - The check walks through buffers and inverters on both sides of the
+       scan_out gate and along every stitch.
+     - make check-chains passing on the final netlists of 1.3, 1.4 and 1.5
+   * - F8
+     - The SLVT bound of 6.0% might be out of reach.
+     - medium
+     - The recovery took the share from 10.85% to 2.08% of the stage's
+       cells, and the final netlist has 2.20%.
+     - make check-slvt at 6.0% on the 1.5 final netlist
+   * - F9
+     - The worked example of Section 17.4 (a path at +66 ps through three
+       cells, each swap allowed alone) contradicted rule 3, which undoes a
+       swap that leaves a path under 65 ps.
+     - low
+     - The example is a path at +70 ps through five cells of 5 ps each.
+     - recover/swaps.rpt
+   * - F10
+     - The recovery's hold bound was sign-off's 10 ps goal, not the repair
+       margin, so swaps could spend the margin kept for sign-off.
+     - low
+     - The bound is the release's hold target, 10.5 ps (HOLD_TARGET).
+     - recover.rpt (hold goal 10.50 ps)
+   * - F11
+     - The margin derivation left open which layout and which endpoints
+       it reads, and what the margin is when the gap is negative.
+     - low
+     - The margin is 10 ps plus the largest gap over the endpoints within
+       20 ps on the first 1.5 layout, and at least 10 ps. That layout (run
+       R26) was built with 14 ps. make hold-gaps runs again on the final
+       layout in make signoff.
+     - hold_gaps_15 in make signoff
+   * - F12
+     - Delay per area was given without the slew, load and edge at which
+       it is read.
+     - low
+     - Input slew 10 ps, load 1 fF, slower edge (scripts/hold_cells.py).
+       All four HB cells are freed, so a small deficit takes HB1xp67. The
+       RVT cells stay barred.
+     - the hold cell trial (runs R27 and R28, run record r27)
+   * - F13
+     - Rule 1 of Section 17.4 named clock muxes, which the design does not
+       have.
+     - low
+     - The stage finds the cells on the clock network by the clocks at
+       their pins and reports them, and the text says so.
+     - recover.rpt (14,341 cells on the clock network, 357 of them SLVT)
+   * - F14
+     - Table 37 dropped the class "SI and D pins together" of release 1.3,
+       1,464 cells in run R22, without saying where those cells go.
+     - low
+     - A hold cell whose chain ends at scan inputs and at other pins takes
+       the class of those pins, and the check prints how many such cells
+       reach scan inputs (1,464 in 1.3, 4 in 1.5).
+     - make check-hold-buffers
+   * - F15
+     - Each bad input was to fail its item alone, but some faults break
+       two rules: two clk_pix chains joined into one of 1,065 flops also
+       leave clk_pix a chain short.
+     - low
+     - make test-check-chains lists the items that each bad netlist must
+       fail together.
+     - make test-check-chains
+   * - F16
+     - Nothing kept the ends of a chain near its ports.
+     - low
+     - The path north and back south through each strip brings both ends
+       of a chain near the strip's south end, where the ports lie.
+     - the shift-mode port timing of sign-off
+   * - F17
+     - Rule 6 (only the scan_out gates move) cannot hold exactly, since
+       legalization moves neighbours to give a moved gate a site.
+     - low
+     - Section 17.2 says that the gates are placed beside the new last
+       flops and that the legalization after repair moves what it must.
+       Buffers left driving nothing are removed (none in release 1.5).
+     - cts/scan_reorder.rpt (16 gates moved, 0 buffers removed)
+   * - F18
+     - The cell area bound leaves 47 um2 for a new synthesis and repair to
+       differ.
+     - low
+     - The project's count of the final layout gives 9,399.4 um2, and
+       sign-off's cell_area_um2 is @@cell_area@@.
+     - the cell_area_um2 goal of the 1.5 sign-off
+   * - F19
+     - "Every round on OpenRCX" cannot hold for the repair on global
+       routes, which runs before any wire exists to extract.
+     - low
+     - Section 17.3 says that every round after detailed routing, the
+       hook's included, is priced on OpenRCX, and that the repair on global
+       routes uses the router's estimate.
+     - route.log and route_session.log of run R32
