@@ -649,8 +649,10 @@ those of 1.0, and the sign-off configuration checks ports, pins, pin order
 and outline against the 1.0 final DEF, so a chip placed and routed against
 1.0 takes it unchanged. The netlist, SPEF, GDS, timing models and
 stand-alone constraints must be replaced. Table 16 gives what changes for
-the chip, from the sign-off run @@run_signoff@@ of the final layout (sha256
-@@final_def_sha@@).
+the chip. Its timing, power and IR figures come from the sign-off run
+@@run_signoff@@ of the final layout (run R32, DEF sha256 c5807d376968),
+and its clock figures from ``make check-clock-tree`` on that layout with
+extracted parasitics.
 
 .. table:: Table 16. The chip's side of release 1.5
 
@@ -661,8 +663,8 @@ the chip, from the sign-off run @@run_signoff@@ of the final layout (sha256
    ID                                        0x44504532              0x44504532
    hold at FF inside the block               +14.05 ps               @@hold_ff@@
    setup at SS inside the block              +73.2 ps                @@setup_ss@@
-   insertion delay, clk_core, SS             316.0 ps                @@insertion_ss@@
-   clk_cfg against clk_core, SS / FF         -10.0 / -10.1 ps        @@cfg_offset@@
+   insertion delay, clk_core, SS             316.0 ps                303.6 ps
+   clk_cfg against clk_core, SS / FF         -10.0 / -10.1 ps        +2.8 / -4.1 ps
    power, workload at TT                     138.8 mW                @@power@@
    static IR drop                            1.85%                   @@ir_drop@@
    hand-off SPEF                             OpenRCX, as sign-off    OpenRCX, as sign-off
@@ -684,18 +686,22 @@ a chain changes with the order. Shift and capture patterns and the chain
 description must therefore be generated from the 1.5 netlist of the
 hand-off, which is the final netlist on which ``make signoff`` checks the
 chains and simulates the shift. Patterns of release 1.4 do not fit
-release 1.5. Table 17 gives the chains of that netlist, as
-``make scan-table RELEASE=1.5`` prints them. The tester's rules of
-Section 4 are unchanged.
+release 1.5. ``make views RELEASE=1.5`` adds the view
+swiftlet_dpe.chains.txt, which lists every chain from scan_in to scan_out
+as that netlist holds it, and writes it only once every chain check
+passes. Table 17 gives the chains of the final netlist of run R32, as
+``make check-chains RELEASE=1.5`` counts them. A load takes 923 shift
+cycles, 4.6 us at 200 MHz, as before. The tester's rules of Section 4 are
+unchanged.
 
 .. table:: Table 17. Scan chains of release 1.5
 
    ========  ======  ==============  ===============  ===============  ===============
    Domain    Chains  Input           Output           Flops per chain  Flops
    ========  ======  ==============  ===============  ===============  ===============
-   clk_core  13      scan_in[12:0]   scan_out[12:0]   @@chain_core@@   @@flops_core@@
-   clk_pix   2       scan_in[14:13]  scan_out[14:13]  @@chain_pix@@    @@flops_pix@@
-   clk_cfg   1       scan_in[15]     scan_out[15]     @@chain_cfg@@    @@flops_cfg@@
+   clk_core  13      scan_in[12:0]   scan_out[12:0]   922 to 923       11,988
+   clk_pix   2       scan_in[14:13]  scan_out[14:13]  532 to 533       1,065
+   clk_cfg   1       scan_in[15]     scan_out[15]     323              323
    ========  ======  ==============  ===============  ===============  ===============
 
 The spare list of release 1.5 names 768 spare cells in 64 groups, all
