@@ -9,8 +9,9 @@ Swiftlet-DPE release 1.5
 Release 1.5 of swiftlet_dpe is the function of release 1.4 laid out anew
 from synthesis at 1.125 GHz in the 1.0 die with the 1.0 pins, with 64
 spare groups as in release 1.3, scan chains ordered by clock leaf after
-the clock tree, repair on sign-off's extraction in every round and SLVT
-cells swapped to LVT where timing allows (specification, Section 17).
+the clock tree, hold repair with the kit's HB cells on sign-off's
+extraction, and SLVT cells swapped to LVT where timing allows
+(specification, Section 17).
 What is seen at the ports and registers is that of release 1.4, ID
 0x44504532 included. ``make final RELEASE=1.5`` builds it in
 build/swiftlet_dpe_recovery and ``make views RELEASE=1.5`` writes its
@@ -43,13 +44,17 @@ design review that they answer.
                          input
    Hold buffers          counted by class (scan stitches, register D pins, SRAM pins and     Q1
                          trunks, logic), at most 6.0% of the standard-cell area
-   Extraction            OpenRCX in every repair round of the route stage, the hook's        Q5
-                         included, and a hold margin of @@hold_margin@@ ps from the gap
-                         measured on the 1.5 layout
-   Hold cell             chosen by delay per area at FF, @@hold_cell@@                        -
-   Leakage recovery      SLVT cells swapped to LVT one at a time in order of slack, each     E1
-                         kept only while its paths keep 65 ps of setup at SS and 10 ps of
-                         hold at FF in both modes, clock paths left out
+   Extraction            OpenRCX in every repair round after detailed routing, the hook's    Q5
+                         included, and a second session that repairs again with the modes
+                         read on the extracted wires
+   Hold margin           10.5 ps, which is 10 ps plus the 0.105 ps gap measured on the       -
+                         first 1.5 layout, rounded up
+   Hold cells            the kit's four HB cells, which add the most delay per area at FF,   -
+                         for every hold repair, with the other buffers barred during it
+   Leakage recovery      a stage of its own before the change stage, which swaps SLVT        E1
+                         cells to LVT one at a time, most setup slack first, and keeps a
+                         swap only while 65 ps of setup and the 10.5 ps hold target hold
+                         in all four scenes, clock network left out
    Release run           make signoff signs off all six releases from a clean checkout, up   D1, D5,
                          to two sign-off runs side by side                                   E3
    Makefile              one make include for the variables of each release                  D4
@@ -78,14 +83,15 @@ builds.
    Setup at SS, functional mode          +73.2 ps                    @@setup_ss@@
    Hold at FF, both modes                +14.05 ps                   @@hold_ff@@
    Setup at SS, shift mode               +452.3 ps                   @@setup_shift@@
-   Hold repair margin                    14 ps                       @@hold_margin@@ ps
-   Hold buffers, share of cell area      8.78%                       @@hold_share@@
-   Hold buffers on scan stitches         @@hold13_stitch@@           @@hold_stitch@@
-   SLVT share                            9.47%                       @@slvt_after@@
+   Hold repair margin                    14 ps                       10.5 ps
+   Hold buffers, share of cell area      8.78%                       2.64%
+   Hold buffers on scan stitches         5,172 cells, 400.1 um2      279 cells, 17.2 um2
+   SLVT share                            9.47%                       2.20%
    Cell area                             10,009.6 um2                @@cell_area@@
-   Placed cells, no taps or fill         65,419                      @@placed_cells@@
+   Placed cells, no taps or fill         65,419                      57,857
    Free spare cells                      761 in 64 groups            768 in 64 groups
-   clk_core insertion delay, SS          316.0 ps                    @@insertion_ss@@
+   clk_core insertion delay, SS          316.0 ps                    303.6 ps
+   clk_core skew, SS                     50.8 ps                     77.9 ps
    Power, workload at TT                 138.8 mW                    @@power@@
    Static IR drop                        1.85%                       @@ir_drop@@
    Masks that change from the release    M1 to M7, V1 to V6          all
@@ -94,15 +100,21 @@ builds.
 
 The hold buffers of release 1.4 by class are counted by the project's
 hold-buffer check on the final layout of release 1.3, whose cells 1.4
-keeps.
+keeps. The hold buffers, cells and shares of release 1.5 come from the
+project's checks on the final layout of run R32 (DEF sha256
+c5807d376968), and the clock figures from ``make check-clock-tree`` on
+it. The clk_core skew at SS lies
+2.1 ps under the 80 ps limit, between two SRAM clock pins of lane 0. The
+recovery stage took the standard-cell leakage at TT from 126.27 to
+87.48 uW and kept setup at SS at +65.0 ps in the flow (run record r29).
 
 3 Which release to take
 =======================
 
 A new chip at 1.125 GHz should take release 1.5. It has the function,
-ID, pins and abstract of release 1.4, with @@hold_share@@ of its cell
-area in hold buffers against 8.78% and an SLVT share of @@slvt_after@@
-against 9.47%. Its scan patterns must be generated from its own netlist.
+ID, pins and abstract of release 1.4, with 2.64% of its cell area in
+hold buffers against 8.78% and an SLVT share of 2.20% against 9.47%. Its
+scan patterns must be generated from its own netlist.
 A chip that has taped out release 1.3 takes release 1.4, with new masks
 for M1 to M7 and V1 to V6 only, since release 1.5 changes every mask.
 Software cannot tell release 1.4 from 1.5 by register. A chip whose
