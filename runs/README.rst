@@ -70,6 +70,13 @@ area in um2. A dash marks a figure that the stage does not give.
    S30   9d19bde  sign-off        +93.6     0        +3.9   0         0      26,446  r26_release_1_4.rst
    S31   9d19bde  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r26_release_1_4.rst
    S32   9d19bde  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r26_release_1_4.rst
+   R26   c3ee41e  1.5 to GDS      +97.6     0        +14.1  -         0      -       r27_hold_margin_1_5.rst
+   R27   c3ee41e  1.5 hold cells  -         -        -      -         -      -       r27_hold_margin_1_5.rst
+   R28   (d)      1.5 to GDS      -         -        -      -         0      -       r27_hold_margin_1_5.rst
+   R29   (e)      1.3 reorder     -         -        -      -         -      -       r28_scan_reorder.rst
+   R30   (d)      1.5 to GDS      -         -        -      -         0      -       r28_scan_reorder.rst
+   R31   2819af0  1.3 recovery    +65.1     0        -      -         -      -       r29_leakage_recovery.rst
+   R32   455ac4f  1.5 to GDS      +65.0     0        +10.5  -         0      -       r29_leakage_recovery.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
@@ -146,6 +153,27 @@ DEF sha256 e13d9824ff91), which printed SIGNOFF PASS. S28 to S32 are ``make
 signoff`` from a clean checkout of commit 9d19bde, which built all five
 layouts and signed off 1.4 with the release bars, 1.3, 1.0, 1.1 and the
 grade in turn.
+
+R26 to R32 are the builds and trials of release 1.5. R26 is the first 1.5
+layout (14 ps margin, HB4xp67 alone, no reorder), and its WNS and hold are
+those of the sign-off command's slack check alone on it. R27 repaired hold
+alone on R26's tree database with each choice of hold cells, and R28
+built the layout again with the four HB cells at 11 ps. R29 tried three
+band heights of the scan reorder on the tree database of release 1.3, and
+R30 built release 1.5 with the reorder at 10.5 ps and without the leakage
+recovery. R31 tried the recovery on the routed database of release 1.3
+(its WNS is setup at SS after the swaps), and R32 is the final build of
+release 1.5 with the second route session and the recovery stage (final
+DEF sha256 c5807d376968), whose WNS and hold are those of the change
+stage's timing. Their area column is left empty, because their records
+give the standard-cell area of the project's hold-buffer check instead.
+
+(d) R28 ran on commit @@commit_r28@@ and R30 on commit @@commit_r30@@,
+each with its settings on the command line where they differ from the
+commit.
+
+(e) R29 ran the reorder of flow/scan_reorder.tcl on the tree database of
+release 1.3 with three band heights, of which commit bc9390e keeps 40 um.
 
 runs/signoff.csv holds the main figures of S04's layout, written by the
 sign-off command's --record option from its slack, constrained and
