@@ -2005,9 +2005,10 @@ The flops of a domain are ordered in four steps:
    cut into the domain's chains by flop count. Each chain takes a strip of
    the core, the strips run from west to east in port order, and a leaf at
    a cut is split by x.
-2. Within its strip a chain runs north through the western half of the
-   strip's flops and back south through the eastern half, so that both of
-   its ends lie near the south edge, where the scan ports are.
+2. Within its strip a chain runs north through the western leaves, which
+   hold half of its flops, and back south through the eastern leaves, so
+   that both of its ends lie near the south edge, where the scan ports
+   are.
 3. Along that path the leaves are grouped in bands 40 um high by their
    mean y. Within a band they are taken in falling late clock arrival at FF
    at the leaf driver's output, so that most leaf changes pass from a later
@@ -2103,11 +2104,10 @@ clock arrivals, rest on estimated wires for the whole stage, while sign-off
 sets them on extracted wires. A second session (flow/route_session.tcl)
 therefore reads both modes with the route stage's last extraction, as
 sign-off does, and runs the hook's rounds again. In the final build (run
-R32) the
-route stage ended at +89.1 ps of setup and +10.5 ps of hold, and the second
-session read +6.2 ps of hold in shift mode at FF (s_axil_arvalid into
-u_csr.s_axil_rdata[0]). One round put in 10 hold cells and ended at
-+89.1 ps and +10.5 ps.
+R32) the route stage ended at +89.1 ps of setup and +10.5 ps of hold, and
+the second session read +6.2 ps of hold in shift mode at FF
+(s_axil_arvalid into u_csr.s_axil_rdata[0]). One round put in 10 hold
+cells and ended at +89.1 ps and +10.5 ps.
 
 The hold margin of the CTS and route repairs (HOLD_MARGIN), which is also
 the hold slack at which the route stage's rounds stop (HOLD_TARGET), is
