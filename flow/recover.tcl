@@ -118,7 +118,7 @@ set leakage_before [leakage_tt $route_dir/$design.odb]
 # ------------------------------------------------------------
 
 # A cell is on the clock network when a clock of either mode reaches one of
-# its pins: tree buffers, clock gates, clock muxes and the registers. A
+# its pins: tree buffers, clock gates and the registers. A
 # register is left out because its clock pin load moves the arrival at
 # every register on the same leaf.
 set clock_cells [dict create]

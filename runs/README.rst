@@ -168,7 +168,7 @@ DEF sha256 c5807d376968), whose WNS and hold are those of the change
 stage's timing. Their area column is left empty, because their records
 give the standard-cell area of the project's hold-buffer check instead.
 
-(d) R28 ran on commit @@commit_r28@@ and R30 on commit @@commit_r30@@,
+(d) R28 ran on commit ed670f5 and R30 on commit 59bd699,
 each with its settings on the command line where they differ from the
 commit.
 

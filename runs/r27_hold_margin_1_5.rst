@@ -114,7 +114,7 @@ buffers. Release 1.5 therefore frees the four HB cells
 ===============
 
 R28 (build B) ran with the four HB cells at an 11 ps margin and without
-the reorder, on commit @@commit_r28@@. Table 3 compares it with R26 and
+the reorder, on commit ed670f5. Table 3 compares it with R26 and
 with the final build of run R32, which adds the reorder (run record r28)
 and the leakage recovery (run record r29) at 10.5 ps.
 

@@ -65,7 +65,7 @@ it found all seven and passed the restored chains after each, in 7 s.
 ========================
 
 R30 (build C) ran ``make final RELEASE=1.5`` at 8 threads on commit
-@@commit_r30@@, with the reorder, the four HB cells and the 10.5 ps margin
+59bd699, with the reorder, the four HB cells and the 10.5 ps margin
 (run record r27), and without the leakage recovery. The reorder took 0.5 s.
 Its report totals were these, and the final build R32 (commit 455ac4f)
 reports the same. The lines below are from R32's cts/scan_reorder.rpt::
