@@ -27,6 +27,20 @@ swiftlet_dpe_1250,setup_slack_ns,0.066418
 swiftlet_dpe_1250,synth_cells,51546
 swiftlet_dpe_1250,timed_endpoints,70824
 swiftlet_dpe_1250,wire_length_um,442865
+swiftlet_dpe_recovery,bench_burst_msps,2000
+swiftlet_dpe_recovery,cell_area_um2,9399.43
+swiftlet_dpe_recovery,core_area_um2,45072
+swiftlet_dpe_recovery,die_area_um2,47703.4
+swiftlet_dpe_recovery,excepted_endpoints,326
+swiftlet_dpe_recovery,exceptions,17
+swiftlet_dpe_recovery,hold_slack_ns,0.010536
+swiftlet_dpe_recovery,max_delays_ns,0.888889
+swiftlet_dpe_recovery,period_ns,0.888889
+swiftlet_dpe_recovery,power_mw,138.232
+swiftlet_dpe_recovery,setup_slack_ns,0.065039
+swiftlet_dpe_recovery,synth_cells,50235
+swiftlet_dpe_recovery,timed_endpoints,70824
+swiftlet_dpe_recovery,wire_length_um,427749
 swiftlet_dpe_sat_amp,bench_burst_msps,2000
 swiftlet_dpe_sat_amp,cell_area_um2,10009.6
 swiftlet_dpe_sat_amp,core_area_um2,45072
