@@ -1079,7 +1079,7 @@ check in CI is scripts/check_floorplan.tcl.
        S28 read as 138.801 mW.
      - medium
      - Section 17.5 names the sources of the saving (fewer hold buffers and
-       lower leakage), and the figure is sign-off's (@@power@@).
+       lower leakage), and the figure is sign-off's (138.2 mW).
      - the power_mw goal of the 1.5 sign-off
    * - F6
      - The hold slack of a stitch within one leaf was not derived, so it
@@ -1174,7 +1174,7 @@ check in CI is scripts/check_floorplan.tcl.
        differ.
      - low
      - The project's count of the final layout gives 9,399.4 um2, and
-       sign-off's cell_area_um2 is @@cell_area@@.
+       sign-off's cell_area_um2 is 9,399.4 um2.
      - the cell_area_um2 goal of the 1.5 sign-off
    * - F19
      - "Every round on OpenRCX" cannot hold for the repair on global

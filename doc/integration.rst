@@ -650,7 +650,7 @@ and outline against the 1.0 final DEF, so a chip placed and routed against
 1.0 takes it unchanged. The netlist, SPEF, GDS, timing models and
 stand-alone constraints must be replaced. Table 16 gives what changes for
 the chip. Its timing, power and IR figures come from the sign-off run
-@@run_signoff@@ of the final layout (run R32, DEF sha256 c5807d376968),
+S33 of the final layout (run R32, DEF sha256 c5807d376968),
 and its clock figures from ``make check-clock-tree`` on that layout with
 extracted parasitics.
 
@@ -661,12 +661,12 @@ extracted parasitics.
    ========================================  ======================  ======================
    masks that change against release 1.4     -                       all
    ID                                        0x44504532              0x44504532
-   hold at FF inside the block               +14.05 ps               @@hold_ff@@
-   setup at SS inside the block              +73.2 ps                @@setup_ss@@
+   hold at FF inside the block               +14.05 ps               +10.54 ps
+   setup at SS inside the block              +73.2 ps                +65.0 ps
    insertion delay, clk_core, SS             316.0 ps                303.6 ps
    clk_cfg against clk_core, SS / FF         -10.0 / -10.1 ps        +2.8 / -4.1 ps
-   power, workload at TT                     138.8 mW                @@power@@
-   static IR drop                            1.85%                   @@ir_drop@@
+   power, workload at TT                     138.8 mW                138.2 mW
+   static IR drop                            1.85%                   1.85%
    hand-off SPEF                             OpenRCX, as sign-off    OpenRCX, as sign-off
    free spare cells                          761 in 64 groups        768 in 64 groups
    ========================================  ======================  ======================

@@ -78,22 +78,22 @@ builds.
 .. table:: Table 2. Release 1.4 and release 1.5
 
    ====================================  ==========================  ==============================
-   Figure                                Release 1.4 (S27, S28)      Release 1.5 (@@run_signoff@@)
+   Figure                                Release 1.4 (S27, S28)      Release 1.5 (S33)
    ====================================  ==========================  ==============================
-   Setup at SS, functional mode          +73.2 ps                    @@setup_ss@@
-   Hold at FF, both modes                +14.05 ps                   @@hold_ff@@
-   Setup at SS, shift mode               +452.3 ps                   @@setup_shift@@
+   Setup at SS, functional mode          +73.2 ps                    +65.0 ps
+   Hold at FF, both modes                +14.05 ps                   +10.54 ps
+   Setup at SS, shift mode               +452.3 ps                   +332.3 ps
    Hold repair margin                    14 ps                       10.5 ps
    Hold buffers, share of cell area      8.78%                       2.64%
    Hold buffers on scan stitches         5,172 cells, 400.1 um2      279 cells, 17.2 um2
    SLVT share                            9.47%                       2.20%
-   Cell area                             10,009.6 um2                @@cell_area@@
+   Cell area                             10,009.6 um2                9,399.4 um2
    Placed cells, no taps or fill         65,419                      57,857
    Free spare cells                      761 in 64 groups            768 in 64 groups
    clk_core insertion delay, SS          316.0 ps                    303.6 ps
    clk_core skew, SS                     50.8 ps                     77.9 ps
-   Power, workload at TT                 138.8 mW                    @@power@@
-   Static IR drop                        1.85%                       @@ir_drop@@
+   Power, workload at TT                 138.8 mW                    138.2 mW
+   Static IR drop                        1.85%                       1.85%
    Masks that change from the release    M1 to M7, V1 to V6          all
    before
    ====================================  ==========================  ==============================
@@ -126,7 +126,7 @@ function of release 1.1 and ID 0x44504531.
 ======
 
 Of the targets of the specification, Section 17.5, release 1.5 misses
-@@targets_missed@@. The bench time is @@bench_time@@ s against the sign-off
+none (S33). The bench time is 44.3 s against the sign-off
 command's 40 s, with patience 2 in every configuration. The fusion
 read-select mutant is proved at the unit's ports, and the SRAM figures
 rest on a typical-only view. Releases 1.0 to 1.3 keep ID 0x44504531, so

@@ -2356,7 +2356,7 @@ between the flow's hold slack and sign-off's, so the hold margin of release
 HB cells HB1xp67 to HB4xp67, and detailed routing reported 0 access
 failures on them in runs R26, R28 and R32.
 
-In the build that run @@run_signoff@@ signs off (run R32, commit 455ac4f,
+In the build that run S33 signs off (run R32, commit 455ac4f,
 run record r29), the reorder ordered 13,376 flops on 623 leaves. It changed
 the leaf 7,900 times along the chains before and 618 times after, 558 of
 them from a later to an earlier arrival at FF, with 39,698.9 um of stitch
@@ -2388,7 +2388,7 @@ those other pins, and the check also counts such cells on their own.
    ===============================  ==================  ==================
 
 Table 38 gives the figures of release 1.5 against those of release 1.4,
-from the sign-off run @@run_signoff@@ and from the project's checks on
+from the sign-off run S33 and from the project's checks on
 the same final layout (DEF sha256 c5807d376968). The chain lengths come
 from ``make check-chains``, the clock figures from
 ``make check-clock-tree`` with extracted parasitics, and the cell count and
@@ -2399,14 +2399,14 @@ SLVT share from ``make check-slvt``.
    ====================================  ======================  ======================
    Figure                                Release 1.4 (S27, S28)  Release 1.5
    ====================================  ======================  ======================
-   verdict                               SIGNOFF PASS            @@signoff_verdict@@
-   setup at SS, functional mode          +73.2 ps                @@setup_ss@@
-   hold at FF, both modes                +14.05 ps               @@hold_ff@@
-   hold at SS and TT                     +30.4 ps, +20.0 ps      @@hold_ss@@, @@hold_tt@@
-   setup at SS, shift mode               +452.3 ps               @@setup_shift@@
+   verdict                               SIGNOFF PASS            SIGNOFF PASS
+   setup at SS, functional mode          +73.2 ps                +65.0 ps
+   hold at FF, both modes                +14.05 ps               +10.54 ps
+   hold at SS and TT                     +30.4 ps, +20.0 ps      +26.2 ps, +15.3 ps
+   setup at SS, shift mode               +452.3 ps               +332.3 ps
    synthesized cells                     50,235                  50,235
    placed cells, no taps or fill         65,419                  57,857
-   cell area                             10,009.6 um2            @@cell_area@@
+   cell area                             10,009.6 um2            9,399.4 um2
    cell area, project's count            10,010 um2              9,399.4 um2
    SLVT share                            9.47%                   2.20%
    chain lengths, clk_core               921 to 926              922 to 923
@@ -2414,9 +2414,9 @@ SLVT share from ``make check-slvt``.
    clk_core insertion delay, SS          316.0 ps                303.6 ps
    skew per domain, SS and FF            50.8 ps, 26.0 ps        77.9 ps, 45.5 ps
    clk_cfg against clk_core, SS and FF   -10.0 ps, -10.1 ps      +2.8 ps, -4.1 ps
-   power, workload at TT                 138.8 mW                @@power@@
-   static IR drop                        1.85%                   @@ir_drop@@
-   faults caught                         10 of 10                @@faults@@
+   power, workload at TT                 138.8 mW                138.2 mW
+   static IR drop                        1.85%                   1.85%
+   faults caught                         10 of 10                10 of 10
    ====================================  ======================  ======================
 
 The flow's own timing of the change stage, which starts from the recovery,

@@ -68,14 +68,26 @@ R30 (build C) ran ``make final RELEASE=1.5`` at 8 threads on commit
 59bd699, with the reorder, the four HB cells and the 10.5 ps margin
 (run record r27), and without the leakage recovery. The reorder took 0.5 s.
 Its report totals were these, and the final build R32 (commit 455ac4f)
-reports the same. The lines below are from R32's cts/scan_reorder.rpt::
+reports the same. Every chain's line of R32's cts/scan_reorder.rpt::
 
    Scan chains reordered by clock leaf after the tree, 13376 flops on 623 leaves
                                     leaf changes    later earlier  earlier   later     stitch   wire um
    chain domain    flops leaves   before   after   before   after   before   after     before     after
        0 clk_core    922     43      553      42      279      38      274       4     2868.2    2296.2
+       1 clk_core    922     43      339      42      173      35      166       7     1325.8    2192.4
+       2 clk_core    922     47      537      46      274      39      263       7     1584.2    2603.2
+       3 clk_core    923     53      565      52      279      47      286       5     1712.8    2819.1
+       4 clk_core    922     51      668      50      336      47      332       3     2711.0    2731.7
+       5 clk_core    922     49      637      48      322      45      315       3     2663.4    2758.1
+       6 clk_core    922     49      632      48      310      45      322       3     3433.0    2702.5
+       7 clk_core    922     45      662      44      336      41      326       3     3557.8    2475.6
        8 clk_core    922     40      546      39      277      36      269       3     6597.3    2202.1
+       9 clk_core    923     47      630      46      305      43      325       3     1963.5    2262.2
+      10 clk_core    922     44      599      43      296      40      303       3     1873.1    2200.5
+      11 clk_core    922     39      535      38      258      35      277       3     2266.1    1984.3
+      12 clk_core    922     42      622      41      320      38      302       3     3549.9    1912.4
       13 clk_pix     533     15      112      14       57       9       55       5     1032.9    1180.9
+      14 clk_pix     532     15      149      14       79      10       70       4     1388.2    1234.7
       15 clk_cfg     323     12      114      11       59      10       55       1     1171.6     793.2
    total           13376    634     7900     618     3960     558     3940      60    39698.9   34349.1
    scan_out gates moved    16

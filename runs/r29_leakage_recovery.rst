@@ -179,4 +179,4 @@ here. The figures of Section 2 rest on the 1.3 routed database and were
 not carried into any release. The worst slew slack fell from 62.42 to
 21.97 ps, still without a violation. Power in the workload, cell area and
 timing by sign-off wait for the sign-off run of this build
-(@@run_signoff@@).
+(S33).
