@@ -709,10 +709,16 @@ free. A later metal-only change starts from the final database of release
 1.5 under the rules of the specification, Section 15.4. The hand-off views
 are those of Table 6, written by ``make views RELEASE=1.5`` from the final
 layout of 1.5, and the SPEF is OpenRCX's extraction, as for releases 1.3
-and 1.4. On the release build ``make views RELEASE=1.5``
-@@views_result@@, and the skew schedule gives the least SRAM read slack at
-SS as @@sram_read_slack@@ and the least write-data and address hold at FF
-as @@sram_hold@@. The chip balances the block's clock pins to
+and 1.4. ``make views RELEASE=1.5`` on the build of commit a278d97 (final
+DEF c5807d376968, the one that S33 signed off and the release run rebuilt)
+wrote every view and passed every read-back: the LEF's 2,771 lines and the
+DEF's 1,380 pin lines equal those of 1.0, the hold of every port group
+under the stand-alone constraints is within 0.01 ps of that under the
+committed ones (setup, which is reported and not judged, within 4.33 ps),
+and the GDS box equals the die. The skew schedule needs no offset and gives the
+least SRAM read slack at SS as 180.9 ps (u_accum_lane1.u_even0) and the
+least write-data and address hold at FF as 10.8 ps (u_fusion0.u_sram) and
+11.9 ps (u_background1.u_sram). The chip balances the block's clock pins to
 the 350 ps point from the insertion delay in release 1.5's own timing
 models.
 
