@@ -77,6 +77,7 @@ area in um2. A dash marks a figure that the stage does not give.
    R30   (d)      1.5 to GDS      -         -        -      -         0      -       r28_scan_reorder.rst
    R31   2819af0  1.3 recovery    +65.1     0        -      -         -      -       r29_leakage_recovery.rst
    R32   455ac4f  1.5 to GDS      +65.0     0        +10.5  -         0      -       r29_leakage_recovery.rst
+   S33   455ac4f  1.5 sign-off    +65.0     0        +10.5  0         0      26,345  r29_leakage_recovery.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
@@ -154,7 +155,9 @@ signoff`` from a clean checkout of commit 9d19bde, which built all five
 layouts and signed off 1.4 with the release bars, 1.3, 1.0, 1.1 and the
 grade in turn.
 
-R26 to R32 are the builds and trials of release 1.5. R26 is the first 1.5
+R26 to R32 are the builds and trials of release 1.5, and S33 is the
+sign-off command with --record on R32's build (final DEF sha256
+c5807d376968), which printed SIGNOFF PASS. R26 is the first 1.5
 layout (14 ps margin, HB4xp67 alone, no reorder), and its WNS and hold are
 those of the sign-off command's slack check alone on it. R27 repaired hold
 alone on R26's tree database with each choice of hold cells, and R28
