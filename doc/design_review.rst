@@ -939,7 +939,7 @@ check in CI is scripts/check_floorplan.tcl.
      - medium
      - The next release run repeats every check of every release from a
        clean checkout with an empty build folder.
-     - the 1.5 release run (@@release_steps@@)
+     - the 1.5 release run (145 of 145 steps, run record r30)
    * - D2
      - Plan Section 13 gave the frozen check's layers key as the signal
        metals, while the key names the layers that must stay unchanged, so
@@ -974,7 +974,9 @@ check in CI is scripts/check_floorplan.tcl.
      - low
      - Every release is still signed off by make signoff (E3). SIGNOFF_JOBS
        sets how many sign-off runs go side by side, two where memory and
-       the free-space check allow.
+       the free-space check allow. On the 48 GB host one run took about
+       26 GB (S33), so the 1.5 release run kept one at a time and took
+       227.5 min for six releases.
      - the 1.5 release run's time and peak disk
    * - E1
      - The plan swapped every SLVT cell whose paths kept the setup goal plus

@@ -18,10 +18,11 @@ build/swiftlet_dpe_recovery and ``make views RELEASE=1.5`` writes its
 views. The release is signed off by ``SIGNOFF_RELEASE_BARS=1.5 make
 signoff`` from a clean checkout with an empty build folder, which rebuilds
 and signs off all six releases, 1.5 with the release bars. The run from
-commit @@release_commit@@ gave @@release_verdict@@ for release 1.5
-(@@run_release@@) and passed @@release_steps@@ steps in
-@@release_time@@ min, peaking at @@release_peak_disk@@ GB of disk (run
-record @@record_release@@).
+commit 3d68f26 gave SIGNOFF PASS for release 1.5 with the release bars
+(S34) and passed 145 of 145 steps in 227.5 min, peaking at 38.6 GB of
+disk above its start (run record r30, which also says why the checkout
+was brought to commit 017254f, with documents and records alone changed,
+during S34).
 
 1 What changes
 ==============
@@ -66,7 +67,7 @@ testbench, the model and both limits files are not edited. Releases 1.0
 to 1.4 keep their function, ID and layouts. The release run rebuilds
 their final DEFs (sha256 17373495c99d, 8ed19c5fc097, 819c899885c2,
 d702e162ba62 and e13d9824ff91), holds each to its released checksum and
-signs off each again (@@release_runs@@).
+signs off each again (S35 to S39).
 
 2 Figures
 =========

@@ -78,6 +78,12 @@ area in um2. A dash marks a figure that the stage does not give.
    R31   2819af0  1.3 recovery    +65.1     0        -      -         -      -       r29_leakage_recovery.rst
    R32   455ac4f  1.5 to GDS      +65.0     0        +10.5  -         0      -       r29_leakage_recovery.rst
    S33   455ac4f  1.5 sign-off    +65.0     0        +10.5  0         0      26,345  r29_leakage_recovery.rst
+   S34   3d68f26  1.5 release     +65.0     0        +10.5  0         0      26,345  r30_release_1_5.rst
+   S35   3d68f26  1.4 sign-off    +73.2     0        +14.1  0         0      26,955  r30_release_1_5.rst
+   S36   3d68f26  1.3 sign-off    +73.2     0        +14.1  0         0      26,955  r30_release_1_5.rst
+   S37   3d68f26  1.0 sign-off    +93.6     0        +3.9   0         0      26,446  r30_release_1_5.rst
+   S38   3d68f26  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r30_release_1_5.rst
+   S39   3d68f26  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r30_release_1_5.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
@@ -157,7 +163,11 @@ grade in turn.
 
 R26 to R32 are the builds and trials of release 1.5, and S33 is the
 sign-off command with --record on R32's build (final DEF sha256
-c5807d376968), which printed SIGNOFF PASS. R26 is the first 1.5
+c5807d376968), which printed SIGNOFF PASS. S34 to S39 are ``make signoff``
+from a clean checkout of commit 3d68f26 (brought to 017254f during S34,
+documents and records alone changed), which built all six layouts and
+signed off 1.5 with the release bars, 1.4, 1.3, 1.0, 1.1 and the grade in
+turn. R26 is the first 1.5
 layout (14 ps margin, HB4xp67 alone, no reorder), and its WNS and hold are
 those of the sign-off command's slack check alone on it. R27 repaired hold
 alone on R26's tree database with each choice of hold cells, and R28

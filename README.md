@@ -35,9 +35,17 @@ release note in `doc/` (`release_notes.rst` for 1.0, then
 
 Release 1.5 is signed off. The sign-off command with `--record` on the
 build of commit 455ac4f (final DEF sha256 c5807d376968) printed SIGNOFF
-PASS (S33), with every goal of its configuration met. `make
-ci` passed on a clean checkout of be76991 (44 steps, 19 min 57 s); the
-commits after it change documents and run records only.
+PASS (S33), with every goal of its configuration met.
+`SIGNOFF_RELEASE_BARS=1.5 make signoff` on a clean checkout of 3d68f26
+with an empty build folder rebuilt the five earlier releases to their
+released final DEFs and 1.5 to c5807d376968, printed SIGNOFF PASS for 1.5
+with the release bars (S34), 1.4 (S35), 1.3 (S36), 1.0 (S37), 1.1 (S38)
+and the grade (S39), and passed all 145 of its steps, every project check
+on every layout included, in 227.5 min (run record r30; the checkout was
+brought to 017254f during S34 for S33's record rows, with documents and
+records alone changed). `make ci` passed on a clean checkout of be76991
+(44 steps, 19 min 57 s); the commits after it change documents and run
+records only.
 
 ## Targets
 
@@ -46,7 +54,7 @@ in `runs/`, and the project's own checks in the specification, Section 17.
 The grade's limits are those of 1.0 but for the clock periods and their
 uncertainties.
 
-| Target | Limit | 1.5 (455ac4f, S33) | 1.4 (9d19bde, S27; S28) | 1.2, 1.25 GHz (c8503a4, S15) | State |
+| Target | Limit | 1.5 (455ac4f, S33; 3d68f26, S34) | 1.4 (9d19bde, S27; S28) | 1.2, 1.25 GHz (c8503a4, S15) | State |
 | --- | --- | --- | --- | --- | --- |
 | Clock, setup at SS, func | 1.125 GHz (1.2: 1.25 GHz), slack >= 0; 1.3 to 1.5: +50 ps | +65.0 ps (TT +174.1, FF +228.3) | +73.2 ps (TT +196.1, FF +245.5) | +66.4 ps (TT +140.7, FF +177.8) | closed |
 | Setup, shift mode (200 MHz) | slack >= 0 | +332.3 ps at SS | +452.3 ps at SS | +464.7 ps at SS | closed |
