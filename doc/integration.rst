@@ -72,8 +72,10 @@ rst_core_n, rst_cfg_n and rst_pix_n are active low and asynchronous. The block
 synchronizes each of them in every domain that it clears, so the chip may
 assert and release them at any time and in any order. rst_core_n and rst_pix_n
 must stay low for at least 8.0 ns and rst_cfg_n for at least 7.11 ns
-(Swiftlet-DPE specification, Section 2.4). At power-up all three are asserted
-together.
+(Swiftlet-DPE specification, Section 2.4). The lengths count rising edges of
+running clocks, so clk_pix must run while rst_core_n or rst_pix_n is low, at
+power-up too. clk_pix may stop only while no zone is open. At power-up all
+three are asserted together.
 
 A reset of one domain alone is allowed in operation. A core reset also clears
 the pixel receiver. A pixel reset alone clears the receiver and the crossing

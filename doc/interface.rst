@@ -82,7 +82,9 @@ The sensor must keep these rules:
 5. After a core reset or an abort, the sensor may finish or abandon the zone
    in progress. The block raises no zs_valid until, after its sweep, the
    stream has been silent for TIMEOUT clk_core cycles, so TIMEOUT must exceed
-   the longest gap of rule 3.
+   the longest gap of rule 3. TIMEOUT 0 is allowed only with a sensor that
+   abandons the zone in progress at a core reset or an abort, and rule 3 then
+   sets no limit on gaps.
 
 The first rule follows from the accept flag. It is set at the edge that raises
 zs_valid and passes two clk_pix synchronizer stages, which takes at most three
@@ -112,15 +114,19 @@ fault (Swiftlet-DPE specification, Section 3).
 3 Zone sync
 ===========
 
-zs_valid is high for one clk_core cycle to request zone zs_zone, 0 to
-ZONES-1. zs_frame_start is high with it when the request is zone 0 of a new
-frame. All three outputs come from flops and are low during a core reset.
-zs_valid and zs_frame_start are low between requests, and zs_zone holds the
-latest request. The next zone's zs_valid is high in the second clk_core cycle
-after the one that pops the current zone's last beat, so zones run back to
-back. After a frame's last zone the next frame's request waits for the drain
-and an empty output. After an abort it waits for the abort wait, the sweep and
-the quiet period (Swiftlet-DPE specification, Section 7).
+zs_valid is high for one clk_core cycle to request zone zs_zone, 0 to ZONES-1.
+zs_frame_start is high with it when the request is zone 0 of a new frame. All
+three outputs come from flops and are low during a core reset. zs_valid and
+zs_frame_start are low between requests, and zs_zone holds the latest request.
+The next zone's zs_valid is high in the second clk_core cycle after the one
+that pops the current zone's last beat, so zones run back to back. With the
+output empty, ENABLE set and the FIFO read side out of reset, the next frame's
+zs_valid and zs_frame_start are high in the 67th clk_core cycle after the one
+that pops the frame's last beat. If a condition of the Swiftlet-DPE
+specification, Section 7.2, comes to hold later, they are high in the cycle
+after the first cycle in which all of the conditions hold. After an abort the
+next request waits for the abort wait, the sweep and the quiet period
+(Swiftlet-DPE specification, Section 7).
 
 4 AXI4-Stream output
 ====================
@@ -275,14 +281,15 @@ The fields mean the following.
 * CTRL.ENABLE allows frame starts. It is read only at a frame start, so
   clearing it lets the frame in progress complete.
 * Writing 1 to COMMIT bit 0 requests a copy of every shadowed register at the
-  next frame start. Bit 0 reads 1 while the request is pending. Writing 0 does
+  next frame start. Bit 0 reads 1 while the request is pending and at the
+  first clk_cfg edge after the frame start that copies it. Writing 0 does
   nothing. A core reset leaves PENDING as it was, and the first frame start
   after it copies every shadowed register and clears PENDING.
 * The core uses ZONES as 1 for 0 and as 68 for values above 68, and READS as 1
   for 0 and as 16 for values above 16. The registers read back as written.
 * Unwrap entry k lies in UNWRAP(k/8), bits 4(k mod 8)+3 to 4(k mod 8).
 * TIMEOUT is in clk_core cycles and is live. It sets both the zone timeout and
-  the quiet period, and 0 turns both off.
+  the quiet period, and 0 turns both off (Section 2, rule 5).
 * STATUS.FRAME_ACTIVE is set from a frame's zone 0 request until the frame has
   drained or aborted. ZONE_OPEN is set while the core accepts beats, SWEEPING
   during a core reset and the accumulator sweep that follows it or an abort,
@@ -291,7 +298,8 @@ The fields mean the following.
 * Counters are 16-bit and saturating and clear only with the resets named.
   DROP_COUNT counts beats dropped by the receiver, CLIP_COUNT invalid lit
   samples, SAT_COUNT saturated pixels, LOST_FRAMES frames cut by a full output
-  FIFO, ABORT_COUNT aborts and FRAME_COUNT frame starts.
+  FIFO, ABORT_COUNT aborts and FRAME_COUNT frame starts. FRAME_COUNT adds 1
+  at the clk_core edge after the frame start's edge.
 * SAT_COUNT counts every pixel that finalize finds saturated, once in each
   zone that finalizes it. This includes held shared-row pixels that never
   leave, so a shared-row pixel saturated in both zones adds 2. A frame of
@@ -361,10 +369,12 @@ order is free, either outcome is correct.
    ==================================================  =================================================================
 
 A W1C clear takes effect at the first clk_core edge after the write's edge, and
-an event at that clk_core edge leaves the bit set. A COMMIT write that finds
-PENDING set changes nothing, because the copy that clears PENDING takes every
-register written before its edge, and the slave takes at most one write in
-three clk_cfg cycles.
+an event at that clk_core edge leaves the bit set. A COMMIT taken before or
+at a frame start's edge that finds PENDING set changes nothing, because the
+copy that clears PENDING takes every register written before its edge, and
+the slave takes at most one write in three clk_cfg cycles. A COMMIT taken at
+any clk_cfg edge after a frame start's edge is a request for the next frame
+start, even while PENDING still reads 1.
 
 8 Resets at the ports
 =====================

@@ -110,8 +110,9 @@ Four synchronizers make the reset domains of Table 3.
 
 The core domain holds the shadow registers, the error bits and every status
 counter apart from DROP_COUNT. Because both sides of the crossing FIFO take the
-AND of the core and pixel resets, either reset clears the whole FIFO, and both
-pointers stay cleared until both resets have been released.
+AND of the core and pixel resets, either reset clears the whole FIFO while both
+clocks run (Section 2.4), and both pointers stay cleared until both resets have
+been released.
 
 2.3 Each reset alone and together
 ---------------------------------
@@ -190,7 +191,9 @@ rst_core_n and rst_pix_n must therefore stay low for at least 8.0 ns, which is
 4 clk_pix cycles and 9 clk_core cycles. rst_cfg_n must stay low for at least
 7.11 ns, which is 4 clk_cfg cycles. Both FIFO sides are then in reset together
 for at least one edge of each clock. A shorter pulse is outside this
-specification.
+specification. The lengths count rising edges of running clocks, so clk_pix
+must run while rst_core_n or rst_pix_n is low, at power-up too. clk_pix may
+stop only while no zone is open.
 
 2.5 Modes
 ---------
@@ -244,12 +247,13 @@ lit row j is sensor row 7z+1+j.
 The sequencer knows the expected position of every beat, and the unpacker
 counts the pairs of each row from its start of row. A start of row before the
 row's 160 beats are complete is a row-length fault (short row), and so is a
-beat after the 160th without a new start of row (long row). Any other field
-that differs from the expected position is a tag fault. The pair count runs on
-from the previous zone, so a zone whose first beat lacks its start of row gives
-a row-length fault after a complete row and a tag fault otherwise, as after a
-core reset. The unpacker drops every beat past pair 159, so no address beyond
-the bank is formed.
+beat after the 160th without a new start of row (long row). A beat that makes a
+row short or long sets ROW_LENGTH alone, whatever its other fields. TAG is set
+by a beat that makes no row-length fault and differs from its expected position
+in any other field. The pair count runs on from the previous zone, so a zone
+whose first beat lacks its start of row gives a row-length fault after a
+complete row and a tag fault otherwise, as after a core reset. The unpacker
+drops every beat past pair 159, so no address beyond the bank is formed.
 
 4 Data path numerics
 ====================
@@ -315,8 +319,11 @@ of its lane. The word holds I1 in bits 15:0, Q1 in 31:16, I2 in 47:32 and Q2 in
 Step s selects the frequency by s[2] (0 for I1 and Q1, 1 for I2 and Q2) and the
 field and sign by the phase p = s[1:0]. Phase 0 adds D to I, phase 1 adds D to
 Q, phase 2 subtracts D from I and phase 3 subtracts D from Q. Only that field
-changes. The touched field F with contribution c (+D or -D) is updated as
-follows::
+changes. The sensor's D at phase p follows cos(theta - p x 90 degrees), where
+theta is the phase of the light's round trip at the step's frequency. I and Q
+then follow cos(theta) and sin(theta), and the CORDIC phase is theta.
+
+The touched field F with contribution c (+D or -D) is updated as follows::
 
    if F == -32768                 keep -32768         (invalid code)
    else if the sample is invalid  -32768
@@ -645,9 +652,10 @@ ZONES is used as 1 for a value of 0 and as 68 for values above 68, and READS
 as 1 for 0 and as 16 for values above 16.
 
 At every frame start the sequencer raises zone sync for zone 0 with
-zs_frame_start, adds 1 to FRAME_COUNT and ends any output cut. Because the
-frame start waits for the previous frame's last pixel, finalize, fusion and
-output never see the next frame's settings.
+zs_frame_start and ends any output cut, and FRAME_COUNT adds 1 at the clk_core
+edge after the frame start's edge. Because the frame start waits for the
+previous frame's last pixel, finalize, fusion and output never see the next
+frame's settings.
 
 CTRL.ENABLE is read only at a frame start. Clearing it lets the frame in
 progress complete.
@@ -684,7 +692,8 @@ after the flag falls, well before the drain or the sweep ends.
 After the last zone's last beat has been checked, the sequencer stays in the
 drain for DRAIN = 64 clk_core cycles. The frame then ends and
 STATUS.FRAME_ACTIVE falls. The next frame starts once the output is also empty
-and the other conditions of Section 7.2 hold. The last pair enters dpe_out
+and the other conditions of Section 7.2 hold, in the cycle that the
+Swiftlet-DPE interface, Section 3, gives. The last pair enters dpe_out
 CORDIC_ITERATIONS + 25 cycles after the check (Section 4.8), at most 43, so it
 is inside dpe_out when the drain ends and the empty test sees it.
 
@@ -696,14 +705,14 @@ zone is recorded, because the zone closes at once.
 
 .. table:: Table 13. Abort causes
 
-   ============  =====  ==============================================================
+   ============  =====  ===============================================================================
    ERROR bit     Bit    Condition
-   ============  =====  ==============================================================
-   TAG           0      a popped beat differs from its expected position
-   ROW_LENGTH    1      a popped beat makes a row short or long (Section 3)
+   ============  =====  ===============================================================================
+   TAG           0      a popped beat that makes no row-length fault differs from its expected position
+   ROW_LENGTH    1      a popped beat makes a row short or long (Section 3), whatever its other fields
    PIX_RESET     2      fifo_rd_srst_n falls while the sequencer is in its zone state
    TIMEOUT       3      no beat popped for TIMEOUT cycles while a zone is open
-   ============  =====  ==============================================================
+   ============  =====  ===============================================================================
 
 The timeout counter starts at zone sync and restarts at every popped beat, so
 TIMEOUT must also cover the time from zone sync to the zone's first popped
@@ -766,8 +775,10 @@ cycles after each pix_valid beat, and u_sync_active brings it into clk_core.
 The quiet count starts when the sweep ends, clears on every cycle in which the
 level is high or the FIFO read side is in reset, and must reach TIMEOUT before
 zone sync for zone 0. A receiver held in reset drives the level low, so
-without the second condition a long pixel reset would pass for silence. TIMEOUT must
-therefore be longer than the sensor's longest gap between beats within a zone.
+without the second condition a long pixel reset would pass for silence. TIMEOUT
+must therefore be longer than the sensor's longest gap between beats within a
+zone, or 0 with a sensor that abandons the zone (Swiftlet-DPE interface,
+Section 2, rule 5).
 The quiet period does not apply between the frames of normal operation.
 
 8 Register map summary
