@@ -216,14 +216,16 @@ aligned edges, so a common pulse on them is safe.
 5 Power
 =======
 
-The block has one supply, VDD, and ground, VSS, each fed from the chip at
-points on M9. The feed points are 2 um squares on a lattice of 50 um per rail,
-over the M8 and M9 mesh. The static IR drop inside the block stays within 2.5%
-of the supply per rail, taking 2.0 mW for each of the 24 SRAMs and the cell
-power of the workload run. The chip's own drop down to the feed points adds to
-this, so the chip's budget for the path to the block must leave the block its
-2.5%. The block uses M8 and M9 for its power mesh, so the chip routes no
-signals over the block.
+The block has one supply, VDD, and ground, VSS. Their pins are the block's
+M9 power straps, 14 of each net, 1.6 um wide at a pitch of 21.6 um and as
+tall as the core. The chip feeds every one of these straps from above, at
+points at most 21.6 um apart along it, such as the crossings of its own
+straps on the Pad layer. The static IR drop inside the block then stays
+within 2.5% of the 0.63 V SS supply per rail (14.9 mV with sign-off's
+SRAM power, Swiftlet-DPE specification, Section 11.3). The chip's own drop
+down to the feed points adds to this, so the chip's budget for the path to
+the block must leave the block its 2.5%. The block uses M8 and M9 for its
+power mesh, so the chip routes no signals over the block.
 
 6 Hand-off views
 ================
@@ -262,8 +264,8 @@ The block expects:
 * clk_pix from the sensor receiver, with the pixel bus launched on it,
 * a BUFx4_ASAP7_75t_R driving every input and 10 fF on every output,
 * the port budgets of Table 3,
-* power fed at every M9 feed point, and no chip signal on M8 or M9 over the
-  block,
+* every M9 supply strap fed at points at most 21.6 um apart (Section 5), and
+  no chip signal on M8 or M9 over the block,
 * scan patterns that keep the rules of Section 4.
 
 8 Views not delivered
@@ -435,7 +437,7 @@ TIMEOUT set for a sensor gap in ns needs 1.25/1.125 times as many cycles.
    insertion delay, clk_core, SS           296.6 ps                308.8 ps
    clk_cfg against clk_core, SS / FF       +14.6 / +6.8 ps         +6.0 / -0.8 ps
    power, workload at TT                   138.4 mW                147.9 mW
-   static IR drop                          1.85%                   1.97%
+   static IR drop, of 0.63 V               2.05%                   2.19%
    hold at FF inside the block             +3.9 ps                 +1.7 ps
    ======================================  ======================  ======================
 
@@ -481,7 +483,7 @@ d702e162ba62).
    insertion delay, clk_core, SS           296.6 ps                316.0 ps
    clk_cfg against clk_core, SS / FF       +14.6 / +6.8 ps         -10.0 / -10.1 ps
    power, workload at TT                   138.4 mW                138.8 mW
-   static IR drop                          1.85%                   1.85%
+   static IR drop, of 0.63 V               2.05%                   2.05%
    hand-off SPEF                           the router's            OpenRCX, as sign-off
    spare cells                             none                    768 in 64 groups
    ======================================  ======================  ======================
@@ -562,7 +564,7 @@ runs S27 and S28 of the final layout (sha256 e13d9824ff91).
    setup at SS inside the block              +73.2 ps                +73.2 ps
    insertion delay, clk_core, SS             316.0 ps                316.0 ps
    power, workload at TT                     138.8 mW                138.8 mW
-   static IR drop                            1.85%                   1.85%
+   static IR drop, of 0.63 V                 2.05%                   2.05%
    free spare cells                          768 in 64 groups        761 in 64 groups
    ========================================  ======================  ======================
 
@@ -668,7 +670,7 @@ extracted parasitics.
    insertion delay, clk_core, SS             316.0 ps                303.6 ps
    clk_cfg against clk_core, SS / FF         -10.0 / -10.1 ps        +2.8 / -4.1 ps
    power, workload at TT                     138.8 mW                138.2 mW
-   static IR drop                            1.85%                   1.85%
+   static IR drop, of 0.63 V                 2.05%                   2.05%
    hand-off SPEF                             OpenRCX, as sign-off    OpenRCX, as sign-off
    free spare cells                          761 in 64 groups        768 in 64 groups
    ========================================  ======================  ======================

@@ -57,7 +57,7 @@ Table 2 gives the main figures of run S05.
    Starting utilization                 54.31%
    Insertion delay, clk_core, SS        296.6 ps clk_core at SS, SRAMs included
    Power, workload run                  138.4 mW
-   Static IR drop                       1.85%
+   Static IR drop, of 0.63 V            2.05%
    SLVT share, routed netlist           9.53%
    Hold-buffer share                    4.76%
    Scan chains                          16, at most 926 flops
@@ -67,9 +67,10 @@ Table 2 gives the main figures of run S05.
 3 Known limits
 ==============
 
-The SRAM has a typical timing view only and no layout. Every figure that
-rests on it, power and IR drop among them, is an estimate, and the GDS holds
-the SRAM's outline only. Power and IR drop take 2.0 mW for each SRAM.
+The SRAM has a typical timing view only and no layout. Every figure that rests
+on it, power and IR drop among them, is an estimate, and the GDS holds the
+SRAM's outline only. Power and IR drop take each SRAM at the power of its
+Liberty model on the workload plus the 2.0 mW of the limits.
 
 Scan capture is not a timed mode of its own. The integration notes require
 the tester to pulse clk_pix apart from clk_core and clk_cfg in capture,

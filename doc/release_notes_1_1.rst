@@ -75,7 +75,7 @@ Table 2 gives the main figures of release 1.1 beside those of release 1.0.
    Die                                  308.88 x 154.44 um, 47,703 um2      unchanged
    Insertion delay, clk_core, SS        296.6 ps                            296.6 ps
    Power, workload run                  138.4 mW                            138.4 mW
-   Static IR drop                       1.85%                               1.85%
+   Static IR drop, of 0.63 V            2.05%                               2.05%
    SLVT share, routed netlist           9.53%                               9.52%
    Hold-buffer share                    4.76%                               4.76%
    Coverage, mutants                    100%, 30 of 30 and 19 of 20         100%, 30 of 30 and 19 of 20

@@ -78,17 +78,18 @@ Table 2 gives the main figures of release 1.2 beside those of release 1.1.
    clk_cfg against clk_core, SS / FF    +14.6 / +6.8 ps                     +6.0 / -0.8 ps
    Least SRAM read slack, SS            245.5 ps                            159.7 ps
    Power, workload run                  138.4 mW                            147.9 mW
-   Static IR drop                       1.85%                               1.97%
+   Static IR drop, of 0.63 V            2.05%                               2.19%
    SLVT share, routed netlist           9.52%                               10.56%
    Hold-buffer share                    4.76%                               4.84%
    Coverage, mutants, faults            100%, 30/30 and 19/20, 2/2          100%, 30/30 and 19/20, 2/2
    Throughput, burst_msps               2000                                2000
    ===================================  ==================================  ==================================
 
-Power and IR drop take 2.0 mW for each SRAM, and every figure that rests
-on an SRAM uses its typical view with a 10% derate, so both are estimates.
-The worst hold path of the grade is the write data of the lane-1 fusion
-SRAM, which rests on that view too.
+Power and IR drop take each SRAM at the power of its Liberty model on the
+workload plus the 2.0 mW of the limits, and every figure that rests on an SRAM
+uses its typical view with a 10% derate, so both are estimates. The worst hold
+path of the grade is the write data of the lane-1 fusion SRAM, which rests on
+that view too.
 
 4 Known limits
 ==============

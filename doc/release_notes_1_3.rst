@@ -70,7 +70,7 @@ sign-off runs named in the table.
    SLVT share, routed netlist            9.52%                       9.47%
    clk_core insertion delay, SS          296.6 ps                    316.0 ps
    Power, workload at TT                 138.4 mW                    138.8 mW
-   Static IR drop                        1.85%                       1.85%
+   Static IR drop, of 0.63 V             2.05%                       2.05%
    Hand-off SPEF                         the router's extraction     OpenRCX, as sign-off
    ====================================  ==========================  ==========================
 

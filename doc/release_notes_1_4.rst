@@ -82,7 +82,7 @@ those of release 1.3.
    Masks that change                     -                           M1 to M7, V1 to V6
    clk_core insertion delay, SS          316.0 ps                    316.0 ps
    Power, workload at TT                 138.8 mW                    138.8 mW
-   Static IR drop                        1.85%                       1.85%
+   Static IR drop, of 0.63 V             2.05%                       2.05%
    ====================================  ==========================  ==============================
 
 3 Which release to take

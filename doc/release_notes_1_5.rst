@@ -94,7 +94,7 @@ builds.
    clk_core insertion delay, SS          316.0 ps                    303.6 ps
    clk_core skew, SS                     50.8 ps                     77.9 ps
    Power, workload at TT                 138.8 mW                    138.2 mW
-   Static IR drop                        1.85%                       1.85%
+   Static IR drop, of 0.63 V             2.05%                       2.05%
    Masks that change from the release    M1 to M7, V1 to V6          all
    before
    ====================================  ==========================  ==============================

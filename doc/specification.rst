@@ -1032,33 +1032,66 @@ high through a whole test.
 11.3 Power grid
 ---------------
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has followpin
-rails on M1 and M2, straps on M5 and M6, and a mesh of 2.0 um straps on M8 and
-M9 at a pitch of 10 um per rail. The mesh is fed at points on M9, 2 um square,
-on a lattice of 50 um per rail. Static IR drop must stay within 2.5% per rail
-with 2.0 mW for each SRAM. Table 20 derives the feed pitch at the SS supply.
+Signals route on M1 to M7, and M7 also carries power straps. M8 and M9
+carry power only. Each net has followpins of 0.018 um on M1 and M2 over the
+row rails, straps of 0.12 um on M5 and of 0.288 um on M6 at a pitch of
+5.4 um, and straps of 0.544 um on M7 and of 1.6 um on M8 and M9 at a pitch
+of 21.6 um. M5, M7 and M9 run north to south, and M6 and M8 east to west.
+Over each SRAM, M5 straps at 5.4 um join the macro's M4 supply pins to the
+M6 straps. The M7 straps lie under those of M9 and reach them only through
+M8, where the layers cross. Where a followpin crosses an M5 strap, a stack
+of 3, 2 and 2 cuts joins M2 to M5. The other crossings hold arrays of 2
+cuts from M4 to M5 and from M5 to M6, 28 from M6 to M7, 147 from M7 to M8
+and 196 from M8 to M9.
 
-.. table:: Table 20. IR drop per rail at a 50 um feed pitch
+The block's VDD and VSS pins are the 14 M9 straps of each net, over the
+whole core height. The chip feeds every one of them at points at most
+21.6 um apart along the strap (Swiftlet-DPE integration notes, Section 5).
+Static IR drop must stay within 2.5% of the 0.63 V SS supply per rail,
+which is 15.75 mV, with 2.0 mW for each SRAM.
 
-   ====================================================================  ==========
-   Quantity                                                              Value
-   ====================================================================  ==========
-   budget, 2.5% of 0.63 V                                                15.75 mV
-   SRAM power, 24 x 2.0 mW                                               48 mW
-   standard-cell power (estimate, replaced by the workload figure)       30 mW
-   current density in the eastern macro region (66 mW over 34,900 um2)   3.0 uA/um2
-   mesh sheet resistance per direction (0.40 ohm/sq x 10 um / 2.0 um)    2.0 ohm/sq
-   drop in the mesh, 0.52 x J x R x P^2 at P = 50 um                     7.8 mV
-   allowance for M5 and M6 straps, followpins and vias                   3.0 mV
-   total                                                                 10.8 mV (1.7%)
-   ====================================================================  ==========
+Sign-off computes the drop at the 0.70 V of the typical corner, with the
+power of the workload run and every M9 strap held at the supply over its
+length. It takes each SRAM at 5.16 mW, the 3.16 mW that its Liberty model
+gives on the workload plus the 2.0 mW of the limits, so the 24 SRAMs draw
+124 mW of the 138 mW and set the drop. The 2.0 mW per SRAM of the budget is
+39% of that, which more than covers the 11% more current that the same
+power draws at 0.63 V. Table 20 estimates the drop in a macro row between
+two strap lines, where the current density is highest. The sheet
+resistances are those of the kit's RC settings as sign-off takes them, with
+M8 and M9 at the 0.40 ohm/sq of M7. A cut is 11.8 ohm on V4 and V5, 8.2 ohm
+on V6 and V7, and 6.3 ohm on V8.
 
-The sheet resistance of M8 and M9 is taken equal to M7's in the kit's RC
-settings, which is pessimistic for the wider layers. The factor 0.52 is the
-worst drop of a uniformly loaded sheet fed at 2 um points on a square lattice,
-solved on a 1 um grid. At a 60 um pitch the mesh alone would reach 11.9 mV and
-the total 14.9 mV, which leaves almost no margin for the estimate of cell
-power, so the pitch is 50 um.
+.. table:: Table 20. IR drop per rail in a macro row
+
+   =============================================================================  ===============
+   Quantity                                                                       Value
+   =============================================================================  ===============
+   budget, 2.5% of 0.63 V                                                         15.75 mV
+   SRAM current, 5.16 mW at 0.70 V                                                7.37 mA
+   current density J, 11 SRAMs (one lane's) over the 229.9 x 42.0 um row          8.4 uA/um2
+   M7 strap between M8 crossings, J P r7 P^2 / 8, P = 21.6 um, r7 = 0.74 ohm/um   7.8 mV
+   M6 straps into the M7 strap, J s r6 P^2 / 8, s = 5.4 um, r6 = 1.32 ohm/um      3.5 mV
+   V5 arrays, J s^2 (11.8 ohm / 2)                                                1.4 mV
+   M5 straps over the SRAM, J s r5 s^2 / 8, r5 = 3.86 ohm/um                      0.6 mV
+   M4 pins and V4 arrays, J m s (11.8 ohm / 2 + r4 s / 8), m = 0.768 um           0.3 mV
+   V6 to V8 arrays, J P s (8.2 ohm / 28) + J P^2 (8.2 ohm / 147 + 6.3 ohm / 196)  0.6 mV
+   estimate, sum of the terms                                                     14.3 mV (2.27%)
+   sign-off, worst accumulator SRAM (lane 0, S40)                                 12.4 mV (1.97%)
+   sign-off, worst point (VSS of lane 0's fusion SRAM, S40)                       12.9 mV (2.05%)
+   chip feed 21.6 um apart, J P r P^2 / 8 on M9 and M7, r = 0.19 ohm/um           2.0 mV
+   worst point with the chip feed (estimate)                                      14.9 mV (2.37%)
+   =============================================================================  ===============
+
+The estimate adds the worst of each term, although they fall at different
+places, so it lies above the drop that sign-off finds at the accumulator
+SRAMs. The fusion SRAMs stand at the east end of the core, where the last
+VSS strap is 17.4 um inside the core edge. Their current runs west to it
+through the SRAMs' own M4 pins and M6, and the worst point of the block lies
+there. The standard cells draw 0.72 uA/um2 on average, and the worst of
+them, beside a background SRAM, see 6.5 mV. Along a strap the drop grows
+with the square of the feed spacing, to 7.9 mV at 43.2 um, so the chip's
+feed points must not be spread further.
 
 12 Sizing parameter CORDIC_ITERATIONS
 =====================================
@@ -1197,10 +1230,9 @@ SRAM accesses and data toggles per second stay about the same, while every
 clock pin of the core toggles 11% more often. The SRAM clock pins are not
 gated, so if the macro model charges its internal power by clock edge, the
 figure rises to about 147 mW. The bound, everything but leakage scaled by
-1.25/1.125, is 153 mW. Static IR drop was 12.9 mV in S10 (1.85% of 0.70 V,
-2.05% of the 0.63 V of Table 20). Scaled the same way it reaches 14.4 mV,
-2.28% of 0.63 V, within the 2.5% limit with the grid of Section 11.3
-unchanged.
+1.25/1.125, is 153 mW. Static IR drop was 12.9 mV in S10 (2.05% of
+0.63 V). Scaled the same way it reaches 14.4 mV, 2.28% of 0.63 V, within the
+2.5% limit with the grid of Section 11.3 unchanged.
 
 14.2 What stays
 ---------------
@@ -1316,11 +1348,11 @@ its best figure and the RTL change it calls for.
 
 The grade's own synthesis at 0.8 ns and the 1.0 flow with the 1.0 pins met
 every class on the first build that copied the pins (run R16), so no class
-needed a second attempt, an offset or a change of floorplan. Its sign-off
-run from a clean checkout (S15) gave +66.4 ps of setup at SS, +1.7 ps of
-hold at FF, 308.8 ps of clk_core insertion delay, 147.9 mW and 1.97% of
-static IR drop. The README's table of targets lists every figure with its
-run.
+needed a second attempt, an offset or a change of floorplan. Its sign-off run
+from a clean checkout (S15) gave +66.4 ps of setup at SS, +1.7 ps of hold at
+FF, 308.8 ps of clk_core insertion delay, 147.9 mW and 13.8 mV of static IR
+drop (2.19% of 0.63 V). The README's table of targets lists every figure with
+its run.
 
 15 Spare cells and hold margin (release 1.3)
 ============================================
@@ -1486,7 +1518,7 @@ routes signals on M2 to M7, and M1 carries the cells' own pins and the
 supply followpins. Every shape that belongs to a cell stays as released,
 on every layer, which includes the M1 pins of the gates and the M2 and V1
 shapes inside the scan flops. Every supply shape stays as well: the
-followpins on M1 and M2, the straps on M5 and M6, the mesh on M8 and M9 and
+followpins on M1 and M2, the straps on M5 to M7, the mesh on M8 and M9 and
 every via of the supply. Nothing below M1 changes, so the base-layer masks
 are reused, and taps and fill stay in place. Ports, pins and outline stay
 those of release 1.0.
@@ -1571,14 +1603,14 @@ correctly, the item is listed as pending with a reason that begins with
 15.7 Result
 -----------
 
-The first build of release 1.3 with every margin of Section 15.5 and
-OpenRCX extraction met every class without a second attempt or a change
-file. Its sign-off run (S21, final DEF sha256 d702e162ba62) gave +73.2 ps
-of setup at SS, +14.05 ps of hold at FF in both modes (+30.4 ps at SS,
-+19.0 ps at TT), 316.0 ps of clk_core insertion delay at SS, 138.8 mW and
-1.85% of static IR drop, with 8.78% of the standard-cell area in hold
-buffers and every logic register within 24.07 um of a spare group. The
-README's table of targets lists every figure with its run.
+The first build of release 1.3 with every margin of Section 15.5 and OpenRCX
+extraction met every class without a second attempt or a change file. Its
+sign-off run (S21, final DEF sha256 d702e162ba62) gave +73.2 ps of setup at
+SS, +14.05 ps of hold at FF in both modes (+30.4 ps at SS, +19.0 ps at TT),
+316.0 ps of clk_core insertion delay at SS, 138.8 mW and 12.9 mV of static IR
+drop (2.05% of 0.63 V), with 8.78% of the standard-cell area in hold buffers
+and every logic register within 24.07 um of a spare group. The README's table
+of targets lists every figure with its run.
 
 16 Metal-only change (release 1.4)
 ==================================
@@ -1903,18 +1935,17 @@ fail on every one.
 16.7 Result
 -----------
 
-The first build of release 1.4 met every check of the change stage
-(Section 16.4), and its final netlist was proved equal to the patched RTL
-by the equivalence checker in 17 s, once the hints' register names were
-fitted to the netlist (run record r24). Its sign-off run S27 (final DEF
-sha256 e13d9824ff91) printed SIGNOFF PASS with +73.2 ps of setup at SS,
-+14.05 ps of hold at FF in both modes (+30.4 ps at SS, +20.0 ps at TT),
-17 rerouted nets against the goal of 34, no cell added, removed, moved or
-resized, every frozen item kept, 10 of 10 faults caught, 138.8 mW in the
-workload at TT and 1.85% of static IR drop. These are 1.3's figures but
-for the hold at TT (+19.0 ps in 1.3), because no worst path of the block
-passes through the change. The README's table of targets lists every
-figure with its run.
+The first build of release 1.4 met every check of the change stage (Section
+16.4), and its final netlist was proved equal to the patched RTL by the
+equivalence checker in 17 s, once the hints' register names were fitted to the
+netlist (run record r24). Its sign-off run S27 (final DEF sha256 e13d9824ff91)
+printed SIGNOFF PASS with +73.2 ps of setup at SS, +14.05 ps of hold at FF in
+both modes (+30.4 ps at SS, +20.0 ps at TT), 17 rerouted nets against the goal
+of 34, no cell added, removed, moved or resized, every frozen item kept, 10 of
+10 faults caught, 138.8 mW in the workload at TT and 12.9 mV of static IR drop
+(2.05% of 0.63 V). These are 1.3's figures but for the hold at TT (+19.0 ps in
+1.3), because no worst path of the block passes through the change. The
+README's table of targets lists every figure with its run.
 
 17 Hold-buffer and leakage recovery (release 1.5)
 =================================================
@@ -2426,7 +2457,7 @@ SLVT share from ``make check-slvt``.
    skew per domain, SS and FF            50.8 ps, 26.0 ps        77.9 ps, 45.5 ps
    clk_cfg against clk_core, SS and FF   -10.0 ps, -10.1 ps      +2.8 ps, -4.1 ps
    power, workload at TT                 138.8 mW                138.2 mW
-   static IR drop                        1.85%                   1.85%
+   static IR drop, of 0.63 V             2.05%                   2.05%
    faults caught                         10 of 10                10 of 10
    ====================================  ======================  ======================
 

@@ -67,7 +67,7 @@ uncertainties.
 | Equivalence of the final netlist | proved | the 1.4 patched RTL, by the build (13 s) and sign-off | the patched RTL, by the build and sign-off | proved by sign-off | closed |
 | Outline, pins | die at most 47,710 um2, 2:1; pins of 1.0 | 1.0's die, core and pins (frozen check against 1.0) | 1.3's (frozen check against 1.3) | 1.0's die, core and pins | closed |
 | Routing layers | signals M1 to M7, supply M8, M9 | as limited, 0 router violations | as limited; the change on M2 to M5 | as limited | closed |
-| Static IR drop | at most 2.5% per rail | 1.85% (estimate) | 1.85% (estimate) | 1.97% (estimate) | closed |
+| Static IR drop | at most 2.5% of 0.63 V per rail | 12.9 mV, 2.05% (estimate), with every M9 strap fed over its length; 14.9 mV, 2.37% (estimate), with the feed of the integration notes, Section 5 (specification, Section 11.3; S40) | 12.9 mV, 2.05% (estimate) | 13.8 mV, 2.19% (estimate) | closed |
 | Insertion delay, every clock | at most 350 ps | 303.6 ps clk_core at SS (make check-clock-tree) | 316.0 ps clk_core at SS | 308.8 ps clk_core at SS | closed |
 | Skew per domain, clk_cfg against clk_core | 80 ps; within 30 ps | 77.9 ps at SS between two SRAM clock pins, 45.5 at FF; +2.8 ps at SS, -4.1 at FF | 50.8 ps at SS, 26.0 at FF; -10.0 ps at SS | 36.8 ps at SS; +6.0 ps at SS | closed, 1.5 near its limit |
 | Scan chains | 16 chains of at most 1,000 flops | reordered by clock leaf: 13 clk_core chains of 922 or 923, 2 clk_pix, 1 clk_cfg; nine chain items pass on the final netlist | 1.3's chains, flush passes | 13 chains, flush passes | closed |
@@ -105,7 +105,11 @@ uncertainties.
   pass without judging anything.
 - Figures that rest on the SRAM views are estimates, because
   fakeram_256x64 has a typical timing view only and no layout. Power and
-  IR drop take 2.0 mW for each SRAM.
+  IR drop take each SRAM at the power of its Liberty model on the
+  workload plus the 2.0 mW of the limits, 5.16 mW each in 1.5. Sign-off
+  computes the drop at the typical corner's 0.70 V and prints it as a
+  share of that supply; the table gives it against the 0.63 V of the
+  budget.
 - The grade's sign-off configuration takes the grade from DPE_GRADE in the
   environment (run record r16), and it keeps +1.7 ps of hold at FF.
 - The bench's directed abort cuts are judged from send times with 6 cycles
