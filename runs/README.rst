@@ -84,6 +84,8 @@ area in um2. A dash marks a figure that the stage does not give.
    S37   3d68f26  1.0 sign-off    +93.6     0        +3.9   0         0      26,446  r30_release_1_5.rst
    S38   3d68f26  1.1 sign-off    +93.6     0        +3.9   0         0      26,449  r30_release_1_5.rst
    S39   3d68f26  1.2 sign-off    +66.4     0        +1.7   0         0      26,638  r30_release_1_5.rst
+   R33   632d855  1.5 to GDS      +65.0     0        +10.5  -         0      -       r31_document_checks.rst
+   S40   632d855  power, IR       -         -        -      -         -      -       r31_document_checks.rst
    ====  =======  ==============  ========  =======  =====  ========  =====  ======  ============================
 
 R02 is the same synthesis at CORDIC_ITERATIONS = 18. R18 timed the SRAM
@@ -180,6 +182,11 @@ release 1.5 with the second route session and the recovery stage (final
 DEF sha256 c5807d376968), whose WNS and hold are those of the change
 stage's timing. Their area column is left empty, because their records
 give the standard-cell area of the project's hold-buffer check instead.
+
+R33 rebuilt release 1.5 from an empty build folder (final DEF sha256
+c5807d376968, as R32), and S40 ran only the power and IR checks of the
+sign-off command on it, for the power-grid figures of the specification,
+Section 11.3 (12.71 mV on VDD, 12.93 mV on VSS).
 
 (d) R28 ran on commit ed670f5 and R30 on commit 59bd699,
 each with its settings on the command line where they differ from the

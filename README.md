@@ -110,6 +110,11 @@ uncertainties.
   computes the drop at the typical corner's 0.70 V and prints it as a
   share of that supply; the table gives it against the 0.63 V of the
   budget.
+- On an empty build folder, `make final RELEASE=R` for a release other
+  than 1.0 needs release 1.0's build first (`make final`), because the
+  recursive call that should build it takes the calling release's build
+  folder from the environment (run record r31). `make signoff` builds
+  release 1.0 first, and `make ci` its floorplan.
 - The grade's sign-off configuration takes the grade from DPE_GRADE in the
   environment (run record r16), and it keeps +1.7 ps of hold at FF.
 - The bench's directed abort cuts are judged from send times with 6 cycles
