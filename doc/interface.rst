@@ -284,7 +284,9 @@ The fields mean the following.
   next frame start. Bit 0 reads 1 while the request is pending and at the
   first clk_cfg edge after the frame start that copies it. Writing 0 does
   nothing. A core reset leaves PENDING as it was, and the first frame start
-  after it copies every shadowed register and clears PENDING.
+  after it copies every shadowed register and clears PENDING. A frame start at
+  the first or second clk_core edge after rst_core_n falls can leave PENDING
+  set, and the first frame start after the reset then clears it.
 * The core uses ZONES as 1 for 0 and as 68 for values above 68, and READS as 1
   for 0 and as 16 for values above 16. The registers read back as written.
 * Unwrap entry k lies in UNWRAP(k/8), bits 4(k mod 8)+3 to 4(k mod 8).
