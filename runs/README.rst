@@ -188,6 +188,10 @@ c5807d376968, as R32), and S40 ran only the power and IR checks of the
 sign-off command on it, for the power-grid figures of the specification,
 Section 11.3 (12.71 mV on VDD, 12.93 mV on VSS).
 
+Run records r31 and r32 also hold directed simulator probes of the 1.5
+sources, whose results decided the port rules that the interface states.
+They ran no synthesis, layout or sign-off stage and have no row in Table 1.
+
 (d) R28 ran on commit ed670f5 and R30 on commit 59bd699,
 each with its settings on the command line where they differ from the
 commit.
